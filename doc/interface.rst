@@ -1,0 +1,150 @@
+Gannet-DPD interface
+====================
+
+This note gives what is seen at the ports and registers of `gannet_dpd`, fully enough to verify the block from its pins. The function, formats and arithmetic are in the specification (*Gannet-DPD specification*, sections "Data formats" and "Force computation"). Where requests can meet on one address or resource, the outcome is given below, or the order is stated to be free.
+
+Ports
+-----
+
+=================  =====  ========  ======================================================================
+Port               Dir    Clock     Meaning
+=================  =====  ========  ======================================================================
+clk                in     -         Core clock, 0.9375 ns
+rst_n              in     async     Core reset, active low
+in_valid           in     clk       An input beat is offered
+in_ready           out    clk       The engine takes the beat at this edge
+in_data[127:0]     in     clk       A record, or two list words
+in_mask[3:0]       in     clk       Tiles that import the record, or the tile that takes the list beat
+in_list            in     clk       1 for a list beat
+in_last            in     clk       1 on the last record beat of a pass
+out_valid          out    clk       An output beat is offered
+out_ready          in     clk       The integrator takes the beat at this edge
+out_data[255:0]    out    clk       Four force totals, slots 4k to 4k+3
+out_last           out    clk       1 on the last beat of a pass
+apb_pclk           in     -         APB clock, 100 MHz, asynchronous to clk
+apb_presetn        in     async     APB reset, active low
+apb_psel           in     apb_pclk  APB select
+apb_penable        in     apb_pclk  APB access phase
+apb_pwrite         in     apb_pclk  1 for a write
+apb_paddr[11:0]    in     apb_pclk  Byte address, bits 1:0 ignored
+apb_pwdata[31:0]   in     apb_pclk  Write data
+apb_prdata[31:0]   out    apb_pclk  Read data, valid in the access phase
+apb_pready         out    apb_pclk  1 when the access completes
+apb_pslverr        out    apb_pclk  1 with pready for an unmapped or read-only address
+scan_en            in     -         Scan shift enable, 0 in functional mode
+test_mode          in     -         Test mode, 0 in functional mode
+scan_in[39:0]      in     clk       Scan chain inputs (tile t chain c on bit 8t+c, spine 32 to 38, APB 39)
+scan_out[39:0]     out    clk       Scan chain outputs
+=================  =====  ========  ======================================================================
+
+A transfer on a valid/ready port takes place at a rising edge of `clk` at which valid and ready are both high. Once the source raises valid it holds valid and the beat unchanged until the transfer. `in_ready` and `out_valid` come from registers, gated by the core reset.
+
+Particle input
+--------------
+
+A pass is an optional list phase followed by a record phase.
+
+* A list beat has `in_list` = 1. `in_mask` names the tile (one-hot), and `in_data` carries list words 2n (bits 63:0) and 2n+1 (bits 127:64), where n counts that tile's list beats in the pass. `in_last` is 0.
+* A record beat has `in_list` = 0. `in_mask` names the importing tiles (any subset, zero included), and bits 127:118 of `in_data` are zero. The beat's slot is its position among the record beats of the pass, from 0.
+* `in_last` = 1 marks the last record beat. The next beat belongs to the next pass.
+
+`in_ready` is low:
+
+* from the cycle in which a core reset acts until the bank sweep after it is over,
+* for three cycles at the start of each pass, while the config beats go to the tiles,
+* after the beat with `in_last`, until the next pass may start (the previous pass's drain has started),
+* for a cycle when a list beat follows a list beat that named the same tile.
+
+List beats to one tile may come back to back. Each is taken and stored, at most one every other cycle.
+
+Force output
+------------
+
+After all updates of a pass have reached the banks, the drain sends ceil(N/4) beats for a pass of N records, in slot order, one a cycle while `out_ready` is high. `out_last` marks the last beat. Beat k holds slot 4k+q in bits 64q+62 to 64q (x in the low 21 bits, then y, then z), with bit 64q+63 zero. Slots at and above N in the last beat are zero.
+
+The next pass's list and record beats may be taken while the drain runs. Its output follows its own drain.
+
+Registers
+---------
+
+All registers are 32 bits wide, in the `apb_pclk` domain. The APB slave has no wait states: `apb_pready` is 1 in every access phase while the APB domain is out of reset. Unmapped addresses read 0 and give `apb_pslverr` = 1. A write to a read-only register is ignored and gives `apb_pslverr` = 1. Bits above a field read 0 and ignore writes.
+
+========  ============  ======  ============  ===================================================================
+Address   Name          Access  Reset         Fields
+========  ============  ======  ============  ===================================================================
+0x000     COMMIT        RW      0x0000_0000   Bit 0: write 1 to commit the configuration. Reads 1 while a commit is pending.
+0x004     STATUS        RO      0x0000_0000   Bits 15:0: error flags of the last drained pass, tile t in bits 4t+3 to 4t
+                                              (bit 0 ERR_RECORDS, 1 ERR_PARTNER, 2 ERR_NO_LISTS, 3 ERR_LIST).
+                                              Bit 16: record overflow.
+0x008     PASSES        RO      0x0000_0000   Bits 15:0: passes drained since the last core reset, modulo 2^16
+0x010+4m  REPULSION_m   RW      0x6400_6400   m = 0 to 7. Bits 15:0: repulsion[2m]. Bits 31:16: repulsion[2m+1].
+0x030     DISSIPATION   RW      0x67EC_0480   Bits 15:0: gamma. Bits 31:16: sigma.
+0x034     SEED          RW      0x0000_0000   Bits 23:0: seed
+0x038     STEP_BASE     RW      0x0000_0000   Bits 23:0: step of the first pass after a commit
+========  ============  ======  ============  ===================================================================
+
+A commit copies REPULSION, DISSIPATION, SEED and STEP_BASE into holding registers at the write to COMMIT. Writes to the configuration registers after that change only the registers, not the commit in flight. A write of 1 to COMMIT while a commit is pending is ignored.
+
+STATUS and PASSES change only when a status snapshot arrives from the core, which happens at the end of each drain. They read 0 after an APB reset until the next snapshot.
+
+Timing at the ports
+-------------------
+
+The budgets are counted from the mean clock arrival at the block's registers.
+
+==================  =====================  ======================
+Ports               Input delay (max/min)  Output delay (max/min)
+==================  =====================  ======================
+in_*                375 ps / 0             375 ps / 0
+out_*               469 ps / 0             469 ps / 0
+apb_*               4.5 ns / 0             4.5 ns / 0
+==================  =====================  ======================
+
+Every port is driven by a BUFx4 cell and loaded with 4 fF in the sign-off constraints.
+
+Resets
+------
+
+* `rst_n` is asserted asynchronously and synchronized in both directions. The core reset acts three rising edges after `rst_n` is first sampled low, and ends three edges after `rst_n` is first sampled high. No transfer on the particle input or force output completes from the edge at which the reset acts until the reset has ended (and, for the input, until the sweep of 128 cycles is over).
+* `apb_presetn` is treated the same way on `apb_pclk`. `apb_pready` is low from the edge at which the APB reset acts until it ends.
+* A beat taken before the core reset acts is lost with the pass that it belonged to. The host starts again with a new pass, with a list phase for every tile, since a core reset invalidates the stored lists.
+
+Contention and ordering
+-----------------------
+
+==================================================  =======================================================================
+Case                                                Outcome
+==================================================  =======================================================================
+Several lanes request one bank in a cycle           The arbiter grants one lane by round robin. The others retry. The order
+                                                    in which updates reach a slot is free; the total is exact because the
+                                                    sums wrap.
+Back-to-back updates to one slot                    Each update is applied exactly once. The second takes the first's sum
+                                                    from the bank pipeline.
+An i-force total and a reaction meet at one bank    Round robin, like any two requests.
+List beats back to back to one tile                 All are stored. The second waits a cycle at the input.
+Commit written during a pass                        It takes effect at the start of the next pass that begins after the core
+                                                    sees the request, never between the config beats of one pass. A commit
+                                                    written within a few cycles of a pass start may apply to that pass or to
+                                                    the next one; which of the two is free.
+Second commit while one is pending                  Ignored. COMMIT reads 1 until the first completes.
+APB reset while a commit is pending                 The core's configuration is either unchanged or the committed one, never
+                                                    the defaults or a mixture. Which of the two is free.
+Core reset while a commit is pending                The core restores its defaults, then takes the pending commit at the
+                                                    start of the next pass.
+Core reset in mid-traffic                           Beats taken before the reset acts are lost. The engine returns to idle,
+                                                    clears the banks and the stored lists, and uses the default
+                                                    configuration until the next commit. APB registers are unchanged.
+APB reset in mid-traffic                            The current and later passes run on. APB registers return to their
+                                                    defaults. The core's configuration is unchanged.
+Access in the first cycle after a reset ends        Taken normally: `in_ready` rises when the sweep is over, and
+                                                    `apb_pready` in the first access phase after the APB reset ends.
+More than 256 records for one tile                  The tile stores the first 256 and flags ERR_RECORDS. Pairs with the
+                                                    dropped records are dropped and flag ERR_PARTNER.
+More than 1,024 record beats in a pass              Beats past 1,024 are taken and dropped, and STATUS bit 16 is set. The
+                                                    drain sends 256 beats.
+A partner beyond the tile's received records        The pair is dropped and flags ERR_PARTNER, once the end of the record
+                                                    phase is known, even if the tile imported none of the last beats.
+A replay with no stored lists                       The tile issues nothing and flags ERR_NO_LISTS. Its slots receive no
+                                                    updates from it.
+Lists longer than the list memory                   Words past 255, and the partners in them, are dropped with ERR_LIST.
+==================================================  =======================================================================

@@ -1,0 +1,281 @@
+Gannet-DPD specification
+========================
+
+Gannet-DPD computes the pairwise forces of one dissipative particle dynamics (DPD) step for one engine of the simulation accelerator. A pass loads up to 1,024 particle records, replays the stored neighbor lists in four tiles, sends every reaction force and every i-force total through an eight-input crossbar into eight accumulator banks, and then drains the force totals in slot order. The design is ASAP7, with the core clock at 1,066.7 MHz (0.9375 ns), met at SS, 0.63 V, 100 C.
+
+The block contains four hardened `dpd_tile` partitions (`u_tile_0` to `u_tile_3`) and the `gannet_dpd` top with its own logic and eight SRAM banks. The number of pair pipelines per tile is the parameter `PIPES_PER_TILE` (the tile's `PIPES`), planned at 2 and accepted from 1 to 3. All figures below are for 2.
+
+The ports, registers and the outcome of every contention are given in the interface document (*Gannet-DPD interface*). The bit-exact reference model is `model/dpd_model.py`.
+
+Normal operation
+----------------
+
+A pass on the particle input has an optional list phase followed by a record phase.
+
+* List beats (`in_list` = 1) carry two 64-bit list words each, for the tile that `in_mask` names. A list phase replaces all stored lists of the tiles it names. A pass without list beats for a tile replays the lists stored for that tile.
+* Record beats (`in_list` = 0) carry one particle record each, and `in_mask` names the tiles that import it. `in_last` marks the last record beat of the pass. Records come in cell order, the order in which the lists were built.
+
+The distributor numbers the record beats of a pass from 0 (the slot), writes the slot into the record, and broadcasts it to the importing tiles. Each tile stores its records in arrival order, so a tile's local record number is the order in which it received the record (0 to 255).
+
+For each local record i with a nonzero partner count, the tile's replay controller reads record i, then issues its pairs (i, j), one to each pair pipeline per cycle. A pipeline computes the force on i from j. The reaction force, the negated force, goes to the slot of j through the crossbar. The i-force accumulator sums the forces on i and sends the total to the slot of i once all pairs of i have left the pipelines. Every pair inside the cutoff therefore updates two slots, and every replayed i updates its own slot once, even when none of its pairs is inside the cutoff.
+
+Each slot s is held in bank s mod 8 at address s div 8. The banks add each update to the slot with a wrapping 21-bit sum per component, so every order of updates gives the same result. When every tile has finished and the bank pipelines are empty, the drain reads the banks in slot order and sends four force totals per output beat, writing zero behind each read.
+
+Data formats
+------------
+
+Record (128 bits, one input beat)
+
+=========  ========  ==========================================================
+Bits       Field     Meaning
+=========  ========  ==========================================================
+17:0       x         Position, unsigned, unit rc/1024
+35:18      y         Position
+53:36      z         Position
+67:54      vx        Velocity, two's complement, unit 2^-10 rc per time unit
+81:68      vy        Velocity
+95:82      vz        Velocity
+97:96      type      Bead type, 0 to 3
+117:98     id        Particle ID, 20 bits
+127:118    slot      Zero on input. The distributor writes the slot here.
+=========  ========  ==========================================================
+
+Position differences are taken modulo 2^18, so the box is periodic with a side of 256 rc.
+
+Force (63 bits): x in bits 20:0, y in bits 41:21, z in bits 62:42, each a 21-bit two's complement value in units of 2^-10 of the DPD force unit. Sums wrap modulo 2^21.
+
+Output beat (256 bits): beat k carries slots 4k to 4k+3. Slot 4k+q occupies bits 64q+62 to 64q, and bit 64q+63 is zero. A pass of N records sends ceil(N/4) beats, and `out_last` marks the last. Slots from N up to the end of the last beat read zero.
+
+List memory of a tile (256 words of 64 bits):
+
+* Words 0 to 21 hold the 5-bit partner counts of the 256 local records, twelve to a word. The count of record i is in word i div 12, bits 5(i mod 12)+4 to 5(i mod 12). Bits 63:60 are unused.
+* Words 22 to 255 hold the partner indices (8-bit local record numbers), eight to a word, in order of i. Partner k of the whole list (counting from 0 over all records in order of i) is in word 22 + k div 8, bits 8(k mod 8)+7 to 8(k mod 8).
+* The memory holds up to 1,872 partners against the average 1,536 of the target pass. A list phase must write at least words 0 to 21. Partners that would lie past word 255 are dropped and flagged.
+
+A list beat carries word 2n in `in_data[63:0]` and word 2n+1 in `in_data[127:64]`, where n counts the list beats for that tile from 0 in the pass.
+
+Lists are half lists: each pair appears once, in the list of one of its two records, and its force is applied to both records.
+
+Configuration
+-------------
+
+===============  =======  =========================================================  ==========
+Parameter        Bits     Meaning                                                    Default
+===============  =======  =========================================================  ==========
+repulsion[k]     16 each  a for bead types (ti, tj), k = 4 ti + tj, force units      25600 (25)
+gamma            16       Dissipative coefficient, Q8.8                              1152 (4.5)
+sigma            16       Random coefficient, force units, includes sqrt(3/dt)       26604
+seed             24       Noise seed                                                 0
+step             24       Step number of the pass                                    0
+===============  =======  =========================================================  ==========
+
+The repulsion table is indexed by the bead types of i and j in that order. Software writes a symmetric table.
+
+The distributor sends the configuration to all four tiles as three config beats at the start of every pass:
+
+* Beat 0: repulsion[k] in bits 16k+15 to 16k for k = 0 to 7.
+* Beat 1: repulsion[8+k] in bits 16k+15 to 16k for k = 0 to 7.
+* Beat 2: gamma in bits 15:0, sigma in bits 31:16, seed in bits 55:32, step in bits 79:56, zero above.
+
+The core holds the step counter. A commit loads it from the step base register. It is sent in beat 2 of each pass and then incremented by one, modulo 2^24.
+
+Force computation
+-----------------
+
+A pipeline computes the force on i from j with integer arithmetic. In the formulas, `>>` is a right shift of a nonnegative value and `>>>` an arithmetic right shift of a signed value (both round toward minus infinity), and `sat16(v)` limits v to the range -32768 to 32767. Every product is exact.
+
+Cutoff
+
+* d_c = (pos_i,c - pos_j,c) mod 2^18, read as an 18-bit two's complement value, for c = x, y, z.
+* The pair is inside the cutoff when every d_c lies in -1023 to 1023 and s = d_x^2 + d_y^2 + d_z^2 satisfies 0 < s < 2^20. Other pairs leave the pipeline as bubbles and update nothing.
+
+Inverse distance, by table and one Newton step
+
+* e is the largest integer from 0 to 9 for which m = s * 4^e < 2^20. Then 2^18 <= m < 2^20.
+* t = m >> 14 (16 to 63), and y0 = table[t], where table[t] = floor(2^14 * sqrt(64 / (t + 0.5)) + 0.5). The table is generated by `model/dpd_tables.py`.
+* m16 = m >> 4.
+* p = (y0 * y0) >> 15; q = (m16 * p) >> 15; h = 3 * 2^14 - q; y1 = (y0 * h) >> 15.
+* y1 approximates 2^14 / sqrt(m / 2^20), so 1/r = y1 * 2^(e-24) per position unit.
+
+Weight and unit vector
+
+* rq = (m16 * y1) >> (14 + e), the distance r/rc in Q0.16.
+* w = 65536 - rq, limited to the range 0 to 65535 (the weight 1 - r/rc in Q0.16).
+* u_c = sat16((d_c * y1) >>> (9 - e)), the unit vector from j to i in Q1.15.
+
+Noise
+
+* lo = min(id_i, id_j), hi = max(id_i, id_j).
+* a = lo XOR seed; b = hi XOR step (24-bit words, the IDs zero-extended).
+* Four rounds, with rotations K = 5, 11, 17, 7: a = (a + b) mod 2^24, then b = rotl24(b, K[r]) XOR a.
+* theta = bits 23:8 of the final b, read as a 16-bit two's complement value (Q0.15, uniform on -1 to 1).
+* The hash is symmetric in i and j by construction.
+
+Force magnitude
+
+* dv_c = vel_i,c - vel_j,c (15-bit signed).
+* rv = sat16((u_x * dv_x + u_y * dv_y + u_z * dv_z) >>> 15), the relative velocity along the unit vector.
+* c = (repulsion[4 ti + tj] * w) >> 16.
+* w2 = (w * w) >> 16; g = (gamma * w2) >> 16; dterm = (g * rv) >>> 8.
+* sw = (sigma * w) >> 16; rterm = (sw * theta) >>> 15.
+* f = sat16(c - dterm + rterm).
+
+Force vector
+
+* F_c = (f * u_c) >>> 15, sign-extended to 21 bits. This is the force on i.
+* The reaction on j is -F_c modulo 2^21.
+
+These are the Groot-Warren conservative, dissipative and random terms, a w r̂ - gamma w^2 (r̂ . v) r̂ + sigma w theta r̂, with the time step folded into sigma.
+
+Tiles and replay
+----------------
+
+Tile input. The tile registers the broadcast at its port. A record beat is written to every record macro at the tile's next local index. A tile that has received 256 records of a pass drops later ones and flags `ERR_RECORDS`. A list beat writes its first word to the list macro and holds the second for the next cycle. The first list beat of a pass to a tile restarts the list at word 0 and marks the tile's lists valid. Words past 255 are dropped and flag `ERR_LIST`. The config beats load the tile's configuration registers. Config beat 0 of a pass also clears the tile's record count.
+
+Replay. Replay starts once `ctl_start` is high and the tile has received a record beat or the end-of-records beat of the pass, so the list phase is over. The controller walks i from 0 to 255, skipping records with a zero count. For each i it reads record i from the record macros (one cycle), then issues two pairs a cycle: partner 2n of i to pipeline 0 and partner 2n+1 to pipeline 1, with pipeline 1 idle in the last cycle of an odd count. A pair waits until both its records have been received. A record write takes the record macros' port first, and replay loses that cycle.
+
+After the end-of-records beat, a pair whose i or j is at or above the tile's received count is dropped and flags `ERR_PARTNER`. An i at or above the received count sends no total. A pass that finds no stored lists in the tile (none since the core reset) issues nothing and flags `ERR_NO_LISTS`.
+
+Queues. The controller issues only when each lane's queue has room for every entry that can still land in it: the pairs in its pipeline and the i-force totals that can still be sent to it. The pipelines therefore never stall. The i-force accumulator sends totals to the two lanes in turn.
+
+Lanes. Each lane keeps up to three requests in three holding registers and presents them in rotation, register n in the cycles whose number is n mod 3, from a flop at the tile port. A request that lost is presented again three cycles later, once its registered grant is known. A request is never presented while its grant is pending. No grant can be given twice, and since three and eight share no factor, a lane's registers take turns at winning a contested bank.
+
+The tile raises `ctl_done` once the pass's end-of-records beat has arrived, every pair has been issued and has left the pipelines, the queues are empty and the last registered grant has come back. It lowers `ctl_done` after `ctl_start` falls. `ctl_error` is valid while `ctl_done` is high and gives the pass's error flags.
+
+Crossbar and banks
+------------------
+
+Each lane presents at most one request a cycle. Each bank arbiter decodes `slot[2:0]`, picks one requesting lane by round robin (the lane after the last winner has first priority), and captures its slot and force at the clock edge. The eight arbiters' grants for a lane are ORed and registered in the spine, and the grant reaches the tile pin in the next cycle.
+
+Each bank accepts one update a cycle. Its pipeline reads the slot, adds the force and writes the sum two cycles after the capture. A later update to the same slot takes the sum from the pipeline registers, so back-to-back updates to one slot are exact and the macro's read-during-write value is never used.
+
+Pass control
+------------
+
+The pass controller sequences load, replay and drain with a four-phase handshake to the tiles.
+
+1. The distributor starts a pass when `in_valid` is high, the core is out of reset and its bank sweep is over, and the previous pass's drain has started. It first takes a pending commit, then sends the three config beats to all tiles, and then accepts input beats.
+2. `ctl_start` rises once the pass has started, the previous pass's drain has finished and every `ctl_done` is low.
+3. After the beat with `in_last`, the distributor sends one end-of-records beat (`rec_kind` = 3) to all four tiles. The next pass may then start once this pass's drain has started.
+4. When every `ctl_done` is high and every bank pipeline is empty, `ctl_start` falls and the drain starts.
+5. The drain sends ceil(N/4) beats. When it ends, the pass's status goes to the APB side, and the banks are clear for the next pass.
+
+The next pass's records load into the tiles while the drain runs, but its replay waits for `ctl_start`.
+
+Configuration, commit and status
+--------------------------------
+
+`dpd_apb_regs` holds the configuration registers, the step base and the status in the `apb_pclk` domain. Software writes the registers and then writes COMMIT. The APB side copies the registers into commit holding registers and raises the commit request. The holding registers are not reset by the APB reset, and they change only while the request and its acknowledge are both low.
+
+The core takes a request that it has not acknowledged only at the start of a pass, before the config beats. It copies the holding registers into its own configuration, loads the step counter from the step base, and acknowledges. A commit therefore applies from the next pass and never between the config beats of one. The APB side lowers the request when it sees the acknowledge, and the core lowers the acknowledge when it sees the request low.
+
+At the end of every drain the core sends a status snapshot to the APB side by a second four-phase handshake: the error flags of each tile, the record overflow flag of the distributor, and the count of finished passes.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+
+* `clk`, the core clock, 0.9375 ns. One tree from the `clk` pin on the south edge, rooted at the centre of the spine. Each tile's `clk` pin is at the middle of its port edge, so the four tile branches match by symmetry. The bank macros' clock pins are on the register tree.
+* `apb_pclk`, 100 MHz, asynchronous to `clk`. It clocks only `dpd_apb_regs` and the APB side of `dpd_cdc`.
+
+Resets. `rst_n` (core) and `apb_presetn` (APB) are active low and may be asserted at any time. Each passes through `dpd_reset_sync`, which synchronizes both its assertion and its release and drives the domain's synchronous reset from a register. That same register closes the domain's ports, so a port closes before the clock edge that resets the logic behind it. A reset acts three rising edges of its clock after its pin is first sampled low, and releases three edges after the pin is first sampled high.
+
+* A core reset alone returns the core and the tiles to idle, invalidates the stored lists, restores the default configuration in the core until the next commit, and sweeps all banks to zero (128 cycles) before `in_ready` rises. `in_ready` and `out_valid` are low from the cycle in which the reset acts until the sweep is over. APB registers keep their values, and a commit request that is still pending is taken by the next pass.
+* An APB reset alone restores the APB register defaults, clears the commit request and the status, and never changes the core's configuration. `apb_pready` is low while the APB reset acts.
+
+Functional flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one. The synchronizers' first stages are unscanned. Every clock-gate enable is forced on while its domain is in reset, so the synchronous reset reaches the flops behind a gate.
+
+Test. Full scan, both domains, no chain mixes clocks. Eight chains per tile, seven chains for the spine's core-domain flops and one for the APB domain (`scan_in[39:0]`, `scan_out[39:0]`; tile t chain c on bit 8t+c, spine on bits 32 to 38, APB on bit 39). In the `shift` mode every clock runs at 10 ns with `scan_en` = 1 and `test_mode` = 1. Clock gates take `scan_en` as their test enable, and `test_mode` bypasses the reset synchronizers. Clock gates sit on each pair pipeline, each bank pipeline and the drain.
+
+Errors
+------
+
+Errors never stop a pass. The pass completes with the faulty part dropped, and the flags show in the status.
+
+===============  =====================================================================  =================================
+Flag             Cause                                                                  Effect
+===============  =====================================================================  =================================
+ERR_RECORDS      More than 256 records for one tile in a pass                           Later records are not stored
+ERR_PARTNER      After end-of-records, a pair names a record at or above the count      The pair is dropped
+ERR_NO_LISTS     A pass replays a tile that has no stored lists                         The tile issues nothing
+ERR_LIST         List words past word 255, or partners that would lie past it           Those words or pairs are dropped
+Record overflow  More than 1,024 record beats in a pass                                 Later beats are accepted and dropped
+===============  =====================================================================  =================================
+
+Units
+-----
+
+Tile (`dpd_tile`)
+
+* `dpd_tile_input` registers the broadcast, writes records and list words, holds the configuration and counts the records.
+* `dpd_replay_ctrl` walks the count table, reads the records, issues pairs and holds the queue credits.
+* `dpd_pair_pipe` (one per pipeline, each beside its own `dpd_sram_256x128`) computes the force of a pair, with `dpd_pair_hash` for theta and `dpd_rsqrt` for the inverse distance.
+* `dpd_iforce_acc` sums the forces on i and queues the totals.
+* `dpd_req_queue` (one per lane) is the lane's queue with the three-register retry.
+
+Top (`gannet_dpd`)
+
+* `dpd_distributor` registers the input, numbers the slots, inserts the config and end-of-records beats, and stalls list beats.
+* `dpd_pass_ctrl` sequences load, replay and drain, and sweeps the banks after a core reset.
+* `dpd_apb_regs` and `dpd_cdc` hold the registers and carry commit and status across the clocks.
+* `dpd_crossbar` routes the eight lanes to the eight `dpd_bank_arbiter` instances and returns the grants.
+* `dpd_bank` (eight) holds one `dpd_sram_128x64_2clk` and its read-add-write pipeline.
+* `dpd_drain` reads four banks a cycle, sends one output beat a cycle and writes zero behind each read.
+
+Common wrappers: `dpd_sram_256x128`, `dpd_sram_256x64` and `dpd_sram_128x64_2clk` around `fakeram_256x128`, `fakeram_256x64` and `fakeregfile_128x64` (both clocks of the last on `clk`), `dpd_clock_gate` around the ICG cell, `dpd_sync` and `dpd_reset_sync`. The kit's models of the two fakerams serve as they are. The kit's model of fakeregfile_128x64 has pins that do not match its LEF, so the project's own model (`rtl/models/dpd_fakeregfile_128x64_model.v`) stands for that macro.
+
+Floorplan
+---------
+
+Tile, about 139 x 107 um (1.3:1), 50% starting utilization from about 3,900 um2 of cells and 3,440 um2 of macros:
+
+* Every port on the north edge, on M5. The two record macros stand flush with the west and east core edges, pins facing inward (the west one MY). Each pipeline sits in its macro's half and flows north toward the ports.
+* The list macro stands flush with the south edge at the centre, with the replay controller beside it. The i-force accumulator and the request queues sit at the middle of the port edge.
+* A band of M6 along the port edge, one third of the tile's height (about 36 um), holds no tile shape, straps included. The abstract leaves it open for the top's record broadcast and force drain. Signals route M1 to M6.
+* Supply: M1 and M2 rails, M5 straps, and M6 straps outside the band. The M6 straps are the supply pins.
+
+Top, about 300 x 265 um:
+
+* Two rows of two tiles. The south row is R0 with its ports facing north, the north row is MX with its ports facing south, and the channel between the two tiles of a row is 12 um. The spine between the rows is about 45 um tall.
+* The eight bank macros stand in the middle of the spine in four facing pairs, with each pair's pipelines and arbiters in the channel between them.
+* The distributor is at the west end of the spine, beside the input pins. The drain and output register are at the east end. The APB registers sit at the mouth of the south channel, which carries the APB and clock wires.
+* Signals route M1 to M7. M7 straps run over the whole die and tie the tiles' M6 straps to the spine's grid. Static drop is shared as 1.0% in the tile and 2.0% in the top.
+
+Timing plan
+-----------
+
+* Setup uncertainty 28 ps, hold uncertainty 8 ps, 5% OCV, SS with maximum RC and FF with minimum RC.
+* The macros have only a typical view. Their arcs are derated late by 1.45 and early by 0.72, the kit's own ratios of SS and FF to TT cell delay, and every figure on a macro path is an estimate.
+* Every tile port is registered at the tile edge. Budgets at the tile: `acc_*` outputs use 15% of the period inside the tile, `acc_grant` arrives at 25%, `rec_*` at 35%, and `ctl_*` and `rst_n` take 50% each way.
+* Top ports: particle input 375 ps, force output 469 ps, APB 4.5 ns, each way, counted from the mean clock arrival.
+* SLVT at most 35% of cells, LVT free.
+
+Sizes and margins
+-----------------
+
+Pass time at `PIPES_PER_TILE` = 2, for 1,024 records, 6,144 listed pairs and 512 home particles:
+
+================================================================  ===============
+Phase                                                             Cycles
+================================================================  ===============
+Record phase, one beat a cycle                                    1,024
+Replay per tile: 1,536 pairs at two a cycle, one read cycle per   about 1,190
+i, half a cycle per odd count, 256 cycles lost to record writes
+Crossbar, every listed pair inside the cutoff: 6,656 updates at   about 1,410
+0.59 of eight a cycle (head-of-line blocking)
+Start of replay behind the record front, in cell order            about 100
+Pipeline, bank and lane latency                                   about 30
+Drain, one beat a cycle                                           256
+Replay pass, typical skin / every pair inside the cutoff          about 1,580 / 1,800
+Rebuild pass, plus 428 list beats                                 about 2,010 / 2,230
+================================================================  ===============
+
+The target is 2,800 cycles for every pass, rebuild passes included, measured from the first input beat to the last output beat.
+
+The M6 band is 107/3 = 35.7 um, which at the M6 pitch leaves about 557 tracks to the top.
+
+Verification
+------------
+
+The reference model (`model/dpd_model.py`) computes a pass bit for bit from records, lists and configuration. It generates the testbench's cases into `tests/cases/`. The self-checking top-level testbench compares every output beat with the model. Its runs cover the sustained workload (a DPD fluid at density 3, rc = 1, records in cell order, 12 listed partners per home particle, several replay passes and one rebuild, printing `FIGURE pass_cycles N` with the longest pass of any kind), input and output stalls, every lane aimed at one bank and at one slot, one- and two-partner lists aimed at one bank, one tile at full list capacity, list beats back to back to one tile, each reset alone in mid-traffic, commits around a pass start, APB access and the error cases.

@@ -1,0 +1,26 @@
+// Reset synchronizer: assertion and release both follow the clock, bypassed in test mode.
+module dpd_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,     // asynchronous, active low
+  input  logic test_mode,
+  output logic rst           // synchronous, active high
+);
+
+  logic stage1_n;
+  logic stage2_n;
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_n_in;
+    stage2_n <= stage1_n;
+  end
+
+  // The registered copy resets the domain and closes its ports in the same cycle.
+  always_ff @(posedge clk) begin
+    rst_q <= ~stage2_n;
+  end
+
+  // Scan takes the reset straight from the pin.
+  assign rst = test_mode ? ~rst_n_in : rst_q;
+
+endmodule
