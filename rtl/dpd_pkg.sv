@@ -41,11 +41,12 @@ package dpd_pkg;
   localparam logic [23:0] STEP_DEFAULT      = 24'd0;
 
   // SIZES
+  localparam int PIPES_PER_TILE = 2;    // pair pipelines per tile, 1 to 3
   localparam int TILES          = 4;
   localparam int BANKS          = 8;
   localparam int TILE_RECORDS   = 256;
   localparam int PASS_RECORDS   = 1024;
   localparam int QUEUE_DEPTH    = 32;
-  localparam int PIPE_LATENCY   = 18;   // cycles from a pair's input to its output in dpd_pair_pipe
+  localparam int PIPE_LATENCY   = 10;   // cycles from a pair's input to its output in dpd_pair_pipe
 
 endpackage

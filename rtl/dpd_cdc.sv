@@ -1,0 +1,144 @@
+// Clock crossing of the commit and the status snapshot, each by a four-phase request and acknowledge.
+module dpd_cdc (
+  // APB SIDE
+  input  logic         apb_clk,
+  input  logic         apb_rst,
+  input  logic         commit_write,
+  input  logic [335:0] config_value,
+  output logic         commit_pending,
+  output logic         status_load,
+  output logic [16:0]  apb_status_flags,
+  output logic [15:0]  apb_status_passes,
+
+  // CORE SIDE
+  input  logic         clk,
+  input  logic         rst,
+  output logic         commit_request,
+  input  logic         commit_take,
+  output logic [335:0] commit_config,
+  input  logic         status_send,
+  input  logic [16:0]  status_flags,
+  input  logic [15:0]  status_passes
+);
+
+  logic apb_commit_req;
+  logic apb_commit_ack;
+  logic core_commit_req;
+  logic core_commit_ack;
+  logic core_status_req;
+  logic core_status_ack;
+  logic apb_status_req;
+  logic apb_status_ack;
+
+  // COMMIT, APB SIDE
+  // The holding registers have no reset and load only while request and acknowledge are both low,
+  // so an APB reset during a commit can never hand the core a changed or default configuration.
+  logic [335:0] commit_hold;
+  logic         commit_accept;
+
+  assign commit_pending = apb_commit_req | apb_commit_ack;
+  assign commit_accept  = commit_write & ~commit_pending;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      apb_commit_req <= 1'b0;
+    end else if (commit_accept) begin
+      apb_commit_req <= 1'b1;
+    end else if (apb_commit_ack) begin
+      apb_commit_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (commit_accept) begin
+      commit_hold <= config_value;
+    end
+  end
+
+  dpd_sync u_commit_ack_sync (
+    .clk(apb_clk),
+    .d  (core_commit_ack),
+    .q  (apb_commit_ack)
+  );
+
+  // COMMIT, CORE SIDE
+  // A core reset drops the acknowledge, so a request that is still high is taken again by the next pass.
+  dpd_sync u_commit_req_sync (
+    .clk(clk),
+    .d  (apb_commit_req),
+    .q  (core_commit_req)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_commit_ack <= 1'b0;
+    end else if (commit_take) begin
+      core_commit_ack <= 1'b1;
+    end else if (~core_commit_req) begin
+      core_commit_ack <= 1'b0;
+    end
+  end
+
+  assign commit_request = core_commit_req & ~core_commit_ack;
+  assign commit_config  = commit_hold;
+
+  // STATUS, CORE SIDE
+  // A snapshot that arrives during a handshake waits, and the next handshake carries the latest one.
+  logic        status_waiting;
+  logic        status_begin;
+  logic [32:0] status_hold;
+
+  assign status_begin = status_waiting & ~core_status_req & ~core_status_ack;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_waiting  <= 1'b0;
+      core_status_req <= 1'b0;
+    end else begin
+      status_waiting <= status_send | (status_waiting & ~status_begin);
+      if (status_begin) begin
+        core_status_req <= 1'b1;
+      end else if (core_status_ack) begin
+        core_status_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_begin) begin
+      status_hold <= {status_flags, status_passes};
+    end
+  end
+
+  dpd_sync u_status_ack_sync (
+    .clk(clk),
+    .d  (apb_status_ack),
+    .q  (core_status_ack)
+  );
+
+  // STATUS, APB SIDE
+  // After an APB reset a request is only acknowledged, not loaded, until it has been seen low, so a
+  // snapshot delivered before the reset does not reappear.
+  logic status_armed;
+
+  dpd_sync u_status_req_sync (
+    .clk(apb_clk),
+    .d  (core_status_req),
+    .q  (apb_status_req)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      apb_status_ack <= 1'b0;
+      status_armed   <= 1'b0;
+    end else begin
+      apb_status_ack <= apb_status_req;
+      status_armed   <= status_armed | ~apb_status_req;
+    end
+  end
+
+  assign status_load       = apb_status_req & ~apb_status_ack & status_armed;
+  assign apb_status_flags  = status_hold[32:16];
+  assign apb_status_passes = status_hold[15:0];
+
+endmodule
