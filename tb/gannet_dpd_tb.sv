@@ -1,0 +1,1304 @@
+// Self-checking testbench of gannet_dpd, comparing every output beat with the reference model's cases.
+module gannet_dpd_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // BENCH SIZES
+  localparam int MAX_CASES   = 8;
+  localparam int MAX_BEATS   = 20000;
+  localparam int MAX_OUT     = 4096;
+  localparam int MAX_PASSES  = 64;
+  localparam int MAX_APB     = 256;
+  localparam int MAX_PLAN    = 128;
+  localparam int MAX_ERRORS  = 8;
+  localparam int HANG_CYCLES = 8000;          // cycles with work outstanding and no transfer
+  localparam int STALL_FROM  = 8;             // input stalls are counted after this beat of a pass
+  localparam int STALL_DELAY = 6;             // beats by which a list stall may trail its cause
+  localparam real WATCHDOG_NS = 300000.0;
+
+  // RESET TIMING
+  localparam int RESET_ACT_EDGES  = 3;        // from the first edge that samples the pin low
+  localparam int SWEEP_MIN_CYCLES = 120;      // release to in_ready high, around the 128-cycle sweep
+  localparam int SWEEP_MAX_CYCLES = 170;
+
+  // APB
+  localparam real APB_HALF_NS   = 5.0;
+  localparam real APB_SAMPLE_NS = 2.5;        // after the falling edge
+  localparam logic [11:0] ADDR_COMMIT      = 12'h000;
+  localparam logic [11:0] ADDR_STATUS      = 12'h004;
+  localparam logic [11:0] ADDR_PASSES      = 12'h008;
+  localparam logic [11:0] ADDR_REPULSION   = 12'h010;
+  localparam logic [11:0] ADDR_DISSIPATION = 12'h030;
+  localparam logic [11:0] ADDR_SEED        = 12'h034;
+  localparam logic [11:0] ADDR_STEP_BASE   = 12'h038;
+  localparam int FIRST_CONFIG = 4;            // register index, address / 4
+  localparam int LAST_CONFIG  = 14;
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  real period_ns = 0.9375;
+  real sample_ns = 0.234;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = period_ns / 2.0;
+    sample_ns = period_ns / 4.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts off the core clock's edges.
+  initial begin
+    #3.3;
+    forever begin
+      apb_pclk = 1'b1;
+      #(APB_HALF_NS) apb_pclk = 1'b0;
+      #(APB_HALF_NS);
+    end
+  end
+
+  // DUT
+  logic         rst_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [127:0] in_data = '0;
+  logic [3:0]   in_mask = '0;
+  logic         in_list = 1'b0;
+  logic         in_last = 1'b0;
+  logic         out_valid;
+  logic         out_ready = 1'b0;
+  logic [255:0] out_data;
+  logic         out_last;
+  logic         apb_presetn = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [39:0]  scan_in = '0;
+  logic [39:0]  scan_out;
+
+  gannet_dpd dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_data    (in_data),
+    .in_mask    (in_mask),
+    .in_list    (in_list),
+    .in_last    (in_last),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_data   (out_data),
+    .out_last   (out_last),
+    .apb_pclk   (apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "";
+  int error_count = 0;
+  int cycle = 0;
+  int apb_cycle = 0;
+  bit [31:0] random_state = 32'h1234_5678;
+
+  bit finished = 1'b0;
+
+  // The simulation stops at the end of the time step, so later calls are ignored.
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors in +test=%s", error_count, test_name);
+      $fatal(1, "testbench found errors");
+    end
+  endfunction
+
+  function automatic void fail(input string message);
+    if (finished)
+      return;
+    error_count++;
+    $display("ERROR at %0t, cycle %0d: %s", $realtime, cycle, message);
+    if (error_count >= MAX_ERRORS)
+      finish_run();
+  endfunction
+
+  function automatic void fatal(input string message);
+    if (finished)
+      return;
+    error_count++;
+    $display("ERROR at %0t, cycle %0d: %s", $realtime, cycle, message);
+    finish_run();
+  endfunction
+
+  function automatic bit [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    fatal("watchdog: the run did not finish");
+  end
+
+  // CASE STORE
+  int case_count = 0;
+  string case_name [MAX_CASES];
+  int case_pass_base [MAX_CASES];
+  int case_passes [MAX_CASES];
+  int case_apb_base [MAX_CASES];
+  int case_apb_count [MAX_CASES];
+  int case_alt_apb_base [MAX_CASES];
+  int case_alt_apb_count [MAX_CASES];
+  bit case_has_alt [MAX_CASES];
+
+  logic [135:0] beat_mem [0:MAX_BEATS-1];     // {2'b0, last, list, mask, data}
+  logic [259:0] expect_mem [0:MAX_OUT-1];     // {3'b0, last, data}
+  logic [259:0] alt_mem [0:MAX_OUT-1];
+  logic [48:0]  apb_mem [0:MAX_APB-1];        // {1'b0, address, data}
+  logic [32:0]  word_mem [0:MAX_PASSES];      // meta, passes and status words
+
+  int beat_fill = 0;
+  int out_fill = 0;
+  int alt_fill = 0;
+  int pass_fill = 0;
+  int apb_fill = 0;
+
+  int pass_case [MAX_PASSES];
+  int pass_index [MAX_PASSES];
+  int pass_beat_first [MAX_PASSES];
+  int pass_beat_count [MAX_PASSES];
+  int pass_out_first [MAX_PASSES];
+  int pass_out_count [MAX_PASSES];
+  int pass_alt_first [MAX_PASSES];
+  logic [31:0] pass_status [MAX_PASSES];
+  logic [31:0] pass_status_alt [MAX_PASSES];
+
+  task automatic require_file(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal($sformatf("cannot open %s", path));
+    $fclose(fd);
+  endtask
+
+  task automatic read_words(input string path, input int count);
+    if (count + 1 > MAX_PASSES + 1)
+      fatal($sformatf("%s: %0d words exceed the bench's limit", path, count));
+    for (int i = 0; i <= MAX_PASSES; i++)
+      word_mem[i] = {1'b1, 32'h0};
+    require_file(path);
+    $readmemh(path, word_mem);
+    for (int i = 0; i < count; i++)
+      if (word_mem[i][32] !== 1'b0)
+        fatal($sformatf("%s holds fewer than %0d words", path, count));
+    if (word_mem[count][32] !== 1'b1)
+      fatal($sformatf("%s holds more than %0d words", path, count));
+  endtask
+
+  // Reads a register write list and returns its length, which apb_alt.hex gives only by its end.
+  task automatic read_apb(input string path, input int count, output int found);
+    for (int i = apb_fill; i < MAX_APB; i++)
+      apb_mem[i] = {1'b1, 48'h0};
+    require_file(path);
+    $readmemh(path, apb_mem, apb_fill);
+    found = 0;
+    while (apb_fill + found < MAX_APB && apb_mem[apb_fill + found][48] === 1'b0)
+      found++;
+    if (apb_fill + found >= MAX_APB)
+      fatal($sformatf("%s: too many register writes for the bench", path));
+    if (count >= 0 && found != count)
+      fatal($sformatf("%s holds %0d writes, meta.hex gives %0d", path, found, count));
+    for (int i = 0; i < found; i++)
+      if (apb_mem[apb_fill + i][47:44] != 4'h0)
+        fatal($sformatf("%s: write %0d has an address beyond 12 bits", path, i));
+  endtask
+
+  task automatic read_expect(input string path, input int count, input bit alternate);
+    int base;
+    base = alternate ? alt_fill : out_fill;
+    if (base + count + 1 > MAX_OUT)
+      fatal($sformatf("%s: %0d beats exceed the bench's limit", path, count));
+    for (int i = base; i <= base + count; i++)
+      if (alternate)
+        alt_mem[i] = {3'b111, 257'h0};
+      else
+        expect_mem[i] = {3'b111, 257'h0};
+    require_file(path);
+    if (alternate)
+      $readmemh(path, alt_mem, base);
+    else
+      $readmemh(path, expect_mem, base);
+    for (int i = base; i < base + count; i++)
+      if ((alternate ? alt_mem[i][259:257] : expect_mem[i][259:257]) !== 3'b000)
+        fatal($sformatf("%s: beat %0d missing or malformed", path, i - base));
+    if ((alternate ? alt_mem[base + count][259:257] : expect_mem[base + count][259:257]) !== 3'b111)
+      fatal($sformatf("%s holds more than %0d beats", path, count));
+  endtask
+
+  task automatic load_case(input string name, output int index);
+    string folder;
+    int beats, outs, passes, apb_writes, alt_outs;
+    int first_beat, first_out, found;
+
+    folder = {"tests/cases/", name, "/"};
+    if (case_count == MAX_CASES)
+      fatal("too many cases in one run");
+    index = case_count;
+    case_count++;
+    case_name[index] = name;
+
+    // META
+    read_words({folder, "meta.hex"}, 5);
+    beats = int'(word_mem[0][31:0]);
+    outs = int'(word_mem[1][31:0]);
+    passes = int'(word_mem[2][31:0]);
+    apb_writes = int'(word_mem[3][31:0]);
+    alt_outs = int'(word_mem[4][31:0]);
+    if (passes < 1 || pass_fill + passes > MAX_PASSES)
+      fatal($sformatf("%s: %0d passes is outside the bench's range", name, passes));
+    if (beat_fill + beats + 1 > MAX_BEATS)
+      fatal($sformatf("%s: %0d beats exceed the bench's limit", name, beats));
+    case_pass_base[index] = pass_fill;
+    case_passes[index] = passes;
+    case_has_alt[index] = alt_outs > 0;
+
+    // PASSES
+    read_words({folder, "passes.hex"}, passes);
+    first_beat = beat_fill;
+    first_out = 0;
+    for (int p = 0; p < passes; p++) begin
+      pass_case[pass_fill + p] = index;
+      pass_index[pass_fill + p] = p;
+      pass_beat_first[pass_fill + p] = first_beat;
+      pass_beat_count[pass_fill + p] = int'(word_mem[p][15:0]);
+      pass_out_first[pass_fill + p] = out_fill + first_out;
+      pass_alt_first[pass_fill + p] = alt_fill + first_out;
+      pass_out_count[pass_fill + p] = int'(word_mem[p][31:16]);
+      first_beat += int'(word_mem[p][15:0]);
+      first_out += int'(word_mem[p][31:16]);
+    end
+    if (first_beat - beat_fill != beats || first_out != outs)
+      fatal($sformatf("%s: passes.hex sums to %0d beats and %0d outputs, meta.hex gives %0d and %0d",
+                      name, first_beat - beat_fill, first_out, beats, outs));
+
+    read_words({folder, "status.hex"}, passes);
+    for (int p = 0; p < passes; p++)
+      pass_status[pass_fill + p] = word_mem[p][31:0];
+
+    // BEATS
+    for (int i = beat_fill; i <= beat_fill + beats; i++)
+      beat_mem[i] = {2'b11, 134'h0};
+    require_file({folder, "beats.hex"});
+    $readmemh({folder, "beats.hex"}, beat_mem, beat_fill);
+    for (int i = beat_fill; i < beat_fill + beats; i++)
+      if (beat_mem[i][135:134] !== 2'b00)
+        fatal($sformatf("%s: beats.hex beat %0d missing or malformed", name, i - beat_fill));
+    if (beat_mem[beat_fill + beats][135:134] !== 2'b11)
+      fatal($sformatf("%s: beats.hex holds more than %0d beats", name, beats));
+
+    // EXPECTED OUTPUT
+    read_expect({folder, "expect.hex"}, outs, 1'b0);
+    if (alt_outs > 0) begin
+      if (alt_outs != outs)
+        fatal($sformatf("%s: %0d alternate beats against %0d", name, alt_outs, outs));
+      read_expect({folder, "expect_alt.hex"}, alt_outs, 1'b1);
+      read_words({folder, "status_alt.hex"}, passes);
+      for (int p = 0; p < passes; p++)
+        pass_status_alt[pass_fill + p] = word_mem[p][31:0];
+    end
+
+    // REGISTER WRITES
+    case_apb_base[index] = apb_fill;
+    case_apb_count[index] = apb_writes;
+    if (apb_writes > 0) begin
+      read_apb({folder, "apb.hex"}, apb_writes, found);
+      apb_fill += found;
+    end
+    case_alt_apb_base[index] = apb_fill;
+    case_alt_apb_count[index] = 0;
+    if (alt_outs > 0) begin
+      read_apb({folder, "apb_alt.hex"}, -1, found);
+      case_alt_apb_count[index] = found;
+      apb_fill += found;
+    end
+
+    for (int p = 0; p < passes; p++)
+      check_pass_shape(pass_fill + p);
+
+    beat_fill += beats;
+    out_fill += outs;
+    if (alt_outs > 0)
+      alt_fill += alt_outs;
+    pass_fill += passes;
+    $display("case %s: %0d passes, %0d input beats, %0d output beats", name, passes, beats, outs);
+  endtask
+
+  // A pass has its list beats first, one in_last on its last record beat, and ceil(N/4) output beats (256 past 1,024 records).
+  function automatic void check_pass_shape(input int pass);
+    string where;
+    int records, outs;
+    bit in_records;
+    logic [135:0] beat;
+    logic [259:0] expected;
+
+    where = $sformatf("%s pass %0d", case_name[pass_case[pass]], pass_index[pass]);
+    records = 0;
+    in_records = 1'b0;
+    if (pass_beat_count[pass] < 1)
+      fatal({where, ": no input beats"});
+    for (int k = 0; k < pass_beat_count[pass]; k++) begin
+      beat = beat_mem[pass_beat_first[pass] + k];
+      if (beat[132]) begin
+        if (in_records)
+          fatal($sformatf("%s: list beat %0d after the records", where, k));
+        if (!$onehot(beat[131:128]))
+          fatal($sformatf("%s: list beat %0d names no single tile", where, k));
+        if (beat[133])
+          fatal($sformatf("%s: list beat %0d has in_last", where, k));
+      end
+      else begin
+        in_records = 1'b1;
+        records++;
+        if (beat[127:118] != 10'h0)
+          fatal($sformatf("%s: record beat %0d has a nonzero slot field", where, k));
+        if (beat[133] != (k == pass_beat_count[pass] - 1))
+          fatal($sformatf("%s: in_last misplaced at beat %0d", where, k));
+      end
+    end
+    if (records == 0 || !beat_mem[pass_beat_first[pass] + pass_beat_count[pass] - 1][133])
+      fatal({where, ": does not end with an in_last record beat"});
+
+    outs = (records > 1024) ? 256 : (records + 3) / 4;
+    if (pass_out_count[pass] != outs)
+      fatal($sformatf("%s: %0d records but %0d output beats", where, records, pass_out_count[pass]));
+    for (int k = 0; k < outs; k++) begin
+      expected = expect_mem[pass_out_first[pass] + k];
+      if (expected[256] != (k == outs - 1))
+        fatal($sformatf("%s: out_last misplaced at expected beat %0d", where, k));
+      if (case_has_alt[pass_case[pass]] && alt_mem[pass_alt_first[pass] + k][256] != (k == outs - 1))
+        fatal($sformatf("%s: out_last misplaced at alternate beat %0d", where, k));
+    end
+  endfunction
+
+  function automatic int case_pass(input int index, input int p);
+    if (p >= case_passes[index])
+      fatal($sformatf("%s has no pass %0d", case_name[index], p));
+    return case_pass_base[index] + p;
+  endfunction
+
+  // The commit tests replay one pass under two configurations, so both passes must carry the same beats.
+  function automatic void require_commit_pair(input int index);
+    int first, second;
+    if (!case_has_alt[index] || case_passes[index] < 2)
+      fatal($sformatf("%s needs two passes and an alternate configuration", case_name[index]));
+    first = case_pass(index, 0);
+    second = case_pass(index, 1);
+    if (pass_beat_count[first] != pass_beat_count[second])
+      fatal($sformatf("%s: passes 0 and 1 differ in length", case_name[index]));
+    for (int k = 0; k < pass_beat_count[first]; k++)
+      if (beat_mem[pass_beat_first[first] + k] !== beat_mem[pass_beat_first[second] + k])
+        fatal($sformatf("%s: passes 0 and 1 differ at beat %0d", case_name[index], k));
+  endfunction
+
+  // PASS PLAN
+  // Each entry sends the beats of one stored pass and accepts the output of one or two stored expectations.
+  int plan_count = 0;
+  int plan_beats [MAX_PLAN];
+  int plan_choices [MAX_PLAN];
+  int plan_choice_pass [MAX_PLAN][2];
+  bit plan_choice_alt [MAX_PLAN][2];
+  int plan_match [MAX_PLAN];                 // -1 while open, -2 when lost to a core reset
+  int plan_first_cycle [MAX_PLAN];
+  int plan_last_cycle [MAX_PLAN];
+
+  function automatic int plan_add(input int beats_pass, input int pass_a, input bit alt_a,
+                                  input int pass_b = -1, input bit alt_b = 1'b0);
+    int entry;
+    if (plan_count == MAX_PLAN)
+      fatal("pass plan full");
+    entry = plan_count;
+    plan_beats[entry] = beats_pass;
+    plan_choices[entry] = (pass_b < 0) ? 1 : 2;
+    plan_choice_pass[entry][0] = pass_a;
+    plan_choice_alt[entry][0] = alt_a;
+    plan_choice_pass[entry][1] = (pass_b < 0) ? pass_a : pass_b;
+    plan_choice_alt[entry][1] = alt_b;
+    if (pass_out_count[pass_a] != pass_out_count[beats_pass] ||
+        (pass_b >= 0 && pass_out_count[pass_b] != pass_out_count[beats_pass]))
+      fatal("plan entry with expectations of another length");
+    plan_match[entry] = -1;
+    plan_first_cycle[entry] = -1;
+    plan_last_cycle[entry] = -1;
+    plan_count = entry + 1;
+    return entry;
+  endfunction
+
+  function automatic int plan_pass(input int index, input int p);
+    return plan_add(case_pass(index, p), case_pass(index, p), 1'b0);
+  endfunction
+
+  function automatic string plan_text(input int entry);
+    int pass;
+    pass = plan_beats[entry];
+    return $sformatf("entry %0d (%s pass %0d)", entry, case_name[pass_case[pass]], pass_index[pass]);
+  endfunction
+
+  function automatic logic [31:0] plan_status(input int entry);
+    int choice, pass;
+    choice = (plan_match[entry] > 0) ? 1 : 0;
+    pass = plan_choice_pass[entry][choice];
+    return plan_choice_alt[entry][choice] ? pass_status_alt[pass] : pass_status[pass];
+  endfunction
+
+  // INPUT DRIVER
+  int drive_entry = 0;
+  int drive_beat = 0;
+  bit drive_hold = 1'b0;
+  bit random_stalls = 1'b0;
+  bit out_hold = 1'b0;
+  int gap_left = 0;
+  bit offer_follows = 1'b0;                  // the offered beat went up at its predecessor's transfer
+  real offer_time = 0.0;
+  bit in_fire = 1'b0;
+  bit abort_request = 1'b0;
+  int abort_entry = 0;
+
+  int out_entry = 0;
+  int out_beat = 0;
+  bit choice_ok [2];
+  int passes_drained = 0;                    // since the last core reset
+
+  always @(negedge clk) begin
+    bit followed;
+    logic [135:0] beat;
+
+    followed = 1'b0;
+    if (abort_request) begin
+      abort_request = 1'b0;
+      in_valid = 1'b0;
+      for (int e = out_entry; e < abort_entry; e++)
+        plan_match[e] = -2;
+      drive_entry = abort_entry;
+      drive_beat = 0;
+      out_entry = abort_entry;
+      out_beat = 0;
+      choice_ok[0] = 1'b1;
+      choice_ok[1] = 1'b1;
+    end
+    else if (in_valid && in_fire) begin
+      in_valid = 1'b0;
+      drive_beat++;
+      if (drive_beat == pass_beat_count[plan_beats[drive_entry]]) begin
+        drive_entry++;
+        drive_beat = 0;
+      end
+      followed = 1'b1;
+      if (random_stalls)
+        gap_left = (next_random() % 4 == 0) ? int'(next_random() % 5) : 0;
+    end
+
+    if (!in_valid && !drive_hold && drive_entry < plan_count) begin
+      if (gap_left > 0)
+        gap_left--;
+      else begin
+        beat = beat_mem[pass_beat_first[plan_beats[drive_entry]] + drive_beat];
+        in_data = beat[127:0];
+        in_mask = beat[131:128];
+        in_list = beat[132];
+        in_last = beat[133];
+        in_valid = 1'b1;
+        offer_follows = followed;
+        offer_time = $realtime;
+      end
+    end
+
+    if (random_stalls)
+      out_ready = !out_hold && (next_random() % 8 >= 3);
+    else
+      out_ready = !out_hold;
+  end
+
+  // CORE MONITOR
+  // Samples a quarter period before each rising edge, when every input and registered output is settled.
+  int core_reset_phase = 0;                  // 0 idle, 1 from the first low sample to in_ready high
+  int core_reset_edges = 0;
+  int core_release = -1;
+  bit core_window = 1'b0;                    // the core reset acts: no transfer may complete
+  bit core_checks = 1'b0;
+  int core_reset_end = -1;
+  int idle_cycles = 0;
+  int last_in_cycle = 0;
+  int entry_stalls = 0;
+  bit entry_steady = 1'b0;
+  int list_stalls_seen = 0;
+  bit out_pending = 1'b0;
+  logic [256:0] out_pending_beat;
+  int mismatch_beat [2];
+  logic [256:0] mismatch_got [2];
+  logic [256:0] mismatch_expected [2];
+
+  always @(negedge clk) begin
+    bit out_fire;
+    #(sample_ns);
+    cycle++;
+    track_core_reset();
+
+    if (core_checks && (^{in_ready, out_valid} === 1'bx))
+      fail($sformatf("in_ready %b, out_valid %b after reset", in_ready, out_valid));
+    if (core_window && (in_ready !== 1'b0 || out_valid !== 1'b0))
+      fail($sformatf("in_ready %b, out_valid %b while the core reset acts", in_ready, out_valid));
+
+    in_fire = !core_window && in_valid && in_ready === 1'b1;
+    out_fire = !core_window && out_valid === 1'b1 && out_ready;
+
+    // A stalled output beat holds until it is taken, unless the core reset acts.
+    if (out_pending && !core_window) begin
+      if (out_valid !== 1'b1)
+        fail("out_valid fell before its beat was taken");
+      else if ({out_last, out_data} !== out_pending_beat)
+        fail("output beat changed before it was taken");
+    end
+    out_pending = !core_window && out_valid === 1'b1 && !out_ready;
+    out_pending_beat = {out_last, out_data};
+
+    if (in_fire)
+      take_input();
+    if (out_fire)
+      take_output();
+
+    if ((in_valid || out_entry < drive_entry) && !in_fire && !out_fire) begin
+      idle_cycles++;
+      if (idle_cycles == HANG_CYCLES)
+        fatal($sformatf("no transfer for %0d cycles with work outstanding (input entry %0d, output entry %0d)",
+                        HANG_CYCLES, drive_entry, out_entry));
+    end
+    else
+      idle_cycles = 0;
+  end
+
+  function automatic void track_core_reset();
+    if (core_reset_phase == 0) begin
+      if (rst_n === 1'b0) begin
+        core_reset_phase = 1;
+        core_reset_edges = 0;
+        core_release = -1;
+      end
+      return;
+    end
+    core_reset_edges++;
+    if (rst_n === 1'b1 && core_release < 0)
+      core_release = cycle;
+    else if (rst_n !== 1'b1)
+      core_release = -1;
+
+    if (core_reset_edges == RESET_ACT_EDGES) begin
+      core_window = 1'b1;
+      core_checks = 1'b1;
+      passes_drained = 0;
+      abort_request = 1'b1;
+      abort_entry = plan_count;
+    end
+    else if (core_window && core_release >= 0) begin
+      if (in_ready === 1'b1) begin
+        if (cycle - core_release < SWEEP_MIN_CYCLES)
+          fail($sformatf("in_ready rose %0d cycles after the core reset was released, before the bank sweep could end",
+                         cycle - core_release));
+        core_window = 1'b0;
+        core_reset_phase = 0;
+        core_reset_end = cycle;
+      end
+      else if (cycle - core_release > SWEEP_MAX_CYCLES)
+        fatal($sformatf("in_ready still low %0d cycles after the core reset was released", cycle - core_release));
+    end
+  endfunction
+
+  // Beats of a pass go one a cycle, and each list beat that names the tile of the list beat before it costs one stall cycle.
+  // The input register cannot stall the beat that it has not yet seen, so the stall may come a few beats later, and the
+  // count starts after beat STALL_FROM to leave out the config beats at the start of the pass.
+  function automatic void take_input();
+    int count;
+
+    count = pass_beat_count[plan_beats[drive_entry]];
+    if (drive_beat == 0) begin
+      plan_first_cycle[drive_entry] = cycle;
+      entry_stalls = 0;
+      entry_steady = !random_stalls;
+    end
+    if (drive_beat > STALL_FROM) begin
+      if (offer_follows)
+        entry_stalls += cycle - last_in_cycle - 1;
+      else
+        entry_steady = 1'b0;
+    end
+    last_in_cycle = cycle;
+    if (drive_beat == count - 1 && entry_steady && count > STALL_FROM + 1)
+      check_stalls(drive_entry, entry_stalls);
+  endfunction
+
+  function automatic void check_stalls(input int entry, input int stalls);
+    int pass, fewest, most;
+    logic [135:0] beat, previous;
+
+    pass = plan_beats[entry];
+    fewest = 0;
+    most = 0;
+    for (int k = 1; k < pass_beat_count[pass]; k++) begin
+      previous = beat_mem[pass_beat_first[pass] + k - 1];
+      beat = beat_mem[pass_beat_first[pass] + k];
+      if (beat[132] && previous[132] && beat[131:128] == previous[131:128]) begin
+        if (k > STALL_FROM)
+          fewest++;
+        if (k > STALL_FROM - STALL_DELAY)
+          most++;
+      end
+    end
+    if (stalls < fewest || stalls > most)
+      fail($sformatf("%s: input stalled %0d cycles after beat %0d, expected %0d to %0d for its back-to-back list beats",
+                     plan_text(entry), stalls, STALL_FROM, fewest, most));
+    list_stalls_seen += stalls;
+  endfunction
+
+  function automatic void take_output();
+    logic [256:0] got, expected;
+    int pass, count;
+    bit was_ok, any_ok;
+
+    if (out_entry >= drive_entry) begin
+      fail($sformatf("output beat with no finished input pass outstanding (out_last %b)", out_last));
+      return;
+    end
+    if (out_beat == 0) begin
+      choice_ok[0] = 1'b1;
+      choice_ok[1] = plan_choices[out_entry] > 1;
+    end
+
+    got = {out_last, out_data};
+    was_ok = choice_ok[0] || choice_ok[1];
+    any_ok = 1'b0;
+    for (int c = 0; c < plan_choices[out_entry]; c++) begin
+      pass = plan_choice_pass[out_entry][c];
+      expected = plan_choice_alt[out_entry][c] ? alt_mem[pass_alt_first[pass] + out_beat][256:0]
+                                               : expect_mem[pass_out_first[pass] + out_beat][256:0];
+      if (choice_ok[c] && got !== expected) begin
+        choice_ok[c] = 1'b0;
+        mismatch_beat[c] = out_beat;
+        mismatch_got[c] = got;
+        mismatch_expected[c] = expected;
+      end
+      any_ok |= choice_ok[c];
+    end
+    if (was_ok && !any_ok)
+      report_mismatch(out_entry);
+
+    count = pass_out_count[plan_beats[out_entry]];
+    out_beat++;
+    if (out_last === 1'b1 || out_beat == count) begin
+      if (out_beat != count)
+        fail($sformatf("%s: out_last on beat %0d of %0d", plan_text(out_entry), out_beat - 1, count));
+      plan_match[out_entry] = choice_ok[0] ? 0 : (choice_ok[1] ? 1 : -3);
+      plan_last_cycle[out_entry] = cycle;
+      passes_drained++;
+      out_entry++;
+      out_beat = 0;
+    end
+  endfunction
+
+  function automatic void report_mismatch(input int entry);
+    int pass;
+    for (int c = 0; c < plan_choices[entry]; c++) begin
+      pass = plan_choice_pass[entry][c];
+      $display("  %s: against %s pass %0d under configuration %s, first difference at output beat %0d",
+               plan_text(entry), case_name[pass_case[pass]], pass_index[pass],
+               plan_choice_alt[entry][c] ? "B" : "A", mismatch_beat[c]);
+      for (int q = 0; q < 4; q++)
+        if (mismatch_got[c][64*q +: 64] !== mismatch_expected[c][64*q +: 64])
+          $display("    slot %0d: expected %h, got %h", 4 * mismatch_beat[c] + q,
+                   mismatch_expected[c][64*q +: 64], mismatch_got[c][64*q +: 64]);
+      if (mismatch_got[c][256] !== mismatch_expected[c][256])
+        $display("    out_last: expected %b, got %b", mismatch_expected[c][256], mismatch_got[c][256]);
+    end
+    fail($sformatf("%s: output differs from the model", plan_text(entry)));
+  endfunction
+
+  // APB MONITOR
+  int apb_reset_phase = 0;
+  int apb_reset_edges = 0;
+  int apb_release = -1;
+  bit apb_window = 1'b0;                     // the APB reset acts: apb_pready must be low
+  bit apb_checks = 1'b0;
+  logic [31:0] shadow [16];
+
+  function automatic logic [31:0] register_mask(input int index);
+    return (index >= 13) ? 32'h00FF_FFFF : 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic logic [31:0] register_default(input int index);
+    if (index < 12)
+      return 32'h6400_6400;
+    if (index == 12)
+      return 32'h67EC_0480;
+    return 32'h0;
+  endfunction
+
+  function automatic void shadow_defaults();
+    for (int r = FIRST_CONFIG; r <= LAST_CONFIG; r++)
+      shadow[r] = register_default(r);
+  endfunction
+
+  always @(negedge apb_pclk) begin
+    #(APB_SAMPLE_NS);
+    apb_cycle++;
+    if (apb_reset_phase == 0) begin
+      if (apb_presetn === 1'b0) begin
+        apb_reset_phase = 1;
+        apb_reset_edges = 0;
+        apb_release = -1;
+      end
+    end
+    else begin
+      apb_reset_edges++;
+      if (apb_presetn === 1'b1 && apb_release < 0)
+        apb_release = apb_cycle;
+      else if (apb_presetn !== 1'b1)
+        apb_release = -1;
+      if (apb_reset_edges == RESET_ACT_EDGES) begin
+        apb_window = 1'b1;
+        apb_checks = 1'b1;
+        shadow_defaults();
+      end
+      if (apb_window && apb_release >= 0 && apb_cycle >= apb_release + RESET_ACT_EDGES) begin
+        apb_window = 1'b0;
+        apb_reset_phase = 0;
+      end
+    end
+    if (apb_window && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready %b while the APB reset acts", apb_pready));
+    else if (apb_checks && apb_pready === 1'bx)
+      fail("apb_pready unknown after reset");
+  end
+
+  // APB ACCESSES
+  real apb_free_time = -1.0;                 // an access may start at once at this time
+  int commits_written = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    if ($realtime != apb_free_time)
+      @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'h0;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    #(APB_SAMPLE_NS);
+    if (apb_pready !== 1'b1)
+      fail($sformatf("apb_pready %b in the access phase at 0x%03h", apb_pready, address));
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (error === 1'bx)
+      fail($sformatf("apb_pslverr unknown at 0x%03h", address));
+    if (!write && ^read_data === 1'bx)
+      fail($sformatf("apb_prdata unknown at 0x%03h: %h", address, read_data));
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_free_time = $realtime;
+    if (write && error === 1'b0 && address[11:2] >= FIRST_CONFIG && address[11:2] <= LAST_CONFIG)
+      shadow[address[5:2]] = data & register_mask(address[5:2]);
+    if (write && error === 1'b0 && address[11:2] == 0 && data[0])
+      commits_written++;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit error_wanted = 1'b0);
+    logic [31:0] ignored;
+    logic error;
+    apb_access(1'b1, address, data, ignored, error);
+    if (error !== error_wanted)
+      fail($sformatf("write of %h to 0x%03h: pslverr %b, expected %b", data, address, error, error_wanted));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("read of 0x%03h: pslverr %b", address, error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] wanted, input bit error_wanted = 1'b0);
+    logic [31:0] data;
+    logic error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error !== error_wanted)
+      fail($sformatf("read of 0x%03h: pslverr %b, expected %b", address, error, error_wanted));
+    if (data !== wanted)
+      fail($sformatf("read of 0x%03h gave %h, expected %h", address, data, wanted));
+  endtask
+
+  task automatic check_registers();
+    for (int r = FIRST_CONFIG; r <= LAST_CONFIG; r++)
+      apb_expect(12'(4 * r), shadow[r]);
+  endtask
+
+  // Writes a case's register list, leaving out the COMMIT writes when asked to.
+  // A list stands on the defaults, so registers that it leaves alone are first returned to them.
+  task automatic apply_config(input int index, input bit alternate, input bit with_commit);
+    int base, count, register;
+    bit written [16];
+    logic [47:0] write;
+    base = alternate ? case_alt_apb_base[index] : case_apb_base[index];
+    count = alternate ? case_alt_apb_count[index] : case_apb_count[index];
+    for (int r = 0; r < 16; r++)
+      written[r] = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      register = int'(apb_mem[base + i][43:34]);
+      if (register >= FIRST_CONFIG && register <= LAST_CONFIG)
+        written[register] = 1'b1;
+    end
+    for (int r = FIRST_CONFIG; r <= LAST_CONFIG; r++)
+      if (!written[r] && shadow[r] !== register_default(r))
+        apb_write(12'(4 * r), register_default(r));
+    for (int i = 0; i < count; i++) begin
+      write = apb_mem[base + i][47:0];
+      if (write[43:32] != ADDR_COMMIT || with_commit)
+        apb_write(write[43:32], write[31:0]);
+    end
+  endtask
+
+  // The request crosses into the core a few cycles after the write, and only a pass started after that is sure to take it.
+  task automatic settle_commit();
+    repeat (4) @(negedge apb_pclk);
+  endtask
+
+  // Waits for PASSES to count the drained passes, then compares STATUS.
+  task automatic check_status(input logic [31:0] wanted, input string where);
+    logic [31:0] value;
+    int tries;
+    repeat (6) @(negedge apb_pclk);
+    tries = 0;
+    do begin
+      apb_read(ADDR_PASSES, value);
+      tries++;
+    end while (value !== 32'(passes_drained % 65536) && tries < 40);
+    if (value !== 32'(passes_drained % 65536))
+      fail($sformatf("%s: PASSES reads %0d, %0d passes drained since the core reset", where, value, passes_drained));
+    apb_read(ADDR_STATUS, value);
+    if (value !== wanted)
+      fail($sformatf("%s: STATUS reads %h, expected %h", where, value, wanted));
+  endtask
+
+  // RESETS
+  task automatic core_reset(input int low_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1'b1;
+    wait (core_reset_phase == 0);
+  endtask
+
+  // Returns where the next access has its setup phase at the edge the reset ends, and its access phase in the cycle after.
+  task automatic apb_reset(input int low_cycles);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (low_cycles) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    repeat (RESET_ACT_EDGES) @(negedge apb_pclk);
+    apb_free_time = $realtime;
+  endtask
+
+  task automatic clean_start();
+    fork
+      core_reset(6);
+      apb_reset(4);
+    join
+    commits_written = 0;
+  endtask
+
+  task automatic wait_drained();
+    wait (drive_entry == plan_count && out_entry == plan_count);
+  endtask
+
+  task automatic check_matched(input int entry, input int wanted);
+    if (plan_match[entry] != wanted)
+      fail($sformatf("%s: matched expectation %0d, expected %0d", plan_text(entry), plan_match[entry], wanted));
+  endtask
+
+  function automatic int pass_cycles(input int entry);
+    return plan_last_cycle[entry] - plan_first_cycle[entry] + 1;
+  endfunction
+
+  // RUNS OF ONE CASE
+  task automatic run_case(input string name, input bit status_each_pass, output int first_entry);
+    int index, entry;
+    load_case(name, index);
+    if (case_apb_count[index] > 0) begin
+      apply_config(index, 1'b0, 1'b1);
+      settle_commit();
+    end
+    first_entry = plan_count;
+    for (int p = 0; p < case_passes[index]; p++) begin
+      entry = plan_pass(index, p);
+      if (status_each_pass) begin
+        wait_drained();
+        check_status(pass_status[case_pass(index, p)], plan_text(entry));
+      end
+    end
+    wait_drained();
+    if (!status_each_pass)
+      check_status(pass_status[case_pass(index, case_passes[index] - 1)], plan_text(plan_count - 1));
+  endtask
+
+  task automatic test_workload();
+    int first, longest;
+    run_case("workload", 1'b0, first);
+    longest = 0;
+    for (int e = first; e < plan_count; e++) begin
+      $display("%s: %0d cycles", plan_text(e), pass_cycles(e));
+      if (pass_cycles(e) > longest)
+        longest = pass_cycles(e);
+    end
+    $display("FIGURE pass_cycles %0d", longest);
+  endtask
+
+  task automatic test_stalls();
+    int index, entry;
+    random_stalls = 1'b1;
+    load_case("workload", index);
+    apply_config(index, 1'b0, 1'b1);
+    settle_commit();
+    for (int p = 0; p < 3 && p < case_passes[index]; p++)
+      entry = plan_pass(index, p);
+    wait_drained();
+    random_stalls = 1'b0;
+    check_status(pass_status[case_pass(index, 2)], plan_text(entry));
+  endtask
+
+  task automatic test_one_bank();
+    int first;
+    run_case("one_bank", 1'b1, first);
+    clean_start();
+    run_case("one_slot", 1'b1, first);
+  endtask
+
+  task automatic test_short_lists();
+    int first;
+    run_case("short_lists", 1'b1, first);
+  endtask
+
+  task automatic test_full_tile();
+    int first;
+    run_case("full_tile", 1'b1, first);
+    $display("FIGURE full_tile_cycles %0d", pass_cycles(first));
+  endtask
+
+  task automatic test_list_b2b();
+    int first;
+    run_case("list_b2b", 1'b1, first);
+    if (list_stalls_seen == 0)
+      fail("no input stall was seen for back-to-back list beats to one tile");
+    else
+      $display("%0d stall cycles for back-to-back list beats to one tile", list_stalls_seen);
+  endtask
+
+  // A core reset lands while one pass drains and the next loads, after an odd and then an even number of commits.
+  task automatic test_core_reset();
+    int workload, defaults, entry, first;
+    load_case("workload", workload);
+    load_case("defaults", defaults);
+    for (int round = 0; round < 2; round++) begin
+      apply_config(workload, 1'b0, 1'b1);
+      settle_commit();
+      $display("core reset after %0d commits", commits_written);
+      entry = plan_pass(workload, 0);
+      void'(plan_pass(workload, 1));
+      wait (out_entry == entry && out_beat >= 40 + 80 * round && drive_entry == entry + 1 && drive_beat > 0);
+
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait (core_window);
+      first = plan_pass(defaults, 0);
+      void'(plan_pass(defaults, 1));
+      repeat (4 + round) @(negedge clk);
+      rst_n = 1'b1;
+      wait (core_reset_phase == 0);
+      if (plan_first_cycle[first] != core_reset_end)
+        fail($sformatf("first beat after the core reset taken in cycle %0d, in_ready rose in cycle %0d",
+                       plan_first_cycle[first], core_reset_end));
+      check_registers();
+      apb_expect(ADDR_COMMIT, 32'h0);
+      wait_drained();
+      check_status(pass_status[case_pass(defaults, 1)], plan_text(first + 1));
+    end
+
+    apply_config(workload, 1'b0, 1'b1);
+    settle_commit();
+    entry = plan_pass(workload, 0);
+    wait_drained();
+    check_status(pass_status[case_pass(workload, 0)], plan_text(entry));
+  endtask
+
+  // An APB reset lands with a commit of configuration B pending. The core keeps A or takes B, never the defaults.
+  task automatic test_apb_reset();
+    int index, first, either, half;
+    load_case("commit_alt", index);
+    require_commit_pair(index);
+
+    // while a pass loads
+    apply_config(index, 1'b0, 1'b1);
+    settle_commit();
+    first = plan_pass(index, 0);
+    either = plan_add(case_pass(index, 1), case_pass(index, 1), 1'b0, case_pass(index, 0), 1'b1);
+    half = pass_beat_count[case_pass(index, 0)] / 2;
+    wait (drive_entry == first && drive_beat >= half);
+    drive_hold = 1'b1;
+    apply_config(index, 1'b1, 1'b0);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_reset(3);
+    check_defaults();
+    drive_hold = 1'b0;
+    wait_drained();
+    $display("APB reset during loading: next pass ran on configuration %s", plan_match[either] == 0 ? "A" : "B");
+    recommit_and_check(index);
+
+    // while a pass drains and the next loads
+    apply_config(index, 1'b0, 1'b1);
+    apply_config(index, 1'b1, 1'b0);
+    settle_commit();
+    first = plan_pass(index, 0);
+    void'(plan_pass(index, 1));
+    wait (out_entry == first && out_beat >= 1 && drive_entry == first + 1 && drive_beat > 0);
+    out_hold = 1'b1;
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_reset(5);
+    check_defaults();
+    out_hold = 1'b0;
+    wait_drained();
+    recommit_and_check(index);
+
+    // just after a pass start takes the commit
+    apply_config(index, 1'b1, 1'b0);
+    repeat (8) @(negedge clk);
+    @(negedge apb_pclk);
+    apb_free_time = $realtime;
+    apb_write(ADDR_COMMIT, 32'h1);
+    either = plan_add(case_pass(index, 1), case_pass(index, 1), 1'b0, case_pass(index, 0), 1'b1);
+    apb_reset(4);
+    check_defaults();
+    wait_drained();
+    $display("APB reset at a pass start: the pass ran on configuration %s", plan_match[either] == 0 ? "A" : "B");
+    recommit_and_check(index);
+  endtask
+
+  // The first read after an APB reset gets a nonzero default, so that a lost access shows.
+  task automatic check_defaults();
+    check_registers();
+    apb_expect(ADDR_COMMIT, 32'h0);
+    apb_expect(ADDR_STATUS, 32'h0);
+    apb_expect(ADDR_PASSES, 32'h0);
+  endtask
+
+  task automatic recommit_and_check(input int index);
+    int entry;
+    apply_config(index, 1'b0, 1'b1);
+    settle_commit();
+    entry = plan_pass(index, 0);
+    wait_drained();
+    check_status(plan_status(entry), plan_text(entry));
+  endtask
+
+  // A commit of B written at each offset around a pass start on A. That pass matches A or B, and the one after it B.
+  task automatic test_commit_offsets();
+    int index, entry, after, taken_b;
+    real commit_time, offered;
+    load_case("commit_alt", index);
+    require_commit_pair(index);
+    taken_b = 0;
+    for (int offset = -8; offset <= 8; offset++) begin
+      apb_reset(3);
+      apply_config(index, 1'b0, 1'b1);
+      settle_commit();
+      entry = plan_pass(index, 0);
+      wait_drained();
+      apply_config(index, 1'b1, 1'b0);
+      repeat (8) @(negedge clk);
+
+      @(negedge apb_pclk);
+      apb_free_time = $realtime;
+      commit_time = $realtime + 3.0 * APB_HALF_NS;
+      fork
+        apb_write(ADDR_COMMIT, 32'h1);
+        begin
+          #(3.0 * APB_HALF_NS + (offset - 1) * period_ns);
+          entry = plan_add(case_pass(index, 1), case_pass(index, 1), 1'b0, case_pass(index, 0), 1'b1);
+          wait (drive_entry > entry || (drive_entry == entry && in_valid));
+          offered = offer_time + period_ns / 2.0 - commit_time;
+        end
+      join
+      wait_drained();
+      if (plan_match[entry] == 0)
+        after = plan_add(case_pass(index, 0), case_pass(index, 0), 1'b1);
+      else begin
+        after = plan_add(case_pass(index, 1), case_pass(index, 1), 1'b1);
+        taken_b++;
+      end
+      wait_drained();
+      $display("commit %0d cycles after the pass start: configuration %s", 100 - $rtoi(offered / period_ns + 100.5),
+               plan_match[entry] == 0 ? "A" : "B");
+      apb_expect(ADDR_COMMIT, 32'h0);
+      check_status(plan_status(after), plan_text(after));
+    end
+    $display("%0d of 17 passes took the commit at their own start", taken_b);
+  endtask
+
+  task automatic test_errors();
+    int first;
+    run_case("err_records", 1'b1, first);
+    clean_start();
+    run_case("err_overflow", 1'b1, first);
+    clean_start();
+    run_case("err_partner", 1'b1, first);
+    clean_start();
+    run_case("err_nolists", 1'b1, first);
+  endtask
+
+  // Register map, reserved bits, errors, and a second COMMIT while one is pending.
+  task automatic test_apb_access();
+    int index, entry;
+    logic [31:0] pattern;
+
+    check_defaults();
+    apb_reset(3);
+    apb_write(ADDR_SEED, 32'h00C0_FFEE);
+    check_registers();
+
+    for (int r = FIRST_CONFIG; r <= LAST_CONFIG; r++)
+      apb_write(12'(4 * r), 32'hFFFF_FFFF);
+    check_registers();
+    for (int r = FIRST_CONFIG; r <= LAST_CONFIG; r++)
+      apb_write(12'(4 * r), 32'h0);
+    check_registers();
+    for (int r = FIRST_CONFIG; r <= LAST_CONFIG; r++) begin
+      pattern = {8'(r), 8'(r * 7 + 1), 8'(r * 13 + 5), 8'(r * 29 + 3)} ^ 32'hA5C3_5A3C;
+      apb_write(12'(4 * r) | 12'(r % 4), pattern);
+    end
+    check_registers();
+    apb_expect(ADDR_REPULSION | 12'h3, shadow[FIRST_CONFIG]);
+
+    // unmapped and read-only
+    unmapped(12'h00C);
+    unmapped(12'h03C);
+    unmapped(12'h040);
+    unmapped(12'h3FC);
+    unmapped(12'h800);
+    unmapped(12'hFFC);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_PASSES, 32'hFFFF_FFFF, 1'b1);
+    apb_expect(ADDR_STATUS, 32'h0);
+    apb_expect(ADDR_PASSES, 32'h0);
+    apb_write(ADDR_COMMIT, 32'hFFFF_FFFE);
+    apb_expect(ADDR_COMMIT, 32'h0);
+    check_registers();
+
+    // second COMMIT while one is pending
+    load_case("commit_alt", index);
+    apb_reset(3);
+    apply_config(index, 1'b0, 1'b1);
+    apb_expect(ADDR_COMMIT, 32'h1);
+    apply_config(index, 1'b1, 1'b0);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_expect(ADDR_COMMIT, 32'h1);
+    check_registers();
+    settle_commit();
+    entry = plan_pass(index, 0);
+    wait_drained();
+    apb_expect(ADDR_COMMIT, 32'h0);
+    entry = plan_pass(index, 1);
+    wait_drained();
+    check_status(plan_status(entry), plan_text(entry));
+
+    // the registers written after it take effect with the next commit
+    apb_write(ADDR_COMMIT, 32'h1);
+    settle_commit();
+    entry = plan_add(case_pass(index, 0), case_pass(index, 0), 1'b1);
+    wait_drained();
+    check_status(plan_status(entry), plan_text(entry));
+    check_registers();
+  endtask
+
+  task automatic unmapped(input logic [11:0] address);
+    apb_expect(address, 32'h0, 1'b1);
+    apb_write(address, 32'hFFFF_FFFF, 1'b1);
+  endtask
+
+  task automatic test_small_pass();
+    int first;
+    run_case("small_pass", 1'b0, first);
+    for (int e = first; e < plan_count; e++)
+      $display("%s: %0d cycles", plan_text(e), pass_cycles(e));
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    shadow_defaults();
+    if (!$value$plusargs("test=%s", test_name))
+      fatal("no +test= given");
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+    clean_start();
+
+    case (test_name)
+      "workload":       test_workload();
+      "stalls":         test_stalls();
+      "one_bank":       test_one_bank();
+      "short_lists":    test_short_lists();
+      "full_tile":      test_full_tile();
+      "list_b2b":       test_list_b2b();
+      "core_reset":     test_core_reset();
+      "apb_reset":      test_apb_reset();
+      "commit_offsets": test_commit_offsets();
+      "errors":         test_errors();
+      "apb_access":     test_apb_access();
+      "small_pass":     test_small_pass();
+      default:          fatal({"unknown test ", test_name});
+    endcase
+
+    for (int e = 0; e < plan_count; e++)
+      if (plan_match[e] == -1 || plan_match[e] == -3)
+        fail($sformatf("%s did not complete with a matching output", plan_text(e)));
+    finish_run();
+  end
+
+endmodule
