@@ -1,0 +1,87 @@
+{
+  "top": "dpd_tile",
+  "files": [
+    "rtl/dpd_pkg.sv",
+    "rtl/dpd_sync.sv",
+    "rtl/dpd_reset_sync.sv",
+    "rtl/dpd_clock_gate.sv",
+    "rtl/dpd_sram_256x128.sv",
+    "rtl/dpd_sram_256x64.sv",
+    "rtl/dpd_sram_128x64_2clk.sv",
+    "rtl/dpd_rsqrt_table.sv",
+    "rtl/dpd_rsqrt.sv",
+    "rtl/dpd_pair_hash.sv",
+    "rtl/dpd_pair_pipe.sv",
+    "rtl/dpd_tile_input.sv",
+    "rtl/dpd_replay_ctrl.sv",
+    "rtl/dpd_iforce_acc.sv",
+    "rtl/dpd_req_queue.sv",
+    "rtl/dpd_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gannet_dpd_tb",
+    "files": [
+      "rtl/dpd_pkg.sv",
+      "rtl/dpd_sync.sv",
+      "rtl/dpd_reset_sync.sv",
+      "rtl/dpd_clock_gate.sv",
+      "rtl/dpd_sram_256x128.sv",
+      "rtl/dpd_sram_256x64.sv",
+      "rtl/dpd_sram_128x64_2clk.sv",
+      "rtl/dpd_distributor.sv",
+      "rtl/dpd_pass_ctrl.sv",
+      "rtl/dpd_apb_regs.sv",
+      "rtl/dpd_cdc.sv",
+      "rtl/dpd_crossbar.sv",
+      "rtl/dpd_bank_arbiter.sv",
+      "rtl/dpd_bank.sv",
+      "rtl/dpd_drain.sv",
+      "rtl/gannet_dpd.sv",
+      "rtl/models/dpd_fakeregfile_128x64_model.v",
+      "tb/gannet_dpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpd_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dpd_tile/config.mk",
+    "sdc": [
+      "constraints/dpd_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,63 @@
+include = "signoff/dpd_tile.limits.toml"
+design = "designs/dpd_tile.json"
+patience = 3
+
+[files]
+synth = "build/syn/dpd_tile/synth.v"
+def = "build/pnr/dpd_tile/final.def"
+gds = "build/pnr/dpd_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_tile.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_tile.sdc"]
+vars = { MODE = "shift" }
+
+# PORT BUDGETS, the specification's split of the period at the tile edge
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [0.0, 0.328]
+
+[[timing.port]]
+name = "acc_grant*"
+modes = ["func"]
+input_ns = [0.0, 0.234]
+
+[[timing.port]]
+name = "acc_*"
+modes = ["func"]
+output_ns = [0.0, 0.796]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.468]
+output_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.468]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"

@@ -1,0 +1,50 @@
+include = "signoff/gannet_dpd.limits.toml"
+name = "gannet_dpd-$variant"
+design = "design.json"
+patience = 4
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/syn/gannet_dpd/synth.v"
+def = "build/pnr/gannet_dpd/final.def"
+gds = "build/pnr/gannet_dpd/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gannet_dpd.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gannet_dpd.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/dpd_fakeregfile_128x64_model.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "dpd_tile"
+lef = "build/pnr/dpd_tile/dpd_tile.lef"
+gds = "build/pnr/dpd_tile/final.gds"
+lib = { slow = "build/pnr/dpd_tile/dpd_tile_slow.lib", fast = "build/pnr/dpd_tile/dpd_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "board resets, synchronized in assertion and release by dpd_reset_sync"
