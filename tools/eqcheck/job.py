@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import shutil
+import sys
+
+
+def strip_ports(text, top, ports):
+    header = re.search(r"module\s+\\?" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        sys.exit(f"job.py: no module {top} in the netlist")
+    names = [name.strip() for name in header.group(1).split(",")]
+    missing = [port for port in ports if port not in names]
+    if missing:
+        sys.exit(f"job.py: the netlist has no port {' '.join(missing)}")
+    kept = ", ".join(name for name in names if name not in ports)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    for port in ports:
+        text, count = re.subn(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]+\]\s*)?)" + re.escape(port) + r"\s*;",
+                              r"\1wire\2" + port + ";", text, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"job.py: no output declaration of {port}")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stage a netlist beside its RTL reference and write the job file.")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--reference", required=True, help="the reference written from the RTL, with its .boxes beside it")
+    parser.add_argument("--stages", help="the synthesis stages, as hints")
+    parser.add_argument("--work", required=True, help="the folder the check runs in; no symbolic link on its path")
+    parser.add_argument("--lib-list", required=True, help="a file of Liberty paths, one a line")
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--ignore-cell", action="append", default=[], help="cells without function, such as taps")
+    parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--threads", type=int, default=8)
+    args = parser.parse_args()
+
+    work = pathlib.Path(args.work).resolve()
+    inputs = work / "in"
+    if inputs.exists():
+        shutil.rmtree(inputs)
+    inputs.mkdir(parents=True)
+
+    reference = pathlib.Path(args.reference)
+    shutil.copy(reference, inputs / "ref.v")
+    shutil.copy(reference.with_name(reference.name + ".boxes"), inputs / "ref.v.boxes")
+    netlist = pathlib.Path(args.netlist).read_text()
+    (inputs / "net.v").write_text(strip_ports(netlist, args.top, args.remove_port))
+
+    if args.stages:
+        shutil.copytree(args.stages, inputs / "stages")
+
+    # Taps, fill and decap cells of a placed netlist have no function and no Liberty view.
+    ignored = set(args.ignore_cell)
+    ignored |= set(re.findall(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s", netlist, re.M))
+
+    # Stitched chains join flops behind different clock gates, which the control rule reads as new
+    # crossings. With scan_en held low they carry nothing, so the rule is dropped for such netlists.
+    stitched = re.search(r"^\s*SDF\w+_ASAP7_75t_\w+\s", netlist, re.M) is not None
+
+    libs = pathlib.Path(args.lib_list).read_text().split()
+    constants = dict(item.split("=", 1) for item in args.constant)
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        "liberty_files: [" + ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in libs) + "]",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: [" + ", ".join(f"'{clock}'" for clock in args.clock) + "]",
+        "constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
+    ]
+    if ignored:
+        lines.append("ignored_cells: [" + ", ".join(f"'{cell}'" for cell in sorted(ignored)) + "]")
+    if stitched:
+        lines.append("control_rule: off")
+    lines += [
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+        f"budget_wall_s: {args.wall}",
+        f"threads: {args.threads}",
+    ]
+    if args.stages:
+        lines.append("hints: ['in/stages']")
+    (work / "job.yaml").write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()

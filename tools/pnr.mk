@@ -1,0 +1,158 @@
+# PLACE AND ROUTE SETTINGS
+PNR_EXE      ?= $(shell command -v laypnr)
+PNR_THREADS  ?= 8
+PNR_FLOW     ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+PNR_BUILD    ?= $(CURDIR)/build/pnr
+
+# DFFHQx4 has no scan twin. The SDFH drives stay free, so that repair can size
+# the port registers, but the falling-edge SDFL never replaces them.
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+
+TILE_NETLIST ?= build/syn/dpd_tile/synth.v
+TILE_SDC     ?= constraints/dpd_tile.sdc
+TOP_NETLIST  ?= build/syn/gannet_dpd/synth.v
+TOP_SDC      ?= constraints/gannet_dpd.sdc
+
+TILE_WORK    := $(PNR_BUILD)/dpd_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/dpd_tile/base
+TOP_WORK     := $(PNR_BUILD)/gannet_dpd
+TOP_RESULTS  := $(TOP_WORK)/results/asap7/gannet_dpd/base
+TILE_VIEWS   := $(PNR_BUILD)/dpd_tile_views
+TILE_M6_BAND := $(shell sed -n 's/^export TILE_M6_BAND *= *//p' flow/dpd_tile/config.mk)
+
+# One call of the flow for a level: $(1) level, $(2) work folder, $(3) netlist, $(4) SDC.
+# The netlist and SDC are copied in by these rules, and -o keeps the flow
+# from running its own synthesis over them. Since -o also hides their dates
+# from the flow, a new netlist or SDC clears every later stage.
+pnr_flow = $(MAKE) --no-print-directory -f $(PNR_FLOW)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  FLOW_HOME=$(PNR_FLOW) WORK_HOME=$(2) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  SDC_FILE=$(abspath $(4)) SDC_ORIGINAL=$(abspath $(4)) DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  PROJECT_DIR=$(CURDIR) TILE_VIEWS=$(TILE_VIEWS) \
+  -o $(2)/results/asap7/$(1)/base/1_2_yosys.v \
+  -o $(2)/results/asap7/$(1)/base/1_2_yosys.sdc
+
+# Stages rerun from the one whose scripts or settings changed.
+# $(1) results folder, $(2) level.
+define pnr_restarts
+$(1)/.from_floorplan: flow/$(2)/config.mk $(wildcard flow/$(2)/floorplan.tcl flow/$(2)/pins.tcl) flow/common/scan_swap.tcl
+	mkdir -p $(1)
+	rm -f $(1)/2_*.odb $(1)/2_*.sdc $(1)/3_*
+	touch $$@
+$(1)/.from_pdn: flow/$(2)/pdn.tcl flow/common/check_supply.tcl
+	mkdir -p $(1)
+	rm -f $(1)/2_4_*.odb $(1)/2_floorplan.* $(1)/3_*
+	touch $$@
+$(1)/.from_place: flow/common/scan_stitch.tcl $(wildcard flow/$(2)/spares.tcl)
+	mkdir -p $(1)
+	rm -f $(1)/3_*
+	touch $$@
+$(1)/.from_resize: flow/common/repair_place.tcl
+	mkdir -p $(1)
+	rm -f $(1)/3_4_* $(1)/3_5_* $(1)/3_place.*
+	touch $$@
+$(1)/.from_detail: flow/common/check_place.tcl
+	mkdir -p $(1)
+	rm -f $(1)/3_5_* $(1)/3_place.*
+	touch $$@
+endef
+$(eval $(call pnr_restarts,$(TILE_RESULTS),dpd_tile))
+$(eval $(call pnr_restarts,$(TOP_RESULTS),gannet_dpd))
+TILE_RESTARTS := $(addprefix $(TILE_RESULTS)/.from_,floorplan pdn place resize detail)
+TOP_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,floorplan pdn place resize detail)
+
+.PHONY: pnr-check-tools tile-floorplan tile-place tile-abstract tile-pnr-ci \
+        top-floorplan top-place check-floorplan-bad pnr-clean
+
+pnr-check-tools:
+	@test -n "$(PNR_EXE)" -a -x "$(PNR_EXE)" || { echo "laypnr not found"; exit 1; }
+	@test -f $(PNR_FLOW)/Makefile || { echo "flow scripts not found in $(PNR_FLOW)"; exit 1; }
+
+# TILE
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) | pnr-check-tools
+	@test -f $(TILE_NETLIST) || { echo "tile netlist $(TILE_NETLIST) missing"; exit 1; }
+	mkdir -p $(TILE_RESULTS)
+	rm -f $(TILE_RESULTS)/1_synth.* $(TILE_RESULTS)/[2-6]_*
+	cp $(TILE_NETLIST) $@
+
+$(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
+	mkdir -p $(TILE_RESULTS)
+	rm -f $(TILE_RESULTS)/1_synth.* $(TILE_RESULTS)/[2-6]_*
+	cp $(TILE_SDC) $@
+
+tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_RESTARTS)
+	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) floorplan
+
+tile-place: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_RESTARTS)
+	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) place
+	python3 scripts/check_floorplan.py dpd_tile $(TILE_RESULTS)/3_place.def
+
+# CI runs this one: the tile through placement and its checks.
+tile-pnr-ci: check-floorplan-bad tile-place
+
+# The tile's abstract for the top: a LEF, and a Liberty view of the placed tile
+# for each corner, each written in a session of its own.
+tile-abstract: $(TILE_RESULTS)/3_place.odb
+	mkdir -p $(TILE_VIEWS)
+	grep -v '^ *set_driving_cell' $(TILE_SDC) > $(TILE_VIEWS)/dpd_tile_views.sdc
+	set -e; for corner in slow fast; do \
+	  libs=$$($(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) \
+	    print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*LIB_FILES: //p'); \
+	  test -n "$$libs"; \
+	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEWS_DIR=$(TILE_VIEWS) \
+	  VIEW_SDC=$(TILE_VIEWS)/dpd_tile_views.sdc RESULTS_DIR=$(TILE_RESULTS) \
+	  PLATFORM_DIR=$(PNR_FLOW)/platforms/asap7 TILE_M6_BAND=$(TILE_M6_BAND) \
+	  $(PNR_EXE) -threads $(PNR_THREADS) -exit $(CURDIR)/flow/dpd_tile/abstract.tcl \
+	    > $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(TILE_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	done
+	test -s $(TILE_VIEWS)/dpd_tile.lef -a -s $(TILE_VIEWS)/dpd_tile_slow.lib -a -s $(TILE_VIEWS)/dpd_tile_fast.lib
+	python3 scripts/check_floorplan.py dpd_tile --abstract $(TILE_VIEWS)/dpd_tile.lef
+
+# TOP
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) | pnr-check-tools
+	@test -f $(TOP_NETLIST) || { echo "top netlist $(TOP_NETLIST) missing"; exit 1; }
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
+	cp $(TOP_NETLIST) $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
+	cp $(TOP_SDC) $@
+
+TOP_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESTARTS) \
+              $(TILE_VIEWS)/dpd_tile.lef $(TILE_VIEWS)/dpd_tile_slow.lib $(TILE_VIEWS)/dpd_tile_fast.lib
+
+$(TILE_VIEWS)/dpd_tile.lef $(TILE_VIEWS)/dpd_tile_slow.lib $(TILE_VIEWS)/dpd_tile_fast.lib:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-place tile-abstract
+
+top-floorplan: $(TOP_INPUTS)
+	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) floorplan
+
+top-place: $(TOP_INPUTS)
+	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) place
+	python3 scripts/check_floorplan.py gannet_dpd $(TOP_RESULTS)/3_place.def \
+	  --lef $(TILE_VIEWS)/dpd_tile.lef
+
+# The floorplan check must fail on its bad cases, each for the reasons listed.
+BAD_FLOORPLAN_FAILS := utilization keep-outs "pin sides" "clock at middle" "west record macro" \
+                       "M6 band" "M6 band blockage" "flops scanned" "chains traced" "chains complete"
+BAD_ABSTRACT_FAILS  := "abstract M6 tracks" "abstract M6 band" "abstract obstructions" "abstract supply pins"
+
+check-floorplan-bad:
+	mkdir -p $(PNR_BUILD)
+	! python3 scripts/check_floorplan.py dpd_tile tests/cases/dpd_tile_bad_floorplan.def \
+	  > $(PNR_BUILD)/bad_floorplan.txt
+	! python3 scripts/check_floorplan.py dpd_tile --abstract tests/cases/dpd_tile_bad_abstract.lef \
+	  > $(PNR_BUILD)/bad_abstract.txt
+	for item in $(BAD_FLOORPLAN_FAILS); do \
+	  grep -q "^FAIL $$item:" $(PNR_BUILD)/bad_floorplan.txt || { echo "bad floorplan passed $$item"; exit 1; }; \
+	done
+	for item in $(BAD_ABSTRACT_FAILS); do \
+	  grep -q "^FAIL $$item:" $(PNR_BUILD)/bad_abstract.txt || { echo "bad abstract passed $$item"; exit 1; }; \
+	done
+	@echo "floorplan check fails on both bad cases as expected"
+
+pnr-clean:
+	rm -rf $(TILE_WORK) $(TOP_WORK) $(TILE_VIEWS)
