@@ -1,0 +1,164 @@
+# MODE
+# The sign-off names the mode in MODE (func or shift). Synthesis and the flow read this file without it.
+if {![info exists ::MODE]} {
+  set ::MODE func
+}
+if {$::MODE ni {func shift}} {
+  error "gannet_dpd.sdc: unknown MODE $::MODE"
+}
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank macros have only a typical view. Their arcs take the kit's own SS/TT and FF/TT cell ratios in
+# place of the minimum 10%, so every figure on a bank path is an estimate.
+set_timing_derate -early 0.72 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.45 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# SCAN CHAINS
+# The last chain holds the APB domain and runs on apb_pclk. The others run on clk.
+set apb_chain 39
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+
+# FUNCTIONAL MODE
+if {$::MODE eq "func"} {
+  # CLOCKS
+  set clk_period 937.5
+  create_clock -name clk -period $clk_period [get_ports clk]
+  set apb_period 10000
+  create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
+  set_clock_uncertainty -setup 28 [get_clocks {clk apb_pclk}]
+  set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
+
+  # CASE ANALYSIS
+  # Functional mode holds the scan enable low.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode holds the test mode low, which also takes out the reset bypass.
+  set_case_analysis 0 [get_ports test_mode]
+  # Scan data are held in functional mode, so no path from scan_in is timed at the core period.
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+
+  set outside [at_mean_arrival clk]
+  set apb_outside [at_mean_arrival apb_pclk]
+
+  # PARTICLE INPUT
+  set particle_in [get_ports {in_valid in_data[*] in_mask[*] in_list in_last}]
+  set_input_delay {*}$outside -max 375 $particle_in
+  set_input_delay {*}$outside -min 0 $particle_in
+  set_output_delay {*}$outside -max 375 [get_ports in_ready]
+  set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+  # FORCE OUTPUT
+  set force_out [get_ports {out_valid out_data[*] out_last}]
+  set_output_delay {*}$outside -max 469 $force_out
+  set_output_delay {*}$outside -min 0 $force_out
+  set_input_delay {*}$outside -max 469 [get_ports out_ready]
+  set_input_delay {*}$outside -min 0 [get_ports out_ready]
+
+  # APB
+  set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+  set_input_delay {*}$apb_outside -max 4500 $apb_in
+  set_input_delay {*}$apb_outside -min 0 $apb_in
+
+  set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+  set_output_delay {*}$apb_outside -max 4500 $apb_out
+  set_output_delay {*}$apb_outside -min 0 $apb_out
+
+  # SCAN
+  # A tile's scan_out may take half the period inside the tile, so the top leaves a quarter outside.
+  set_output_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports $core_scan_out]
+  set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+  set_output_delay {*}$apb_outside -max 4500 [get_ports "scan_out\[$apb_chain\]"]
+  set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
+
+  # RESETS
+  # rst_n is asserted asynchronously and reaches only the first stage of the core reset synchronizer in
+  # this mode. Its release must land within one core period, and it has no hold relation to clk.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+
+  # apb_presetn is asserted asynchronously and reaches only the first stage of the APB reset
+  # synchronizer. Its release must land within one APB period, and it has no hold relation to apb_pclk.
+  set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]
+  set_false_path -hold -from [get_ports apb_presetn]
+
+  # CLOCK CROSSINGS
+  # From apb_pclk to clk cross the commit request and the commit holding registers. The core copies the
+  # holding registers only after the request has passed its two-flop synchronizer, so the data must
+  # settle within one core period. The clocks are asynchronous, so no hold check applies.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+  # From clk to apb_pclk cross the commit acknowledge and the status snapshot. The snapshot is held
+  # until its request has passed the two-flop synchronizer on apb_pclk, so the data must settle within
+  # one APB period. The clocks are asynchronous, so no hold check applies.
+  set_max_delay $apb_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+}
+
+# SCAN SHIFT MODE
+if {$::MODE eq "shift"} {
+  # CLOCKS
+  set clk_period 10000
+  create_clock -name clk -period $clk_period [get_ports clk]
+  set apb_period 10000
+  create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
+  set_clock_uncertainty -setup 28 [get_clocks {clk apb_pclk}]
+  set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
+
+  # CASE ANALYSIS
+  # Scan shift holds the scan enable high.
+  set_case_analysis 1 [get_ports scan_en]
+  # Scan shift holds the test mode high, so both resets bypass their synchronizers and act as
+  # synchronous inputs of their domains.
+  set_case_analysis 1 [get_ports test_mode]
+
+  set outside [at_mean_arrival clk]
+  set apb_outside [at_mean_arrival apb_pclk]
+
+  # CORE PORTS
+  set core_in [get_ports [list rst_n in_valid {in_data[*]} {in_mask[*]} in_list in_last out_ready {*}$core_scan_in]]
+  set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $core_in
+  set_input_delay {*}$outside -min 0 $core_in
+
+  set core_out [get_ports [list in_ready out_valid {out_data[*]} out_last {*}$core_scan_out]]
+  set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $core_out
+  set_output_delay {*}$outside -min 0 $core_out
+
+  # APB PORTS
+  set apb_in [get_ports [list apb_presetn apb_psel apb_penable apb_pwrite {apb_paddr[*]} {apb_pwdata[*]} \
+    "scan_in\[$apb_chain\]"]]
+  set_input_delay {*}$apb_outside -max [expr {0.5 * $apb_period}] $apb_in
+  set_input_delay {*}$apb_outside -min 0 $apb_in
+
+  set apb_out [get_ports [list {apb_prdata[*]} apb_pready apb_pslverr "scan_out\[$apb_chain\]"]]
+  set_output_delay {*}$apb_outside -max [expr {0.5 * $apb_period}] $apb_out
+  set_output_delay {*}$apb_outside -min 0 $apb_out
+
+  # CLOCK CROSSINGS
+  # From apb_pclk to clk cross the commit request and the commit holding registers. The core copies the
+  # holding registers only after the request has passed its two-flop synchronizer, so the data must
+  # settle within one core period. The clocks are asynchronous, so no hold check applies.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+  # From clk to apb_pclk cross the commit acknowledge and the status snapshot. The snapshot is held
+  # until its request has passed the two-flop synchronizer on apb_pclk, so the data must settle within
+  # one APB period. The clocks are asynchronous, so no hold check applies.
+  set_max_delay $apb_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+}

@@ -1,0 +1,65 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = dpd_tile
+export DESIGN_NICKNAME = dpd_tile
+
+TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW_DIR := $(abspath $(TILE_FLOW_DIR)/../common)
+PROJECT_DIR ?= $(abspath $(TILE_FLOW_DIR)/../..)
+
+# INPUTS
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/dpd_tile.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# LIBRARIES AND CORNERS
+# LVT first, so that flops, clock buffers, taps and fill come from it.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The first synthesis gives 7,885 um2 of cells (LEF area, 53,720 cells) and the
+# macros 3,511 um2 (two 16.72 x 84.0, one 16.72 x 42.0). At 50% the core is
+# 22,792 um2, which at 1.3:1 is 172.1 x 132.4 um: 3,187 sites by 490 rows, or
+# 172.098 x 132.3. A 1.08 um margin makes the die 174.258 x 134.46 (1.30:1).
+# The scan swap then adds about 725 um2, so placement starts near 53%.
+export DIE_AREA  = 0 0 174.258 134.46
+export CORE_AREA = 1.08 1.08 173.178 133.38
+
+# The third of the die along the port edge carries no M6 of the tile. It
+# starts 0.5 um below two thirds of the height (89.64 um), so that the top
+# keeps a third of the M6 tracks after spacing to the tile's last wire.
+export TILE_M6_BAND = 89.14
+
+export MACRO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(TILE_FLOW_DIR)/pins.tcl
+export PDN_TCL             = $(TILE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(COMMON_FLOW_DIR)/check_supply.tcl
+
+# SCAN
+# Flops inside dpd_sync instances keep their plain masters. Chains are given
+# as clock root and scan port numbers.
+export SCAN_EXCLUDE = *_sync.*
+export SCAN_CHAINS  = clk:0-7
+
+# PINS AND ROUTING
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+export PLACE_PINS_ARGS   = -min_distance 4 -min_distance_in_tracks
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.60
+export TNS_END_PERCENT               = 100
+export HOLD_SLACK_MARGIN             = 0.010
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL               = $(COMMON_FLOW_DIR)/repair_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/check_place.tcl
