@@ -48,12 +48,14 @@ A pass is an optional list phase followed by a record phase.
 * A record beat has `in_list` = 0. `in_mask` names the importing tiles (any subset, zero included), and bits 127:118 of `in_data` are zero. The beat's slot is its position among the record beats of the pass, from 0.
 * `in_last` = 1 marks the last record beat. The next beat belongs to the next pass.
 
-`in_ready` is low:
+`in_ready` comes from the distributor's two-entry input buffer, so it falls a cycle or two after its cause and stays low for as long as the buffer is full. It is low:
 
 * from the cycle in which a core reset acts until the bank sweep after it is over,
-* for three cycles at the start of each pass, while the config beats go to the tiles,
-* after the beat with `in_last`, until the next pass may start (the previous pass's drain has started),
-* for a cycle when a list beat follows a list beat that named the same tile.
+* for a few cycles at the start of each pass, while the three config beats go to the tiles,
+* after the beat with `in_last`, until the end-of-records beat has gone and the next pass may start (the previous pass's drain has started),
+* when a list beat follows a list beat that named the same tile, since each tile takes at most one list beat every other cycle.
+
+The source must not rely on the length of these stalls, only on the handshake.
 
 List beats to one tile may come back to back. Each is taken and stored, at most one every other cycle.
 

@@ -145,7 +145,7 @@ The tile raises `ctl_done` once the pass's end-of-records beat has arrived, ever
 Crossbar and banks
 ------------------
 
-Each lane presents at most one request a cycle. Each bank arbiter decodes `slot[2:0]`, picks one requesting lane by round robin (the lane after the last winner has first priority), and captures its slot and force at the clock edge. The eight arbiters' grants for a lane are ORed and registered in the spine, and the grant reaches the tile pin in the next cycle.
+Each lane presents at most one request a cycle. Each bank arbiter decodes `slot[2:0]`, picks one requesting lane by round robin (the lane after the last winner has first priority) and registers the winner. The crossbar registers every lane's slot and force at the same edge, and the winner's are selected behind those registers, which keeps the wide select off the request-to-grant path. The eight arbiters' grants for a lane are ORed and registered in the spine, and the grant reaches the tile pin in the next cycle.
 
 Each bank accepts one update a cycle. Its pipeline reads the slot, adds the force and writes the sum two cycles after the capture. A later update to the same slot takes the sum from the pipeline registers, so back-to-back updates to one slot are exact and the macro's read-during-write value is never used.
 

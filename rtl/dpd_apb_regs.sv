@@ -99,29 +99,34 @@ module dpd_apb_regs (
   end
 
   // READ AND ERROR
-  logic mapped;
-  logic read_only;
+  // The response is registered in the setup phase, so the access phase starts from a flop and the
+  // address decode stays off the port-to-port path between the two 4.5 ns budgets.
+  logic        mapped;
+  logic        read_only;
+  logic [31:0] read_value;
+  logic        setup;
+  logic        error_q;
 
   always_comb begin
-    prdata    = '0;
-    mapped    = 1'b1;
-    read_only = 1'b0;
+    read_value = '0;
+    mapped     = 1'b1;
+    read_only  = 1'b0;
     case (word)
-      WORD_COMMIT:      prdata = {31'd0, commit_pending};
+      WORD_COMMIT:      read_value = {31'd0, commit_pending};
       WORD_STATUS: begin
-        prdata    = {15'd0, status};
-        read_only = 1'b1;
+        read_value = {15'd0, status};
+        read_only  = 1'b1;
       end
       WORD_PASSES: begin
-        prdata    = {16'd0, passes};
-        read_only = 1'b1;
+        read_value = {16'd0, passes};
+        read_only  = 1'b1;
       end
-      WORD_DISSIPATION: prdata = dissipation;
-      WORD_SEED:        prdata = {8'd0, seed};
-      WORD_STEP_BASE:   prdata = {8'd0, step_base};
+      WORD_DISSIPATION: read_value = dissipation;
+      WORD_SEED:        read_value = {8'd0, seed};
+      WORD_STEP_BASE:   read_value = {8'd0, step_base};
       default: begin
         if (word >= WORD_REPULSION && word < WORD_REPULSION + 10'd8) begin
-          prdata = repulsion[3'(word - WORD_REPULSION)];
+          read_value = repulsion[3'(word - WORD_REPULSION)];
         end else begin
           mapped = 1'b0;
         end
@@ -129,6 +134,18 @@ module dpd_apb_regs (
     endcase
   end
 
-  assign pslverr = access & (~mapped | (pwrite & read_only));
+  assign setup = psel & ~penable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prdata  <= '0;
+      error_q <= 1'b0;
+    end else if (setup) begin
+      prdata  <= read_value;
+      error_q <= ~mapped | (pwrite & read_only);
+    end
+  end
+
+  assign pslverr = access & error_q;
 
 endmodule

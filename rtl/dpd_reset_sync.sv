@@ -20,7 +20,11 @@ module dpd_reset_sync (
     rst_q <= ~stage2_n;
   end
 
-  // Scan takes the reset straight from the pin.
-  assign rst = test_mode ? ~rst_n_in : rst_q;
+  // Scan takes the reset straight from the pin. The bypass term is kept apart so that synthesis
+  // cannot fold it into the functional reset, where test_mode = 0 would no longer cut the pin's path.
+  (* keep *) logic bypass;
+
+  assign bypass = test_mode & ~rst_n_in;
+  assign rst    = bypass | (~test_mode & rst_q);
 
 endmodule

@@ -50,6 +50,17 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.468]
 
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "fakeram_256x128"
 

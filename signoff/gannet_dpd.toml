@@ -21,6 +21,18 @@ name = "shift"
 sdc = ["constraints/gannet_dpd.sdc"]
 vars = { MODE = "shift" }
 
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.234]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/dpd_fakeregfile_128x64_model.v"]

@@ -1,0 +1,64 @@
+# Gannet-DPD build and check targets. Every result is rebuilt from committed files into build/.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+PYTHON      ?= python3
+JOBS        ?= 8
+BUILD       := build
+
+.PHONY: all ci model-check cases sim signoff-function signoff-mutants early floorplan-check \
+        reset-ports-check signoff clean
+
+all: ci
+
+# REFERENCE MODEL AND CASES
+model-check:
+	$(PYTHON) -m pytest -q model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# QUICK BENCH RUNS IN VERILATOR
+# The kit's fakeram models OR each write into the old word; a run-time copy writes the data instead.
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+SIM_DIR     := $(BUILD)/sim
+RTL_FILES   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TB_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+$(SIM_DIR)/models/%.v: $(KIT_VERILOG)/%.v
+	mkdir -p $(@D)
+	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $< > $@
+	grep -q '<= wd_in;' $@
+
+$(SIM_DIR)/obj/bench: $(RTL_FILES) $(TB_FILES) rtl/models/dpd_fakeregfile_128x64_model.v \
+                      $(SIM_DIR)/models/fakeram_256x128.v $(SIM_DIR)/models/fakeram_256x64.v
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(SIM_DIR)/obj \
+	  --top-module gannet_dpd_tb -o bench $(RTL_FILES) rtl/models/dpd_fakeregfile_128x64_model.v \
+	  $(SIM_DIR)/models/fakeram_256x128.v $(SIM_DIR)/models/fakeram_256x64.v \
+	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_FILES) > $(SIM_DIR)/build.log 2>&1
+
+sim: $(SIM_DIR)/obj/bench
+	mkdir -p $(SIM_DIR)/logs
+	failed=0; while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  timeout 120 $(SIM_DIR)/obj/bench $$args +period_ns=0.9375 > $(SIM_DIR)/logs/$$name.log 2>&1 || true; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/logs/$$name.log | tail -1); \
+	  echo "$$name: $${verdict:-no verdict} $$(grep '^FIGURE' $(SIM_DIR)/logs/$$name.log | tr '\n' ' ')"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done < tb/runs.txt; [ $$failed = 0 ]
+
+# FUNCTION: DESIGN, BENCH AND MUTANTS THROUGH THE SIGN-OFF
+signoff-function:
+	signoff run signoff/gannet_dpd.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function-top
+	signoff run signoff/dpd_tile.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function-tile
+
+signoff-mutants:
+	signoff run signoff/gannet_dpd.toml -j $(JOBS) --only mutants --out $(BUILD)/signoff/mutants-top
+
+# TOOL-SPECIFIC STEPS: SYNTHESIS, EQUIVALENCE, PLACE AND ROUTE
+include tools/synth.mk
+include tools/pnr.mk
+
+clean:
+	rm -rf $(BUILD)/*

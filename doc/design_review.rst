@@ -1,0 +1,94 @@
+Gannet-DPD design review
+========================
+
+The plan was reviewed before design work from the requirements and the plan alone, once for each kind of failure: ordinary operation, limits with errors and mode changes, and the budgets. A second reading of the plan and the requirements added R-1 to R-4. Each case below is covered by the test or run named in its last column, and the column says where a cover is still missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A lane presents slot 37 in cycle 100 and wins. The grant reaches the tile's port flop at edge 102, too late for the request loaded at that edge, so a two-cycle retry either adds the force twice or drops a loser. Waiting for the grant halves a lane's rate (3,100 to 3,900 cycles a pass).
+     - Serious
+     - Three holding registers a lane, presented in rotation (cycle mod 3) and retried three cycles after a loss. The grant is ORed over the eight arbiters before the spine's grant flop. `ctl_done` follows the last registered grant.
+     - Bench run one_bank (every lane at one bank, then at one slot, bit for bit against the model), and an assertion in `dpd_req_queue` that a request is never presented while its grant is pending.
+   * - DR-2
+     - A tile's 214 list words come as 107 back-to-back beats. The single-port list macro writes one word a cycle and loses half. Throttling every list beat makes a rebuild pass 3,126 cycles.
+     - Serious
+     - A one-word holding register in the tile. The host rotates list beats over the tiles, and the distributor stalls a cycle when two list beats in a row name one tile. The target covers every pass.
+     - Rebuild passes in the workload run (`FIGURE pass_cycles` is the longest pass of any kind), and bench run list_b2b (the stall and intact lists).
+   * - DR-3
+     - Head-of-line blocking limits a lane to about 0.59 updates a cycle. With one tile at its 1,872-partner capacity a pass reached about 2,850 cycles.
+     - Serious
+     - A pair waits only for its own two records, so replay runs behind the record phase. Totals alternate over the lanes. The budget uses 0.59.
+     - `FIGURE pass_cycles` of the workload run, and bench run full_tile, which prints `FIGURE full_tile_cycles`.
+   * - DR-4
+     - A run of i with two partners each adds a total every two cycles. A credit that counted pairs only let a 32-entry queue reach 34 or 35 entries.
+     - Moderate
+     - The replay credit counts every entry that can still land in a queue, totals included.
+     - Bench run short_lists (one- and two-partner lists at one bank, against the model).
+   * - DR-5
+     - A commit toggle returns to 0 on an APB reset after an odd number of commits, and the core sees a commit of the defaults. A core reset alone does the same with uncommitted writes.
+     - Serious
+     - A four-phase request and acknowledge. An APB reset clears only the request. A core reset restores the default configuration in the core until the next commit.
+     - Bench runs core_reset and apb_reset, each after an odd and an even number of commits, followed by passes against the model.
+   * - DR-6
+     - `rst_n` falls while records stream in, and `in_ready` stays high to the next edge, so the source counts a beat that the distributor drops. `out_valid` and `apb_pready` behave the same way.
+     - Moderate
+     - Each handshake output is gated by its domain's registered reset (see R-2). Clock-gate enables are forced on during reset.
+     - Bench runs core_reset and apb_reset: an assertion that no transfer completes while the domain's reset acts, and an access in the first cycle after it ends.
+   * - DR-7
+     - A commit that reaches the core between config beats 0 and 1 gives the tiles a mixed parameter set.
+     - Moderate
+     - The core takes a commit only at a pass start, before the config beats, and it applies from that pass on.
+     - Bench run commit_offsets (a commit at each cycle offset around a pass start, each pass against configuration A or B, never a mixture).
+   * - DR-8
+     - The macros have a typical view only. A 218 ps read derated by 10% is about 300 ps at SS, so macro paths show 60 to 100 ps of slack that does not exist.
+     - Minor
+     - The constraints derate macro arcs late by 1.45 and early by 0.72. Figures on macro paths are estimates.
+     - The constraints of both levels and the sign-off timing reports.
+   * - DR-9
+     - Stock M6 straps inside the tile's band leave about 29% of the tile's M6 to the top, not a third.
+     - Minor
+     - No tile shape in the band, straps included.
+     - The floorplan check script, which measures the free M6 tracks from the placed tile.
+   * - DR-10
+     - A bank writes an update three edges after capture, while `ctl_done` follows the registered grant two edges after capture. A drain started on `ctl_done` alone can read a slot before its last write.
+     - Minor
+     - The drain starts when every `ctl_done` is high and every bank pipeline is empty.
+     - Bench run one_bank, whose one-slot pass aims every update at the first slot drained.
+   * - DR-11
+     - The drain's clock gate is closed through reset, so its flops never see a reset edge and `out_valid` is unknown after reset.
+     - Moderate
+     - Every clock-gate enable is forced on while its domain is in reset, inside `dpd_clock_gate`.
+     - The four-state reset simulation (no control output unknown after reset) and the reset runs of DR-6.
+   * - DR-12
+     - Two models under one macro name can disagree, and the kit's fakeregfile_128x64 model has pins that do not match its LEF.
+     - Minor
+     - The kit's models for the two fakerams, and the project's own model of the register file under its own file name.
+     - `signoff run --only design,bench` and the sign-off's macros check.
+   * - R-1
+     - A commit is pending during a pass and an APB reset clears the request and the registers. The core's synchronizer still shows the request for about two core cycles, and a pass start in that window copies defaults or a mixture.
+     - Serious
+     - The APB side copies the registers into commit holding registers when COMMIT is written. The APB reset leaves them alone, and they change only while request and acknowledge are both low.
+     - Bench run apb_reset, which resets the APB domain at each offset around a pass start with a commit pending, and checks every pass against the old or the committed configuration.
+   * - R-2
+     - `rst_n` falls 20 ps before a `clk` edge. Gating `in_ready` and `out_valid` by the raw reset changes them inside the neighbours' setup window, for no gain, since the functional flops reset on a clock edge.
+     - Moderate
+     - `dpd_reset_sync` synchronizes assertion as well as release. The same registered reset drives the synchronous resets and the port gating, so the ports close in the cycle before the edge that resets the logic.
+     - The reset-port timing script, which finds no combinational path from `rst_n` or `apb_presetn` to a port, and bench runs core_reset and apb_reset.
+   * - R-3
+     - Tile 2 receives 200 records, its stored list names partner 220, and the beat with `in_last` imports only into tile 0. Tile 2 never learns that the record phase is over, and the engine hangs.
+     - Serious
+     - The distributor sends an end-of-records beat (`rec_kind` = 3) to all four tiles after the beat with `in_last`. After it, a tile drops and flags every pair whose i or partner is at or above its received count.
+     - Bench run errors, case err_partner.
+   * - R-4
+     - Pass B of 40 records loads while pass A drains. When `ctl_start` rises for B, the tiles' `ctl_done` from A is still high for a few cycles, so the drain for B starts at once and B's updates are added to pass C.
+     - Serious
+     - `ctl_start` and `ctl_done` form a four-phase handshake. `ctl_start` rises only when every `ctl_done` is low, and falls once every `ctl_done` is high.
+     - Bench run small_pass.
