@@ -46,7 +46,7 @@ package dpd_pkg;
   localparam int BANKS          = 8;
   localparam int TILE_RECORDS   = 256;
   localparam int PASS_RECORDS   = 1024;
-  localparam int QUEUE_DEPTH    = 32;
+  localparam int QUEUE_DEPTH    = 16;
   localparam int PIPE_LATENCY   = 10;   // cycles from a pair's input to its output in dpd_pair_pipe
 
 endpackage

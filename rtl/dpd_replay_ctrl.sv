@@ -113,7 +113,9 @@ module dpd_replay_ctrl #(
 
   // NEXT I
   // The record with the lowest nonzero count is found a cycle ahead of the formatter, which
-  // keeps the priority search and the index sum out of the entry path.
+  // keeps the priority search and the index sum out of the entry path. The search refills
+  // only an empty register, which still gives an i every other cycle, the most that the
+  // formatter can take.
   logic [11:0] take_bit;
   logic [3:0]  take_position;
   logic [4:0]  take_count;
@@ -135,7 +137,7 @@ module dpd_replay_ctrl #(
     end
   end
 
-  assign scan_load = walking & count_valid[0] & (count_mask[0] != 12'd0) & (~next_valid | next_take);
+  assign scan_load = walking & count_valid[0] & (count_mask[0] != 12'd0) & ~next_valid;
   assign count_pop = walking & count_valid[0] & ((count_mask[0] & ~take_bit) == 12'd0) & ((count_mask[0] == 12'd0) | scan_load);
 
   always_ff @(posedge clk) begin
@@ -382,10 +384,11 @@ module dpd_replay_ctrl #(
       skipping <= 1'b1;
   end
 
+  // A partner past the end of the list memory has no index, so its record is not read.
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      record_read[p]              = read_go | (pairs_go & entry_lane[0][p]);
-      record_read_addr[8*p +: 8]  = entry_index[0][p];
+      record_read[p]             = read_go | (pairs_go & entry_lane[0][p] & ~entry_capacity[0][p]);
+      record_read_addr[8*p +: 8] = entry_index[0][p];
     end
   end
 

@@ -72,7 +72,8 @@ module dpd_req_queue (
       read_index <= '0;
       fill       <= '0;
     end else begin
-      read_index <= read_index + INDEX_W'(pop);
+      if (pop)
+        read_index <= (read_index == INDEX_W'(QUEUE_DEPTH - 1)) ? '0 : read_index + INDEX_W'(1);
       fill       <= fill + (INDEX_W+1)'(reaction_valid) + (INDEX_W+1)'(total_valid) - (INDEX_W+1)'(pop);
     end
   end
