@@ -15,6 +15,8 @@ module gannet_dpd_tb;
   localparam int HANG_CYCLES = 8000;          // cycles with work outstanding and no transfer
   localparam int STALL_FROM  = 8;             // input stalls are counted after this beat of a pass
   localparam int STALL_DELAY = 6;             // beats by which a list stall may trail its cause
+  localparam int DRAIN_LEAD  = 8;             // drain start to its first output beat, at most
+  localparam int START_SLACK = 12;            // an offered pass starts within this many cycles once it may
   localparam real WATCHDOG_NS = 300000.0;
 
   // RESET TIMING
@@ -195,6 +197,7 @@ module gannet_dpd_tb;
 
   int pass_case [MAX_PASSES];
   int pass_index [MAX_PASSES];
+  string pass_label [MAX_PASSES];
   int pass_beat_first [MAX_PASSES];
   int pass_beat_count [MAX_PASSES];
   int pass_out_first [MAX_PASSES];
@@ -212,7 +215,7 @@ module gannet_dpd_tb;
   endtask
 
   task automatic read_words(input string path, input int count);
-    if (count + 1 > MAX_PASSES + 1)
+    if (count > MAX_PASSES)
       fatal($sformatf("%s: %0d words exceed the bench's limit", path, count));
     for (int i = 0; i <= MAX_PASSES; i++)
       word_mem[i] = {1'b1, 32'h0};
@@ -299,6 +302,7 @@ module gannet_dpd_tb;
     for (int p = 0; p < passes; p++) begin
       pass_case[pass_fill + p] = index;
       pass_index[pass_fill + p] = p;
+      pass_label[pass_fill + p] = $sformatf("%s pass %0d", name, p);
       pass_beat_first[pass_fill + p] = first_beat;
       pass_beat_count[pass_fill + p] = int'(word_mem[p][15:0]);
       pass_out_first[pass_fill + p] = out_fill + first_out;
@@ -371,7 +375,7 @@ module gannet_dpd_tb;
     logic [135:0] beat;
     logic [259:0] expected;
 
-    where = $sformatf("%s pass %0d", case_name[pass_case[pass]], pass_index[pass]);
+    where = pass_label[pass];
     records = 0;
     in_records = 1'b0;
     if (pass_beat_count[pass] < 1)
@@ -430,6 +434,121 @@ module gannet_dpd_tb;
         fatal($sformatf("%s: passes 0 and 1 differ at beat %0d", case_name[index], k));
   endfunction
 
+  // DERIVED PASSES
+  // A derived pass keeps the output of its source pass. Rotating every tile mask moves each tile's work to another
+  // tile, and the slots and their exact sums stay the same. List words past word 255 and a partner counted past the
+  // full list memory are dropped, so they only add ERR_LIST to the status.
+  function automatic logic [3:0] rotate_mask(input logic [3:0] mask, input int rotate);
+    return 4'((8'(mask) << rotate) | (8'(mask) >> (4 - rotate)));
+  endfunction
+
+  function automatic int mask_tile(input logic [3:0] mask);
+    for (int t = 0; t < 4; t++)
+      if (mask[t])
+        return t;
+    return 0;
+  endfunction
+
+  // beats_wanted holds in bits 8t+7 to 8t the list beats that tile t is sent, padded with words of all ones.
+  function automatic int derive_pass(input int source, input int rotate, input logic [31:0] beats_wanted,
+                                     input int overflow_tile);
+    int derived, tile, records_first, total, last;
+    int list_beats [4];
+    int count_beat [11];
+    logic [135:0] beat;
+    logic [4:0] count;
+    logic [15:0] errors;
+
+    if (pass_fill == MAX_PASSES)
+      fatal("too many passes in one run");
+    if (beat_fill + pass_beat_count[source] + 4 * 256 + 1 > MAX_BEATS)
+      fatal("derived pass too large for the bench");
+    derived = pass_fill;
+    pass_fill++;
+    pass_case[derived] = pass_case[source];
+    pass_index[derived] = pass_index[source];
+    pass_label[derived] = $sformatf("%s, tiles rotated by %0d", pass_label[source], rotate);
+    pass_beat_first[derived] = beat_fill;
+    pass_out_first[derived] = pass_out_first[source];
+    pass_out_count[derived] = pass_out_count[source];
+    pass_alt_first[derived] = pass_alt_first[source];
+    errors = 16'h0;
+    for (int t = 0; t < 4; t++)
+      list_beats[t] = 0;
+
+    // list beats
+    records_first = pass_beat_count[source];
+    for (int k = 0; k < pass_beat_count[source]; k++) begin
+      beat = beat_mem[pass_beat_first[source] + k];
+      if (!beat[132]) begin
+        records_first = k;
+        break;
+      end
+      tile = mask_tile(beat[131:128]);
+      if (tile == overflow_tile && list_beats[tile] < 11)
+        count_beat[list_beats[tile]] = beat_fill;
+      list_beats[tile]++;
+      beat_mem[beat_fill] = beat;
+      beat_fill++;
+    end
+
+    // one partner past the full list memory
+    if (overflow_tile >= 0) begin
+      if (list_beats[overflow_tile] < 11)
+        fatal({pass_label[source], ": too few list beats to hold the counts"});
+      total = 0;
+      last = -1;
+      for (int i = 0; i < 256; i++) begin
+        count = beat_mem[count_beat[i / 24]][64 * ((i / 12) % 2) + 5 * (i % 12) +: 5];
+        total += int'(count);
+        if (count != 5'd0 && count != 5'd31)
+          last = i;
+      end
+      if (total != 1872 || last < 0)
+        fatal($sformatf("%s: tile %0d lists %0d partners, not a full list memory", pass_label[source],
+                        overflow_tile, total));
+      beat_mem[count_beat[last / 24]][64 * ((last / 12) % 2) + 5 * (last % 12) +: 5] += 5'd1;
+      errors[4 * overflow_tile + 3] = 1'b1;
+    end
+
+    // padding, rotated over the tiles so that no two pads in a row name one tile
+    for (int round = 0; round < 256; round++)
+      for (int t = 0; t < 4; t++)
+        if (list_beats[t] < int'(beats_wanted[8 * t +: 8])) begin
+          beat_mem[beat_fill] = {2'b00, 1'b0, 1'b1, 4'(1 << t), {128{1'b1}}};
+          beat_fill++;
+          list_beats[t]++;
+        end
+    for (int t = 0; t < 4; t++)
+      if (list_beats[t] > 128)
+        errors[4 * t + 3] = 1'b1;
+
+    // records
+    for (int k = records_first; k < pass_beat_count[source]; k++) begin
+      beat_mem[beat_fill] = beat_mem[pass_beat_first[source] + k];
+      beat_fill++;
+    end
+
+    pass_beat_count[derived] = beat_fill - pass_beat_first[derived];
+    for (int k = pass_beat_first[derived]; k < beat_fill; k++)
+      beat_mem[k][131:128] = rotate_mask(beat_mem[k][131:128], rotate);
+    errors |= pass_status[source][15:0];
+    pass_status[derived] = {pass_status[source][31:16], 16'((32'(errors) << (4 * rotate)) | (32'(errors) >> (16 - 4 * rotate)))};
+    check_pass_shape(derived);
+    $display("derived %s: %0d input beats, STATUS %h expected", pass_label[derived], pass_beat_count[derived],
+             pass_status[derived]);
+    return derived;
+  endfunction
+
+  // Commits the case's configuration again, so that the next pass runs at its first step.
+  task automatic restart_steps(input int index);
+    if (case_apb_count[index] > 0)
+      apply_config(index, 1'b0, 1'b1);
+    else
+      apb_write(ADDR_COMMIT, 32'h1);
+    settle_commit();
+  endtask
+
   // PASS PLAN
   // Each entry sends the beats of one stored pass and accepts the output of one or two stored expectations.
   int plan_count = 0;
@@ -437,8 +556,9 @@ module gannet_dpd_tb;
   int plan_choices [MAX_PLAN];
   int plan_choice_pass [MAX_PLAN][2];
   bit plan_choice_alt [MAX_PLAN][2];
-  int plan_match [MAX_PLAN];                 // -1 while open, -2 when lost to a core reset
+  int plan_match [MAX_PLAN];                 // choice matched, -1 open, -2 lost to a core reset, -3 none
   int plan_first_cycle [MAX_PLAN];
+  int plan_drain_cycle [MAX_PLAN];           // first output beat
   int plan_last_cycle [MAX_PLAN];
 
   function automatic int plan_add(input int beats_pass, input int pass_a, input bit alt_a,
@@ -458,6 +578,7 @@ module gannet_dpd_tb;
       fatal("plan entry with expectations of another length");
     plan_match[entry] = -1;
     plan_first_cycle[entry] = -1;
+    plan_drain_cycle[entry] = -1;
     plan_last_cycle[entry] = -1;
     plan_count = entry + 1;
     return entry;
@@ -468,9 +589,7 @@ module gannet_dpd_tb;
   endfunction
 
   function automatic string plan_text(input int entry);
-    int pass;
-    pass = plan_beats[entry];
-    return $sformatf("entry %0d (%s pass %0d)", entry, case_name[pass_case[pass]], pass_index[pass]);
+    return $sformatf("entry %0d (%s)", entry, pass_label[plan_beats[entry]]);
   endfunction
 
   function automatic logic [31:0] plan_status(input int entry);
@@ -487,6 +606,7 @@ module gannet_dpd_tb;
   bit random_stalls = 1'b0;
   bit out_hold = 1'b0;
   int gap_left = 0;
+  int out_gap_left = 0;
   bit offer_follows = 1'b0;                  // the offered beat went up at its predecessor's transfer
   real offer_time = 0.0;
   bit in_fire = 1'b0;
@@ -524,7 +644,7 @@ module gannet_dpd_tb;
       end
       followed = 1'b1;
       if (random_stalls)
-        gap_left = (next_random() % 4 == 0) ? int'(next_random() % 5) : 0;
+        gap_left = input_gap();
     end
 
     if (!in_valid && !drive_hold && drive_entry < plan_count) begin
@@ -542,11 +662,27 @@ module gannet_dpd_tb;
       end
     end
 
-    if (random_stalls)
-      out_ready = !out_hold && (next_random() % 8 >= 3);
+    if (random_stalls) begin
+      if (out_gap_left > 0)
+        out_gap_left--;
+      else if (next_random() % 64 == 0)
+        out_gap_left = 10 + int'(next_random() % 40);
+      out_ready = !out_hold && out_gap_left == 0 && (next_random() % 8 >= 3);
+    end
     else
       out_ready = !out_hold;
   end
+
+  // Long gaps let replay catch up with the record front, so that pairs wait for records still to come.
+  function automatic int input_gap();
+    bit [31:0] draw;
+    draw = next_random() % 64;
+    if (draw < 40)
+      return 0;
+    if (draw < 60)
+      return 1 + int'(next_random() % 4);
+    return 8 + int'(next_random() % 40);
+  endfunction
 
   // CORE MONITOR
   // Samples a quarter period before each rising edge, when every input and registered output is settled.
@@ -557,6 +693,7 @@ module gannet_dpd_tb;
   bit core_checks = 1'b0;
   int core_reset_end = -1;
   int idle_cycles = 0;
+  int start_wait = 0;
   int last_in_cycle = 0;
   int entry_stalls = 0;
   bit entry_steady = 1'b0;
@@ -578,8 +715,9 @@ module gannet_dpd_tb;
     if (core_window && (in_ready !== 1'b0 || out_valid !== 1'b0))
       fail($sformatf("in_ready %b, out_valid %b while the core reset acts", in_ready, out_valid));
 
-    in_fire = !core_window && in_valid && in_ready === 1'b1;
-    out_fire = !core_window && out_valid === 1'b1 && out_ready;
+    // Before the first reset acts, a netlist's outputs hold whatever its flops started with.
+    in_fire = core_checks && !core_window && in_valid && in_ready === 1'b1;
+    out_fire = core_checks && !core_window && out_valid === 1'b1 && out_ready;
 
     // A stalled output beat holds until it is taken, unless the core reset acts.
     if (out_pending && !core_window) begin
@@ -588,8 +726,18 @@ module gannet_dpd_tb;
       else if ({out_last, out_data} !== out_pending_beat)
         fail("output beat changed before it was taken");
     end
-    out_pending = !core_window && out_valid === 1'b1 && !out_ready;
+    out_pending = core_checks && !core_window && out_valid === 1'b1 && !out_ready;
     out_pending_beat = {out_last, out_data};
+
+    // An offered pass starts promptly once the pass before it drains, or at once when none is outstanding.
+    if (core_checks && core_reset_phase == 0 && in_valid && !in_fire && drive_beat == 0 &&
+        (drive_entry == out_entry || (drive_entry == out_entry + 1 && out_beat > 0))) begin
+      start_wait++;
+      if (start_wait == START_SLACK)
+        fail($sformatf("%s: offered for %0d cycles after it could start, not taken", plan_text(drive_entry), START_SLACK));
+    end
+    else
+      start_wait = 0;
 
     if (in_fire)
       take_input();
@@ -697,7 +845,13 @@ module gannet_dpd_tb;
       fail($sformatf("output beat with no finished input pass outstanding (out_last %b)", out_last));
       return;
     end
+    // The next pass starts only once this pass's drain has started.
+    if (out_beat == 0 && out_entry + 1 < plan_count && plan_first_cycle[out_entry + 1] >= 0 &&
+        plan_first_cycle[out_entry + 1] < cycle - DRAIN_LEAD)
+      fail($sformatf("%s: first beat taken in cycle %0d, before the drain of %s began (first output beat in cycle %0d)",
+                     plan_text(out_entry + 1), plan_first_cycle[out_entry + 1], plan_text(out_entry), cycle));
     if (out_beat == 0) begin
+      plan_drain_cycle[out_entry] = cycle;
       choice_ok[0] = 1'b1;
       choice_ok[1] = plan_choices[out_entry] > 1;
     end
@@ -737,9 +891,8 @@ module gannet_dpd_tb;
     int pass;
     for (int c = 0; c < plan_choices[entry]; c++) begin
       pass = plan_choice_pass[entry][c];
-      $display("  %s: against %s pass %0d under configuration %s, first difference at output beat %0d",
-               plan_text(entry), case_name[pass_case[pass]], pass_index[pass],
-               plan_choice_alt[entry][c] ? "B" : "A", mismatch_beat[c]);
+      $display("  %s: against %s under configuration %s, first difference at output beat %0d",
+               plan_text(entry), pass_label[pass], plan_choice_alt[entry][c] ? "B" : "A", mismatch_beat[c]);
       for (int q = 0; q < 4; q++)
         if (mismatch_got[c][64*q +: 64] !== mismatch_expected[c][64*q +: 64])
           $display("    slot %0d: expected %h, got %h", 4 * mismatch_beat[c] + q,
@@ -759,15 +912,17 @@ module gannet_dpd_tb;
   logic [31:0] shadow [16];
 
   function automatic logic [31:0] register_mask(input int index);
-    return (index >= 13) ? 32'h00FF_FFFF : 32'hFFFF_FFFF;
+    if (12'(4 * index) == ADDR_SEED || 12'(4 * index) == ADDR_STEP_BASE)
+      return 32'h00FF_FFFF;
+    return 32'hFFFF_FFFF;
   endfunction
 
   function automatic logic [31:0] register_default(input int index);
-    if (index < 12)
-      return 32'h6400_6400;
-    if (index == 12)
+    if (12'(4 * index) == ADDR_DISSIPATION)
       return 32'h67EC_0480;
-    return 32'h0;
+    if (12'(4 * index) == ADDR_SEED || 12'(4 * index) == ADDR_STEP_BASE)
+      return 32'h0;
+    return 32'h6400_6400;
   endfunction
 
   function automatic void shadow_defaults();
@@ -950,11 +1105,6 @@ module gannet_dpd_tb;
     wait (drive_entry == plan_count && out_entry == plan_count);
   endtask
 
-  task automatic check_matched(input int entry, input int wanted);
-    if (plan_match[entry] != wanted)
-      fail($sformatf("%s: matched expectation %0d, expected %0d", plan_text(entry), plan_match[entry], wanted));
-  endtask
-
   function automatic int pass_cycles(input int entry);
     return plan_last_cycle[entry] - plan_first_cycle[entry] + 1;
   endfunction
@@ -985,7 +1135,7 @@ module gannet_dpd_tb;
     run_case("workload", 1'b0, first);
     longest = 0;
     for (int e = first; e < plan_count; e++) begin
-      $display("%s: %0d cycles", plan_text(e), pass_cycles(e));
+      $display("%s: %0d cycles, first input %0d, drain %0d, last %0d", plan_text(e), pass_cycles(e), plan_first_cycle[e], plan_drain_cycle[e], plan_last_cycle[e]);
       if (pass_cycles(e) > longest)
         longest = pass_cycles(e);
     end
@@ -1017,10 +1167,27 @@ module gannet_dpd_tb;
     run_case("short_lists", 1'b1, first);
   endtask
 
+  // Each tile in turn holds the full list memory, and on odd turns one partner more than it holds.
   task automatic test_full_tile();
-    int first;
-    run_case("full_tile", 1'b1, first);
-    $display("FIGURE full_tile_cycles %0d", pass_cycles(first));
+    int index, source, pass, entry;
+    load_case("full_tile", index);
+    source = case_pass(index, 0);
+    for (int rotate = 0; rotate < 4; rotate++) begin
+      if (rotate == 0) begin
+        if (case_apb_count[index] > 0)
+          restart_steps(index);
+        pass = source;
+      end
+      else begin
+        restart_steps(index);
+        pass = derive_pass(source, rotate, 32'h0, (rotate % 2 == 1) ? 0 : -1);
+      end
+      entry = plan_add(pass, pass, 1'b0);
+      wait_drained();
+      check_status(pass_status[pass], plan_text(entry));
+      if (rotate == 0)
+        $display("FIGURE full_tile_cycles %0d", pass_cycles(entry));
+    end
   endtask
 
   task automatic test_list_b2b();
@@ -1121,8 +1288,9 @@ module gannet_dpd_tb;
     recommit_and_check(index);
   endtask
 
-  // The first read after an APB reset gets a nonzero default, so that a lost access shows.
+  // The first access after an APB reset is a write, so that a lost access shows when the register is read back.
   task automatic check_defaults();
+    apb_write(ADDR_SEED, 32'h00AB_CDEF);
     check_registers();
     apb_expect(ADDR_COMMIT, 32'h0);
     apb_expect(ADDR_STATUS, 32'h0);
@@ -1191,6 +1359,22 @@ module gannet_dpd_tb;
     run_case("err_partner", 1'b1, first);
     clean_start();
     run_case("err_nolists", 1'b1, first);
+    clean_start();
+    test_list_overflow();
+  endtask
+
+  // Tile 0 is sent exactly the 128 list beats that fill its memory, the others one, two and twelve beats more. The
+  // replay after it shows that the dropped words left the stored lists intact.
+  task automatic test_list_overflow();
+    int index, pass, entry;
+    load_case("defaults", index);
+    pass = derive_pass(case_pass(index, 0), 0, {8'd140, 8'd130, 8'd129, 8'd128}, -1);
+    entry = plan_add(pass, pass, 1'b0);
+    wait_drained();
+    check_status(pass_status[pass], plan_text(entry));
+    entry = plan_pass(index, 1);
+    wait_drained();
+    check_status(pass_status[case_pass(index, 1)], plan_text(entry));
   endtask
 
   // Register map, reserved bits, errors, and a second COMMIT while one is pending.
@@ -1198,10 +1382,12 @@ module gannet_dpd_tb;
     int index, entry;
     logic [31:0] pattern;
 
-    check_defaults();
-    apb_reset(3);
-    apb_write(ADDR_SEED, 32'h00C0_FFEE);
     check_registers();
+    apb_expect(ADDR_COMMIT, 32'h0);
+    apb_expect(ADDR_STATUS, 32'h0);
+    apb_expect(ADDR_PASSES, 32'h0);
+    apb_reset(3);
+    check_defaults();
 
     for (int r = FIRST_CONFIG; r <= LAST_CONFIG; r++)
       apb_write(12'(4 * r), 32'hFFFF_FFFF);
@@ -1266,7 +1452,7 @@ module gannet_dpd_tb;
     int first;
     run_case("small_pass", 1'b0, first);
     for (int e = first; e < plan_count; e++)
-      $display("%s: %0d cycles", plan_text(e), pass_cycles(e));
+      $display("%s: %0d cycles, first input %0d, drain %0d, last %0d", plan_text(e), pass_cycles(e), plan_first_cycle[e], plan_drain_cycle[e], plan_last_cycle[e]);
   endtask
 
   // MAIN
