@@ -62,7 +62,8 @@ $(eval $(call pnr_restarts,$(TOP_RESULTS),gannet_dpd))
 TILE_RESTARTS := $(addprefix $(TILE_RESULTS)/.from_,floorplan pdn place resize detail)
 TOP_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,floorplan pdn place resize detail)
 
-.PHONY: pnr-check-tools tile-floorplan tile-place tile-abstract tile-pnr-ci \
+.PHONY: pnr-check-tools tile-floorplan tile-place tile-abstract tile-pnr-ci tile-place-netlist \
+        tile-cts tile-grt tile-route tile-final tile-views \
         top-floorplan top-place check-floorplan-bad pnr-clean
 
 pnr-check-tools:
@@ -91,6 +92,15 @@ tile-place: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_RES
 # CI runs this one: the tile through placement and its checks.
 tile-pnr-ci: check-floorplan-bad tile-place
 
+# The placed tile's netlist, which the equivalence proof in CI takes.
+$(TILE_RESULTS)/3_place.v: $(TILE_RESULTS)/3_place.odb | pnr-check-tools
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(TILE_WORK)/write_place_netlist.tcl
+	$(PNR_EXE) -exit $(TILE_WORK)/write_place_netlist.tcl > $(TILE_WORK)/write_place_netlist.log 2>&1 \
+	  || { tail -20 $(TILE_WORK)/write_place_netlist.log; exit 1; }
+	test -s $@
+
+tile-place-netlist: $(TILE_RESULTS)/3_place.v
+
 # The tile's abstract for the top: a LEF, and a Liberty view of the placed tile
 # for each corner, each written in a session of its own.
 tile-abstract: $(TILE_RESULTS)/3_place.odb
@@ -108,6 +118,72 @@ tile-abstract: $(TILE_RESULTS)/3_place.odb
 	done
 	test -s $(TILE_VIEWS)/dpd_tile.lef -a -s $(TILE_VIEWS)/dpd_tile_slow.lib -a -s $(TILE_VIEWS)/dpd_tile_fast.lib
 	python3 scripts/check_floorplan.py dpd_tile --abstract $(TILE_VIEWS)/dpd_tile.lef
+
+# TILE, CLOCK TREE TO HAND-OFF
+# The later hooks are no prerequisites of the flow's own rules either, so a
+# changed hook clears its own stage, and the flow redoes the stages after it.
+TILE_LOGS    := $(TILE_WORK)/logs/asap7/dpd_tile/base
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/dpd_tile/base
+TILE_HANDOFF := $(PNR_BUILD)/dpd_tile_final
+
+$(TILE_RESULTS)/.from_cts: flow/dpd_tile/cts.tcl flow/dpd_tile/cts_post.tcl
+	mkdir -p $(TILE_RESULTS)
+	rm -f $(TILE_RESULTS)/4_*
+	touch $@
+$(TILE_RESULTS)/.from_report: flow/dpd_tile/final_report.tcl
+	mkdir -p $(TILE_RESULTS)
+	rm -f $(TILE_LOGS)/6_report.log $(TILE_RESULTS)/6_final.*
+	touch $@
+TILE_LATE_RESTARTS := $(addprefix $(TILE_RESULTS)/.from_,cts report)
+
+tile-cts: tile-place $(TILE_LATE_RESTARTS)
+	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) cts
+
+# Global routing alone, where overflow and timing are judged before the long
+# detailed route. The flow's global route stops on any overflow.
+tile-grt: tile-cts
+	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) grt
+
+# Detailed route with antenna repair, then filler cells. The router ends with
+# violations left rather than fail, and its last report is empty only when
+# none are left.
+TILE_ROUTE_DRC := $(TILE_REPORTS)/5_route_drc.rpt
+
+tile-route: tile-grt
+	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) route
+	test -f $(TILE_ROUTE_DRC) || { echo "router report $(TILE_ROUTE_DRC) missing"; exit 1; }
+	test ! -s $(TILE_ROUTE_DRC) || { echo "router left violations:"; head -20 $(TILE_ROUTE_DRC); exit 1; }
+
+# Final report with extraction, the merged GDS, and the DEF and GDS that the sign-off reads.
+tile-final: tile-route
+	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) finish
+	test -s $(TILE_RESULTS)/6_final.def -a -s $(TILE_RESULTS)/6_final.gds -a -s $(TILE_RESULTS)/6_final.v
+	cp $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
+
+# The routed tile for the top: LEF abstract, a Liberty view for each corner, each
+# in a session of its own, and the netlist, parasitics and constraints.
+# abstract.tcl writes the LEF in its slow session, and the Liberty of placement
+# estimates that it writes beside it is then replaced by the routed one.
+tile-views: tile-final
+	rm -rf $(TILE_HANDOFF) && mkdir -p $(TILE_HANDOFF)
+	grep -v '^ *set_driving_cell' $(TILE_SDC) > $(TILE_HANDOFF)/dpd_tile_views.sdc
+	set -e; for step in abstract:slow views:slow views:fast; do \
+	  script=$${step%:*}; corner=$${step#*:}; \
+	  libs=$$($(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) \
+	    print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*LIB_FILES: //p'); \
+	  test -n "$$libs"; \
+	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEWS_DIR=$(TILE_HANDOFF) \
+	  VIEW_SDC=$(TILE_HANDOFF)/dpd_tile_views.sdc RESULTS_DIR=$(TILE_RESULTS) \
+	  PLATFORM_DIR=$(PNR_FLOW)/platforms/asap7 TILE_M6_BAND=$(TILE_M6_BAND) \
+	  $(PNR_EXE) -threads $(PNR_THREADS) -exit $(CURDIR)/flow/dpd_tile/$$script.tcl \
+	    > $(TILE_HANDOFF)/$${script}_$$corner.log 2>&1 || { tail -20 $(TILE_HANDOFF)/$${script}_$$corner.log; exit 1; }; \
+	done
+	cp $(TILE_RESULTS)/6_final.v $(TILE_HANDOFF)/dpd_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/dpd_tile.spef
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_HANDOFF)/dpd_tile.sdc
+	test -s $(TILE_HANDOFF)/dpd_tile.lef -a -s $(TILE_HANDOFF)/dpd_tile_slow.lib -a -s $(TILE_HANDOFF)/dpd_tile_fast.lib
+	python3 scripts/check_floorplan.py dpd_tile --abstract $(TILE_HANDOFF)/dpd_tile.lef
 
 # TOP
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) | pnr-check-tools
@@ -155,4 +231,4 @@ check-floorplan-bad:
 	@echo "floorplan check fails on both bad cases as expected"
 
 pnr-clean:
-	rm -rf $(TILE_WORK) $(TOP_WORK) $(TILE_VIEWS)
+	rm -rf $(TILE_WORK) $(TOP_WORK) $(TILE_VIEWS) $(TILE_HANDOFF)
