@@ -6,10 +6,27 @@ PYTHON      ?= python3
 JOBS        ?= 8
 BUILD       := build
 
-.PHONY: all ci model-check cases sim signoff-function signoff-mutants early floorplan-check \
+.PHONY: all ci ci-function ci-flow reset-ports-check model-check cases sim signoff-function signoff-mutants early floorplan-check \
         reset-ports-check signoff clean
 
 all: ci
+
+# CONTINUOUS INTEGRATION
+# Two branches run side by side: the function checks through the sign-off, and the tile's
+# flow through placement with the checks that hang on it.
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+ci-function: model-check
+	$(MAKE) --no-print-directory signoff-function signoff-mutants
+
+ci-flow:
+	$(MAKE) --no-print-directory synth-tile synth-top
+	$(MAKE) --no-print-directory tile-pnr-ci
+	$(MAKE) --no-print-directory tile-place-netlist
+	$(MAKE) --no-print-directory eqcheck-tile EQ_NETLIST=$(TILE_PLACE_NETLIST)
+	$(MAKE) --no-print-directory early-tile early-top
+	$(MAKE) --no-print-directory reset-ports-check
 
 # REFERENCE MODEL AND CASES
 model-check:
@@ -50,15 +67,29 @@ sim: $(SIM_DIR)/obj/bench
 
 # FUNCTION: DESIGN, BENCH AND MUTANTS THROUGH THE SIGN-OFF
 signoff-function:
-	signoff run signoff/gannet_dpd.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function-top
-	signoff run signoff/dpd_tile.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function-tile
+	signoff run signoff/gannet_dpd.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/function-top
+	signoff run signoff/dpd_tile.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/function-tile
 
 signoff-mutants:
-	signoff run signoff/gannet_dpd.toml -j $(JOBS) --only mutants --out $(BUILD)/signoff/mutants-top
+	signoff run signoff/gannet_dpd.toml -j 4 --only mutants --out $(BUILD)/signoff/mutants-top
+
+TILE_PLACE_NETLIST := build/pnr/dpd_tile/results/asap7/dpd_tile/base/3_place.v
 
 # TOOL-SPECIFIC STEPS: SYNTHESIS, EQUIVALENCE, PLACE AND ROUTE
 include tools/synth.mk
 include tools/pnr.mk
+
+# RESET PORTS: no output is combinational from a reset pin (own check, with its bad case)
+reset-ports-check: $(SYN_BUILD)/gannet_dpd/synth.v
+	mkdir -p $(BUILD)/reset_ports
+	cd $(BUILD)/reset_ports && NETLIST=$(CURDIR)/tests/cases/reset_ports_bad.v TOP=gannet_dpd \
+	  sta -no_init -exit $(CURDIR)/scripts/check_reset_ports.tcl > bad.txt 2>&1 && \
+	  { echo "reset port check passed its bad case"; exit 1; } || true
+	grep -q '^FAIL rst_n reaches in_ready' $(BUILD)/reset_ports/bad.txt
+	grep -q '^FAIL apb_presetn reaches apb_pready' $(BUILD)/reset_ports/bad.txt
+	cd $(BUILD)/reset_ports && NETLIST=$(CURDIR)/$(SYN_BUILD)/gannet_dpd/synth.v TOP=gannet_dpd \
+	  sta -no_init -exit $(CURDIR)/scripts/check_reset_ports.tcl > top.txt 2>&1 || { grep '^FAIL' top.txt; exit 1; }
+	grep '^reset ports:' $(BUILD)/reset_ports/top.txt
 
 clean:
 	rm -rf $(BUILD)/*

@@ -228,14 +228,14 @@ Common wrappers: `dpd_sram_256x128`, `dpd_sram_256x64` and `dpd_sram_128x64_2clk
 Floorplan
 ---------
 
-Tile, about 139 x 107 um (1.3:1), 50% starting utilization from about 3,900 um2 of cells and 3,440 um2 of macros:
+Tile, 174.258 x 134.46 um (1.3:1), 50% starting utilization from the first synthesis's 7,885 um2 of cells and 3,440 um2 of macros. The plan's 139 x 107 um came from an estimate of 3,900 um2 of cells, half of what the pipelines need. The outline is fixed from the first synthesis:
 
 * Every port on the north edge, on M5. The two record macros stand flush with the west and east core edges, pins facing inward (the west one MY). Each pipeline sits in its macro's half and flows north toward the ports.
 * The list macro stands flush with the south edge at the centre, with the replay controller beside it. The i-force accumulator and the request queues sit at the middle of the port edge.
-* A band of M6 along the port edge, one third of the tile's height (about 36 um), holds no tile shape, straps included. The abstract leaves it open for the top's record broadcast and force drain. Signals route M1 to M6.
+* A band of M6 along the port edge, one third of the tile's height (45.3 um, from y = 89.14 um), holds no tile shape, straps included. The abstract leaves it open for the top's record broadcast and force drain, 707 of the tile's 2,101 M6 tracks. Signals route M1 to M6.
 * Supply: M1 and M2 rails, M5 straps, and M6 straps outside the band. The M6 straps are the supply pins.
 
-Top, about 300 x 265 um:
+Top, 370.548 x 319.68 um, from the tile's outline, the 12 um channels and a spine of about 45 um:
 
 * Two rows of two tiles. The south row is R0 with its ports facing north, the north row is MX with its ports facing south, and the channel between the two tiles of a row is 12 um. The spine between the rows is about 45 um tall.
 * The eight bank macros stand in the middle of the spine in four facing pairs, with each pair's pipelines and arbiters in the channel between them.
@@ -273,7 +273,20 @@ Rebuild pass, plus 428 list beats                                 about 2,010 / 
 
 The target is 2,800 cycles for every pass, rebuild passes included, measured from the first input beat to the last output beat.
 
-The M6 band is 107/3 = 35.7 um, which at the M6 pitch leaves about 557 tracks to the top.
+The target is met by the workload run of the testbench, whose longest pass (a replay pass that waits for the drain of the pass before it) takes 2,546 cycles. The pass with one tile at its full list capacity takes 2,154 cycles.
+
+Cell counts at the first synthesis (SS, scan-ready flops, registers kept):
+
+==============  ==========================  ======  ======
+Level           PIPES_PER_TILE = 1          2       3
+==============  ==========================  ======  ======
+dpd_tile        27,413                      50,713  76,800
+gannet_dpd own  -                           19,824  -
+==============  ==========================  ======  ======
+
+`PIPES_PER_TILE` = 2 is the only accepted value that gives 20 macros and the pass time. At 1 the four lanes carry 6,656 updates at about 0.59 each a cycle, about 2,820 cycles for the crossbar phase alone. At 2 the block is about 4 x 50,700 + 19,800 = 222,600 cells. The early estimate of 27,000 cells a tile and 15,000 for the top is therefore corrected to about 51,000 and 20,000. A pair pipeline alone is about 13,000 cells, with 17 multipliers of up to 16 x 16 bits, and the two lane queues hold about 4,700 flops a tile.
+
+The M6 band runs from y = 89.14 um to the tile's north edge, 45.3 um of the 134.46 um height, and leaves 707 of the tile's 2,101 M6 tracks (33.7%) to the top.
 
 Verification
 ------------

@@ -59,7 +59,23 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY                 = 0.60
 export TNS_END_PERCENT               = 100
-export HOLD_SLACK_MARGIN             = 0.010
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL               = $(COMMON_FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/check_place.tcl
+
+# CLOCK TREE
+# Times here are in ps, as in the platform's libraries. The tree is built of
+# BUFx12 alone, with skew bounded, since the builder otherwise spends skew on
+# timing. Timing is repaired in the hook, once the constraints have been read
+# again against the built tree.
+export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/cts.tcl
+export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_post.tcl
+
+# Hold is repaired at both corners to 10 ps over the constraint, for the
+# difference between estimated and extracted wires.
+export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_report.tcl

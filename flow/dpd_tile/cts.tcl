@@ -1,0 +1,40 @@
+# CLOCK WIRE ESTIMATE
+# The tree is routed on M4 to M6, and the platform's clock estimate of
+# 51 ohm/um is far above M5's 19, so the tree is sized for M5 wire.
+set_wire_rc -clock -layer M5
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a macro tree of their own, which
+# clocks them well ahead of the flops around them. Their clock pins are taken
+# off the clock net here and joined to leaves of the register tree after it
+# is built (cts_post.tcl).
+set block [ord::get_db_block]
+set ::memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] } {
+      continue
+    }
+    set clock_loads 0
+    foreach other [$net getITerms] {
+      if { [[$other getMTerm] getSigType] eq "CLOCK" } {
+        incr clock_loads
+      }
+    }
+    if { $clock_loads == 0 } {
+      continue
+    }
+    lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+if { [llength $::memory_clock_pins] == 0 } {
+  utl::error FLW 930 "no memory clock pins found on a clock net"
+}
+foreach entry $::memory_clock_pins {
+  utl::info FLW 931 "memory clock [lindex $entry 0]/[lindex $entry 1] taken off [lindex $entry 2] for the tree"
+}
