@@ -273,7 +273,7 @@ Rebuild pass, plus 428 list beats                                 about 2,010 / 
 
 The target is 2,800 cycles for every pass, rebuild passes included, measured from the first input beat to the last output beat.
 
-The target is met by the workload run of the testbench, whose longest pass (a replay pass that waits for the drain of the pass before it) takes 2,546 cycles. The pass with one tile at its full list capacity takes 2,154 cycles.
+The target is met by the workload run of the testbench, whose longest pass, from its first input beat to its last output beat, is the rebuild pass: 2,345 cycles (`make sim`, at the commit that closes the input after `in_last` until the drain starts). Its replay passes take 1,917 to 1,923 cycles. The pass with one tile at its full list capacity takes 2,154 cycles.
 
 Cell counts at the first synthesis (SS, scan-ready flops, registers kept):
 

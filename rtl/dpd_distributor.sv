@@ -44,23 +44,29 @@ module dpd_distributor (
   logic               pop;
   logic               advance;
   logic               spare_next;
+  logic               closed;       // the pass's last beat is in; closed until its drain starts
+  logic               closed_next;
+  logic               drain_go;
 
   assign in_ready   = ready & ~rst;
   assign take_in    = in_valid & in_ready;
   assign advance    = ~head_valid | pop;
   assign spare_next = ~advance & (spare_valid | take_in);
+  assign closed_next = (closed | (take_in & in_last)) & ~drain_go;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;
+      closed      <= 1'b0;
       ready       <= 1'b0;
     end else begin
       if (advance) begin
         head_valid <= spare_valid | take_in;
       end
       spare_valid <= spare_next;
-      ready       <= ~sweep & ~spare_next;
+      closed      <= closed_next;
+      ready       <= ~sweep & ~spare_next & ~closed_next;
     end
   end
 
@@ -109,6 +115,7 @@ module dpd_distributor (
   logic        start;
 
   assign start       = state == IDLE & head_valid & ~sweep;
+  assign drain_go    = state == WAIT_DRAIN & drain_start;
   assign commit_take = start & commit_request;
   assign pass_open   = state == CONFIG_2;
   assign list_clash  = head_list & |(head_mask & last_list);

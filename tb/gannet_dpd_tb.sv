@@ -703,6 +703,7 @@ module gannet_dpd_tb;
   int mismatch_beat [2];
   logic [256:0] mismatch_got [2];
   logic [256:0] mismatch_expected [2];
+  int           out_offer_cycle = 0;
 
   always @(negedge clk) begin
     bit out_fire;
@@ -726,6 +727,9 @@ module gannet_dpd_tb;
       else if ({out_last, out_data} !== out_pending_beat)
         fail("output beat changed before it was taken");
     end
+    // The drain's lead is measured from the cycle in which a beat is first offered, not taken.
+    if (core_checks && !core_window && out_valid === 1'b1 && !out_pending)
+      out_offer_cycle = cycle;
     out_pending = core_checks && !core_window && out_valid === 1'b1 && !out_ready;
     out_pending_beat = {out_last, out_data};
 
@@ -847,9 +851,9 @@ module gannet_dpd_tb;
     end
     // The next pass starts only once this pass's drain has started.
     if (out_beat == 0 && out_entry + 1 < plan_count && plan_first_cycle[out_entry + 1] >= 0 &&
-        plan_first_cycle[out_entry + 1] < cycle - DRAIN_LEAD)
-      fail($sformatf("%s: first beat taken in cycle %0d, before the drain of %s began (first output beat in cycle %0d)",
-                     plan_text(out_entry + 1), plan_first_cycle[out_entry + 1], plan_text(out_entry), cycle));
+        plan_first_cycle[out_entry + 1] < out_offer_cycle - DRAIN_LEAD)
+      fail($sformatf("%s: first beat taken in cycle %0d, before the drain of %s began (first output beat offered in cycle %0d)",
+                     plan_text(out_entry + 1), plan_first_cycle[out_entry + 1], plan_text(out_entry), out_offer_cycle));
     if (out_beat == 0) begin
       plan_drain_cycle[out_entry] = cycle;
       choice_ok[0] = 1'b1;
