@@ -20,6 +20,9 @@ TOP_RESULTS  := $(TOP_WORK)/results/asap7/gannet_dpd/base
 TILE_VIEWS   := $(PNR_BUILD)/dpd_tile_views
 TILE_M6_BAND := $(shell sed -n 's/^export TILE_M6_BAND *= *//p' flow/dpd_tile/config.mk)
 
+# The flow names 2_1_floorplan.sdc as an input with no rule of its own: it comes out of
+# the first floorplan step. Under a parallel make that input is looked for before the
+# step has run, so every target that starts from synthesis makes that step first, alone.
 # One call of the flow for a level: $(1) level, $(2) work folder, $(3) netlist, $(4) SDC.
 # The netlist and SDC are copied in by these rules, and -o keeps the flow
 # from running its own synthesis over them. Since -o also hides their dates
@@ -83,9 +86,11 @@ $(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
 	cp $(TILE_SDC) $@
 
 tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_RESTARTS)
+	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) $(TILE_RESULTS)/2_1_floorplan.odb
 	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) floorplan
 
 tile-place: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_RESTARTS)
+	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) $(TILE_RESULTS)/2_1_floorplan.odb
 	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) place
 	python3 scripts/check_floorplan.py dpd_tile $(TILE_RESULTS)/3_place.def
 
@@ -204,9 +209,11 @@ $(TILE_VIEWS)/dpd_tile.lef $(TILE_VIEWS)/dpd_tile_slow.lib $(TILE_VIEWS)/dpd_til
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-place tile-abstract
 
 top-floorplan: $(TOP_INPUTS)
+	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) $(TOP_RESULTS)/2_1_floorplan.odb
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) floorplan
 
 top-place: $(TOP_INPUTS)
+	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) $(TOP_RESULTS)/2_1_floorplan.odb
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) place
 	python3 scripts/check_floorplan.py gannet_dpd $(TOP_RESULTS)/3_place.def \
 	  --lef $(TILE_VIEWS)/dpd_tile.lef
