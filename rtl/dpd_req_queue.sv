@@ -132,19 +132,19 @@ module dpd_req_queue (
 
   // CHECKS
   // The register shown now was not shown in either of the two cycles before, while its grant was on the way.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     acc_valid |-> !($past(acc_valid, 1) && $past(turn, 2) == $past(turn, 1))
                && !($past(acc_valid, 2) && $past(turn, 3) == $past(turn, 1)));
 
   // A request refused is shown again unchanged on its next turn.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(acc_valid, 3) && !$past(grant, 1) && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3)
       |-> acc_valid && {acc_total, acc_slot, acc_force} == $past({acc_total, acc_slot, acc_force}, 3));
 
   // A grant comes only for a register that holds a request.
-  assert property (@(posedge clk) disable iff (rst) grant |-> turn_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) grant |-> turn_valid);
 
   // The replay credits keep the queue within its depth.
-  assert property (@(posedge clk) disable iff (rst) fill <= (INDEX_W+1)'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fill <= (INDEX_W+1)'(QUEUE_DEPTH));
 
 endmodule

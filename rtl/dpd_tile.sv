@@ -119,7 +119,7 @@ module dpd_tile #(
   );
 
   // The list phase of a pass ends before its replay reads the lists.
-  assert property (@(posedge clk) disable iff (rst) !(list_write && list_read));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(list_write && list_read));
 
   // REPLAY
   logic               done;

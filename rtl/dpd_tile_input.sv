@@ -177,6 +177,6 @@ module dpd_tile_input (
   assign list_write_data = second_valid ? second_word : beat_data[63:0];
 
   // Two list beats in a row to one tile would collide on the macro port.
-  assert property (@(posedge clk) disable iff (rst) !(list_beat && second_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(list_beat && second_valid));
 
 endmodule
