@@ -5,6 +5,7 @@ SHELL       := /bin/bash
 PYTHON      ?= python3
 JOBS        ?= 8
 BUILD       := build
+FLOW_HOME   ?= /opt/orfs/flow
 
 .PHONY: all ci ci-function ci-flow reset-ports-check model-check cases sim signoff-function signoff-mutants early floorplan-check \
         reset-ports-check signoff clean
@@ -18,6 +19,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
 ci-function: model-check
+	$(MAKE) --no-print-directory sim-poppy
 	$(MAKE) --no-print-directory signoff-function signoff-mutants
 
 ci-flow:
@@ -77,6 +79,7 @@ TILE_PLACE_NETLIST := build/pnr/dpd_tile/results/asap7/dpd_tile/base/3_place.v
 
 # TOOL-SPECIFIC STEPS: SYNTHESIS, EQUIVALENCE, PLACE AND ROUTE
 include tools/synth.mk
+include tools/sim.mk
 include tools/pnr.mk
 
 # RESET PORTS: no output is combinational from a reset pin (own check, with its bad case)
