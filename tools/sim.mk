@@ -4,7 +4,7 @@
 POPPY_DIR     := $(BUILD)/poppy
 POPPY_THREADS ?= 2
 
-.PHONY: sim-poppy
+.PHONY: sim-4state
 $(POPPY_DIR)/files.f: $(RTL_FILES) $(TB_FILES) rtl/models/dpd_fakeregfile_128x64_model.v \
                       $(SIM_DIR)/models/fakeram_256x128.v $(SIM_DIR)/models/fakeram_256x64.v
 	mkdir -p $(@D)
@@ -12,7 +12,7 @@ $(POPPY_DIR)/files.f: $(RTL_FILES) $(TB_FILES) rtl/models/dpd_fakeregfile_128x64
 	  $(SIM_DIR)/models/fakeram_256x128.v $(SIM_DIR)/models/fakeram_256x64.v \
 	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_FILES) > $@
 
-sim-poppy: $(POPPY_DIR)/files.f
+sim-4state: $(POPPY_DIR)/files.f
 	@command -v poppy >/dev/null || { echo "poppy not found"; exit 1; }
 	mkdir -p $(POPPY_DIR)/logs
 	failed=0; while read -r args; do \

@@ -6,7 +6,7 @@ rtl_of = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(s
 TILE_RTL := $(call rtl_of,designs/dpd_tile.json)
 TOP_RTL  := $(call rtl_of,design.json)
 
-.PHONY: synth-tile synth-top synth-tile-pipes eqcheck-tile early-tile early-top
+.PHONY: synth-tile synth-top synth-tile-pipes equiv-tile early-tile early-top
 
 # One synthesis run: $(1) level, $(2) output folder, $(3) parameter words, $(4) sources.
 # The folder is emptied first, so that a failed run leaves no older netlist behind.
@@ -48,7 +48,7 @@ EQ_WORK    ?= $(EQ_BUILD)/dpd_tile/$(basename $(notdir $(EQ_NETLIST)))
 EQ_WALL    ?= 3600
 EQ_IGNORE  ?=
 
-eqcheck-tile: $(SYN_BUILD)/dpd_tile/synth.v
+equiv-tile: $(SYN_BUILD)/dpd_tile/synth.v
 	test -f $(EQ_NETLIST)
 	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/ref
 	gatesyn ref --top dpd_tile $$(sed 's/^/--lib /' $(SYN_BUILD)/dpd_tile/libs.txt) \
