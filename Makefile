@@ -7,7 +7,7 @@ JOBS        ?= 8
 BUILD       := build
 FLOW_HOME   ?= /opt/orfs/flow
 
-.PHONY: all ci ci-function ci-flow reset-ports-check model-check cases sim signoff-function signoff-mutants early floorplan-check \
+.PHONY: picture all ci ci-function ci-flow reset-ports-check model-check cases sim signoff-function signoff-mutants early floorplan-check \
         reset-ports-check signoff clean
 
 all: ci
@@ -19,14 +19,14 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
 ci-function: model-check
-	$(MAKE) --no-print-directory sim-poppy
+	$(MAKE) --no-print-directory sim-4state
 	$(MAKE) --no-print-directory signoff-function signoff-mutants
 
 ci-flow:
 	$(MAKE) --no-print-directory synth-tile synth-top
 	$(MAKE) --no-print-directory tile-pnr-ci
 	$(MAKE) --no-print-directory tile-place-netlist
-	$(MAKE) --no-print-directory eqcheck-tile EQ_NETLIST=$(TILE_PLACE_NETLIST)
+	$(MAKE) --no-print-directory equiv-tile EQ_NETLIST=$(TILE_PLACE_NETLIST)
 	$(MAKE) --no-print-directory early-tile early-top
 	$(MAKE) --no-print-directory reset-ports-check
 
@@ -96,3 +96,18 @@ reset-ports-check: $(SYN_BUILD)/gannet_dpd/synth.v
 
 clean:
 	rm -rf $(BUILD)/*
+
+# LAYOUT PICTURES FOR runs/ AND THE README
+# PICTURE_DEF names the layout; the tile's abstract is read for the top.
+PICTURE_DEF  ?= build/pnr/gannet_dpd/results/asap7/gannet_dpd/base/3_place.def
+PICTURE_PNG  ?= runs/gannet_dpd_placed.png
+PICTURE_LEFS ?= build/pnr/dpd_tile_views/dpd_tile.lef
+
+.PHONY: picture
+picture:
+	test -s $(PICTURE_DEF)
+	rm -f $(PICTURE_PNG)
+	DEF=$(abspath $(PICTURE_DEF)) PNG=$(abspath $(PICTURE_PNG)) LEFS="$(abspath $(PICTURE_LEFS))" FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+	test -s $(PICTURE_PNG)

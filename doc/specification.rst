@@ -286,6 +286,8 @@ gannet_dpd own  -                           19,824  -
 
 `PIPES_PER_TILE` = 2 is the only accepted value that gives 20 macros and the pass time. At 1 the four lanes carry 6,656 updates at about 0.59 each a cycle, about 2,820 cycles for the crossbar phase alone. At 2 the block is about 4 x 50,700 + 19,800 = 222,600 cells. The early estimate of 27,000 cells a tile and 15,000 for the top is therefore corrected to about 51,000 and 20,000. A pair pipeline alone is about 13,000 cells, with 17 multipliers of up to 16 x 16 bits, and the two lane queues hold about 4,700 flops a tile.
 
+Those counts are at lane queues of 32 entries. The queues now hold 16 entries, which the pass time allows, and synthesis at that depth gives 42,435 cells a tile (7,621 flops, 14.9% SLVT) and 22,204 of the top's own (5,345 flops, 2.6% SLVT), about 4 x 42,400 + 22,200 = 191,900 cells in all (`make synth-tile synth-top`, run p12 in the runs table).
+
 The M6 band runs from y = 89.14 um to the tile's north edge, 45.3 um of the 134.46 um height, and leaves 707 of the tile's 2,101 M6 tracks (33.7%) to the top.
 
 Verification

@@ -1,0 +1,140 @@
+Runs
+====
+
+One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% OCV, 28 ps setup and 8 ps hold uncertainty and the macros' 1.45/0.72 derates, scan flops and clock gates in, ideal clocks and placement parasitics unless a row says otherwise. Figures on macro paths rest on the macros' typical-only views and are estimates. Top figures on paths into the tiles rest on the placed tile's Liberty views and are estimates. Utilization is cells and macros over the core for the tile, and the top's own cells over the spine's rows for the top. Overflow is the global placer's final density overflow, since no global route has run yet, and the DRC column is empty for the same reason. The records say what each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+     - Record
+   * - s1
+     - dpd_tile
+     - synthesis, PIPES = 1, 2, 3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `synthesis_size.rst`
+   * - p1
+     - dpd_tile
+     - detailed placement
+     - +5.5
+     - 0
+     - +8.1
+     - 0.0997
+     - -
+     - 8,928
+     - 54.6%
+     - `placement_p1_p11.rst`
+   * - p2
+     - gannet_dpd
+     - detailed placement
+     - -624.7
+     - -136,214.7
+     - +12.6
+     - -
+     - -
+     - 4,227
+     - -
+     - `placement_p1_p11.rst`
+   * - p4
+     - gannet_dpd
+     - detailed placement
+     - -178.7
+     - -34,335.1
+     - +2.3
+     - -
+     - -
+     - -
+     - -
+     - `placement_p1_p11.rst`
+   * - p6
+     - gannet_dpd
+     - detailed placement
+     - +44.8
+     - 0
+     - +3.9
+     - -
+     - -
+     - -
+     - -
+     - `placement_p1_p11.rst`
+   * - p10
+     - dpd_tile
+     - detailed placement
+     - -1.3
+     - -4.7
+     - +11.3
+     - -
+     - -
+     - 8,722
+     - 54.1%
+     - `placement_p1_p11.rst`
+   * - p10
+     - gannet_dpd
+     - detailed placement
+     - -153.4
+     - -352.6
+     - +1.3
+     - -
+     - -
+     - 3,921
+     - 30.4%
+     - `placement_p1_p11.rst`
+   * - p11
+     - dpd_tile
+     - detailed placement
+     - +35.7
+     - 0
+     - +8.6
+     - 0.0990
+     - -
+     - 8,786
+     - 54.0%
+     - `placement_p1_p11.rst`
+   * - p11
+     - gannet_dpd
+     - detailed placement
+     - -34.9
+     - -34.9
+     - -4.4
+     - 0.0940
+     - -
+     - 3,921
+     - 30.4%
+     - `placement_p1_p11.rst`
+   * - p12
+     - dpd_tile
+     - detailed placement
+     - +28.9
+     - 0
+     - +7.2
+     - 0.0988
+     - -
+     - 10,556 with macros
+     - 46%
+     - `placement_p12.rst`
+   * - p12
+     - gannet_dpd
+     - detailed placement
+     - +52.3
+     - 0
+     - +12.7
+     - 0.0964
+     - -
+     - -
+     - 38.4%
+     - `placement_p12.rst`
