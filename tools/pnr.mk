@@ -18,6 +18,10 @@ TILE_RESULTS := $(TILE_WORK)/results/asap7/dpd_tile/base
 TOP_WORK     := $(PNR_BUILD)/gannet_dpd
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/gannet_dpd/base
 TILE_VIEWS   := $(PNR_BUILD)/dpd_tile_views
+TILE_HANDOFF := $(PNR_BUILD)/dpd_tile_final
+# The tile views that the top is built on: the routed tile's hand-off views by
+# default; TOP_TILE_VIEWS=$(TILE_VIEWS) takes the placed tile's estimates.
+TOP_TILE_VIEWS ?= $(TILE_HANDOFF)
 TILE_M6_BAND := $(shell sed -n 's/^export TILE_M6_BAND *= *//p' flow/dpd_tile/config.mk)
 
 # The flow names 2_1_floorplan.sdc as an input with no rule of its own: it comes out of
@@ -32,7 +36,7 @@ pnr_flow = $(MAKE) --no-print-directory -f $(PNR_FLOW)/Makefile \
   FLOW_HOME=$(PNR_FLOW) WORK_HOME=$(2) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
   SDC_FILE=$(abspath $(4)) SDC_ORIGINAL=$(abspath $(4)) DONT_USE_CELLS='$(PNR_DONT_USE)' \
-  PROJECT_DIR=$(CURDIR) TILE_VIEWS=$(TILE_VIEWS) \
+  PROJECT_DIR=$(CURDIR) TILE_VIEWS=$(TOP_TILE_VIEWS) \
   -o $(2)/results/asap7/$(1)/base/1_2_yosys.v \
   -o $(2)/results/asap7/$(1)/base/1_2_yosys.sdc
 
@@ -67,7 +71,7 @@ TOP_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,floorplan pdn place resize det
 
 .PHONY: pnr-check-tools tile-floorplan tile-place tile-abstract tile-pnr-ci tile-place-netlist \
         tile-cts tile-grt tile-route tile-final tile-views \
-        top-floorplan top-place check-floorplan-bad pnr-clean
+        top-floorplan top-place top-cts top-grt top-route top-final check-floorplan-bad pnr-clean
 
 pnr-check-tools:
 	@test -n "$(PNR_EXE)" -a -x "$(PNR_EXE)" || { echo "laypnr not found"; exit 1; }
@@ -129,13 +133,12 @@ tile-abstract: $(TILE_RESULTS)/3_place.odb
 # changed hook clears its own stage, and the flow redoes the stages after it.
 TILE_LOGS    := $(TILE_WORK)/logs/asap7/dpd_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/dpd_tile/base
-TILE_HANDOFF := $(PNR_BUILD)/dpd_tile_final
 
-$(TILE_RESULTS)/.from_cts: flow/dpd_tile/cts.tcl flow/dpd_tile/cts_post.tcl
+$(TILE_RESULTS)/.from_cts: flow/common/cts_memories.tcl flow/common/cts_post.tcl
 	mkdir -p $(TILE_RESULTS)
 	rm -f $(TILE_RESULTS)/4_*
 	touch $@
-$(TILE_RESULTS)/.from_report: flow/dpd_tile/final_report.tcl
+$(TILE_RESULTS)/.from_report: flow/common/final_report.tcl
 	mkdir -p $(TILE_RESULTS)
 	rm -f $(TILE_LOGS)/6_report.log $(TILE_RESULTS)/6_final.*
 	touch $@
@@ -187,6 +190,7 @@ tile-views: tile-final
 	cp $(TILE_RESULTS)/6_final.v $(TILE_HANDOFF)/dpd_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/dpd_tile.spef
 	cp $(TILE_RESULTS)/6_final.sdc $(TILE_HANDOFF)/dpd_tile.sdc
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/dpd_tile.gds
 	test -s $(TILE_HANDOFF)/dpd_tile.lef -a -s $(TILE_HANDOFF)/dpd_tile_slow.lib -a -s $(TILE_HANDOFF)/dpd_tile_fast.lib
 	python3 scripts/check_floorplan.py dpd_tile --abstract $(TILE_HANDOFF)/dpd_tile.lef
 
@@ -203,10 +207,14 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	cp $(TOP_SDC) $@
 
 TOP_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESTARTS) \
-              $(TILE_VIEWS)/dpd_tile.lef $(TILE_VIEWS)/dpd_tile_slow.lib $(TILE_VIEWS)/dpd_tile_fast.lib
+              $(TOP_TILE_VIEWS)/dpd_tile.lef $(TOP_TILE_VIEWS)/dpd_tile_slow.lib $(TOP_TILE_VIEWS)/dpd_tile_fast.lib
 
+# Missing tile views are built; standing ones are taken as they are, so that a
+# tile run under way is not disturbed by the top's.
 $(TILE_VIEWS)/dpd_tile.lef $(TILE_VIEWS)/dpd_tile_slow.lib $(TILE_VIEWS)/dpd_tile_fast.lib:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-place tile-abstract
+$(TILE_HANDOFF)/dpd_tile.lef $(TILE_HANDOFF)/dpd_tile_slow.lib $(TILE_HANDOFF)/dpd_tile_fast.lib:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tile-views
 
 top-floorplan: $(TOP_INPUTS)
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) $(TOP_RESULTS)/2_1_floorplan.odb
@@ -216,7 +224,41 @@ top-place: $(TOP_INPUTS)
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) $(TOP_RESULTS)/2_1_floorplan.odb
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) place
 	python3 scripts/check_floorplan.py gannet_dpd $(TOP_RESULTS)/3_place.def \
-	  --lef $(TILE_VIEWS)/dpd_tile.lef
+	  --lef $(TOP_TILE_VIEWS)/dpd_tile.lef
+
+# TOP, CLOCK TREE TO GDS
+TOP_LOGS    := $(TOP_WORK)/logs/asap7/gannet_dpd/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/gannet_dpd/base
+
+$(TOP_RESULTS)/.from_cts: flow/common/cts_memories.tcl flow/common/cts_post.tcl
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/4_*
+	touch $@
+$(TOP_RESULTS)/.from_report: flow/common/final_report.tcl
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_LOGS)/6_report.log $(TOP_RESULTS)/6_final.*
+	touch $@
+TOP_LATE_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,cts report)
+
+top-cts: top-place $(TOP_LATE_RESTARTS)
+	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) cts
+
+top-grt: top-cts
+	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) grt
+
+TOP_ROUTE_DRC := $(TOP_REPORTS)/5_route_drc.rpt
+
+top-route: top-grt
+	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) route
+	test -f $(TOP_ROUTE_DRC) || { echo "router report $(TOP_ROUTE_DRC) missing"; exit 1; }
+	test ! -s $(TOP_ROUTE_DRC) || { echo "router left violations:"; head -20 $(TOP_ROUTE_DRC); exit 1; }
+
+# Final report, the GDS merged with the tile's and the DEF and GDS that the sign-off reads.
+top-final: top-route
+	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) finish
+	test -s $(TOP_RESULTS)/6_final.def -a -s $(TOP_RESULTS)/6_final.gds -a -s $(TOP_RESULTS)/6_final.v
+	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
 # The floorplan check must fail on its bad cases, each for the reasons listed.
 BAD_FLOORPLAN_FAILS := utilization keep-outs "pin sides" "clock at middle" "west record macro" \
