@@ -1,7 +1,12 @@
 # MODE
-# The sign-off names the mode in MODE (func or shift). Synthesis and the flow read this file without it.
+# The sign-off names the mode in MODE (func or shift). Synthesis and the flow read this file without it
+# and take the functional mode, with the scan inputs timed rather than held (flow_scan): the flow then
+# buffers them at the ports and repairs their hold to the first scan flop, which the shift mode judges.
 if {![info exists ::MODE]} {
   set ::MODE func
+  set flow_scan 1
+} else {
+  set flow_scan 0
 }
 if {$::MODE ni {func shift}} {
   error "gannet_dpd.sdc: unknown MODE $::MODE"
@@ -50,7 +55,15 @@ if {$::MODE eq "func"} {
   # Functional mode holds the test mode low, which also takes out the reset bypass.
   set_case_analysis 0 [get_ports test_mode]
   # Scan data are held in functional mode, so no path from scan_in is timed at the core period.
-  set_case_analysis 0 [get_ports {scan_in[*]}]
+  # The flow times them as the shift mode does, against their chain's clock, for buffering and hold.
+  if {$flow_scan} {
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.5 * $clk_period}] [get_ports $core_scan_in]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $core_scan_in]
+    set_input_delay {*}[at_mean_arrival apb_pclk] -max [expr {0.5 * $apb_period}] [get_ports "scan_in\[$apb_chain\]"]
+    set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 [get_ports "scan_in\[$apb_chain\]"]
+  } else {
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+  }
 
   set outside [at_mean_arrival clk]
   set apb_outside [at_mean_arrival apb_pclk]

@@ -72,3 +72,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile takes its reset already synchronized from the top, so it has no reset synchronizer for test_mode to bypass; the port stays in the scan interface that the specification gives every tile"

@@ -45,9 +45,10 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "dpd_tile"
-lef = "build/pnr/dpd_tile/dpd_tile.lef"
-gds = "build/pnr/dpd_tile/final.gds"
-lib = { slow = "build/pnr/dpd_tile/dpd_tile_slow.lib", fast = "build/pnr/dpd_tile/dpd_tile_fast.lib" }
+lef = "build/pnr/dpd_tile_final/dpd_tile.lef"
+gds = "build/pnr/dpd_tile_final/dpd_tile.gds"
+lib = { slow = "build/pnr/dpd_tile_final/dpd_tile_slow.lib", fast = "build/pnr/dpd_tile_final/dpd_tile_fast.lib" }
+report = "build/signoff/tile-full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

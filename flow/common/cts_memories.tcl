@@ -1,5 +1,5 @@
 # CLOCK WIRE ESTIMATE
-# The tree is routed on M4 to M6, and the platform's clock estimate of
+# The tree is routed on M4 and up, and the platform's clock estimate of
 # 51 ohm/um is far above M5's 19, so the tree is sized for M5 wire.
 set_wire_rc -clock -layer M5
 
@@ -7,11 +7,23 @@ set_wire_rc -clock -layer M5
 # The tree builder would give the memories a macro tree of their own, which
 # clocks them well ahead of the flops around them. Their clock pins are taken
 # off the clock net here and joined to leaves of the register tree after it
-# is built (cts_post.tcl).
+# is built (cts_post.tcl). CTS_MEMORY_MASTERS lists the memories' masters
+# (glob patterns); other blocks, such as a hardened partition, stay sinks of
+# the tree, which balances them by the insertion delay of their views.
 set block [ord::get_db_block]
 set ::memory_clock_pins {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "BLOCK" } {
+  set master [$inst getMaster]
+  if { [$master getType] ne "BLOCK" } {
+    continue
+  }
+  set is_memory 0
+  foreach pattern $::env(CTS_MEMORY_MASTERS) {
+    if { [string match $pattern [$master getName]] } {
+      set is_memory 1
+    }
+  }
+  if { !$is_memory } {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -68,14 +68,15 @@ export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/check_place.tcl
 # BUFx12 alone, with skew bounded, since the builder otherwise spends skew on
 # timing. Timing is repaired in the hook, once the constraints have been read
 # again against the built tree.
-export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/cts.tcl
+export CTS_MEMORY_MASTERS     = fakeram_*
+export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/cts_memories.tcl
 export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 50
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_post.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/cts_post.tcl
 
 # Hold is repaired at both corners to 10 ps over the constraint, for the
 # difference between estimated and extracted wires.
 export HOLD_SLACK_MARGIN = 10
 
 # FINAL REPORT
-export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_report.tcl

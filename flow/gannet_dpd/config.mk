@@ -26,15 +26,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 
 # FLOORPLAN
 # Two rows of two 174.258 x 134.46 tiles with an 11.664 um channel in each row,
-# 5.184 um to the west and east edges, a 45.36 um spine between the rows and
-# 2.7 um to the south and north edges: 370.548 x 319.68 um. Standard cell rows
-# are kept in the spine only.
-export DIE_AREA  = 0 0 370.548 319.68
-export CORE_AREA = 1.08 1.08 369.468 318.6
+# 5.184 um to the west and east edges, a 70.2 um spine between the rows, the
+# north row up to 0.047 um higher for its pins to meet the tracks, and about
+# 2.7 um to the south and north edges: 370.548 x 344.7 um. Standard cell rows
+# are kept in the spine only. A spine of 45.36 um overflowed global routing in
+# its horizontal layers (run r2t1: up to 356%, 8.8% of the die over capacity),
+# since the eight lane buses, the record broadcast and the drain all run along
+# it; 70.2 um gives it 55% more horizontal tracks.
+export DIE_AREA  = 0 0 370.548 344.7
+export CORE_AREA = 1.08 1.08 369.468 343.62
 export TOP_TILE_MARGIN_X = 5.184
 export TOP_TILE_MARGIN_Y = 2.7
 export TOP_TILE_CHANNEL  = 11.664
-export TOP_SPINE_HEIGHT  = 45.36
+export TOP_SPINE_HEIGHT  = 70.2
 export TOP_BANK_CHANNEL  = 16.2
 export TOP_BANK_GAP      = 10.8
 export TOP_CENTRE_GAP    = 21.6
@@ -65,7 +69,6 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY                 = 0.60
 export TNS_END_PERCENT               = 100
-export HOLD_SLACK_MARGIN             = 0.010
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/spares.tcl
 export POST_RESIZE_TCL               = $(COMMON_FLOW_DIR)/repair_place.tcl
@@ -76,5 +79,30 @@ export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/check_place.tcl
 export SPARE_ANCHOR = u_arb_
 export SPARE_GROUPS = 8
 
-# GDS
-export GDS_ALLOW_EMPTY = fake.*
+# CLOCK TREE
+# Times in ps. The bank register files' clock pins go onto the register tree
+# (cts_memories.tcl, cts_post.tcl). The tiles stay sinks of the tree, which
+# balances their clock pins by the insertion delay of the tile's views, so that
+# the four tile branches match. Timing is repaired in the hook on the built tree.
+export CTS_MEMORY_MASTERS     = fakeregfile_*
+export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/cts_memories.tcl
+export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/cts_post.tcl
+
+# Hold is repaired at both corners to 10 ps over the constraint, for the
+# difference between estimated and extracted wires.
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+# The repair that follows global routing buffered 31,751 nets with 40,410
+# buffers, most of them long nets into and over the tiles whose edges it
+# sharpened against coupling, and global routing then overflowed across 30%
+# of the die. The repairs at placement and on the built tree stand.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# FINAL REPORT AND GDS
+# The tile's GDS is merged in; the register files have no layout of their own.
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_report.tcl
+export ADDITIONAL_GDS        = $(TILE_VIEWS)/dpd_tile.gds
+export GDS_ALLOW_EMPTY       = fake.*

@@ -32,8 +32,24 @@ set spine_low [expr {$south_y + $tile_height}]
 set spine_high [expr {$spine_low + $::env(TOP_SPINE_HEIGHT)}]
 place_macro -macro_name [lindex $tiles 0] -location [list $west_x $south_y] -orientation R0 -exact
 place_macro -macro_name [lindex $tiles 1] -location [list $east_x $south_y] -orientation R0 -exact
-place_macro -macro_name [lindex $tiles 2] -location [list $west_x $spine_high] -orientation MX -exact
-place_macro -macro_name [lindex $tiles 3] -location [list $east_x $spine_high] -orientation MX -exact
+# A mirrored tile's M5 pins are reached from M6, whose tracks run along them:
+# the north row's lower edge goes to the first y at or above the spine's top
+# edge where an M6 track of the top crosses the middle of the mirrored pins.
+# With the north row moved in 4 nm steps over one M6 pitch, the router reached
+# every pin while the track lay 28 to 56 nm from the pins' outer end, and none
+# of them otherwise; the middle (42 nm) leaves 14 nm either way.
+set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
+set tile_master [[$block findInst [lindex $tiles 0]] getMaster]
+set pin_box [lindex [[lindex [[$tile_master findMTerm ctl_done] getMPins] 0] getGeometry] 0]
+set pin_middle [expr {[$tile_master getHeight] - ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set north_dbu [expr {int(round($spine_high * $dbu))}]
+set miss [expr {($north_dbu + $pin_middle - $m6_origin) % $m6_step}]
+set north_dbu [expr {$north_dbu + ($m6_step - $miss) % $m6_step}]
+set north_y [expr {$north_dbu / double($dbu)}]
+place_macro -macro_name [lindex $tiles 2] -location [list $west_x $north_y] -orientation MX -exact
+place_macro -macro_name [lindex $tiles 3] -location [list $east_x $north_y] -orientation MX -exact
+utl::info FLW 935 "north row at y = $north_y um, [format %.3f [expr {$north_y - $spine_high}]] um above the spine"
 
 # BANKS
 # Four facing pairs in the middle of the spine, two each side of a wider gap
