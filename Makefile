@@ -7,7 +7,7 @@ JOBS        ?= 8
 BUILD       := build
 FLOW_HOME   ?= /opt/orfs/flow
 
-.PHONY: picture all ci ci-function ci-flow reset-ports-check model-check cases sim signoff-function signoff-mutants early floorplan-check \
+.PHONY: signoff signoff-coverage own-checks picture all ci ci-function ci-flow reset-ports-check model-check cases sim signoff-function signoff-mutants early floorplan-check \
         reset-ports-check signoff clean
 
 all: ci
@@ -20,7 +20,7 @@ ci:
 
 ci-function: model-check
 	$(MAKE) --no-print-directory sim-4state
-	$(MAKE) --no-print-directory signoff-function signoff-mutants
+	$(MAKE) --no-print-directory signoff-function signoff-mutants signoff-coverage
 
 ci-flow:
 	$(MAKE) --no-print-directory synth-tile synth-top
@@ -74,6 +74,24 @@ signoff-function:
 
 signoff-mutants:
 	signoff run signoff/gannet_dpd.toml -j 4 --only mutants --out $(BUILD)/signoff/mutants-top
+
+signoff-coverage:
+	signoff run signoff/gannet_dpd.toml -j 4 --only coverage --out $(BUILD)/signoff/coverage-top
+
+# WHOLE SIGN-OFF
+# Both levels from synthesis to GDS, then the sign-off command on each level and
+# the own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	$(MAKE) --no-print-directory synth-tile synth-top
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory top-final
+	failed=; \
+	signoff run signoff/dpd_tile.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/tile-full || failed="$$failed dpd_tile"; \
+	signoff run signoff/gannet_dpd.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full || failed="$$failed gannet_dpd"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 TILE_PLACE_NETLIST := build/pnr/dpd_tile/results/asap7/dpd_tile/base/3_place.v
 

@@ -45,9 +45,10 @@ if {$::MODE eq "func"} {
   # Functional mode holds the test mode low.
   set_case_analysis 0 [get_ports test_mode]
   # Scan data are held in functional mode, so no path from scan_in is timed at the core period.
-  # The flow times them as the shift mode does, against the core clock, for buffering and hold.
+  # The flow times them against the core clock for buffering and hold alone. Their setup is the shift
+  # mode's, at 10 ns, so no part of the core period is taken outside.
   if {$flow_scan} {
-    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.5 * $clk_period}] [get_ports {scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {scan_in[*]}]
     set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[*]}]
   } else {
     set_case_analysis 0 [get_ports {scan_in[*]}]

@@ -23,6 +23,10 @@ foreach bterm [$block getBTerms] {
     lappend other_ports $name
   }
 }
+# Pins reach 0.3 um into the tile, so that the top can land on each from one
+# of several M6 tracks.
+set_pin_length -ver_length 0.3
+
 set_io_pin_constraint -pin_names $lane_ports \
-  -region top:[expr {$middle - 32.0}]-[expr {$middle + 32.0}]
+  -region top:[expr {$middle - 40.0}]-[expr {$middle + 40.0}]
 set_io_pin_constraint -pin_names $other_ports -region top:*

@@ -36,7 +36,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export DIE_AREA  = 0 0 370.548 344.7
 export CORE_AREA = 1.08 1.08 369.468 343.62
 export TOP_TILE_MARGIN_X = 5.184
-export TOP_TILE_MARGIN_Y = 2.7
+# 2.686 um rather than 2.7 puts an M6 track across the middle of the south
+# row's pins, as floorplan.tcl does for the north row.
+export TOP_TILE_MARGIN_Y = 2.686
 export TOP_TILE_CHANNEL  = 11.664
 export TOP_SPINE_HEIGHT  = 70.2
 export TOP_BANK_CHANNEL  = 16.2
@@ -100,6 +102,12 @@ export HOLD_SLACK_MARGIN = 10
 # sharpened against coupling, and global routing then overflowed across 30%
 # of the die. The repairs at placement and on the built tree stand.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# DETAILED ROUTE
+# The router stopped with 1,160 violations, most at the first bank pair and
+# along the tiles' pin rows, and said a further call may close them.
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/route_more.tcl
+export ROUTE_MORE_PASSES     = 6
 
 # FINAL REPORT AND GDS
 # The tile's GDS is merged in; the register files have no layout of their own.
