@@ -170,18 +170,25 @@ tile-final: tile-route
 	cp $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final.def
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
 
-# The routed tile for the top: LEF abstract, a Liberty view for each corner, each
-# in a session of its own, and the netlist, parasitics and constraints.
+# The routed tile for the top: LEF abstract, a Liberty view for each corner and
+# for the typical corner that the sign-off times power at, each in a session of
+# its own, and the netlist, parasitics and constraints.
 # abstract.tcl writes the LEF in its slow session, and the Liberty of placement
 # estimates that it writes beside it is then replaced by the routed one.
 tile-views: tile-final
 	rm -rf $(TILE_HANDOFF) && mkdir -p $(TILE_HANDOFF)
 	grep -v '^ *set_driving_cell' $(TILE_SDC) > $(TILE_HANDOFF)/dpd_tile_views.sdc
-	set -e; for step in abstract:slow views:slow views:fast; do \
+	set -e; for step in abstract:slow views:slow views:fast views:typical; do \
 	  script=$${step%:*}; corner=$${step#*:}; \
-	  libs=$$($(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) \
-	    print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*LIB_FILES: //p'); \
-	  test -n "$$libs"; \
+	  case $$corner in \
+	    slow) lists="SLOW_LIB_FILES" ;; fast) lists="FAST_LIB_FILES" ;; \
+	    typical) lists="TC_NLDM_LIB_FILES ADDITIONAL_LIBS" ;; \
+	  esac; \
+	  libs=; for list in $$lists; do \
+	    libs="$$libs $$($(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) \
+	      print-$$list | sed -n 's/^[A-Z_]*: //p')"; \
+	  done; \
+	  test -n "$$(echo $$libs)"; \
 	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEWS_DIR=$(TILE_HANDOFF) \
 	  VIEW_SDC=$(TILE_HANDOFF)/dpd_tile_views.sdc RESULTS_DIR=$(TILE_RESULTS) \
 	  PLATFORM_DIR=$(PNR_FLOW)/platforms/asap7 TILE_M6_BAND=$(TILE_M6_BAND) \
@@ -192,7 +199,8 @@ tile-views: tile-final
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/dpd_tile.spef
 	cp $(TILE_RESULTS)/6_final.sdc $(TILE_HANDOFF)/dpd_tile.sdc
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/dpd_tile.gds
-	test -s $(TILE_HANDOFF)/dpd_tile.lef -a -s $(TILE_HANDOFF)/dpd_tile_slow.lib -a -s $(TILE_HANDOFF)/dpd_tile_fast.lib
+	test -s $(TILE_HANDOFF)/dpd_tile.lef -a -s $(TILE_HANDOFF)/dpd_tile_slow.lib -a -s $(TILE_HANDOFF)/dpd_tile_fast.lib \
+	  -a -s $(TILE_HANDOFF)/dpd_tile_typical.lib
 	python3 scripts/check_floorplan.py dpd_tile --abstract $(TILE_HANDOFF)/dpd_tile.lef
 
 # TOP
@@ -239,7 +247,11 @@ $(TOP_RESULTS)/.from_report: flow/common/final_report.tcl
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_LOGS)/6_report.log $(TOP_RESULTS)/6_final.*
 	touch $@
-TOP_LATE_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,cts report)
+$(TOP_RESULTS)/.from_route: tools/hooks/route_repair.tcl tools/hooks/route_close.tcl
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	touch $@
+TOP_LATE_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,cts route report)
 
 top-cts: top-place $(TOP_LATE_RESTARTS)
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) cts

@@ -1,0 +1,12 @@
+# ROUTING REPAIR, THEN TIMING REPAIR ON THE ROUTED TOP
+# The global route is left unrepaired at the top (SKIP_INCREMENTAL_REPAIR), so
+# setup, hold and slew are mended here on extracted wires: the router's own
+# repair_routed_timing resizes and buffers, routes the touched nets again,
+# extracts again and takes back rounds that lose.
+source [file join [file dirname [info script]] route_repair.tcl]
+
+set_propagated_clock [all_clocks]
+repair_routed_timing -rounds $::env(ROUTE_TIMING_ROUNDS) -more_rounds \
+  -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
