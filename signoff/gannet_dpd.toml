@@ -47,7 +47,7 @@ name = "fakeram_256x64"
 name = "dpd_tile"
 lef = "build/pnr/dpd_tile_final/dpd_tile.lef"
 gds = "build/pnr/dpd_tile_final/dpd_tile.gds"
-lib = { slow = "build/pnr/dpd_tile_final/dpd_tile_slow.lib", fast = "build/pnr/dpd_tile_final/dpd_tile_fast.lib" }
+lib = { slow = "build/pnr/dpd_tile_final/dpd_tile_slow.lib", fast = "build/pnr/dpd_tile_final/dpd_tile_fast.lib", typical = "build/pnr/dpd_tile_final/dpd_tile_typical.lib" }
 report = "build/signoff/tile-full/report.json"
 
 [[inserted]]

@@ -52,10 +52,11 @@ export SCAN_CHAINS  = clk:0-7
 # PINS AND ROUTING
 export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
-# Pins stand eight M5 tracks apart. At four, the top reached every pin from
-# one M6 track across the pin row, and the landings of neighbouring pins broke
-# the M6 end-of-line rules (run r4t, 535 of the top's 1,160 violations).
-export PLACE_PINS_ARGS   = -min_distance 8 -min_distance_in_tracks
+# Pins stand ten M5 tracks apart. At four, the top reached every pin from one
+# M6 track across the pin row, and the landings of neighbouring pins broke the
+# M6 end-of-line rules (535 of the top's 1,160 violations); at eight, 159 such
+# violations were left.
+export PLACE_PINS_ARGS   = -min_distance 10 -min_distance_in_tracks
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

@@ -18,12 +18,13 @@ set strap_pairs [expr {int(floor($room / $strap_pitch)) + 1}]
 
 # CORE GRID
 # The M6 straps are the tile's supply pins. The band is fed through M5 alone,
-# over up to 45 um, so the M5 straps are 0.312 um wide every 2.7 um, which
-# cuts the band's drop about fivefold against the stock 0.12 um every 5.4 um.
+# over up to 45 um, so the M5 straps are 0.6 um wide every 2.7 um. At 0.312 um
+# the tile dropped 1.46% (sign-off, run r4), nearly all of it in the band,
+# against its 1.0% share; M5 carried 15% of the tile's routing there.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.096 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.6 -spacing 0.096 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
   -offset $strap_offset -number_of_straps $strap_pairs
 add_pdn_connect -grid core -layers {M1 M2}

@@ -48,7 +48,10 @@ export TOP_FREE_STRIP    = 2.7
 export TILE_M6_BAND      = 89.14
 
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-export MACRO_ROWS_HALO_X   = 1.08
+# Rows keep 2.16 um from the sides of the banks, whose 212 pins stand in a
+# 0.1 um strip on one side: at 1.08 um the first bank's pin column was left
+# with 500 of the top's 691 routing violations, on M4 beside its supply pins.
+export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
 export POST_FLOORPLAN_TCL  = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
@@ -104,10 +107,15 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE
-# The router stopped with 1,160 violations, most at the first bank pair and
-# along the tiles' pin rows, and said a further call may close them.
-export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/route_more.tcl
-export ROUTE_MORE_PASSES     = 6
+# Nets named in the router's violations are routed again in rounds while
+# their count falls. Timing is then repaired on extracted wires (the routed
+# top missed setup by 98 ps and hold by 75 ps with no repair after global
+# routing), with margins for the difference to the sign-off's extraction.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/route_close.tcl
+export ROUTE_REPAIR_ROUNDS   = 6
+export ROUTE_TIMING_ROUNDS   = 3
+export ROUTE_SETUP_MARGIN    = 5
+export ROUTE_HOLD_MARGIN     = 8
 
 # FINAL REPORT AND GDS
 # The tile's GDS is merged in; the register files have no layout of their own.

@@ -81,6 +81,39 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
     -location [list [expr {$x + $bank_width + $::env(TOP_BANK_CHANNEL)}] $bank_y] -orientation R0
 }
 
+# A mirrored bank's pins end on its east edge. Where an M5 track ran through
+# them (the first bank, with its edge 18 nm past a track pitch), the router
+# took them up on that one column beside the ends of the bank's supply stripes
+# and left 420 violations there; the banks whose pins no track crosses routed
+# clean. Such a bank moves west until no M5 track crosses its pins.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_pin [lindex [[lindex [[$bank_master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_reach [expr {[$bank_pin xMax] - [$bank_pin xMin]}]
+foreach name $banks {
+  set inst [$block findInst $name]
+  if { [$inst getOrient] ne "MY" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set edge [$box xMax]
+  set shift 0
+  while { 1 } {
+    set low_end [expr {$edge - $shift - $pin_reach}]
+    set track [expr {$m5_origin + int(ceil(double($low_end - $m5_origin) / $m5_step)) * $m5_step}]
+    if { $track > $edge - $shift } {
+      break
+    }
+    incr shift 4
+  }
+  if { $shift > 0 } {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[$box xMin] - $shift}] [$box yMin]
+    utl::info FLW 936 "$name moved $shift nm west, off the M5 track through its pins"
+  }
+}
+
 foreach name [concat $tiles $banks] {
   [$block findInst $name] setPlacementStatus FIRM
 }
