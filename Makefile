@@ -129,3 +129,4 @@ picture:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	test -s $(PICTURE_PNG)
+include scripts/own_checks.mk
