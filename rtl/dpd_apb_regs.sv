@@ -2,6 +2,7 @@
 module dpd_apb_regs (
   input  logic         clk,            // apb_pclk
   input  logic         rst,            // APB reset
+  input  logic         port_rst,       // registered APB reset that closes the response
 
   // APB
   input  logic         psel,
@@ -40,9 +41,9 @@ module dpd_apb_regs (
   logic       write;
 
   assign word   = paddr[11:2];
-  assign access = psel & penable & ~rst;
+  assign access = psel & penable & ~port_rst;
   assign write  = access & pwrite;
-  assign pready = ~rst;
+  assign pready = ~port_rst;
 
   // REGISTERS
   logic [31:0] repulsion [8];

@@ -2,6 +2,7 @@
 module dpd_distributor (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,      // registered reset that closes in_ready
 
   // PARTICLE INPUT
   input  logic         in_valid,
@@ -48,7 +49,7 @@ module dpd_distributor (
   logic               closed_next;
   logic               drain_go;
 
-  assign in_ready   = ready & ~rst;
+  assign in_ready   = ready & ~port_rst;
   assign take_in    = in_valid & in_ready;
   assign advance    = ~head_valid | pop;
   assign spare_next = ~advance & (spare_valid | take_in);

@@ -2,6 +2,7 @@
 module dpd_drain (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,      // registered reset that closes out_valid
   input  logic         scan_en,
 
   // PASS
@@ -208,7 +209,7 @@ module dpd_drain (
     end
   end
 
-  assign out_valid = out_full & ~rst;
+  assign out_valid = out_full & ~port_rst;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin

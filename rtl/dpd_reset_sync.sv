@@ -3,7 +3,8 @@ module dpd_reset_sync (
   input  logic clk,
   input  logic rst_n_in,     // asynchronous, active low
   input  logic test_mode,
-  output logic rst           // synchronous, active high
+  output logic rst,          // synchronous, active high
+  output logic rst_port      // registered, never bypassed: closes the domain's ports
 );
 
   logic stage1_n;
@@ -26,5 +27,9 @@ module dpd_reset_sync (
 
   assign bypass = test_mode & ~rst_n_in;
   assign rst    = bypass | (~test_mode & rst_q);
+
+  // The ports close on the registered reset alone, which equals rst in functional mode, so that
+  // in scan shift no path runs from the reset pin through the bypass to an output port.
+  assign rst_port = rst_q;
 
 endmodule

@@ -47,19 +47,23 @@ module gannet_dpd #(
   // RESETS
   logic rst;
   logic apb_rst;
+  logic port_rst;
+  logic apb_port_rst;
 
   dpd_reset_sync u_core_reset (
     .clk      (clk),
     .rst_n_in (rst_n),
     .test_mode(test_mode),
-    .rst      (rst)
+    .rst      (rst),
+    .rst_port (port_rst)
   );
 
   dpd_reset_sync u_apb_reset (
     .clk      (apb_pclk),
     .rst_n_in (apb_presetn),
     .test_mode(test_mode),
-    .rst      (apb_rst)
+    .rst      (apb_rst),
+    .rst_port (apb_port_rst)
   );
 
   // DISTRIBUTOR
@@ -79,6 +83,7 @@ module gannet_dpd #(
   dpd_distributor u_distributor (
     .clk           (clk),
     .rst           (rst),
+    .port_rst      (port_rst),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_data       (in_data),
@@ -472,6 +477,7 @@ module gannet_dpd #(
   dpd_drain u_drain (
     .clk        (clk),
     .rst        (rst),
+    .port_rst   (port_rst),
     .scan_en    (scan_en),
     .start      (drain_start),
     .last_beat  (pass_last_beat),
@@ -523,6 +529,7 @@ module gannet_dpd #(
   dpd_apb_regs u_apb_regs (
     .clk           (apb_pclk),
     .rst           (apb_rst),
+    .port_rst      (apb_port_rst),
     .psel          (apb_psel),
     .penable       (apb_penable),
     .pwrite        (apb_pwrite),

@@ -61,3 +61,13 @@ scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "board resets, synchronized in assertion and release by dpd_reset_sync"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[63]", "out_data[127]", "out_data[191]", "out_data[255]"]
+reason = "each force total takes 63 bits of its 64-bit field, and the top bit of every field is zero by the output format (Gannet-DPD interface, force output)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words on word addresses; the interface ignores the two byte-address bits"
