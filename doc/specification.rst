@@ -230,15 +230,15 @@ Floorplan
 
 Tile, 174.258 x 134.46 um (1.3:1), 50% starting utilization from the first synthesis's 7,885 um2 of cells and 3,440 um2 of macros. The plan's 139 x 107 um came from an estimate of 3,900 um2 of cells, half of what the pipelines need. The outline is fixed from the first synthesis:
 
-* Every port on the north edge, on M5. The two record macros stand flush with the west and east core edges, pins facing inward (the west one MY). Each pipeline sits in its macro's half and flows north toward the ports.
+* Every port on the north edge, on M5, as pins 0.3 um long and at least ten M5 tracks apart (the lane ports within 40 um of the middle), so that the top can land on each from M6 without end-of-line conflicts with its neighbours. The two record macros stand flush with the west and east core edges, pins facing inward (the west one MY). Each pipeline sits in its macro's half and flows north toward the ports.
 * The list macro stands flush with the south edge at the centre, with the replay controller beside it. The i-force accumulator and the request queues sit at the middle of the port edge.
 * A band of M6 along the port edge, one third of the tile's height (45.3 um, from y = 89.14 um), holds no tile shape, straps included. The abstract leaves it open for the top's record broadcast and force drain, 707 of the tile's 2,101 M6 tracks. Signals route M1 to M6.
-* Supply: M1 and M2 rails, M5 straps, and M6 straps outside the band. The M6 straps are the supply pins.
+* Supply: M1 and M2 rails, M5 straps 0.6 um wide every 2.7 um, and M6 straps outside the band. The M6 straps are the supply pins. The band is fed over up to 45 um of M5 alone, and the straps' width holds its drop under the tile's 1.0% share (0.82% at sign-off, run r5).
 
-Top, 370.548 x 319.68 um, from the tile's outline, the 12 um channels and a spine of about 45 um:
+Top, 370.548 x 344.7 um, from the tile's outline, the 12 um channels and a spine of 70.2 um. A spine of 45.36 um overflowed global routing by up to 356% (run t5), since the eight lane buses, the record broadcast and the drain all run along it:
 
-* Two rows of two tiles. The south row is R0 with its ports facing north, the north row is MX with its ports facing south, and the channel between the two tiles of a row is 12 um. The spine between the rows is about 45 um tall.
-* The eight bank macros stand in the middle of the spine in four facing pairs, with each pair's pipelines and arbiters in the channel between them.
+* Two rows of two tiles. The south row is R0 with its ports facing north, the north row is MX with its ports facing south, and the channel between the two tiles of a row is 12 um. The spine between the rows is 70.2 um tall. The south row stands at y = 2.686 um and the north row 38 nm above the spine, each so that an M6 track of the top crosses the middle of its pins; the router reached no pin of the mirrored row otherwise.
+* The eight bank macros stand in the middle of the spine in four facing pairs, with each pair's pipelines and arbiters in the channel between them. Rows keep 2.16 um from the banks' pin sides, and a mirrored bank whose pins an M5 track crosses moves west off it (the first bank, by 8 nm).
 * The distributor is at the west end of the spine, beside the input pins. The drain and output register are at the east end. The APB registers sit at the mouth of the south channel, which carries the APB and clock wires.
 * Signals route M1 to M7. M7 straps run over the whole die and tie the tiles' M6 straps to the spine's grid. Static drop is shared as 1.0% in the tile and 2.0% in the top.
 
