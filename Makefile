@@ -57,6 +57,9 @@ $(SIM_DIR)/obj/bench: $(RTL_FILES) $(TB_FILES) rtl/models/dpd_fakeregfile_128x64
 	  $(SIM_DIR)/models/fakeram_256x128.v $(SIM_DIR)/models/fakeram_256x64.v \
 	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_FILES) > $(SIM_DIR)/build.log 2>&1
 
+include scripts/netlist_checks.mk
+include tools/netlist_x.mk
+
 sim: $(SIM_DIR)/obj/bench
 	mkdir -p $(SIM_DIR)/logs
 	failed=0; while read -r args; do \
@@ -91,6 +94,8 @@ signoff:
 	signoff run signoff/dpd_tile.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/tile-full || failed="$$failed dpd_tile"; \
 	signoff run signoff/gannet_dpd.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full || failed="$$failed gannet_dpd"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory netlist-x-tile netlist-x-top || failed="$$failed netlist-x"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 TILE_PLACE_NETLIST := build/pnr/dpd_tile/results/asap7/dpd_tile/base/3_place.v
