@@ -12,7 +12,7 @@ Run    Commit    Setup     Hold (FF)  Violations  IR    Sign-off
 r2     cf76537   +9.1 ps   +9.7 ps    0           1.41  FAIL: structure, electrical, slack, ir
 r3     135ac1d   +12.1 ps  +9.6 ps    0           -     stopped after routing; all checks to then passed
 r4     79b8f41   +12.2 ps  +5.1 ps    0           1.46  FAIL: ir; 26 checks passed
-r5     2b3a53a   +4.8 ps   +9.4 ps    0           0.82  ir alone: PASS (VDD 0.55%, VSS 0.82%)
+r5     2b3a53a   +4.8 ps   +9.4 ps    0           0.82  SIGNOFF PASS, 27 checks passed
 =====  ========  ========  =========  ==========  ====  ==========================================
 
 r2. The whole sign-off failed on four counts::
@@ -37,5 +37,6 @@ The worst points lie at the top of the M6 band, which is fed over 45 um of M5 al
 went from 0.312 um to 0.6 um every 2.7 um. M5 carried 15% of the tile's routing, so the router still
 finished clean in r5, with setup down from +12.2 ps to +4.8 ps.
 
-r5. The ir check alone (`--only ir`) passed at 0.55% on VDD and 0.82% on VSS. The whole sign-off run
-of r5 is recorded in runs/signoff.csv once it has run.
+r5. The whole sign-off passed: 27 checks passed and six had nothing to judge (signoff_tile_r5.rst).
+At sign-off setup met by 13.7 ps and hold by 9.2 ps, and the drop was 0.55% on VDD and 0.82% on VSS.
+The run is recorded in runs/signoff.csv.
