@@ -55,7 +55,7 @@ $(1)/.from_place: flow/common/scan_stitch.tcl $(wildcard flow/$(2)/spares.tcl)
 	mkdir -p $(1)
 	rm -f $(1)/3_*
 	touch $$@
-$(1)/.from_resize: flow/common/repair_place.tcl
+$(1)/.from_resize: flow/common/repair_place.tcl $(wildcard flow/$(2)/repair_place.tcl)
 	mkdir -p $(1)
 	rm -f $(1)/3_4_* $(1)/3_5_* $(1)/3_place.*
 	touch $$@
