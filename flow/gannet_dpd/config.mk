@@ -3,7 +3,7 @@ export DESIGN_NAME     = gannet_dpd
 export DESIGN_NICKNAME = gannet_dpd
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-COMMON_FLOW_DIR := $(abspath $(TOP_FLOW_DIR)/../common)
+export COMMON_FLOW_DIR := $(abspath $(TOP_FLOW_DIR)/../common)
 PROJECT_DIR ?= $(abspath $(TOP_FLOW_DIR)/../..)
 TILE_VIEWS ?= $(PROJECT_DIR)/build/pnr/dpd_tile_views
 
@@ -76,7 +76,7 @@ export PLACE_DENSITY                 = 0.60
 export TNS_END_PERCENT               = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/spares.tcl
-export POST_RESIZE_TCL               = $(COMMON_FLOW_DIR)/repair_place.tcl
+export POST_RESIZE_TCL               = $(TOP_FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/check_place.tcl
 
 # SPARE CELLS
