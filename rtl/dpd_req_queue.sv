@@ -130,21 +130,29 @@ module dpd_req_queue (
 
   assign idle = (fill == '0) & (hold_valid == 3'b000);
 
+  // The assertions wait for the first reset, since the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // CHECKS
   // The register shown now was not shown in either of the two cycles before, while its grant was on the way.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     acc_valid |-> !($past(acc_valid, 1) && $past(turn, 2) == $past(turn, 1))
                && !($past(acc_valid, 2) && $past(turn, 3) == $past(turn, 1)));
 
   // A request refused is shown again unchanged on its next turn.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $past(acc_valid, 3) && !$past(grant, 1) && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3)
       |-> acc_valid && {acc_total, acc_slot, acc_force} == $past({acc_total, acc_slot, acc_force}, 3));
 
   // A grant comes only for a register that holds a request.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) grant |-> turn_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) grant |-> turn_valid);
 
   // The replay credits keep the queue within its depth.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) fill <= (INDEX_W+1)'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) fill <= (INDEX_W+1)'(QUEUE_DEPTH));
 
 endmodule

@@ -118,8 +118,16 @@ module dpd_tile #(
     .rdata(list_read_data)
   );
 
+  // The assertions wait for the first reset, since the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // The list phase of a pass ends before its replay reads the lists.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(list_write && list_read));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(list_write && list_read));
 
   // REPLAY
   logic               done;

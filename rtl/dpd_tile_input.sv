@@ -176,7 +176,15 @@ module dpd_tile_input (
   assign list_write_addr = second_valid ? {second_index, 1'b1} : {beat_index[6:0], 1'b0};
   assign list_write_data = second_valid ? second_word : beat_data[63:0];
 
+  // The assertions wait for the first reset, since the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // Two list beats in a row to one tile would collide on the macro port.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(list_beat && second_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(list_beat && second_valid));
 
 endmodule
