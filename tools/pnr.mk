@@ -239,7 +239,7 @@ top-place: $(TOP_INPUTS)
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/gannet_dpd/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/gannet_dpd/base
 
-$(TOP_RESULTS)/.from_cts: flow/common/cts_memories.tcl flow/common/cts_post.tcl
+$(TOP_RESULTS)/.from_cts: flow/common/cts_memories.tcl flow/common/cts_post.tcl flow/gannet_dpd/cts_post.tcl
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/4_*
 	touch $@
