@@ -154,14 +154,21 @@ if {$::MODE eq "shift"} {
   set_output_delay {*}$outside -min 0 $core_out
 
   # APB PORTS
-  set apb_in [get_ports [list apb_presetn apb_psel apb_penable apb_pwrite {apb_paddr[*]} {apb_pwdata[*]} \
-    "scan_in\[$apb_chain\]"]]
-  set_input_delay {*}$apb_outside -max [expr {0.5 * $apb_period}] $apb_in
+  # The APB side runs at its functional 10 ns in shift too, so its ports keep the functional budgets of
+  # 4.5 ns each way, which leave room for the access phase's path from apb_penable to apb_pslverr.
+  set apb_in [get_ports [list apb_presetn apb_psel apb_penable apb_pwrite {apb_paddr[*]} {apb_pwdata[*]}]]
+  set_input_delay {*}$apb_outside -max 4500 $apb_in
   set_input_delay {*}$apb_outside -min 0 $apb_in
 
-  set apb_out [get_ports [list {apb_prdata[*]} apb_pready apb_pslverr "scan_out\[$apb_chain\]"]]
-  set_output_delay {*}$apb_outside -max [expr {0.5 * $apb_period}] $apb_out
+  set apb_out [get_ports [list {apb_prdata[*]} apb_pready apb_pslverr]]
+  set_output_delay {*}$apb_outside -max 4500 $apb_out
   set_output_delay {*}$apb_outside -min 0 $apb_out
+
+  # APB SCAN CHAIN
+  set_input_delay {*}$apb_outside -max [expr {0.5 * $apb_period}] [get_ports "scan_in\[$apb_chain\]"]
+  set_input_delay {*}$apb_outside -min 0 [get_ports "scan_in\[$apb_chain\]"]
+  set_output_delay {*}$apb_outside -max [expr {0.5 * $apb_period}] [get_ports "scan_out\[$apb_chain\]"]
+  set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
   # CLOCK CROSSINGS
   # From apb_pclk to clk cross the commit request and the commit holding registers. The core copies the

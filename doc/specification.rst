@@ -186,7 +186,7 @@ Resets. `rst_n` (core) and `apb_presetn` (APB) are active low and may be asserte
 
 Functional flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one. The synchronizers' first stages are unscanned. Every clock-gate enable is forced on while its domain is in reset, so the synchronous reset reaches the flops behind a gate.
 
-Test. Full scan, both domains, no chain mixes clocks. Eight chains per tile, seven chains for the spine's core-domain flops and one for the APB domain (`scan_in[39:0]`, `scan_out[39:0]`; tile t chain c on bit 8t+c, spine on bits 32 to 38, APB on bit 39). In the `shift` mode every clock runs at 10 ns with `scan_en` = 1 and `test_mode` = 1. Clock gates take `scan_en` as their test enable, and `test_mode` bypasses the reset synchronizers for the logic. The ports (`in_ready`, `out_valid`, `apb_pready`, `apb_pslverr`) are closed by the synchronizers' registered output in both modes, so no path runs from a reset pin to an output port in scan shift. Clock gates sit on each pair pipeline, each bank pipeline and the drain.
+Test. Full scan, both domains, no chain mixes clocks. Eight chains per tile, seven chains for the spine's core-domain flops and one for the APB domain (`scan_in[39:0]`, `scan_out[39:0]`; tile t chain c on bit 8t+c, spine on bits 32 to 38, APB on bit 39). In the `shift` mode every clock runs at 10 ns with `scan_en` = 1 and `test_mode` = 1. Clock gates take `scan_en` as their test enable, and `test_mode` bypasses the reset synchronizers for the logic. The ports (`in_ready`, `out_valid`, `apb_pready`, `apb_pslverr`) are closed by the synchronizers' registered output in both modes, so no path runs from a reset pin to an output port in scan shift. Clock gates sit on each pair pipeline, each bank pipeline and the drain. At the top, `scan_in`, `scan_en` and `test_mode` stand on the west edge and `scan_out` on the east edge, beside the spine: from the south edge their nets crossed a tile's height with no row for a buffer (run t15).
 
 Errors
 ------

@@ -588,6 +588,8 @@ def main():
             check_band(failures, design, settings)
         else:
             rules = [("in_*", "left", ["M4", "M6"]), ("out_*", "right", ["M4", "M6"]),
+                     ("scan_in*", "left", ["M4", "M6"]), ("scan_en", "left", ["M4", "M6"]),
+                     ("test_mode", "left", ["M4", "M6"]), ("scan_out*", "right", ["M4", "M6"]),
                      ("*", "bottom", ["M5"])]
             check_pins(failures, design, rules, "bottom")
             check_top_macros(failures, design, boxes)

@@ -28,6 +28,12 @@ modes = ["func"]
 output_ns = [0.0, 0.234]
 
 [[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
@@ -71,3 +77,23 @@ reason = "each force total takes 63 bits of its 64-bit field, and the top bit of
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words on word addresses; the interface ignores the two byte-address bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.apb_commit_req", "u_cdc.apb_status_ack", "u_cdc.core_commit_ack", "u_cdc.core_status_req"]
+modes = ["func"]
+reason = "the four levels of the commit and status four-phase handshakes, each through a dpd_sync of two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.commit_hold"]
+to = ["u_distributor.dissipation", "u_distributor.repulsion", "u_distributor.seed", "u_distributor.step"]
+modes = ["func"]
+reason = "the commit holding registers change only while request and acknowledge are both low, and the core copies them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_hold"]
+to = ["u_apb_regs.passes", "u_apb_regs.status"]
+modes = ["func"]
+reason = "the status snapshot is held from before the request until the acknowledge, and the APB side copies it only on the synchronized request"

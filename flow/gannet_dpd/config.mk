@@ -76,7 +76,7 @@ export PLACE_DENSITY                 = 0.60
 export TNS_END_PERCENT               = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/spares.tcl
-export POST_RESIZE_TCL               = $(TOP_FLOW_DIR)/repair_place.tcl
+export POST_RESIZE_TCL               = $(COMMON_FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/check_place.tcl
 
 # SPARE CELLS
@@ -93,7 +93,7 @@ export CTS_MEMORY_MASTERS     = fakeregfile_*
 export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/cts_memories.tcl
 export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 50
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/cts_post.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 
 # Hold is repaired at both corners to 10 ps over the constraint, for the
 # difference between estimated and extracted wires.

@@ -28,5 +28,11 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells {dpd_tile} -halo
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # BANKS
+# The banks' M4 supply stripes took their current through the one or two core
+# M5 straps that cross each bank, and the banks dropped 2.07% on VDD and 2.13%
+# on VSS at sign-off (t15) against the 2.0% limit. M5 straps of their own, every
+# 1.08 um across each bank, tie the stripes to the core's M6.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo 1.0
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}

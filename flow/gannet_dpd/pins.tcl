@@ -32,6 +32,10 @@ foreach bterm [$block getBTerms] {
     lappend east $name
   } elseif { [string match apb_* $name] || $name eq "rst_n" } {
     lappend south_centre $name
+  } elseif { [string match scan_in* $name] || $name in {scan_en test_mode} } {
+    lappend west $name
+  } elseif { [string match scan_out* $name] } {
+    lappend east $name
   } else {
     lappend south $name
   }
@@ -40,4 +44,10 @@ set_io_pin_constraint -pin_names $west -region left:$side_low-$side_high
 set_io_pin_constraint -pin_names $east -region right:$side_low-$side_high
 set_io_pin_constraint -pin_names $south_centre \
   -region bottom:[expr {$middle - 30.0}]-[expr {$middle + 30.0}]
-set_io_pin_constraint -pin_names $south -region bottom:*
+# The scan and test ports stand on the west and east edges beside the spine.
+# From the south edge their nets crossed 135 um of tile with no row for a
+# buffer, and test_mode and the scan enable tree reached 620 and 357 ps of
+# slew at sign-off against 320 (t15).
+if { [llength $south] > 0 } {
+  set_io_pin_constraint -pin_names $south -region bottom:*
+}
