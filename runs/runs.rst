@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% OCV, 28 ps setup and 8 ps hold uncertainty and the macros' 1.45/0.72 derates, scan flops and clock gates in, ideal clocks and placement parasitics unless a row says otherwise. Figures on macro paths rest on the macros' typical-only views and are estimates. Top figures on paths into the tiles rest on the placed tile's Liberty views and are estimates. Utilization is cells and macros over the core for the tile, and the top's own cells over the spine's rows for the top. Overflow is the global placer's final density overflow, since no global route has run yet, and the DRC column is empty for the same reason. The records say what each run decided.
+One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% OCV, 28 ps setup and 8 ps hold uncertainty and the macros' 1.45/0.72 derates, scan flops and clock gates in, ideal clocks and placement parasitics unless a row says otherwise. Figures on macro paths rest on the macros' typical-only views and are estimates. Top figures on paths into the tiles rest on the placed tile's Liberty views and are estimates. Utilization is cells and macros over the core for the tile, and the top's own cells over the spine's rows for the top. Overflow is the global placer's final density overflow for placement rows and the global router's for routed rows, and DRC is the router's last count of violations. Routed rows give the flow's own extraction, with setup at SS and hold at FF, unless the sign-off is named. The records say what each run decided.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,69 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - 38.4%
      - `placement_p12.rst`
+   * - r2
+     - dpd_tile
+     - routed, cf76537
+     - +9.1
+     - 0
+     - +9.7
+     - -
+     - 0
+     - -
+     - 47%
+     - `tile_route_r2_r5.rst`
+   * - r4
+     - dpd_tile
+     - routed, 79b8f41
+     - +12.2
+     - 0
+     - +5.1
+     - -
+     - 0
+     - -
+     - 47%
+     - `tile_route_r2_r5.rst`
+   * - r5
+     - dpd_tile
+     - routed, 2b3a53a; sign-off PASS
+     - +13.7
+     - 0
+     - +9.2
+     - 214 tracks
+     - 0
+     - 7,149
+     - 47%
+     - `tile_route_r2_r5.rst`, `signoff_tile_r5.rst`
+   * - t5
+     - gannet_dpd
+     - global route, 45.36 um spine
+     - -
+     - -
+     - -
+     - 71,218
+     - -
+     - -
+     - -
+     - `top_route_t1_t14.rst`
+   * - t13
+     - gannet_dpd
+     - routed
+     - -98.2
+     - -
+     - -75.3
+     - -
+     - 0
+     - -
+     - -
+     - `top_route_t1_t14.rst`
+   * - t15
+     - gannet_dpd
+     - routed, timing repaired after routing, 80757a4
+     - +5.9
+     - 0
+     - +8.2
+     - -
+     - 0
+     - -
+     - -
+     - `top_route_t1_t14.rst`, `signoff_top_t15.rst`

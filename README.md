@@ -11,8 +11,9 @@ registers in `doc/interface.rst`.
 
 ![The top placed, with the four tile abstracts around the spine and its eight bank macros (run p12)](runs/gannet_dpd_placed.png)
 
-**Status: not signed off.** Both levels are placed and meet timing with ideal clocks. The tile has
-been routed on an earlier netlist; the top has not been routed, and no whole sign-off run has passed.
+**Status: not signed off.** The tile `dpd_tile` is signed off: `SIGNOFF PASS` on its routed layout
+(run r5). The top `gannet_dpd` is routed clean to GDS on the tile's hand-off views, but its whole
+sign-off run has not passed yet; its open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,19 +22,21 @@ Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Pass time, 1,024 records and 6,144 pairs | at most 2,800 cycles | 2,345 cycles (longest pass of the workload run) | `make sim` and `make sim-4state`, 01d7eba |
-| Pass with one tile at its full list capacity | - | 2,154 cycles | `make sim`, 01d7eba |
-| Tile setup at 0.9375 ns, placed, ideal clocks | WNS at least 0 | +28.9 ps, TNS 0 | p12, cf76537 |
-| Tile hold, placed, fast corner | at least 0 | +7.2 ps | p12, cf76537 |
-| Top setup at 0.9375 ns, placed, ideal clocks, on the placed tile's views | WNS at least 0 | +52.3 ps, TNS 0 | p12, cf76537 |
-| Top hold, placed, fast corner | at least 0 | +12.7 ps | p12, cf76537 |
-| Tile cells (sign-off plan) | at most 54,000 | 42,435 | p12 synthesis, cf76537 |
-| Top's own cells (sign-off plan) | at most 30,000 | 22,204 | p12 synthesis, cf76537 |
-| Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | p12, cf76537 |
-| SLVT share of cells | at most 35% | tile 14.9%, top 2.6% | p12 synthesis, cf76537 |
-| Static IR drop | tile share 1.0% of the 2.0% sign-off limit | 1.69% in the tile, an estimate at an activity of 0.2 (open) | p11, 7fde070 |
-| Mutants caught by the bench | at least 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | sign-off `mutants`, 01d7eba |
-| Whole sign-off run, both levels | SIGNOFF PASS | not reached | - |
+| Pass time, 1,024 records and 6,144 pairs | at most 2,800 cycles | 2,345 cycles (longest pass of the workload run) | `make sim`, `make sim-4state`, 5fbc813 |
+| Pass with one tile at its full list capacity | - | 2,154 cycles | `make sim`, 5fbc813 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r5, layout 2b3a53a |
+| Tile setup at 0.9375 ns, routed, sign-off | at least 0 | +13.7 ps | r5, 2b3a53a |
+| Tile hold, routed, sign-off | at least 0 | +9.2 ps | r5, 2b3a53a |
+| Tile static IR drop | at most 1.0% | 0.82% (VSS), 0.55% (VDD) | r5, 2b3a53a |
+| Top sign-off | SIGNOFF PASS | not reached (see open items) | t15, 80757a4 |
+| Top setup and hold, routed, flow's extraction | at least 0 | +5.9 ps (SS), +8.2 ps (FF) | t15, 80757a4 |
+| Top static IR drop | at most 2.0% | 2.13% (VSS), 2.07% (VDD) | t15, 80757a4 |
+| Tile cells | at most 54,000 | 42,435 | r5 synthesis |
+| Top's own cells | at most 30,000 | 20,260 | t15 synthesis |
+| Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | t15 |
+| SLVT share of cells, both levels | at most 35% | 14.2% | `make level-figures`, t13 |
+| Mutants caught by the bench | at least 85% of 30, 70% of 20 in control | top 86.7% and 90%; tile passes | sign-off `mutants`, 1a0ccaa and r5 |
+| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, t15 and r5 |
 
 ## Building and testing
 
@@ -42,7 +45,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It checks the reference model and regenerates the test cases, runs the bench's 12 runs in the four-state
-simulator, runs the sign-off command's design, bench and mutants checks, and in parallel synthesizes both
+simulator, runs the sign-off command's design, bench, mutants and coverage checks, and in parallel synthesizes both
 levels, takes the tile through placement with its floorplan and scan checks, proves the placed tile's
 netlist equal to the RTL, runs the sign-off command's early checks on both levels, and checks that no
 output is combinational from a reset port. It takes about 20 minutes on 15 cores.
@@ -56,7 +59,12 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the reference model (`model/gen_cases.py`) |
 | `make synth-tile synth-top` | synthesis of each level into `build/syn/` |
 | `make tile-place`, `make top-place` | floorplan, power grid, scan and placement of each level |
-| `make tile-views` | the tile's clock tree, routing, GDS and hand-off views: LEF abstract, Liberty for each corner, netlist, SPEF and SDC |
+| `make tile-views` | the tile's clock tree, routing, GDS and hand-off views (`build/pnr/dpd_tile_final/`): LEF abstract, Liberty for the slow, fast and typical corners, netlist, SPEF, SDC and GDS |
+| `make top-final` | the top's clock tree, routing and GDS on the tile's hand-off views (`build/pnr/gannet_dpd/final.def`, `final.gds`) |
+| `make signoff` | both levels from synthesis to GDS, the sign-off command on each level, and the own checks below |
+| `make own-checks` | flat timing across the hierarchy in both modes at SS and FF, port-register clock arrival at both levels, SLVT share, utilization and pass time |
+| `make scan-shift-tile`, `make scan-shift-top` | scan shift through every chain of the final netlists |
+| `make netlist-x-tile`, `make netlist-x-top` | no control output unknown after reset in the final netlists, in the four-state simulator |
 | `make picture` | the layout picture of `runs/` |
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt from committed files.
