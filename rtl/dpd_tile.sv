@@ -118,11 +118,20 @@ module dpd_tile #(
     .rdata(list_read_data)
   );
 
-  // The assertions wait for the first reset, since the state before it is arbitrary.
-  logic reset_seen = 1'b0;
+  // The assertions wait for a reset held eight cycles, since the state before it is arbitrary. A
+  // shorter pulse can come from the top's own flops starting in random state.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (!rst)
+      reset_cycles <= '0;
+    else if (!reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles[3])
       reset_seen <= 1'b1;
   end
 
