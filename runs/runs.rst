@@ -181,7 +181,7 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - -
-     - `top_route_t1_t14.rst`
+     - `top_route_t1_t17.rst`
    * - t13
      - gannet_dpd
      - routed
@@ -192,7 +192,7 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - 0
      - -
      - -
-     - `top_route_t1_t14.rst`
+     - `top_route_t1_t17.rst`
    * - t15
      - gannet_dpd
      - routed, timing repaired after routing, 80757a4
@@ -203,4 +203,15 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - 0
      - -
      - -
-     - `top_route_t1_t14.rst`, `signoff_top_t15.rst`
+     - `top_route_t1_t17.rst`, `signoff_top_t15.rst`
+   * - t17
+     - gannet_dpd
+     - routed, 92fc1b2
+     - +10.2
+     - 0
+     - +8.4
+     - -
+     - 0
+     - -
+     - -
+     - `top_route_t1_t17.rst`

@@ -1,5 +1,5 @@
-t1 to t14: the top routed on the routed tile's views
-====================================================
+t1 to t17: the top routed on the routed tile's views
+=====================================================
 
 The top was taken from its floorplan to GDS on the hand-off views of the routed tile
 (`make top-final`), with its clock tree from the south pin, the banks' clock pins on the register
@@ -70,3 +70,20 @@ FF         +188.7 ps     -75.3 ps
 
 t14 adds the repair of timing on extracted wires to the route stage, with 5 ps of setup and 8 ps of
 hold margin, and closes the ports on the registered reset in both modes (RTL).
+
+t15 to t17
+----------
+
+t15 repeated t14 with the test_mode net's repair asked for after routing, and came out the same: the
+repair cannot buffer a port's net that crosses a tile with no row under it. Its whole sign-off run is
+in signoff_top_t15.rst. t17 carries the fixes that run called for (commit 92fc1b2): each bank on a
+clock buffer of its own, M5 straps over the banks, the scan and test ports on the west and east edges,
+and 20% of each slew limit kept in hand by the repair after routing. It routed clean and reached GDS::
+
+   slow max_delay   clk        10.15    apb_pclk   720.78
+   slow min_delay   clk         8.87    apb_pclk    41.63
+   fast min_delay   clk         8.44    apb_pclk     9.80
+   max slew         u_tile_1/test_mode   320.00  505.32  -185.32 (VIOLATED), 31 pins in all
+
+test_mode still runs unbuffered from the west edge to the four tiles, whose own designs do not read
+it, and to the two reset synchronizers.

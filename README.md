@@ -9,11 +9,12 @@ configuration runs at 100 MHz, asynchronous. The block holds 20 macros: three in
 register files in the top's spine. The specification is in `doc/specification.rst` and the ports and
 registers in `doc/interface.rst`.
 
-![The top placed, with the four tile abstracts around the spine and its eight bank macros (run p12)](runs/gannet_dpd_placed.png)
+![The top routed, with the four tiles around the spine and its eight bank macros (run t17)](runs/gannet_dpd_routed.png)
 
 **Status: not signed off.** The tile `dpd_tile` is signed off: `SIGNOFF PASS` on its routed layout
-(run r5). The top `gannet_dpd` is routed clean to GDS on the tile's hand-off views, but its whole
-sign-off run has not passed yet; its open items are listed below and in `signoff/pending`.
+(run r5, at the current RTL). The top `gannet_dpd` is routed clean to GDS on the tile's hand-off views
+(run t17), but its whole sign-off run still fails on clock and data slew and on one setup path of 7.5 ps.
+These stand in `signoff/pending` and under open items below.
 
 ## Targets and results
 
@@ -28,15 +29,17 @@ Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 
 | Tile setup at 0.9375 ns, routed, sign-off | at least 0 | +13.7 ps | r5, 2b3a53a |
 | Tile hold, routed, sign-off | at least 0 | +9.2 ps | r5, 2b3a53a |
 | Tile static IR drop | at most 1.0% | 0.82% (VSS), 0.55% (VDD) | r5, 2b3a53a |
-| Top sign-off | SIGNOFF PASS | not reached (see open items) | t15, 80757a4 |
-| Top setup and hold, routed, flow's extraction | at least 0 | +5.9 ps (SS), +8.2 ps (FF) | t15, 80757a4 |
-| Top static IR drop | at most 2.0% | 2.13% (VSS), 2.07% (VDD) | t15, 80757a4 |
+| Top sign-off | SIGNOFF PASS | not reached: electrical, slack, clocks open (see below) | t17, 92fc1b2 |
+| Top setup at 0.9375 ns, routed, sign-off | at least 0 | -7.5 ps at one endpoint of 11,851 | t17, 92fc1b2 |
+| Top setup and hold, routed, flow's extraction | at least 0 | +10.2 ps (SS), +8.4 ps (FF) | t17, 92fc1b2 |
+| Flat timing across both levels | at least 0 | see `runs/own_checks_t17.rst` | `make own-checks`, t17 |
 | Tile cells | at most 54,000 | 42,435 | r5 synthesis |
-| Top's own cells | at most 30,000 | 20,260 | t15 synthesis |
-| Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | t15 |
-| SLVT share of cells, both levels | at most 35% | 14.2% | `make level-figures`, t13 |
-| Mutants caught by the bench | at least 85% of 30, 70% of 20 in control | top 86.7% and 90%; tile passes | sign-off `mutants`, 1a0ccaa and r5 |
-| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, t15 and r5 |
+| Top's own cells | at most 30,000 | 20,260 | t17 synthesis |
+| Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | t17 |
+| SLVT share of cells, both levels | at most 35% | 12.8% | `make level-figures`, t17 and r5 |
+| Utilization | tile 45 to 65%, top 10 to 60% of the spine | tile 47.1%, top 21.5% | `make level-figures`, t17 and r5 |
+| Mutants caught by the bench | at least 85% of 30, 70% of 20 in control | top 86.7% and 90%; tile passes | sign-off `mutants`, CI at 7beff15 and r5 |
+| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, CI at 7beff15 and r5 |
 
 ## Building and testing
 
@@ -93,11 +96,16 @@ commands lives in `tools/`.
 
 ## Open items
 
-- No routed top and no whole sign-off run at either level on the current netlist. The clock tree and routing
-  of the top, the top's hand-off views and the `make signoff` target are not written yet.
-- The tile's static IR drop estimate (1.69%) is over its 1.0% share.
-- Four mutants over all modules and two in control logic survive: a config-beat decode in the tile input
-  that only reloads the step one beat early, three constants in the replay controller's credit and
-  read-ahead logic that only change timing, the list-beat counter's overflow hold (no run sends a tile
-  more than 256 list beats), and the arbiters' round-robin reset. Each still needs a better test.
-- The reset synchronizers' test-mode bypass is exercised by no bench run.
+- Top sign-off (run t17): data slew at 79 pins over the 320 ps limit at SS, worst 0.99 ns. test_mode runs
+  unbuffered from the west edge to the four tiles, which do not read it, and to the reset synchronizers'
+  bypass gates; the repair after routing does not buffer a net that case analysis holds.
+- Top sign-off: clock slew at TT up to 90 ps against 60 at 378 of 5,361 clock pins. The trees are built
+  for 50 ps on estimated M5 wire, and the routed leaves come out slower.
+- Top sign-off: setup misses by 7.5 ps at SS on one path, out_ready to u_drain.pending.
+- `make signoff` has not yet been run from a clean checkout, and RTL freeze is not declared.
+- Four mutants over all modules and two in control logic survive at the top: a config-beat decode in the
+  tile input that only reloads the step one beat early, three constants in the replay controller's
+  credit and read-ahead logic that only change timing, the list-beat counter's overflow hold (no run sends
+  a tile more than 256 list beats), and the arbiters' round-robin reset. Each still needs a better test.
+- The reset synchronizers' test-mode bypass and the capture side of scan are exercised by no bench or
+  netlist run; the scan check covers shift only.
