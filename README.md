@@ -32,7 +32,8 @@ Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 
 | Top sign-off | SIGNOFF PASS | not reached: electrical, slack, clocks open (see below) | t17, 92fc1b2 |
 | Top setup at 0.9375 ns, routed, sign-off | at least 0 | -7.5 ps at one endpoint of 11,851 | t17, 92fc1b2 |
 | Top setup and hold, routed, flow's extraction | at least 0 | +10.2 ps (SS), +8.4 ps (FF) | t17, 92fc1b2 |
-| Flat timing across both levels | at least 0 | see `runs/own_checks_t17.rst` | `make own-checks`, t17 |
+| Flat timing across both levels, both modes, SS and FF | at least 0 | setup +8.0 ps, hold +7.8 ps (func); shift setup +749 ps | `make own-checks`, t17 and r5 |
+| Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40 | `make scan-shift-*`, t17 and r5 |
 | Tile cells | at most 54,000 | 42,435 | r5 synthesis |
 | Top's own cells | at most 30,000 | 20,260 | t17 synthesis |
 | Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | t17 |
