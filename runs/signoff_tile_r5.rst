@@ -1,7 +1,7 @@
 Sign-off of the tile, run r5
 ============================
 
-`signoff run signoff/dpd_tile.toml -j 4 --record` on the tile of run r5 (layout of commit 2b3a53a, sign-off at commit 36b0358). The verdict and the check lines, as the command printed them::
+`signoff run signoff/dpd_tile.toml -j 4 --record` on the tile of run r5 (layout of commit 2b3a53a, sign-off at commit 36b0358). The run was repeated on the RTL of commit 2170c96, whose assertions wait for a reset held eight cycles and whose netlist is the same byte for byte, and again ended SIGNOFF PASS with 27 checks passed. The verdict and the check lines, as the command printed them::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
