@@ -181,7 +181,7 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - -
-     - `top_route_t1_t17.rst`, `signoff_top_t17.rst`
+     - `top_route_t1_t17.rst`
    * - t13
      - gannet_dpd
      - routed
@@ -192,7 +192,7 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - 0
      - -
      - -
-     - `top_route_t1_t17.rst`, `signoff_top_t17.rst`
+     - `top_route_t1_t17.rst`
    * - t15
      - gannet_dpd
      - routed, timing repaired after routing, 80757a4
