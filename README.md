@@ -29,7 +29,7 @@ Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 
 | Tile setup at 0.9375 ns, routed, sign-off | at least 0 | +13.7 ps | r5, 2b3a53a |
 | Tile hold, routed, sign-off | at least 0 | +9.2 ps | r5, 2b3a53a |
 | Tile static IR drop | at most 1.0% | 0.82% (VSS), 0.55% (VDD) | r5, 2b3a53a |
-| Top sign-off | SIGNOFF PASS | not reached: electrical, slack, clocks open (see below) | t17, 92fc1b2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; drc, lvs, electrical, slack, clocks, levels open (see below) | t17, 92fc1b2 |
 | Top setup at 0.9375 ns, routed, sign-off | at least 0 | -7.5 ps at one endpoint of 11,851 | t17, 92fc1b2 |
 | Top setup and hold, routed, flow's extraction | at least 0 | +10.2 ps (SS), +8.4 ps (FF) | t17, 92fc1b2 |
 | Flat timing across both levels, both modes, SS and FF | at least 0 | setup +8.0 ps, hold +7.8 ps (func); shift setup +749 ps | `make own-checks`, t17 and r5 |
@@ -97,6 +97,9 @@ commands lives in `tools/`.
 
 ## Open items
 
+- Top sign-off (run t17): drc and lvs. The merged GDS holds the mirrored tiles u_tile_2 and u_tile_3
+  off their place in the layout database (the GDS has them at x = 5.184 and 191.106 um where the
+  database has 5.184 and 191.136 um, MX), and the drc markers follow from that.
 - Top sign-off (run t17): data slew at 79 pins over the 320 ps limit at SS, worst 0.99 ns. test_mode runs
   unbuffered from the west edge to the four tiles, which do not read it, and to the reset synchronizers'
   bypass gates; the repair after routing does not buffer a net that case analysis holds.
