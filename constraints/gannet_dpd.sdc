@@ -50,10 +50,15 @@ if {$::MODE eq "func"} {
   set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
 
   # CASE ANALYSIS
-  # Functional mode holds the scan enable low.
-  set_case_analysis 0 [get_ports scan_en]
-  # Functional mode holds the test mode low, which also takes out the reset bypass.
-  set_case_analysis 0 [get_ports test_mode]
+  # Functional mode holds the scan enable low, and the test mode low, which also takes out the reset
+  # bypass. Synthesis and the flow leave both free (flow_scan): held constant, their nets to every
+  # scan flop, clock gate, reset bypass and tile were left unbuffered by the flow's repair, and the
+  # sign-off found 79 pins over the 320 ps slew limit at SS on them and on the gates behind them (t17).
+  # With no input delay they start no timed path; the sign-off's modes hold them.
+  if {!$flow_scan} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
   # Scan data are held in functional mode, so no path from scan_in is timed at the core period.
   # The flow times them against their chain's clock for buffering and hold alone. Their setup is the
   # shift mode's, at 10 ns, so no part of the core period is taken outside.

@@ -73,6 +73,10 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY                 = 0.60
+# Repair at placement keeps 20% of each slew limit in hand: weak drivers on
+# 100 to 240 um of spine wire came out up to 404 ps at the sign-off against
+# 320 (t17).
+export SLEW_MARGIN                   = 20
 export TNS_END_PERCENT               = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/spares.tcl
@@ -89,9 +93,14 @@ export SPARE_GROUPS = 8
 # (cts_memories.tcl, cts_post.tcl). The tiles stay sinks of the tree, which
 # balances their clock pins by the insertion delay of the tile's views, so that
 # the four tile branches match. Timing is repaired in the hook on the built tree.
+# Leaf clusters span at most 30 um: the APB register file spreads along the
+# spine, and its leaves of 40 to 46 registers over about 50 x 15 um, with 95 to
+# 126 um of wire each, came out at up to 90 ps of slew at TT against 60 once
+# routed (t17), where the core clock's leaves of up to 30 um passed.
 export CTS_MEMORY_MASTERS     = fakeregfile_*
 export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/cts_memories.tcl
-export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 50
+export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 50 \
+                                -sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 
@@ -114,7 +123,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/route_close.tcl
 export ROUTE_REPAIR_ROUNDS   = 6
 export ROUTE_TIMING_ROUNDS   = 3
-export ROUTE_SETUP_MARGIN    = 5
+# The sign-off's extraction found one path 7.5 ps short where the flow's own
+# left +10.2 ps (out_ready to u_drain.pending, t17): setup is repaired to 15 ps.
+export ROUTE_SETUP_MARGIN    = 15
 export ROUTE_HOLD_MARGIN     = 8
 
 # FINAL REPORT AND GDS
