@@ -71,7 +71,7 @@ TOP_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,floorplan pdn place resize det
 
 .PHONY: pnr-check-tools tile-floorplan tile-place tile-abstract tile-pnr-ci tile-place-netlist \
         tile-cts tile-grt tile-route tile-final tile-views \
-        top-floorplan top-place top-cts top-grt top-route top-final check-floorplan-bad pnr-clean
+        top-floorplan top-place top-cts top-grt top-route top-final check-floorplan-bad check-merge-bad pnr-clean
 
 pnr-check-tools:
 	@test -n "$(PNR_EXE)" -a -x "$(PNR_EXE)" || { echo "laypnr not found"; exit 1; }
@@ -99,7 +99,7 @@ tile-place: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_RES
 	python3 scripts/check_floorplan.py dpd_tile $(TILE_RESULTS)/3_place.def
 
 # CI runs this one: the tile through placement and its checks.
-tile-pnr-ci: check-floorplan-bad tile-place
+tile-pnr-ci: check-floorplan-bad check-merge-bad tile-place
 
 # The placed tile's netlist, which the equivalence proof in CI takes.
 $(TILE_RESULTS)/3_place.v: $(TILE_RESULTS)/3_place.odb | pnr-check-tools
@@ -163,10 +163,20 @@ tile-route: tile-grt
 	test -f $(TILE_ROUTE_DRC) || { echo "router report $(TILE_ROUTE_DRC) missing"; exit 1; }
 	@echo "router violations left: $$(grep -c '^violation type' $(TILE_ROUTE_DRC))"
 
+# The GDS merge reads the blocks' LEF by paths that it counts from the DEF's
+# folder. A block whose LEF it misses becomes a dummy macro of no size, and its
+# mirrored copies are then drawn one block height off their place, with only a
+# warning (t17: u_tile_2 and u_tile_3). The merge log must exist and hold no
+# such warning.
+check_merge = test -s $(1) || { echo "GDS merge log $(1) missing"; exit 1; }; \
+  ! grep -E 'Macro not found in LEF|creating dummy macro' $(1) || \
+  { echo "GDS merge: a block had no LEF, so its mirrored copies are misplaced ($(1))"; exit 1; }
+
 # Final report with extraction, the merged GDS, and the DEF and GDS that the sign-off reads.
 tile-final: tile-route
 	$(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) finish
 	test -s $(TILE_RESULTS)/6_final.def -a -s $(TILE_RESULTS)/6_final.gds -a -s $(TILE_RESULTS)/6_final.v
+	$(call check_merge,$(TILE_LOGS)/6_1_merge.log)
 	cp $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final.def
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
 
@@ -270,6 +280,7 @@ top-route: top-grt
 top-final: top-route
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) finish
 	test -s $(TOP_RESULTS)/6_final.def -a -s $(TOP_RESULTS)/6_final.gds -a -s $(TOP_RESULTS)/6_final.v
+	$(call check_merge,$(TOP_LOGS)/6_1_merge.log)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
@@ -277,6 +288,12 @@ top-final: top-route
 BAD_FLOORPLAN_FAILS := utilization keep-outs "pin sides" "clock at middle" "west record macro" \
                        "M6 band" "M6 band blockage" "flops scanned" "chains traced" "chains complete"
 BAD_ABSTRACT_FAILS  := "abstract M6 tracks" "abstract M6 band" "abstract obstructions" "abstract supply pins"
+
+# The merge check must fail on a log whose block had no LEF, and on a missing log.
+check-merge-bad:
+	! ( $(call check_merge,tests/cases/merge_no_block_lef.log) )
+	! ( $(call check_merge,$(PNR_BUILD)/no_such_merge.log) )
+	@echo "merge check fails on its bad cases as expected"
 
 check-floorplan-bad:
 	mkdir -p $(PNR_BUILD)
