@@ -54,8 +54,12 @@ if {$::MODE eq "func"} {
   # bypass. Synthesis and the flow leave both free (flow_scan): held constant, their nets to every
   # scan flop, clock gate, reset bypass and tile were left unbuffered by the flow's repair, and the
   # sign-off found 79 pins over the 320 ps slew limit at SS on them and on the gates behind them (t17).
-  # With no input delay they start no timed path; the sign-off's modes hold them.
-  if {!$flow_scan} {
+  # The flow times them from the mean port-register arrival, so that their trees are built at the
+  # core period and every scan enable pin stays constrained. The sign-off's modes hold them.
+  if {$flow_scan} {
+    set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_en test_mode}]
+  } else {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
   }
