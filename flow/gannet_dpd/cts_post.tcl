@@ -34,6 +34,34 @@ dict for {inst_name pin_names} $banks_pins {
   utl::info FLW 938 "$inst_name clocked through clkbuf_bank_$count from [$leaf getName]"
   incr count
 }
+
+# INPUT PORT BUFFERS
+# Setup repair on the tree takes out buffers, the ports' own among them: six
+# APB address inputs were left driving logic directly at t18. Each data input
+# gets a buffer back beside its pin.
+set dbu [$block getDbUnitsPerMicron]
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set loads [$net getITerms]
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  if { [llength $loads] == 1 && [is_tree_buffer [[lindex $loads 0] getInst]] } {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list $x $y] -buffer_name port_input
+  incr restored
+}
+utl::info FLW 939 "input port buffers put back: $restored"
+
 global_connect
 detailed_placement
 check_placement -verbose
