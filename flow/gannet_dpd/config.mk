@@ -129,6 +129,12 @@ export ROUTE_TIMING_ROUNDS   = 3
 export ROUTE_SETUP_MARGIN    = 15
 export ROUTE_HOLD_MARGIN     = 8
 
+# ROUTED ECO
+# Nets still over the slew limit on extracted wires get repeaters
+# (eco_slew.tcl). The target keeps 30 ps in hand: the flow's extraction read
+# the worst of them 8% above the sign-off's (t18).
+export ECO_SLEW_TARGET = 290
+
 # FINAL REPORT AND GDS
 # The tile's GDS is merged in; the register files have no layout of their own.
 export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_report.tcl

@@ -1,0 +1,220 @@
+# ROUTED ECO: REPEATERS FOR SLEW
+# The repair after routing leaves a few long spine nets over the slew limit,
+# where it stops for lack of gain. Here every net with a pin over the target on
+# extracted wires gets a repeater halfway to its far loads, and an overloaded
+# driver one size up. Only the new and resized cells move, and only the nets
+# that they touch are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set target $::env(ECO_SLEW_TARGET)
+set report_dir $::env(REPORTS_DIR)
+
+# Extracted wires for every corner, as the final report reads them.
+proc extract_wires { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}
+
+# The worst pin is listed whether it passes or not, so an empty report fails.
+proc slew_violators { report } {
+  report_check_types -max_slew > $report
+  report_check_types -max_slew -violators >> $report
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  if { ![regexp -line {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $text] } {
+    utl::error FLW 965 "no slew figures in $report"
+  }
+  set pins {}
+  foreach {whole pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $text] {
+    if { $pin ni $pins } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc pin_location { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Next drive strength of the same function and threshold voltage.
+proc stronger_master { name } {
+  set sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
+             BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+  if { ![regexp {^(INV|BUF)(x[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $name whole kind size suffix] } {
+    return ""
+  }
+  set index [lsearch -exact $sizes $kind$size]
+  set next [lindex $sizes [expr {$index + 1}]]
+  if { $index < 0 || ![string match $kind* $next] } {
+    return ""
+  }
+  return $next$suffix
+}
+
+# EXTRACTION
+extract_wires $::env(RESULTS_DIR)/5_4_eco_before.spef
+set_max_transition $target [current_design]
+set violators [slew_violators $report_dir/5_4_eco_slew_before.rpt]
+utl::info FLW 960 "pins over [expr {$target}] ps of slew on extracted wires: [llength $violators]"
+
+# ROUNDS
+# A repeater that the legalizer had to move far can leave its own nets over
+# the target, so rounds go on while pins are over it.
+for { set round 1 } { $round <= 3 && [llength $violators] > 0 } { incr round } {
+  # EDITS
+  remove_fillers
+  global_route -start_incremental
+  set touched_nets {}
+  set new_cells {}
+  set resized_cells {}
+  set done_nets {}
+  foreach pin_name $violators {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if { $net_name in $done_nets } {
+      continue
+    }
+    lappend done_nets $net_name
+    set db_net [$block findNet $net_name]
+    set driver "NULL"
+    set far {}
+    set far_x 0
+    set far_y 0
+    foreach iterm [$db_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        continue
+      }
+      set load [get_pins [$iterm getName]]
+      if { [get_property $load slew_max] > $target } {
+        lappend far [$iterm getName]
+        lassign [pin_location $iterm] x y
+        set far_x [expr {$far_x + $x}]
+        set far_y [expr {$far_y + $y}]
+      }
+    }
+    if { $driver eq "NULL" } {
+      utl::warn FLW 961 "$net_name has no driving cell and is left as it is"
+      continue
+    }
+
+    # An overloaded driver goes one size up.
+    set driver_inst [$driver getInst]
+    set driver_pin [get_pins [$driver getName]]
+    if { [get_property $driver_pin slew_max] > $target } {
+      set master [stronger_master [[$driver_inst getMaster] getName]]
+      if { $master ne "" } {
+        replace_cell [$driver_inst getName] $master
+        lappend resized_cells [$driver_inst getName]
+      }
+    }
+
+    # A repeater halfway to the far loads drives them.
+    if { [llength $far] > 0 } {
+      lassign [pin_location $driver] driver_x driver_y
+      set count [llength $far]
+      set x [expr {($driver_x + $far_x / double($count)) / 2.0 / $dbu}]
+      set y [expr {($driver_y + $far_y / double($count)) / 2.0 / $dbu}]
+      set buffer [insert_buffer -load_pins [get_pins $far] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list $x $y] -buffer_name eco_repeater -net_name eco_repeater]
+      lappend new_cells [get_full_name $buffer]
+    }
+    lappend touched_nets $net_name
+  }
+  utl::info FLW 962 "repeaters added: [llength $new_cells], drivers resized: [llength $resized_cells]"
+
+  # PLACEMENT
+  # Cells that stay as they were are locked while the new and resized ones find rows.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && $name ni $new_cells && $name ni $resized_cells } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # ROUTING
+  foreach name [concat $new_cells $resized_cells] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $touched_nets } {
+        lappend touched_nets [$net getName]
+      }
+    }
+  }
+  foreach name $touched_nets {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set drc_report $report_dir/5_4_eco_drc.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+  # Nets named in the router's violations lose their wires and are routed again.
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    set stream [open $drc_report r]
+    set text [read $stream]
+    close $stream
+    set names {}
+    foreach {whole name} [regexp -all -inline {net:(\S+)} $text] {
+      if { $name ni {VDD VSS} && $name ni $names } {
+        lappend names $name
+      }
+    }
+    if { [llength $names] == 0 } {
+      break
+    }
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  }
+  set stream [open $drc_report r]
+  set left [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  utl::info FLW 963 "round $round: router violations left: $left"
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  extract_wires $::env(RESULTS_DIR)/5_4_eco_round$round.spef
+  set violators [slew_violators $report_dir/5_4_eco_slew_round$round.rpt]
+  utl::info FLW 964 "round $round: pins over [expr {$target}] ps of slew: [llength $violators]"
+}
+
+# RESULT
+utl::info FLW 967 "pins over [expr {$target}] ps of slew after the ECO: [llength $violators]"
+if { [llength $violators] > 0 } {
+  utl::warn FLW 966 "pins still over [expr {$target}] ps of slew: [join $violators {, }]"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
