@@ -71,7 +71,7 @@ TOP_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,floorplan pdn place resize det
 
 .PHONY: pnr-check-tools tile-floorplan tile-place tile-abstract tile-pnr-ci tile-place-netlist \
         tile-cts tile-grt tile-route tile-final tile-views \
-        top-floorplan top-place top-cts top-grt top-route top-final check-floorplan-bad check-merge-bad pnr-clean
+        top-floorplan top-place top-cts top-grt top-route top-eco top-final check-floorplan-bad check-merge-bad pnr-clean
 
 pnr-check-tools:
 	@test -n "$(PNR_EXE)" -a -x "$(PNR_EXE)" || { echo "laypnr not found"; exit 1; }
@@ -276,8 +276,25 @@ top-route: top-grt
 	test -f $(TOP_ROUTE_DRC) || { echo "router report $(TOP_ROUTE_DRC) missing"; exit 1; }
 	@echo "router violations left: $$(grep -c '^violation type' $(TOP_ROUTE_DRC))"
 
+# Routed ECO: repeaters on the nets still over the slew limit, on the routed
+# database (5_3_fillcell.odb), which stays as it was. Its result stands in for
+# the flow's 5_route.odb, so the final report and GDS are made from it.
+TOP_ECO := $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_ECO): $(TOP_RESULTS)/5_3_fillcell.odb flow/gannet_dpd/eco_slew.tcl flow/gannet_dpd/config.mk
+	rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_*
+	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep -q 'FLW-0967' $(TOP_LOGS)/5_4_eco.log || { tail -20 $(TOP_LOGS)/5_4_eco.log; exit 1; }
+	test -s $@
+	cp $@ $(TOP_RESULTS)/5_route.odb
+	grep -E 'FLW-09(6[0-7])' $(TOP_LOGS)/5_4_eco.log
+
+top-eco: top-route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO)
+
 # Final report, the GDS merged with the tile's and the DEF and GDS that the sign-off reads.
-top-final: top-route
+top-final: top-eco
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) finish
 	test -s $(TOP_RESULTS)/6_final.def -a -s $(TOP_RESULTS)/6_final.gds -a -s $(TOP_RESULTS)/6_final.v
 	$(call check_merge,$(TOP_LOGS)/6_1_merge.log)
