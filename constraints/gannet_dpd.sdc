@@ -54,11 +54,15 @@ if {$::MODE eq "func"} {
   # bypass. Synthesis and the flow leave both free (flow_scan): held constant, their nets to every
   # scan flop, clock gate, reset bypass and tile were left unbuffered by the flow's repair, and the
   # sign-off found 79 pins over the 320 ps slew limit at SS on them and on the gates behind them (t17).
-  # The flow times them from the mean port-register arrival, so that their trees are built at the
-  # core period and every scan enable pin stays constrained. The sign-off's modes hold them.
+  # The sign-off's modes hold them, so they have no budget there. The flow gives them one of its own,
+  # a change a quarter period after the mean port-register edge, so that every scan enable pin stays
+  # constrained and their trees are built and sized at the core period. A change at the edge itself
+  # (a first try of t18) gave 1,750 hold misses from the late-clocked registers, and the hold buffers that went onto
+  # the shared reset and enable logic cost the functional paths 160 ps.
   if {$flow_scan} {
-    set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {scan_en test_mode}]
-    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_en test_mode}]
+    set static_change [expr {0.25 * $clk_period}]
+    set_input_delay {*}[at_mean_arrival clk] -max $static_change [get_ports {scan_en test_mode}]
+    set_input_delay {*}[at_mean_arrival clk] -min $static_change [get_ports {scan_en test_mode}]
   } else {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
