@@ -93,14 +93,16 @@ export SPARE_GROUPS = 8
 # (cts_memories.tcl, cts_post.tcl). The tiles stay sinks of the tree, which
 # balances their clock pins by the insertion delay of the tile's views, so that
 # the four tile branches match. Timing is repaired in the hook on the built tree.
-# Leaves take 30 registers at most: the APB register file spreads along the
-# spine, and its leaves of 44 to 53 registers, with 107 to 127 um of wire each,
-# came out at up to 90 ps of slew at TT against 60 once routed (t17; t18 with
-# a 30 um limit on a cluster's span, which the tree builder did not hold to).
-# The core clock's leaves, of up to 38 registers on 50 to 80 um, passed.
+# Leaves take 30 registers at most and aim at 40 ps on the tree builder's
+# estimate. The APB register file spreads thinly along the spine: its leaves
+# of 44 to 53 registers on 107 to 127 um of wire came out at up to 90 ps of
+# slew at TT against 60 once routed (t17; t18 with a 30 um limit on a
+# cluster's span, which the tree builder did not hold to), and with 30
+# registers at most still at 69 ps on 89 to 94 um, where a trunk net to four
+# bank clock gates across 135 um reached 75 ps (t19).
 export CTS_MEMORY_MASTERS     = fakeregfile_*
 export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/cts_memories.tcl
-export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 50 \
+export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 40 \
                                 -sink_clustering_size 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
