@@ -478,7 +478,7 @@ def one_slot_scene(seed, homes_per_tile):
     return Scene(particles, records, partners)
 
 
-def full_tile_scene(seed):
+def full_tile_scene(seed, extra_last=False):
     rng = np.random.RandomState(seed)
     centers = [(2000, 2000, 2000), (40000, 2000, 2000), (2000, 40000, 2000), (300, 90000, 500)]
     clusters = [cluster_particles(rng, model.TILE_RECORDS, c, 500) for c in centers]
@@ -493,7 +493,11 @@ def full_tile_scene(seed):
         total = model.PARTNER_CAPACITY if t == 0 else PAIRS_PER_TILE
         homes = list(range(1, model.TILE_RECORDS, 2))
         base, extra = divmod(total, len(homes))
-        want = {i: base + (1 if n < extra else 0) for n, i in enumerate(homes)}
+        if extra_last:
+            homes_with_extra = set(homes[len(homes) - extra:])
+        else:
+            homes_with_extra = set(homes[:extra])
+        want = {i: base + (1 if i in homes_with_extra else 0) for i in homes}
         used = set()
         entry = [[] for _ in range(model.TILE_RECORDS)]
         for i in homes:
@@ -610,6 +614,23 @@ def build_cases():
     # full_tile: tile 0 at 1,872 partners, the others at 1,536, every pair inside
     scene = full_tile_scene(5)
     cases.append(Case("full_tile", [rebuild_pass(scene)]))
+
+    # full_odd: as full_tile, but the last home of tile 0 has an odd count, so
+    # partner 1,871 goes to pipeline 0 in the cycle that empties the list memory
+    scene = full_tile_scene(15, extra_last=True)
+    assert len(scene.partners[0][-1]) % 2 == 1
+    cases.append(Case("full_odd", [rebuild_pass(scene)]))
+
+    # paced: lists that run ahead of the records, every pair inside the cutoff.
+    # Fed a record every few cycles, replay waits at the record front, where a
+    # pair's partner may be the next record or a later one.
+    rng = np.random.RandomState(16)
+    particles = cluster_particles(rng, 128, (60000, 20000, 90000), 460)
+    deltas = [[delta + 10 * t for delta in (1, 3, 2, 7, 9)] for t in range(model.TILES)]
+    scene = Scene(particles, [(k, 0xF) for k in range(128)], shifted_partners(128, deltas, [5] * 128))
+    first = rebuild_pass(scene)
+    scene.particles.drift(np.random.RandomState(116))
+    cases.append(Case("paced", [first, record_pass(scene)]))
 
     # list_b2b: every tile's list beats back to back
     scene = engine_scene(6)

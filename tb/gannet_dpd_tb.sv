@@ -15,9 +15,17 @@ module gannet_dpd_tb;
   localparam int HANG_CYCLES = 8000;          // cycles with work outstanding and no transfer
   localparam int STALL_FROM  = 8;             // input stalls are counted after this beat of a pass
   localparam int STALL_DELAY = 6;             // beats by which a list stall may trail its cause
+  localparam int PACE_GAP    = 4;             // idle cycles after each beat of the paced case
   localparam int DRAIN_LEAD  = 8;             // drain start to its first output beat, at most
   localparam int START_SLACK = 12;            // an offered pass starts within this many cycles once it may
   localparam real WATCHDOG_NS = 300000.0;
+
+  // PASS TIMES OF THE WORKLOAD AND FULL-TILE RUNS
+  localparam int TARGET_CYCLES      = 2800;
+  localparam int REBUILD_CYCLES     = 2345;
+  localparam int REPLAY_MIN_CYCLES  = 1917;
+  localparam int REPLAY_MAX_CYCLES  = 1923;
+  localparam int FULL_TILE_CYCLES   = 2154;
 
   // RESET TIMING
   localparam int RESET_ACT_EDGES  = 3;        // from the first edge that samples the pin low
@@ -449,8 +457,8 @@ module gannet_dpd_tb;
     return 0;
   endfunction
 
-  // beats_wanted holds in bits 8t+7 to 8t the list beats that tile t is sent, padded with words of all ones.
-  function automatic int derive_pass(input int source, input int rotate, input logic [31:0] beats_wanted,
+  // beats_wanted holds in bits 16t+15 to 16t the list beats that tile t is sent, padded with words of all ones.
+  function automatic int derive_pass(input int source, input int rotate, input logic [63:0] beats_wanted,
                                      input int overflow_tile);
     int derived, tile, records_first, total, last;
     int list_beats [4];
@@ -461,7 +469,7 @@ module gannet_dpd_tb;
 
     if (pass_fill == MAX_PASSES)
       fatal("too many passes in one run");
-    if (beat_fill + pass_beat_count[source] + 4 * 256 + 1 > MAX_BEATS)
+    if (beat_fill + pass_beat_count[source] + 4 * 512 + 1 > MAX_BEATS)
       fatal("derived pass too large for the bench");
     derived = pass_fill;
     pass_fill++;
@@ -512,9 +520,9 @@ module gannet_dpd_tb;
     end
 
     // padding, rotated over the tiles so that no two pads in a row name one tile
-    for (int round = 0; round < 256; round++)
+    for (int round = 0; round < 512; round++)
       for (int t = 0; t < 4; t++)
-        if (list_beats[t] < int'(beats_wanted[8 * t +: 8])) begin
+        if (list_beats[t] < int'(beats_wanted[16 * t +: 16])) begin
           beat_mem[beat_fill] = {2'b00, 1'b0, 1'b1, 4'(1 << t), {128{1'b1}}};
           beat_fill++;
           list_beats[t]++;
@@ -604,6 +612,7 @@ module gannet_dpd_tb;
   int drive_beat = 0;
   bit drive_hold = 1'b0;
   bit random_stalls = 1'b0;
+  int pace_gap = 0;                          // idle cycles after every beat when not stalling at random
   bit out_hold = 1'b0;
   int gap_left = 0;
   int out_gap_left = 0;
@@ -645,6 +654,8 @@ module gannet_dpd_tb;
       followed = 1'b1;
       if (random_stalls)
         gap_left = input_gap();
+      else
+        gap_left = pace_gap;
     end
 
     if (!in_valid && !drive_hold && drive_entry < plan_count) begin
@@ -692,6 +703,8 @@ module gannet_dpd_tb;
   bit core_window = 1'b0;                    // the core reset acts: no transfer may complete
   bit core_checks = 1'b0;
   int core_reset_end = -1;
+  int core_act_edges = RESET_ACT_EDGES;
+  bit core_reset_in_drain = 1'b0;            // out_valid was high when the pin was first sampled low
   int idle_cycles = 0;
   int start_wait = 0;
   int last_in_cycle = 0;
@@ -764,6 +777,9 @@ module gannet_dpd_tb;
         core_reset_phase = 1;
         core_reset_edges = 0;
         core_release = -1;
+        // In test mode the pin resets the logic at the next edge, past the synchronizer.
+        core_act_edges = (test_mode === 1'b1) ? 1 : RESET_ACT_EDGES;
+        core_reset_in_drain = out_valid === 1'b1;
       end
       return;
     end
@@ -773,7 +789,7 @@ module gannet_dpd_tb;
     else if (rst_n !== 1'b1)
       core_release = -1;
 
-    if (core_reset_edges == RESET_ACT_EDGES) begin
+    if (core_reset_edges == core_act_edges) begin
       core_window = 1'b1;
       core_checks = 1'b1;
       passes_drained = 0;
@@ -1134,6 +1150,7 @@ module gannet_dpd_tb;
       check_status(pass_status[case_pass(index, case_passes[index] - 1)], plan_text(plan_count - 1));
   endtask
 
+  // Pass 0 is the rebuild and the others replay its lists. Their lengths are the specification's figures.
   task automatic test_workload();
     int first, longest;
     run_case("workload", 1'b0, first);
@@ -1142,6 +1159,13 @@ module gannet_dpd_tb;
       $display("%s: %0d cycles, first input %0d, drain %0d, last %0d", plan_text(e), pass_cycles(e), plan_first_cycle[e], plan_drain_cycle[e], plan_last_cycle[e]);
       if (pass_cycles(e) > longest)
         longest = pass_cycles(e);
+      if (pass_cycles(e) > TARGET_CYCLES)
+        fail($sformatf("%s took %0d cycles, over the target of %0d", plan_text(e), pass_cycles(e), TARGET_CYCLES));
+      if (e == first && pass_cycles(e) != REBUILD_CYCLES)
+        fail($sformatf("%s: rebuild pass took %0d cycles, expected %0d", plan_text(e), pass_cycles(e), REBUILD_CYCLES));
+      if (e > first && (pass_cycles(e) < REPLAY_MIN_CYCLES || pass_cycles(e) > REPLAY_MAX_CYCLES))
+        fail($sformatf("%s: replay pass took %0d cycles, expected %0d to %0d", plan_text(e), pass_cycles(e),
+                       REPLAY_MIN_CYCLES, REPLAY_MAX_CYCLES));
     end
     $display("FIGURE pass_cycles %0d", longest);
   endtask
@@ -1157,6 +1181,13 @@ module gannet_dpd_tb;
     wait_drained();
     random_stalls = 1'b0;
     check_status(pass_status[case_pass(index, 2)], plan_text(entry));
+
+    // A beat every few cycles keeps replay at the record front, where pairs wait for records still to come. Every
+    // pair is inside the cutoff, so a record read before it was written changes the output.
+    clean_start();
+    pace_gap = PACE_GAP;
+    run_case("paced", 1'b1, entry);
+    pace_gap = 0;
   endtask
 
   task automatic test_one_bank();
@@ -1171,10 +1202,13 @@ module gannet_dpd_tb;
     run_case("short_lists", 1'b1, first);
   endtask
 
-  // Each tile in turn holds the full list memory, and on odd turns one partner more than it holds.
+  // Each tile in turn holds the full list memory, and on odd turns one partner more than it holds. In the second
+  // case the last list has an odd count, so that the last stored partner goes to pipeline 0 and the one past the end
+  // of the memory to pipeline 1 in the same cycle.
   task automatic test_full_tile();
-    int index, source, pass, entry;
+    int index, odd, source, pass, entry;
     load_case("full_tile", index);
+    load_case("full_odd", odd);
     source = case_pass(index, 0);
     for (int rotate = 0; rotate < 4; rotate++) begin
       if (rotate == 0) begin
@@ -1184,13 +1218,25 @@ module gannet_dpd_tb;
       end
       else begin
         restart_steps(index);
-        pass = derive_pass(source, rotate, 32'h0, (rotate % 2 == 1) ? 0 : -1);
+        pass = derive_pass(source, rotate, 64'h0, (rotate % 2 == 1) ? 0 : -1);
       end
       entry = plan_add(pass, pass, 1'b0);
       wait_drained();
       check_status(pass_status[pass], plan_text(entry));
-      if (rotate == 0)
+      if (rotate == 0) begin
         $display("FIGURE full_tile_cycles %0d", pass_cycles(entry));
+        if (pass_cycles(entry) != FULL_TILE_CYCLES)
+          fail($sformatf("%s took %0d cycles, expected %0d", plan_text(entry), pass_cycles(entry), FULL_TILE_CYCLES));
+      end
+    end
+
+    source = case_pass(odd, 0);
+    for (int rotate = 0; rotate < 4; rotate++) begin
+      restart_steps(odd);
+      pass = derive_pass(source, rotate, 64'h0, 0);
+      entry = plan_add(pass, pass, 1'b0);
+      wait_drained();
+      check_status(pass_status[pass], plan_text(entry));
     end
   endtask
 
@@ -1204,26 +1250,35 @@ module gannet_dpd_tb;
   endtask
 
   // A core reset lands while one pass drains and the next loads, after an odd and then an even number of commits.
+  // The third reset comes in test mode, where the pin resets the logic at the next edge and in_ready and out_valid
+  // fall with it. Test mode is left only once the synchronizer has released, since it would reset the core again.
   task automatic test_core_reset();
     int workload, defaults, entry, first;
     load_case("workload", workload);
     load_case("defaults", defaults);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       apply_config(workload, 1'b0, 1'b1);
       settle_commit();
-      $display("core reset after %0d commits", commits_written);
+      if (round == 2)
+        $display("core reset in test mode after %0d commits", commits_written);
+      else
+        $display("core reset after %0d commits", commits_written);
       entry = plan_pass(workload, 0);
       void'(plan_pass(workload, 1));
       wait (out_entry == entry && out_beat >= 40 + 80 * round && drive_entry == entry + 1 && drive_beat > 0);
 
       @(negedge clk);
+      test_mode = round == 2;
       rst_n = 1'b0;
       wait (core_window);
+      if (round == 2 && (core_act_edges != 1 || !core_reset_in_drain))
+        fail("test_mode or out_valid was low when rst_n was first sampled low, so the test-mode reset went unchecked");
       first = plan_pass(defaults, 0);
       void'(plan_pass(defaults, 1));
       repeat (4 + round) @(negedge clk);
       rst_n = 1'b1;
       wait (core_reset_phase == 0);
+      test_mode = 1'b0;
       if (plan_first_cycle[first] != core_reset_end)
         fail($sformatf("first beat after the core reset taken in cycle %0d, in_ready rose in cycle %0d",
                        plan_first_cycle[first], core_reset_end));
@@ -1367,12 +1422,22 @@ module gannet_dpd_tb;
     test_list_overflow();
   endtask
 
-  // Tile 0 is sent exactly the 128 list beats that fill its memory, the others one, two and twelve beats more. The
-  // replay after it shows that the dropped words left the stored lists intact.
+  // Tile 0 is sent exactly the 128 list beats that fill its memory, the others one, two and twelve beats more. Then
+  // every tile is sent more than 256 list beats, so that a beat count kept in eight bits would wrap. The replay after
+  // each shows that the dropped words left the stored lists intact.
   task automatic test_list_overflow();
     int index, pass, entry;
     load_case("defaults", index);
-    pass = derive_pass(case_pass(index, 0), 0, {8'd140, 8'd130, 8'd129, 8'd128}, -1);
+    pass = derive_pass(case_pass(index, 0), 0, {16'd140, 16'd130, 16'd129, 16'd128}, -1);
+    entry = plan_add(pass, pass, 1'b0);
+    wait_drained();
+    check_status(pass_status[pass], plan_text(entry));
+    entry = plan_pass(index, 1);
+    wait_drained();
+    check_status(pass_status[case_pass(index, 1)], plan_text(entry));
+
+    restart_steps(index);
+    pass = derive_pass(case_pass(index, 0), 0, {16'd300, 16'd258, 16'd257, 16'd384}, -1);
     entry = plan_add(pass, pass, 1'b0);
     wait_drained();
     check_status(pass_status[pass], plan_text(entry));
