@@ -82,8 +82,9 @@ signoff-coverage:
 	signoff run signoff/gannet_dpd.toml -j 4 --only coverage --out $(BUILD)/signoff/coverage-top
 
 # WHOLE SIGN-OFF
-# Both levels from synthesis to GDS, then the sign-off command on each level and
-# the own checks. Every step runs, and the target fails if any of them failed.
+# Both levels from synthesis to GDS, then the sign-off command on each level, the
+# bench runs whose pass time the own checks read, and the own checks. Every step
+# runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
 
 signoff:
@@ -93,6 +94,7 @@ signoff:
 	failed=; \
 	signoff run signoff/dpd_tile.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/tile-full || failed="$$failed dpd_tile"; \
 	signoff run signoff/gannet_dpd.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full || failed="$$failed gannet_dpd"; \
+	$(MAKE) --no-print-directory sim || failed="$$failed sim"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory netlist-x-tile netlist-x-top || failed="$$failed netlist-x"; \
