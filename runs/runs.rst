@@ -215,3 +215,58 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `top_route_t1_t17.rst`, `signoff_top_t17.rst`
+   * - r6
+     - dpd_tile
+     - routed, 0cb048c, clean checkout; sign-off PASS
+     - +13.7
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 7,149
+     - 47%
+     - `signoff_clean_0cb048c.rst`
+   * - t18
+     - gannet_dpd
+     - routed, scan_en and test_mode timed in the flow; sign-off checks alone
+     - +18.1
+     - 0
+     - +8.2
+     - -
+     - 0
+     - -
+     - -
+     - `top_route_t18_t21.rst`
+   * - t19
+     - gannet_dpd
+     - routed, 30-register leaves, routed ECO
+     - +14.7
+     - 0
+     - +8.4
+     - -
+     - 0
+     - -
+     - -
+     - `top_route_t18_t21.rst`
+   * - t20
+     - gannet_dpd
+     - routed, 0cb048c, clean checkout, routed ECO; sign-off FAIL on drc and clocks
+     - +12.8
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 4,368
+     - -
+     - `top_route_t18_t21.rst`, `signoff_clean_0cb048c.rst`
+   * - t21
+     - gannet_dpd
+     - routed, 20-register leaves, not kept
+     - -151.4
+     - -
+     - +6.0
+     - -
+     - 0
+     - -
+     - -
+     - `top_route_t18_t21.rst`
