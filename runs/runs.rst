@@ -258,7 +258,7 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - 0
      - 4,368
      - -
-     - `top_route_t18_t21.rst`, `signoff_clean_0cb048c.rst`
+     - `top_route_t18_t21.rst`, `signoff_clean_0cb048c.rst`, `own_checks_t20.rst`
    * - t21
      - gannet_dpd
      - routed, 20-register leaves, not kept
