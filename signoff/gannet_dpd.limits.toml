@@ -56,3 +56,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 2800
+
+[[goal]]
+figure = "die_area_um2"
+max = 127728
