@@ -20,7 +20,7 @@ OWNCHECK_STA := timeout $(OWNCHECK_TIMEOUT) sta -no_init -no_splash -threads 1 -
 .PHONY: own-checks flat-timing port-clocks level-figures own-checks-bad
 
 # The two timing checks each keep OWNCHECK_JOBS sessions busy, so they never run side by side.
-own-checks: level-figures port-clocks flat-timing
+own-checks: level-figures port-clocks flat-timing grid-vias
 .NOTPARALLEL: own-checks
 
 # SHELL HELPERS
@@ -178,3 +178,20 @@ own-checks-bad: $(OWNCHECK)/liberty_ss.txt
 	  > $(OWNCHECK_BAD)/figures_unreadable.txt
 	grep -q "^FAIL pass_cycles: unparsable line" $(OWNCHECK_BAD)/figures_unreadable.txt
 	@echo "own checks fail on every bad case as expected"
+
+# SUPPLY GRID VIAS
+# Counts each level's supply vias by definition from its final DEF, and fails on a via pad whose
+# width is an even multiple of its layer's minimum width (the rule that the memory pin end vias of
+# the tile broke). The bad case holds one such via and must fail.
+GRID_VIAS_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: grid-vias grid-vias-bad
+grid-vias: grid-vias-bad
+	mkdir -p $(OWNCHECK)
+	$(PYTHON) scripts/grid_vias.py --lef $(GRID_VIAS_LEF) --def $(OWNCHECK_TILE_DEF) | tee $(OWNCHECK)/grid_vias_tile.txt
+	$(PYTHON) scripts/grid_vias.py --lef $(GRID_VIAS_LEF) --def $(OWNCHECK_TOP_DEF) | tee $(OWNCHECK)/grid_vias_top.txt
+
+grid-vias-bad:
+	mkdir -p $(OWNCHECK)
+	! $(PYTHON) scripts/grid_vias.py --lef $(GRID_VIAS_LEF) --def tests/cases/grid_vias_bad.def > $(OWNCHECK)/grid_vias_bad.txt
+	grep -q '^FAIL 1 supply vias' $(OWNCHECK)/grid_vias_bad.txt

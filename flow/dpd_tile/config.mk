@@ -41,7 +41,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export POST_FLOORPLAN_TCL  = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(TILE_FLOW_DIR)/pins.tcl
 export PDN_TCL             = $(TILE_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(COMMON_FLOW_DIR)/check_supply.tcl
+export POST_PDN_TCL        = $(TILE_FLOW_DIR)/pdn_post.tcl
 
 # SCAN
 # Flops inside dpd_sync instances keep their plain masters. Chains are given
