@@ -47,7 +47,7 @@ $(1)/.from_floorplan: flow/$(2)/config.mk $(wildcard flow/$(2)/floorplan.tcl flo
 	mkdir -p $(1)
 	rm -f $(1)/2_*.odb $(1)/2_*.sdc $(1)/3_*
 	touch $$@
-$(1)/.from_pdn: flow/$(2)/pdn.tcl flow/common/check_supply.tcl
+$(1)/.from_pdn: flow/$(2)/pdn.tcl flow/common/check_supply.tcl $(wildcard flow/$(2)/pdn_post.tcl)
 	mkdir -p $(1)
 	rm -f $(1)/2_4_*.odb $(1)/2_floorplan.* $(1)/3_*
 	touch $$@
