@@ -103,6 +103,7 @@ signoff:
 TILE_PLACE_NETLIST := build/pnr/dpd_tile/results/asap7/dpd_tile/base/3_place.v
 
 # TOOL-SPECIFIC STEPS: SYNTHESIS, EQUIVALENCE, PLACE AND ROUTE
+include eco/eco.mk
 include tools/synth.mk
 include tools/sim.mk
 include tools/pnr.mk
