@@ -79,7 +79,7 @@ export PLACE_DENSITY                 = 0.60
 export SLEW_MARGIN                   = 20
 export TNS_END_PERCENT               = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/spares.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL               = $(COMMON_FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/check_place.tcl
 
