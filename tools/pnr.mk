@@ -51,7 +51,7 @@ $(1)/.from_pdn: flow/$(2)/pdn.tcl flow/common/check_supply.tcl $(wildcard flow/$
 	mkdir -p $(1)
 	rm -f $(1)/2_4_*.odb $(1)/2_floorplan.* $(1)/3_*
 	touch $$@
-$(1)/.from_place: flow/common/scan_stitch.tcl $(wildcard flow/$(2)/spares.tcl)
+$(1)/.from_place: flow/common/scan_stitch.tcl $(wildcard flow/$(2)/spares.tcl flow/$(2)/global_place_post.tcl)
 	mkdir -p $(1)
 	rm -f $(1)/3_*
 	touch $$@
