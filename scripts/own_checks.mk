@@ -97,7 +97,7 @@ flat-timing: $(OWNCHECK)/liberty_ss.txt $(OWNCHECK)/liberty_ff.txt
 # PORT CLOCKS
 # The tile alone names its port registers. The flat top then measures its own port registers and those
 # of every tile copy, at SS and FF in the functional mode. Only a missing input or an incomplete run fails.
-CLOCK_SECTIONS := registers summary reference
+CLOCK_SECTIONS := registers summary reference tree
 CLOCK_INPUTS    = $(OWNCHECK_TILE_NETLIST) $(OWNCHECK_TILE_SPEF) $(OWNCHECK_TOP_NETLIST) $(OWNCHECK_TOP_SPEF)
 
 CLOCK_SESSION = corner=$$1; LIBERTY="$$(cat $(OWNCHECK)/liberty_$$corner.txt)"; export LIBERTY MODE=func CORNER=$$corner; \
@@ -118,7 +118,7 @@ $(OWNCHECK_HELPERS); failed=0; \
 for report in $(1); do \
   complete $$report port_clocks $(CLOCK_SECTIONS) || { failed=1; continue; }; \
   echo; head -1 $$report; sed -n '/^SECTION summary/,/^SECTION reference/p' $$report | sed '1d;$$d;/^$$/d'; \
-  sed -n '/^SECTION reference/,/^END/p' $$report | sed '1d;$$d;/^$$/d'; \
+  sed -n '/^SECTION reference/,/^END/p' $$report | sed '1d;$$d;/^$$/d;/^SECTION tree/d'; \
 done; \
 [ $$failed = 0 ]
 endef

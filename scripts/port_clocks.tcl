@@ -163,4 +163,76 @@ foreach clock [all_clocks] {
   puts $line
 }
 
+# CLOCK TREE FIGURES
+# Insertion delay (late arrival at the clock pin) of every rising-edge register of each clock, by level
+# and block copy, and its spread. report_clock_skew then gives the skew over the timed paths.
+note "\nSECTION tree"
+set header [format "%-11s %-9s %9s %9s %9s %9s %9s" group clock registers min_ps mean_ps max_ps spread_ps]
+note $header
+puts "Clock insertion delay at every register, $design, $mode, $corner:"
+puts $header
+set tree [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || $late > 1e20} {
+      error "[get_full_name $pin]: no clock arrival ($late)"
+    }
+    set group $design
+    foreach instance $block_instances {
+      if {[string match $instance/* [get_full_name $pin]]} {
+        set group $instance
+      }
+    }
+    dict lappend tree [list $group [get_name $clock]] $late
+    if {[llength $block_instances]} {
+      dict lappend tree [list "all levels" [get_name $clock]] $late
+    }
+  }
+}
+if {[dict size $tree] == 0} {
+  error "$design: no clocked register found"
+}
+set order [concat [list $design] $block_instances [list "all levels"]]
+foreach key [lsort -command {apply {{a b} {
+    upvar order order
+    set byGroup [expr {[lsearch -exact $order [lindex $a 0]] - [lsearch -exact $order [lindex $b 0]]}]
+    expr {$byGroup != 0 ? $byGroup : [string compare [lindex $a 1] [lindex $b 1]]}
+  }}} [dict keys $tree]] {
+  set values [dict get $tree $key]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set line [format "%-11s %-9s %9d %9.2f %9.2f %9.2f %9.2f" {*}$key [llength $values] $low $mean $high \
+    [expr {$high - $low}]]
+  note $line
+  puts $line
+}
+# report_clock_skew prints, for each clock, its worst pair on timed paths with the uncertainty included.
+foreach check {setup hold} {
+  set skew_file $report.skew
+  report_clock_skew -$check -digits 2 > $skew_file
+  set channel [open $skew_file]
+  set skew [read $channel]
+  close $channel
+  file delete $skew_file
+  set clock_name ""
+  set found 0
+  foreach line [split $skew \n] {
+    if {[regexp {^Clock (\S+)} $line -> clock_name]} continue
+    if {[regexp "^\\s*(-?\[0-9.\]+) $check skew" $line -> value]} {
+      if {$clock_name eq ""} {
+        error "report_clock_skew -$check: a figure before any clock ($skew)"
+      }
+      set line [format "report_clock_skew %s %s: %s ps" $check $clock_name $value]
+      note $line
+      puts $line
+      incr found
+    }
+  }
+  if {$found != [llength [all_clocks]]} {
+    error "report_clock_skew -$check: $found figures for [llength [all_clocks]] clocks ($skew)"
+  }
+}
+
 note "END port_clocks"
