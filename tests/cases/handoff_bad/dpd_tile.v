@@ -1,0 +1,2 @@
+module dpd_tile ();
+endmodule

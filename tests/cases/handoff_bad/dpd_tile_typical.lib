@@ -1,0 +1,2 @@
+library (dpd_tile_typical) {
+}

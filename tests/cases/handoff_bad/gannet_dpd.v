@@ -1,0 +1,2 @@
+module gannet_dpd ();
+endmodule

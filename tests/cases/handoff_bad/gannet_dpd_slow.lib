@@ -1,0 +1,2 @@
+library (gannet_dpd_slow) {
+}
