@@ -107,6 +107,7 @@ include eco/eco.mk
 include tools/synth.mk
 include tools/sim.mk
 include tools/pnr.mk
+include tools/handoff.mk
 
 # RESET PORTS: no output is combinational from a reset pin (own check, with its bad case)
 reset-ports-check: $(SYN_BUILD)/gannet_dpd/synth.v
