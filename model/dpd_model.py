@@ -470,3 +470,149 @@ class Engine:
             result.status |= RECORD_OVERFLOW
         self.passes = (self.passes + 1) & 0xFFFF
         return result
+
+
+# BANK ARBITER
+
+LANES = 8
+REVISIONS = ("base", "eco")
+
+
+class BankArbiter:
+    """One bank's arbiter, cycle by cycle, in either revision."""
+
+    def __init__(self, bank=0, revision="base", lanes=LANES):
+        if revision not in REVISIONS:
+            raise ModelError(f"revision {revision!r} is not one of {REVISIONS}")
+        self.bank = bank
+        self.revision = revision
+        self.lanes = lanes
+        self.reset()
+
+    def reset(self):
+        # leads[l][k] for l < k: lane l comes ahead of lane k
+        self.leads = [[k > l for k in range(self.lanes)] for l in range(self.lanes)]
+        self.total_won = False
+        self.win_valid = False
+        self.win_lane = 0
+
+    def requests(self, valid, total, bank):
+        return [bool(valid >> l & 1) and bank[l] == self.bank for l in range(self.lanes)]
+
+    def eligible(self, request, total):
+        if self.revision == "base":
+            return list(request)
+        preferred = [bool(total >> l & 1) != self.total_won for l in range(self.lanes)]
+        any_preferred = any(r and p for r, p in zip(request, preferred))
+        return [r and (p or not any_preferred) for r, p in zip(request, preferred)]
+
+    def ahead(self, k, l):
+        return self.leads[k][l] if k < l else not self.leads[l][k]
+
+    def grant(self, valid, total, bank):
+        """The grant mask of this cycle, from the inputs and the registers."""
+        request = self.requests(valid, total, bank)
+        eligible = self.eligible(request, total)
+        grant = 0
+        for l in range(self.lanes):
+            if eligible[l] and not any(eligible[k] and self.ahead(k, l) for k in range(self.lanes) if k != l):
+                grant |= 1 << l
+        return grant
+
+    def step(self, valid, total, bank, reset=False):
+        """One clock: the grant of this cycle, then the register updates at the edge."""
+        request = self.requests(valid, total, bank)
+        grant = self.grant(valid, total, bank)
+        if reset:
+            self.reset()
+            return grant
+        if any(request):
+            for l in range(self.lanes):
+                for k in range(l + 1, self.lanes):
+                    self.leads[l][k] = not any(grant >> w & 1 for w in range(l, k))
+        if self.revision == "eco":
+            self.total_won = bool(grant & total)
+        self.win_valid = any(request)
+        self.win_lane = grant
+        return grant
+
+
+@dataclass
+class Request:
+    total: bool
+    bank: int
+    refusals: int = 0
+
+
+class Lane:
+    """Three holding registers shown in rotation, register n in the cycles n mod 3 after reset."""
+
+    def __init__(self):
+        self.hold = [None] * 3
+
+    def show(self, cycle, supply):
+        n = cycle % 3
+        if self.hold[n] is None:
+            self.hold[n] = supply()
+        return self.hold[n]
+
+    def answer(self, cycle, granted):
+        n = cycle % 3
+        if self.hold[n] is None:
+            return None
+        request = self.hold[n]
+        if granted:
+            self.hold[n] = None
+        else:
+            request.refusals += 1
+        return request
+
+
+@dataclass
+class ArbiterCycle:
+    reset: bool
+    valid: int
+    total: int
+    bank: list
+    grant: list                # per bank, the grant mask
+    granted: list = field(default_factory=list)   # requests granted in this cycle
+
+
+def arbitrate(revision, supply, cycles, resets=(), lanes=LANES, banks=BANKS):
+    """Lanes and all bank arbiters together. supply(lane, cycle) gives a lane's next request or None.
+
+    A cycle listed in resets is a core reset: no lane requests, and the arbiters and lanes restart.
+    """
+    arbiters = [BankArbiter(b, revision, lanes) for b in range(banks)]
+    lane_models = [Lane() for _ in range(lanes)]
+    resets = set(resets)
+    since_reset = 0
+    trace = []
+    for cycle in range(cycles):
+        if cycle in resets:
+            for arbiter in arbiters:
+                arbiter.step(0, 0, [0] * lanes, reset=True)
+            lane_models = [Lane() for _ in range(lanes)]
+            trace.append(ArbiterCycle(True, 0, 0, [0] * lanes, [0] * banks))
+            since_reset = 0
+            continue
+        valid = total = 0
+        bank = [0] * lanes
+        for l, lane in enumerate(lane_models):
+            request = lane.show(since_reset, lambda: supply(l, cycle))
+            if request is not None:
+                valid |= 1 << l
+                total |= int(request.total) << l
+                bank[l] = request.bank
+        grant = [arbiter.step(valid, total, bank) for arbiter in arbiters]
+        granted_lanes = 0
+        for g in grant:
+            granted_lanes |= g
+        row = ArbiterCycle(False, valid, total, bank, grant)
+        for l, lane in enumerate(lane_models):
+            request = lane.answer(since_reset, bool(granted_lanes >> l & 1))
+            if request is not None and granted_lanes >> l & 1:
+                row.granted.append(request)
+        trace.append(row)
+        since_reset += 1
+    return trace

@@ -700,14 +700,115 @@ def build_cases():
     return cases
 
 
-def generate(root):
+# ARBITRATION CASES
+# Folder arb_<revision>_<case> holds, one hex word a line after the header line:
+#   meta.hex   cycles, then the revision (0 base, 1 ECO)
+#   lanes.hex  the arbiters' inputs in each cycle: bit 40 the core reset, bits 39:32 lane_valid,
+#              bits 31:24 lane_total, bits 23:0 lane_bank (lane l in bits 3l+2 to 3l)
+#   grant.hex  the grant outputs of the eight arbiters in that cycle, bank b and lane l on bit 8b+l
+# Line k of lanes.hex is applied for cycle k and its grants are compared before the edge that ends
+# cycle k. The reset acts at that edge, and no lane requests in a reset cycle. The inputs come from
+# lanes that present three holding registers in rotation and show a refused request again three
+# cycles later, so each revision has its own inputs.
+
+@dataclass
+class ArbiterCase:
+    name: str
+    revision: str
+    trace: list
+
+
+def directed(lanes):
+    """Supply for a window of cycles: lane -> kind (True for a total), all to bank 0."""
+    def supply(lane, cycle):
+        return model.Request(lanes[lane], 0) if lane in lanes else None
+    return supply
+
+
+def random_supply(rng, busy, total_share, banks):
+    def supply(lane, cycle):
+        if rng.random() >= busy:
+            return None
+        return model.Request(rng.random() < total_share, rng.choice(banks))
+    return supply
+
+
+def phases(schedule):
+    """Supply that follows a list of (first cycle, supply), each until the next one starts."""
+    def supply(lane, cycle):
+        current = None
+        for first, phase in schedule:
+            if cycle >= first:
+                current = phase
+        return None if current is None else current(lane, cycle)
+    return supply
+
+
+def arbiter_cases(revision):
+    cases = []
+
+    # one_bank: one total lane against two reaction lanes and two total lanes against one reaction
+    # lane, then all eight lanes at bank 0. Lane 2 alone sends totals before the reset, so a total
+    # wins the last cycle before it. The first cycle after the reset separates the reset of the total
+    # flop from that of the round-robin order: lane 1 wins only if both restart.
+    rng = np.random.RandomState(201)
+    schedule = [
+        (2, directed({0: True, 1: False, 2: False})),
+        (20, directed({3: True, 4: True, 5: False})),
+        (40, random_supply(rng, 1.0, 0.25, [0])),
+        (400, directed({2: True})),
+        (602, directed({1: True, 5: False, 6: True})),
+        (603, lambda lane, cycle: None),
+        (606, random_supply(rng, 1.0, 0.25, [0])),
+    ]
+    trace = model.arbitrate(revision, phases(schedule), 900, resets=[0, 1, 600, 601])
+    assert trace[599].valid == trace[599].total == trace[599].grant[0] == 1 << 2
+    assert trace[602].valid == 0b1100010
+    cases.append(ArbiterCase(f"arb_{revision}_one_bank", revision, trace))
+
+    # every_bank: all eight lanes busy at random banks for many cycles, with a reset in between
+    rng = np.random.RandomState(202)
+    trace = model.arbitrate(revision, random_supply(rng, 0.9, 0.25, list(range(model.BANKS))), 3000,
+                            resets=[0, 1, 1500, 1501])
+    cases.append(ArbiterCase(f"arb_{revision}_every_bank", revision, trace))
+    return cases
+
+
+def lanes_word(row):
+    bank = sum(b << (3 * l) for l, b in enumerate(row.bank))
+    return int(row.reset) << 40 | row.valid << 32 | row.total << 24 | bank
+
+
+def grant_word(row):
+    return sum(g << (model.LANES * b) for b, g in enumerate(row.grant))
+
+
+def write_arbiter_case(root, case):
+    folder = root / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_file(folder, "meta.hex", hex_lines([len(case.trace), model.REVISIONS.index(case.revision)], 8))
+    write_file(folder, "lanes.hex", hex_lines([lanes_word(row) for row in case.trace], 11))
+    write_file(folder, "grant.hex", hex_lines([grant_word(row) for row in case.trace], 16))
+    granted = [request for row in case.trace for request in row.granted]
+    contested = sum(1 for row in case.trace
+                    if any(sum(row.valid >> l & 1 and row.bank[l] == b for l in range(model.LANES)) > 1
+                           for b in range(model.BANKS)))
+    print(f"{case.name:<20} cycles {len(case.trace):5d}  grants {len(granted):5d}  "
+          f"contested cycles {contested:5d}  most refusals {max(r.refusals for r in granted):3d}")
+
+
+def generate(root, revisions=model.REVISIONS):
     root.mkdir(parents=True, exist_ok=True)
-    for case in build_cases():
+    cases = build_cases() + [case for revision in revisions for case in arbiter_cases(revision)]
+    for case in cases:
         folder = root / case.name
         if folder.exists():
             for old in folder.iterdir():
                 old.unlink()
-        write_case(root, case)
+        if isinstance(case, ArbiterCase):
+            write_arbiter_case(root, case)
+        else:
+            write_case(root, case)
 
 
 def compare(expected_root, committed_root):
@@ -730,12 +831,15 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and fail if the committed cases differ")
+    parser.add_argument("--revision", choices=model.REVISIONS + ("both",), default="both",
+                        help="arbitration revision of the arbiter cases; the force cases are the same in both")
     arguments = parser.parse_args()
+    revisions = model.REVISIONS if arguments.revision == "both" else (arguments.revision,)
     if not arguments.check:
-        generate(arguments.out)
+        generate(arguments.out, revisions)
         return 0
     with tempfile.TemporaryDirectory() as scratch:
-        generate(pathlib.Path(scratch))
+        generate(pathlib.Path(scratch), revisions)
         problems = compare(pathlib.Path(scratch), arguments.out)
     for problem in problems:
         print(problem)

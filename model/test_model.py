@@ -1,3 +1,4 @@
+import itertools
 import math
 import random
 
@@ -305,3 +306,216 @@ def test_case_check_rejects_an_edited_file(fresh_cases, tmp_path):
     lines[1] = lines[1][:-1] + ("0" if lines[1][-1] != "0" else "1")
     expect.write_text("\n".join(lines) + "\n")
     assert gen_cases.compare(fresh_cases, copy) == ["differs one_slot/expect.hex"]
+
+
+# BANK ARBITRATION
+
+TOTAL, REACTION = True, False
+
+
+def arbiter_after(revision, last_winner, total_won=False):
+    """An arbiter whose round robin starts at the lane after last_winner."""
+    arbiter = model.BankArbiter(0, revision)
+    arbiter.step(1 << last_winner, int(total_won) << last_winner, [0] * model.LANES)
+    return arbiter
+
+
+def expected_winner(revision, kinds, last_winner, total_won):
+    """Lane that the rule of either revision grants, written from a pointer rather than the registers."""
+    requesting = [l for l, kind in enumerate(kinds) if kind is not None]
+    if revision == "eco":
+        preferred = [l for l in requesting if kinds[l] != total_won]
+        requesting = preferred or requesting
+    order = [(last_winner + 1 + n) % model.LANES for n in range(model.LANES)]
+    return next((l for l in order if l in requesting), None)
+
+
+def check_rule(arbiter_class, revision, last_winners=(7, 2, 5)):
+    for last_winner in last_winners:
+        for total_won in (False, True) if revision == "eco" else (False,):
+            for kinds in itertools.product((None, TOTAL, REACTION), repeat=model.LANES):
+                arbiter = arbiter_class(0, revision)
+                arbiter.step(1 << last_winner, int(total_won) << last_winner, [0] * model.LANES)
+                valid = sum(1 << l for l, kind in enumerate(kinds) if kind is not None)
+                total = sum(1 << l for l, kind in enumerate(kinds) if kind is TOTAL)
+                winner = expected_winner(revision, kinds, last_winner, total_won)
+                grant = arbiter.grant(valid, total, [0] * model.LANES)
+                assert grant == (0 if winner is None else 1 << winner), \
+                    f"{revision}: kinds {kinds} after lane {last_winner}, total won {total_won}"
+
+
+def test_base_grants_by_round_robin():
+    check_rule(model.BankArbiter, "base")
+
+
+def test_eco_grants_totals_first_unless_a_total_won():
+    check_rule(model.BankArbiter, "eco")
+
+
+class TotalsAlwaysFirst(model.BankArbiter):
+    def step(self, valid, total, bank, reset=False):
+        grant = super().step(valid, total, bank, reset)
+        self.total_won = False
+        return grant
+
+
+def test_rule_check_rejects_totals_always_first():
+    with pytest.raises(AssertionError):
+        check_rule(TotalsAlwaysFirst, "eco", last_winners=(7,))
+
+
+def steady(kinds):
+    """Every register of each lane holds a request of the lane's kind, all to bank 0."""
+    return lambda lane, cycle: model.Request(kinds[lane], 0) if lane in kinds else None
+
+
+def winners(trace, bank=0):
+    return [row.grant[bank].bit_length() - 1 for row in trace]
+
+
+def test_kinds_alternate_under_contention():
+    trace = model.arbitrate("eco", steady({0: TOTAL, 1: TOTAL, 4: REACTION, 6: REACTION}), 12)
+    kinds = [bool(row.total & row.grant[0]) for row in trace]
+    assert kinds == [TOTAL, REACTION] * 6
+    assert winners(trace) == [0, 4] * 6
+    base = model.arbitrate("base", steady({0: TOTAL, 1: TOTAL, 4: REACTION, 6: REACTION}), 8)
+    assert winners(base) == [0, 1, 4, 6, 0, 1, 4, 6]
+
+
+def check_kinds_share(trace, banks=model.BANKS):
+    for bank in range(banks):
+        for before, after in zip(trace, trace[1:]):
+            rows = (before, after)
+            if any(row.reset for row in rows):
+                continue
+            both = [any(row.valid >> l & 1 and row.bank[l] == bank and bool(row.total >> l & 1) == kind
+                        for l in range(model.LANES)) for row in rows for kind in (TOTAL, REACTION)]
+            if all(both):
+                won = {bool(row.total & row.grant[bank]) for row in rows}
+                assert won == {TOTAL, REACTION}, f"bank {bank}: one kind won two cycles in a row"
+
+
+def random_trace(revision, seed, total_share=0.25, banks=model.BANKS, cycles=2000):
+    rng = random.Random(seed)
+
+    def supply(lane, cycle):
+        if rng.random() < 0.1:
+            return None
+        return model.Request(rng.random() < total_share, rng.randrange(banks))
+    return model.arbitrate(revision, supply, cycles, resets=[0, cycles // 2])
+
+
+def test_each_kind_wins_one_of_two_contested_cycles():
+    for seed, banks in ((1, 1), (2, 2), (3, model.BANKS)):
+        check_kinds_share(random_trace("eco", seed, banks=banks))
+
+
+def test_kind_share_check_rejects_the_base():
+    with pytest.raises(AssertionError):
+        check_kinds_share(random_trace("base", 1, banks=1))
+
+
+def test_lone_total_wins_at_its_first_presentation():
+    # seven reaction lanes keep bank 0 busy, and lane 3 sends a total every 11 cycles
+    def supply(lane, cycle):
+        if lane == 3:
+            return model.Request(TOTAL, 0) if cycle % 11 == 0 else None
+        return model.Request(REACTION, 0)
+
+    trace = model.arbitrate("eco", supply, 600)
+    refusals = [r.refusals for row in trace for r in row.granted if r.total]
+    assert len(refusals) > 40 and max(refusals) == 0
+    base = model.arbitrate("base", supply, 600)
+    assert max(r.refusals for row in base for r in row.granted if r.total) > 0
+
+
+def test_lone_reaction_against_totals_in_every_cycle():
+    # refused at most once while some total requests the bank in every cycle
+    trace = model.arbitrate("eco", steady({l: l != 5 and TOTAL for l in range(model.LANES)}), 600)
+    refusals = [r.refusals for row in trace for r in row.granted if not r.total]
+    assert len(refusals) > 100 and max(refusals) == 1
+
+    # Lane 0 shows totals to bank 0 from two registers and its third register goes to bank 1, so no
+    # total wins bank 0 in the cycle before each showing of lane 5's reaction. It is never granted.
+    def supply(lane, cycle):
+        if lane == 0:
+            return model.Request(TOTAL, 0) if cycle % 3 != 2 else model.Request(REACTION, 1)
+        if lane == 5:
+            return model.Request(REACTION, 0) if cycle % 3 == 0 else None
+        return None
+
+    trace = model.arbitrate("eco", supply, 300)
+    assert trace[0].valid >> 5 & 1 and not any(row.grant[0] >> 5 & 1 for row in trace)
+
+
+def test_one_kind_among_itself_has_no_bound():
+    # The round robin keeps one order for both kinds. After each total of lane 0 the reactions
+    # start again at lane 1, so lane 2 is never granted.
+    trace = model.arbitrate("eco", steady({0: TOTAL, 1: REACTION, 2: REACTION}), 300)
+    assert winners(trace)[:6] == [0, 1, 0, 1, 0, 1]
+    assert not any(row.grant[0] >> 2 & 1 for row in trace)
+    base = model.arbitrate("base", steady({0: TOTAL, 1: REACTION, 2: REACTION}), 6)
+    assert winners(base) == [0, 1, 2, 0, 1, 2]
+
+
+def test_base_bound_with_every_lane_requesting():
+    # eight lanes at one bank in every cycle: a request is refused at most seven times (21 cycles)
+    for seed in range(4):
+        rng = random.Random(seed)
+        trace = model.arbitrate("base", lambda lane, cycle: model.Request(rng.random() < 0.3, 0), 1500)
+        assert max(r.refusals for row in trace for r in row.granted) == 7
+
+
+def test_reset_clears_the_total_flop_and_the_order():
+    for revision, first in (("eco", 1), ("base", 1)):
+        arbiter = arbiter_after(revision, 2, total_won=True)
+        arbiter.step(0, 0, [0] * model.LANES, reset=True)
+        assert not arbiter.total_won and not arbiter.win_valid
+        # lanes 1 and 6 send totals, lane 5 a reaction
+        assert arbiter.grant(0b1100010, 0b1000010, [0] * model.LANES) == 1 << first
+    stale = arbiter_after("eco", 2, total_won=True)
+    assert stale.grant(0b1100010, 0b1000010, [0] * model.LANES) == 1 << 5
+
+
+def test_revision_is_checked():
+    with pytest.raises(model.ModelError):
+        model.BankArbiter(0, "rev_b")
+
+
+# ARBITRATION CASES
+
+def replay_arbiter_case(folder):
+    """Grants of the committed inputs through eight fresh arbiters, and the committed grants."""
+    def words(name):
+        return [int(line, 16) for line in (folder / name).read_text().splitlines()[1:]]
+    cycles, revision = words("meta.hex")
+    arbiters = [model.BankArbiter(b, model.REVISIONS[revision]) for b in range(model.BANKS)]
+    replayed = []
+    for word in words("lanes.hex"):
+        bank = [(word >> (3 * l)) & 7 for l in range(model.LANES)]
+        grants = [a.step(word >> 32 & 0xFF, word >> 24 & 0xFF, bank, reset=bool(word >> 40)) for a in arbiters]
+        replayed.append(sum(g << (model.LANES * b) for b, g in enumerate(grants)))
+    assert len(replayed) == cycles
+    return replayed, words("grant.hex")
+
+
+def test_arbiter_cases_replay_open_loop():
+    import gen_cases
+    folders = sorted((gen_cases.ROOT / "tests" / "cases").glob("arb_*"))
+    assert [f.name for f in folders] == ["arb_base_every_bank", "arb_base_one_bank",
+                                         "arb_eco_every_bank", "arb_eco_one_bank"]
+    for folder in folders:
+        replayed, committed = replay_arbiter_case(folder)
+        assert replayed == committed, folder.name
+
+
+def test_arbiter_replay_rejects_an_edited_grant(tmp_path):
+    import gen_cases
+    import shutil
+    copy = tmp_path / "arb_eco_one_bank"
+    shutil.copytree(gen_cases.ROOT / "tests" / "cases" / "arb_eco_one_bank", copy)
+    lines = (copy / "grant.hex").read_text().splitlines()
+    lines[700] = f"{int(lines[700], 16) ^ 0b11:016x}"
+    (copy / "grant.hex").write_text("\n".join(lines) + "\n")
+    replayed, committed = replay_arbiter_case(copy)
+    assert replayed != committed
