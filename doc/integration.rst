@@ -1,0 +1,197 @@
+Gannet-DPD integration
+======================
+
+`gannet_dpd` is a hard block of 370.548 x 344.7 um in ASAP7. It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
+
+Figures carry their run: t20 for the top and r6 (or r5, the same layout) for the tile, the layouts that the sign-off from a clean checkout judged. They are not the layouts that are handed off. Every figure that the final runs set is left as a marked placeholder until those runs are read.
+
+Hand-off views
+--------------
+
+`make handoff REV=base` and `make handoff REV=eco` build one folder for each revision, `build/handoff/base/` and `build/handoff/eco/`. The top's views are written from the final database of that revision. The tile's views are copied from the set that the top was built on, and the target refuses them if any is newer than the top's database.
+
+======================================  ==================================================================
+View                                    Contents
+======================================  ==================================================================
+gannet_dpd.gds                          Layout, with the tiles merged in
+gannet_dpd.lef                          Abstract: outline, pins, supply straps, M1 to M7 closed
+gannet_dpd.v                            Netlist without taps, fill and decaps
+gannet_dpd_slow.lib, _fast, _typical    Timing views at SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.7 V 25 C
+gannet_dpd_slow.spef, _fast, _typical   Extracted parasitics, one file for each corner
+gannet_dpd_func.sdc, _shift             Constraints of each mode, written flat on the layout
+dpd_tile.gds, .lef, .v, .spef, .sdc     The tile's layout, abstract, netlist, parasitics and constraints
+dpd_tile_slow.lib, _fast, _typical      The tile's timing views
+MANIFEST.tsv                            Name, size in bytes and SHA-256 of every view above
+======================================  ==================================================================
+
+Each corner's Liberty and SPEF come from a session of their own, with only that corner's libraries loaded and the tile's view of the same corner. With several corners in one session the fast view would take the slow clock-to-output and hide hold misses at the accelerator. The kit has one set of extraction rules, so the three SPEF files describe the same wires. In t20 they differ in ten resistor values on five nets, by at most 0.3%.
+
+The top's Liberty views are written from the constraints that the flow reads, which also time the scan inputs and the two test pins, and without the port driving cell, which would otherwise enter every arc. Their setup, hold and minimum period checks include the block's own 5% derate and the macros' 1.45 and 0.72. Their delay arcs include none. We saw this on the tile's slow view, written once with the derates and once without: all 286 setup and hold checks changed, and none of the 326 clock-to-output tables or the clock-tree paths did. At the accelerator the block's delay arcs therefore take the accelerator's derate like any cell, and its checks take none.
+
+The bank register files and the tiles' twelve RAMs are the kit's placeholder macros, which have no layout. The GDS holds empty cells of their names (`fakeregfile_128x64`, `fakeram_256x128`, `fakeram_256x64`), and the accelerator's merge must not take them for missing cells.
+
+The target writes `MANIFEST.tsv` last, and fails instead if a view is missing, empty, not of its kind or not on the list. A view that does not match its sum in the manifest is not the one that was handed off.
+
+========  ==================================================
+Revision  Manifest
+========  ==================================================
+base      **[final run: folder, run and commit]**
+eco       **[final run: folder, run and commit]**
+========  ==================================================
+
+Outline and pins
+----------------
+
+The die is 370.548 x 344.7 um with its origin at the south-west corner. The pins stand on three edges, grouped by interface. The pin placer sets their exact places within each group's span at every run, so the abstract of the revision is the reference. The spans below are those of the flow's constraints.
+
+=====  =======================================================  ======  ======================
+Edge   Ports                                                    Layers  Span (um)
+=====  =======================================================  ======  ======================
+West   `in_*` (136), `scan_in[39:0]`, `scan_en`, `test_mode`    M4, M6  y = 91.826 to 252.666
+East   `out_*` (259), `scan_out[39:0]`                          M4, M6  y = 91.826 to 252.666
+South  `clk`, `rst_n`, `apb_*` (83)                             M5      x = 155.274 to 215.274
+=====  =======================================================  ======  ======================
+
+`clk` stands in the middle of the south edge (x = 185.274 um, on the nearest track), below the channel between the south tiles. In t20 the west and east pins lay within y = 136.3 to 208.3 um, beside the spine, and their shapes were 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5, each at the die edge.
+
+The abstract closes M1 to M7 over the whole die. The accelerator reaches the signal pins at the edges and routes across the block on M8 and M9 alone.
+
+Tiles and their M6 band
+-----------------------
+
+The tile is 174.258 x 134.46 um. Its 309 signal pins stand on its north edge on M5, with `clk` in the middle. Its supply pins are 17 VDD and 17 VSS straps on M6 below y = 88.5 um. The band of M6 from y = 89.14 um to the tile's north edge (45.32 um, 707 of the tile's 2,101 M6 tracks) holds no tile shape, straps included, and the tile's abstract leaves it open. The top routes the record broadcast and the force drain through it (*Gannet-DPD specification*, "Floorplan").
+
+========  ==================  ===========  ==========================
+Instance  Origin (um)         Orientation  M6 band, y in the top (um)
+========  ==================  ===========  ==========================
+u_tile_0  (5.184, 2.686)      R0           91.826 to 137.146
+u_tile_1  (191.106, 2.686)    R0           91.826 to 137.146
+u_tile_2  (5.184, 207.398)    MX           207.398 to 252.718
+u_tile_3  (191.106, 207.398)  MX           207.398 to 252.718
+========  ==================  ===========  ==========================
+
+The bands face the spine in both rows, and the top's side pins span the spine and both bands, where the top's input and output nets can cross the tiles. The accelerator sees none of this through the top's abstract. It matters to a team that opens the top, for example to time or check it flat with the tile's views.
+
+Supply
+------
+
+The block has one supply, VDD and VSS, and no power switch. Its supply pins are the top's M7 straps, 0.544 um wide, which run north to south over the die in pairs every 10.8 um, 36 pin shapes for each rail in t20. The M7 straps tie the tiles' M6 straps to the spine's grid.
+
+The static drop is shared as 1.0% in the tile and 2.0% in the top, and the top's share holds the tile's. The sign-off measures it with an ideal supply at every M7 pin shape. The accelerator's grid must therefore reach every strap of both rails from M8, and its own drop down to the M7 pins comes on top of ours.
+
+=======================================  ==============================  ======
+Figure                                   Value                           Run
+=======================================  ==============================  ======
+Static drop, top with tiles, VDD / VSS   1.78% / 1.89% (at most 2.0%)    t20
+Static drop, tile alone, VDD / VSS       0.55% / 0.82% (at most 1.0%)    r5
+Power, workload run, TT                  262.7 mW                        t20
+Drop the accelerator may add above M7    **[the accelerator's share]**   -
+Drop and power of the final runs         **[final runs]**                -
+=======================================  ==============================  ======
+
+Clocks
+------
+
+========  =========  ===================  ================================================
+Clock     Period     Pin                  Logic
+========  =========  ===================  ================================================
+clk       0.9375 ns  South edge, middle   The core, the tiles, the banks, the CDC's core side
+apb_pclk  10 ns      South edge           `dpd_apb_regs` and the CDC's APB side
+========  =========  ===================  ================================================
+
+The two clocks are asynchronous and are timed with 28 ps setup and 8 ps hold uncertainty. Their trees are inside the block. Every arc of the views counts from the clock pin, and the views give the insertion delay (the clock-tree paths) for the accelerator's tree to balance against.
+
+Port budgets count from the mean clock arrival at the block's port registers. At the sign-off of t20 that arrival was 421 ps (SS), 312 ps (TT) and 251 ps (FF) on `clk`, and 204, 153 and 125 ps on `apb_pclk`, with every port register within 36.4 ps of its mean. The final runs' arrivals are **[final runs]**.
+
+Modes and constraints
+---------------------
+
+=====  =======================================  =================================
+Mode   Held pins                                Clocks
+=====  =======================================  =================================
+func   scan_en = 0, test_mode = 0, scan_in = 0  clk at 0.9375 ns, apb_pclk at 10 ns
+shift  scan_en = 1, test_mode = 1               clk and apb_pclk at 10 ns
+=====  =======================================  =================================
+
+`gannet_dpd_func.sdc` and `gannet_dpd_shift.sdc` are the sign-off's constraints of each mode, read on the final layout and written flat, derates and exceptions included. Each port delay names the register clock pin nearest the mean clock arrival at SS as its reference. These files therefore serve with the block's own netlist and SPEF, for example to time the block again inside the accelerator's run. Read back on t20's layout at SS, they gave the same worst setup and hold slack as the committed constraints in both modes. The accelerator's own constraints time the block through its Liberty views, and the budgets below are those of the block's sign-off constraints.
+
+The crossings between `clk` and `apb_pclk` lie inside the block: the commit and status handshakes pass two-flop synchronizers, and their data are held until the request has been synchronized (*Gannet-DPD specification*, "Configuration, commit and status"). No port is timed against the other clock.
+
+Port budgets
+------------
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output is loaded with 4 fF. The delays lie outside the block and count from the mean clock arrival given above.
+
+========================================================  ========  =================  ==========
+Ports                                                     Clock     func (max / min)   shift
+========================================================  ========  =================  ==========
+in_valid, in_data, in_mask, in_list, in_last, in_ready    clk       375 ps / 0         5 ns / 0
+out_valid, out_data, out_last, out_ready                  clk       469 ps / 0         5 ns / 0
+apb_* other than apb_pclk and apb_presetn                 apb_pclk  4.5 ns / 0         4.5 ns / 0
+scan_in[38:0]                                             clk       held at 0          5 ns / 0
+scan_out[38:0]                                            clk       234 ps / 0         5 ns / 0
+scan_in[39]                                               apb_pclk  held at 0          5 ns / 0
+scan_out[39]                                              apb_pclk  4.5 ns / 0         5 ns / 0
+rst_n                                                     clk       937.5 ps, no hold  5 ns / 0
+apb_presetn                                               apb_pclk  10 ns, no hold     4.5 ns / 0
+scan_en, test_mode                                        -         held               held
+========================================================  ========  =================  ==========
+
+`apb_pslverr` has a path from `apb_penable` within the access phase, for which the two 4.5 ns budgets leave 1 ns. In the functional mode `rst_n` and `apb_presetn` reach only the first stage of their synchronizers, and their release must arrive within one period of their clock.
+
+Scan chains
+-----------
+
+There are 40 chains, and none mixes clocks. Each tile's eight chains are wired to the top's ports, and the spine adds seven chains on `clk` and one on `apb_pclk`. The lengths are those of the layouts' stitch reports.
+
+===============  ========  =======================  ===============  ===
+Ports            Clock     Contents                 Flops            Run
+===============  ========  =======================  ===============  ===
+bits 8t to 8t+7  clk       tile t, its chains 0-7   952 or 953 each  r6
+bits 32 to 38    clk       spine, core domain       655 or 656 each  t20
+bit 39           apb_pclk  APB domain               741              t20
+===============  ========  =======================  ===============  ===
+
+The longest chain has 953 flops, so a load takes 953 shift cycles at 10 ns. In shift, `scan_en` and `test_mode` are high, and both resets bypass their synchronizers and act as synchronous inputs of their domains. Clock gates take `scan_en` as their test enable. The flops of the reset synchronizers and of the two-flop synchronizers are not scanned. The ECO's eight new flops join the spine's chains, so the lengths of chains 32 to 38 in the ECO revision are **[final ECO run]**.
+
+Resets
+------
+
+`rst_n` resets the core and the tiles, and `apb_presetn` the APB registers. Both are active low and may be asserted at any time. Each is synchronized in assertion and release by registers on its own clock, so a reset is seen only when its pin is low at a rising edge. A reset acts three rising edges after its pin is first sampled low and ends three edges after the pin is first sampled high.
+
+* During a core reset `in_ready` and `out_valid` are low, and they stay low after it until the sweep of the banks is over (128 cycles). A beat taken before the reset acts is lost with its pass. The stored lists are invalidated, and the core uses its default configuration until the next commit. A commit that is still pending is taken by the next pass, and the APB registers are unchanged.
+* During an APB reset `apb_pready` is low. The APB registers return to their defaults, and the core's configuration is unchanged.
+* The ports close on the synchronizer's registered output, before the clock edge that resets the logic behind them, so no path runs from a reset pin to an output port in either mode.
+
+The full behaviour around resets is in the *Gannet-DPD interface*, sections "Resets" and "Contention and ordering".
+
+Revisions
+---------
+
+Two revisions are handed off. They have the same outline, pins, supply straps, clocks, constraints and tiles, and differ in the bank arbitration of the top.
+
+========  ==========================================================================
+Revision  Bank arbitration
+========  ==========================================================================
+base      Round robin over every requesting lane, the lane after the last winner
+          first
+eco       When an i-force total and a reaction compete for a bank, the total wins
+          unless a total won that bank in the previous cycle. Requests of one kind
+          share the bank by the base's round robin.
+========  ==========================================================================
+
+The ECO is a change of the routed base layout: a mask in front of each of the eight round-robin arbiters, and a flop for each arbiter that holds whether a total won it in the last cycle. Every bank adds its updates with a wrapping sum, so the order in which they reach a slot changes no total. The two revisions are therefore to return the same output beats for the same input, and can differ only in the cycles that a pass takes. No register tells the revisions apart, so the manifests do.
+
+=============================================  =======================  =======
+Figure                                         base / eco               Run
+=============================================  =======================  =======
+Longest pass of the workload run (cycles)      2,345 / **[ECO bench]**  5fbc813
+Bench runs against the reference model         pass / **[ECO bench]**   5fbc813
+Top cells added, removed or moved by the ECO   - / **[ECO stage]**      -
+Setup and hold slack at the sign-off           **[final runs]**         -
+=============================================  =======================  =======
+
+Open items
+----------
+
+**[To be filled in before release: what is open in each revision's sign-off, what the accelerator must still decide, and who takes each item.]**
