@@ -519,3 +519,20 @@ def test_arbiter_replay_rejects_an_edited_grant(tmp_path):
     (copy / "grant.hex").write_text("\n".join(lines) + "\n")
     replayed, committed = replay_arbiter_case(copy)
     assert replayed != committed
+
+
+def test_base_has_no_bound_with_fewer_lanes():
+    # Lanes 0 to 5 show bank 0 in every cycle and lane 7 in one turn of three. The winners repeat
+    # every six cycles, a multiple of three, so after its first win lane 7 always shows bank 0 in a
+    # cycle where the order passes it by.
+    def supply(lane, cycle):
+        if lane <= 5:
+            return model.Request(REACTION, 0)
+        if lane == 7:
+            return model.Request(REACTION, 0 if cycle % 3 == 0 else 1)
+        return None
+
+    for revision in model.REVISIONS:
+        trace = model.arbitrate(revision, supply, 600)
+        assert winners(trace)[:8] == [0, 1, 2, 3, 4, 5, 7, 0]
+        assert sum(row.grant[0] >> 7 & 1 for row in trace) == 1
