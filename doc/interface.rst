@@ -111,18 +111,43 @@ Resets
 * `apb_presetn` is treated the same way on `apb_pclk`. `apb_pready` is low from the edge at which the APB reset acts until it ends.
 * A beat taken before the core reset acts is lost with the pass that it belonged to. The host starts again with a new pass, with a list phase for every tile, since a core reset invalidates the stored lists.
 
+Arbitration revisions
+---------------------
+
+The block ships in two revisions that differ only in the bank arbiters (*Gannet-DPD specification*, sections "Arbitration" and "Arbitration ECO"). Nothing at the ports tells them apart except the order in which updates reach the banks, and the force totals are the same in both. What each revision guarantees to a waiting request:
+
+=====================================================  ==========================  ============================================
+Contention at one bank                                 Base                        ECO
+=====================================================  ==========================  ============================================
+Both kinds request in two consecutive cycles           No guarantee between kinds  Each kind is granted in one of the two
+Only one total requests, among reactions               Round robin                 Granted when first shown
+Only one reaction requests, totals in every cycle      Round robin                 Refused at most once, granted within 3 cycles
+All eight lanes request in every cycle, one kind       Refused at most 7 times,    Refused at most 7 times, within 21 cycles
+                                                       within 21 cycles
+Other patterns                                         No bound                    No bound
+=====================================================  ==========================  ============================================
+
 Contention and ordering
 -----------------------
 
 ==================================================  =======================================================================
 Case                                                Outcome
 ==================================================  =======================================================================
-Several lanes request one bank in a cycle           The arbiter grants one lane by round robin. The others retry. The order
-                                                    in which updates reach a slot is free; the total is exact because the
-                                                    sums wrap.
+Several lanes request one bank in a cycle           The arbiter grants one lane, by round robin in the base revision and by
+                                                    the rule below in the ECO revision. The others retry. The order in
+                                                    which updates reach a slot is free, and the total is exact because the
+                                                    sums wrap. The grant reaches the tile in the cycle after the request
+                                                    in both revisions.
 Back-to-back updates to one slot                    Each update is applied exactly once. The second takes the first's sum
                                                     from the bank pipeline.
-An i-force total and a reaction meet at one bank    Round robin, like any two requests.
+An i-force total and a reaction meet at one bank    Base: round robin, like any two requests. ECO: the total wins, unless
+                                                    a total won that bank in the previous cycle, when the reaction wins.
+Totals, or reactions, meet at one bank              Round robin in both revisions. The ECO revision keeps one order for
+                                                    both kinds, so a request of one kind can be passed over for as long
+                                                    as the other lanes keep a pattern that favours another lane.
+Core reset and the arbiters                         The order restarts at lane 0 and the ECO's record of a total's win is
+                                                    cleared, so the first contention after a reset goes to the lowest
+                                                    total in the ECO revision and the lowest lane in the base.
 List beats back to back to one tile                 All are stored. The second waits a cycle at the input.
 Commit written during a pass                        It takes effect at the start of the next pass that begins after the core
                                                     sees the request, never between the config beats of one pass. A commit

@@ -138,16 +138,56 @@ After the end-of-records beat, a pair whose i or j is at or above the tile's rec
 
 Queues. The controller issues only when each lane's queue has room for every entry that can still land in it: the pairs in its pipeline and the i-force totals that can still be sent to it. The pipelines therefore never stall. The i-force accumulator sends totals to the two lanes in turn.
 
-Lanes. Each lane keeps up to three requests in three holding registers and presents them in rotation, register n in the cycles whose number is n mod 3, from a flop at the tile port. A request that lost is presented again three cycles later, once its registered grant is known. A request is never presented while its grant is pending. No grant can be given twice, and since three and eight share no factor, a lane's registers take turns at winning a contested bank.
+Lanes. Each lane keeps up to three requests in three holding registers and presents them in rotation, register n in the cycles whose number is n mod 3, from a flop at the tile port. A request that lost is presented again three cycles later, once its registered grant is known. A request is never presented while its grant is pending. No grant can be given twice. When all eight lanes request one bank in every cycle, the winners step through the lanes one a cycle, and since three and eight share no factor, a lane's registers take turns at winning that bank (see Arbitration below for the bounds).
 
 The tile raises `ctl_done` once the pass's end-of-records beat has arrived, every pair has been issued and has left the pipelines, the queues are empty and the last registered grant has come back. It lowers `ctl_done` after `ctl_start` falls. `ctl_error` is valid while `ctl_done` is high and gives the pass's error flags.
 
 Crossbar and banks
 ------------------
 
-Each lane presents at most one request a cycle. Each bank arbiter decodes `slot[2:0]`, picks one requesting lane by round robin (the lane after the last winner has first priority) and registers the winner. The crossbar registers every lane's slot and force at the same edge, and the winner's are selected behind those registers, which keeps the wide select off the request-to-grant path. The eight arbiters' grants for a lane are ORed and registered in the spine, and the grant reaches the tile pin in the next cycle.
+Each lane presents at most one request a cycle, with `acc_total` set for an i-force total. Each bank arbiter decodes `slot[2:0]`, picks one requesting lane by the rule of its revision (below) and registers the winner. The crossbar registers every lane's slot and force at the same edge, and the winner's are selected behind those registers, which keeps the wide select off the request-to-grant path. The eight arbiters' grants for a lane are ORed and registered in the spine, and the grant reaches the tile pin in the next cycle.
 
 Each bank accepts one update a cycle. Its pipeline reads the slot, adds the force and writes the sum two cycles after the capture. A later update to the same slot takes the sum from the pipeline registers, so back-to-back updates to one slot are exact and the macro's read-during-write value is never used.
+
+Arbitration
+-----------
+
+Two revisions of the bank arbiter ship. The base is the frozen RTL. The ECO revision is a patch on it for the integrator's second stepping, which needs totals to drain ahead of reactions. Both revisions give the grant in the cycle of the request, from the same registered request at the tile port, so in both the grant reaches the requesting tile no later than the cycle after its request. The force totals are the same in both, because the banks' sums wrap and every order of updates gives the same result.
+
+Round robin. Both revisions keep the order of the eight lanes in 28 pairwise registers `leads[l][k]` (l < k, set when lane l comes ahead of lane k). After a grant to lane w the order starts at lane w+1 and ends at w. The order changes only in cycles with a request, and one order serves both kinds of request.
+
+Base revision. The first requesting lane in the order is granted, whatever the kind of its request.
+
+ECO revision. One more register, `total_won`, is set when a total was granted at the bank in the previous cycle. The requests of the preferred kind (totals when `total_won` is 0, reactions when it is 1) are the eligible ones if any is present, and otherwise every request is eligible. The first eligible lane in the order is granted.
+
+==============================  ===========  ===============================================  ==================
+Requests at the bank            total_won    Granted                                          total_won next
+==============================  ===========  ===============================================  ==================
+None                            0 or 1       Nothing                                          0
+Totals only                     0 or 1       The first total in the order                     1
+Reactions only                  0 or 1       The first reaction in the order                  0
+Totals and reactions            0            The first total in the order                     1
+Totals and reactions            1            The first reaction in the order                  0
+==============================  ===========  ===============================================  ==================
+
+In the base, a total and a reaction are ordered by the round robin alone, and so are several requests of one kind in both revisions.
+
+Reset. A core reset clears `total_won`, `win_valid` and `win_lane`, and restores the order 0, 1, ..., 7 (every `leads[l][k]` set). The first contention after a reset therefore goes to the lowest lane among the totals in the ECO revision and among all requests in the base. No lane requests while the reset acts.
+
+How long a request waits. A lane shows each holding register once in three cycles and shows a refused request again three cycles later, so a waiting request takes part in every third cycle only. We derived the following bounds, and the reference model's tests check each of them on the lane model.
+
+* Between the kinds (ECO). In any two consecutive cycles in which both kinds request a bank, each kind is granted once. With `total_won` at 0 the first goes to a total and sets it, and with `total_won` at 1 the first goes to a reaction and clears it.
+* A total that is the only total requesting its bank (ECO) is granted when it is first shown. `total_won` can be 1 only after a total won in the cycle before, and the lone total was not shown then.
+* A reaction that is the only reaction requesting its bank, while totals request it in every cycle (ECO), is refused at most once and granted within three cycles of its first showing. A refusal in cycle c means a total won in c. In c+1 and c+2 only totals request, so totals win both, and `total_won` is 1 in c+3, when the reaction is shown again.
+* All eight lanes requesting one bank in every cycle (base). The winners step through the lanes one a cycle, so a lane wins once in eight cycles, and a request waits at most seven of its showings, 21 cycles after the first.
+
+Outside these cases no bound holds, in either revision:
+
+* A reaction is refused at every showing if the totals at its bank leave the cycle before each showing free. Lane 0 showing totals to the bank from two registers and another bank from its third refuses lane 5's lone reaction for good in the ECO revision.
+* Requests of one kind have no bound among themselves in the ECO revision, because the order is shared. After each win of a total, the reactions start again at the lane after it. With lane 0 sending totals and lanes 1 and 2 reactions to one bank in every cycle, the grants go 0, 1, 0, 1 and lane 2 is never granted (the base gives 0, 1, 2). With random kinds and all eight lanes at one bank, the arbitration case of the ECO revision holds a request refused 61 times where the base case holds at most ten.
+* In the base, six lanes that request a bank in every cycle and a seventh that requests it in one turn of three starve the seventh after its first win, because the winners repeat every six cycles. The ECO revision behaves the same when all requests are of one kind.
+
+These long waits last only while the other lanes keep the same pattern. A bank with a request grants one in every cycle, so a pass, which holds a finite number of updates, always completes. The waits lengthen a pass and never change its result.
 
 Pass control
 ------------
@@ -290,7 +330,44 @@ Those counts are at lane queues of 32 entries. The queues now hold 16 entries, w
 
 The M6 band runs from y = 89.14 um to the tile's north edge, 45.3 um of the 134.46 um height, and leaves 707 of the tile's 2,101 M6 tracks (33.7%) to the top.
 
+Arbitration ECO
+---------------
+
+The change adds the `total_won` register and the eligibility mask to each of the eight bank arbiters. The frozen `rtl/` stays as it is. `eco/dpd_bank_arbiter.patch` changes the arbiter to feed the unchanged round robin from the eligible requests instead of all requests, and `eco/dpd_bank_eligible.sv` holds the mask as its own module (`u_eligible` in each arbiter), so that synthesis keeps its cells apart from the frozen logic. The registers `leads`, `win_valid` and `win_lane` keep their names and their reset, which lets equivalence match them, and the update of the order and `win_valid` still read the requests, since some request is eligible whenever any lane requests.
+
+Size, estimated from the logic before synthesis:
+
+=====================================================  ==============  =============
+Logic, one arbiter                                     Cells           Flops
+=====================================================  ==============  =============
+Kind select, lane_total XOR total_won, eight lanes     8               -
+Preferred requests and their OR of eight               8 + 3           -
+Eligible request, request AND (preferred OR none)      8               -
+total_won, OR of the eight granted totals, and flop    5               1
+One arbiter                                            about 32        1
+Eight arbiters                                         about 256       8
+=====================================================  ==============  =============
+
+This leaves little room under the 300 cells that the ECO may add or move at the top, and the round-robin cone that now reads the eligible requests may be rebuilt by synthesis as well. The count from synthesis decides. Each new flop is a spare flop beside its arbiter, on the arbiter's clock leaf and in the nearest scan chain.
+
+Timing. The mask stands between the bank decode and the grant cone on the path from the request flop at the tile port through the spine to the grant register, at 0.9375 ns at SS. It adds about three levels (AND of request and kind, the OR of eight in two levels) and one AOI or OAI before the cone, about 60 to 100 ps at SS by estimate. `lane_total` comes from the same port flop as the request, and `total_won` from a local flop, so the kind select is off the critical path. The top's routed setup slack was +17.2 ps on t20, so the grant path must be timed on the ECO's layout.
+
+Both revisions are built from the same checkout. The base is built by the targets of the README. `make eco-rtl` copies `rtl/` into `build/eco/rtl/`, applies the patch there (a hunk that lands at an offset or with fuzz fails), adds the mask module, lints the patched arbiter and the whole ECO design in Verilator, and writes `build/eco/design.json`, which lists the patched files in place of the arbiter. The make variable `REV` (`base` or `eco`) selects the revision of the targets that take one, and `ECO_RTL_FILES` is the ECO revision's file list. `make check-eco-patch-bad` shows that a patch landing at an offset is refused.
+
 Verification
 ------------
 
 The reference model (`model/dpd_model.py`) computes a pass bit for bit from records, lists and configuration. It generates the testbench's cases into `tests/cases/`. The self-checking top-level testbench compares every output beat with the model. Its runs cover the sustained workload (a DPD fluid at density 3, rc = 1, records in cell order, 12 listed partners per home particle, several replay passes and one rebuild, printing `FIGURE pass_cycles N` with the longest pass of any kind), input and output stalls, every lane aimed at one bank and at one slot, one- and two-partner lists aimed at one bank, one tile at full list capacity, list beats back to back to one tile, each reset alone in mid-traffic, commits around a pass start, APB access and the error cases.
+
+The arbitration cases in `tests/cases/arb_<revision>_<case>/` drive the eight bank arbiters of one revision directly. `one_bank` puts totals and reactions at bank 0 (directed contention of one total lane against two reaction lanes and of two total lanes against one, then all eight lanes with random kinds, and a core reset after a total won), and `every_bank` keeps all eight lanes busy at random banks and kinds for 3,000 cycles with a reset in between. The inputs come from the model's lanes, which show three holding registers in rotation and show a refused request again three cycles later, so each revision has its own inputs. Each folder holds three files of hex words, one a line after a header line:
+
+=========  =================================================================================================
+File       Contents
+=========  =================================================================================================
+meta.hex   The number of cycles, then the revision (0 base, 1 ECO)
+lanes.hex  Per cycle: bit 40 the core reset, bits 39:32 `lane_valid`, bits 31:24 `lane_total`, bits 23:0
+           `lane_bank` (lane l in bits 3l+2 to 3l)
+grant.hex  Per cycle: the `grant` outputs of the eight arbiters, bank b and lane l on bit 8b+l
+=========  =================================================================================================
+
+Line k of `lanes.hex` is applied in cycle k, and the grants are compared before the edge that ends cycle k. The reset is synchronous and acts at that edge, and no lane requests in a reset cycle. Each revision's RTL must match its own cases and fail the other revision's.
