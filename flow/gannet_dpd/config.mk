@@ -94,12 +94,11 @@ export SPARE_GROUPS = 8
 # balances their clock pins by the insertion delay of the tile's views, so that
 # the four tile branches match. Timing is repaired in the hook on the built tree.
 # Leaves take 30 registers at most and aim at 40 ps on the tree builder's
-# estimate. The APB register file spreads thinly along the spine: its leaves
-# of 44 to 53 registers on 107 to 127 um of wire came out at up to 90 ps of
-# slew at TT against 60 once routed (t17; t18 with a 30 um limit on a
-# cluster's span, which the tree builder did not hold to), and with 30
-# registers at most still at 69 ps on 89 to 94 um, where a trunk net to four
-# bank clock gates across 135 um reached 75 ps (t19).
+# estimate. The APB leaves came out at up to 90 ps of slew at TT against 60
+# (t17), and at 67.8 ps with these settings (t20), because their buffers were
+# legalized out of the spine's regions, 40 to 50 um from their registers. With
+# the regions released after global placement (global_place_post.tcl) the
+# worst clock pin is at 27.6 ps (t22).
 export CTS_MEMORY_MASTERS     = fakeregfile_*
 export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/cts_memories.tcl
 export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 40 \
@@ -136,6 +135,11 @@ export ROUTE_HOLD_MARGIN     = 8
 # (eco_slew.tcl). The target keeps 30 ps in hand: the flow's extraction read
 # the worst of them 8% above the sign-off's (t18).
 export ECO_SLEW_TARGET = 290
+# A new or resized cell that legalization moves further than 10 um stops the
+# stage before it routes, and a round that leaves a negative worst slack more
+# than 1 ps below its start fails it.
+export ECO_MAX_DISPLACEMENT = 10
+export ECO_SLACK_TOLERANCE  = 1
 
 # FINAL REPORT AND GDS
 # The tile's GDS is merged in; the register files have no layout of their own.

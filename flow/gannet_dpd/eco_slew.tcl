@@ -66,6 +66,13 @@ set_max_transition $target [current_design]
 set violators [slew_violators $report_dir/5_4_eco_slew_before.rpt]
 utl::info FLW 960 "pins over [expr {$target}] ps of slew on extracted wires: [llength $violators]"
 
+# The guard's reference: worst setup and hold slack before any edit.
+proc worst_slacks {} {
+  return [list [worst_slack -max] [worst_slack -min]]
+}
+lassign [worst_slacks] setup_before hold_before
+utl::info FLW 970 "before the ECO: worst setup slack [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+
 # ROUNDS
 # A repeater that the legalizer had to move far can leave its own nets over
 # the target, so rounds go on while pins are over it.
@@ -77,6 +84,7 @@ for { set round 1 } { $round <= 3 && [llength $violators] > 0 } { incr round } {
   set new_cells {}
   set resized_cells {}
   set done_nets {}
+  set wanted [dict create]
   foreach pin_name $violators {
     set pin [get_pins -quiet $pin_name]
     if { $pin eq "" } {
@@ -117,8 +125,10 @@ for { set round 1 } { $round <= 3 && [llength $violators] > 0 } { incr round } {
     if { [get_property $driver_pin slew_max] > $target } {
       set master [stronger_master [[$driver_inst getMaster] getName]]
       if { $master ne "" } {
+        lassign [pin_location $driver] driver_x driver_y
         replace_cell [$driver_inst getName] $master
         lappend resized_cells [$driver_inst getName]
+        dict set wanted [$driver_inst getName] [list $driver_x $driver_y]
       }
     }
 
@@ -131,6 +141,7 @@ for { set round 1 } { $round <= 3 && [llength $violators] > 0 } { incr round } {
       set buffer [insert_buffer -load_pins [get_pins $far] -buffer_cell BUFx4_ASAP7_75t_R \
         -location [list $x $y] -buffer_name eco_repeater -net_name eco_repeater]
       lappend new_cells [get_full_name $buffer]
+      dict set wanted [get_full_name $buffer] [list [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]]
     }
     lappend touched_nets $net_name
   }
@@ -151,6 +162,26 @@ for { set round 1 } { $round <= 3 && [llength $violators] > 0 } { incr round } {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # GUARD: PLACEMENT
+  # A repeater far from its place serves its loads no better than the driver did, and in a crowded
+  # spine the legalizer moved them 14 to 68 um (t21). The stage stops before routing instead.
+  set limit [expr {$::env(ECO_MAX_DISPLACEMENT) * $dbu}]
+  set worst 0
+  set far_moved {}
+  dict for {name point} $wanted {
+    set box [[$block findInst $name] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0])
+                        + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
+    set worst [expr {max($worst, $distance)}]
+    if { $distance > $limit } {
+      lappend far_moved "$name ([format %.1f [expr {$distance / double($dbu)}]] um)"
+    }
+  }
+  utl::info FLW 968 "round $round: largest move of a new or resized cell [format %.1f [expr {$worst / double($dbu)}]] um"
+  if { [llength $far_moved] > 0 } {
+    utl::error FLW 969 "round $round: cells moved over $::env(ECO_MAX_DISPLACEMENT) um by legalization: [join $far_moved {, }]"
+  }
 
   # ROUTING
   foreach name [concat $new_cells $resized_cells] {
@@ -208,6 +239,19 @@ for { set round 1 } { $round <= 3 && [llength $violators] > 0 } { incr round } {
   extract_wires $::env(RESULTS_DIR)/5_4_eco_round$round.spef
   set violators [slew_violators $report_dir/5_4_eco_slew_round$round.rpt]
   utl::info FLW 964 "round $round: pins over [expr {$target}] ps of slew: [llength $violators]"
+
+  # GUARD: SLACK
+  # A round may spend slack that is not needed, but must not leave a negative worst slack that is
+  # worse than before it.
+  lassign [worst_slacks] setup_after hold_after
+  utl::info FLW 971 "round $round: worst setup slack [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps"
+  foreach {kind before after} [list setup $setup_before $setup_after hold $hold_before $hold_after] {
+    if { $after < 0 && $after < $before - $::env(ECO_SLACK_TOLERANCE) } {
+      utl::error FLW 972 "round $round lost $kind slack: [format %.1f $before] ps before, [format %.1f $after] ps after"
+    }
+  }
+  set setup_before [expr {min($setup_before, $setup_after)}]
+  set hold_before [expr {min($hold_before, $hold_after)}]
 }
 
 # RESULT
@@ -217,4 +261,4 @@ if { [llength $violators] > 0 } {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
