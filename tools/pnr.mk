@@ -71,7 +71,7 @@ TOP_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,floorplan pdn place resize det
 
 .PHONY: pnr-check-tools tile-floorplan tile-place tile-abstract tile-pnr-ci tile-place-netlist \
         tile-cts tile-grt tile-route tile-final tile-views \
-        top-floorplan top-place top-cts top-grt top-route top-eco top-final check-floorplan-bad check-merge-bad pnr-clean
+        top-floorplan top-place top-cts top-grt top-route top-eco top-eco-guard-bad top-final check-floorplan-bad check-merge-bad pnr-clean
 
 pnr-check-tools:
 	@test -n "$(PNR_EXE)" -a -x "$(PNR_EXE)" || { echo "laypnr not found"; exit 1; }
@@ -284,7 +284,7 @@ TOP_ECO := $(TOP_RESULTS)/5_4_eco.odb
 $(TOP_ECO): $(TOP_RESULTS)/5_3_fillcell.odb flow/gannet_dpd/eco_slew.tcl flow/gannet_dpd/config.mk
 	rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_*
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUTPUT=5_4_eco.odb > /dev/null
 	grep -q 'FLW-0967' $(TOP_LOGS)/5_4_eco.log || { tail -20 $(TOP_LOGS)/5_4_eco.log; exit 1; }
 	test -s $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
@@ -292,6 +292,21 @@ $(TOP_ECO): $(TOP_RESULTS)/5_3_fillcell.odb flow/gannet_dpd/eco_slew.tcl flow/ga
 
 top-eco: top-route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO)
+
+# The guard's bad case: a 200 ps target puts repeaters on many routed nets, and a 0.2 um bound on
+# their moves in legalization must stop the stage (FLW-0969) before it routes. Its reports and
+# database go to a folder of their own, and the routed database stays as it was.
+TOP_ECO_BAD := $(TOP_WORK)/eco_guard_bad
+
+top-eco-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
+	rm -rf $(TOP_ECO_BAD) && mkdir -p $(TOP_ECO_BAD)
+	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_guard_bad \
+	  ECO_SLEW_TARGET=200 ECO_MAX_DISPLACEMENT=0.2 ECO_OUTPUT=5_4_eco_guard_bad.odb \
+	  REPORTS_DIR=$(TOP_ECO_BAD) > $(TOP_ECO_BAD)/make.log 2>&1
+	grep -E 'FLW-09(60|68|69)' $(TOP_LOGS)/5_4_eco_guard_bad.log
+	grep -q 'FLW-0969' $(TOP_LOGS)/5_4_eco_guard_bad.log
+	test ! -e $(TOP_RESULTS)/5_4_eco_guard_bad.odb
 
 # Final report, the GDS merged with the tile's and the DEF and GDS that the sign-off reads.
 top-final: top-eco
