@@ -20,12 +20,26 @@ module gannet_dpd_tb;
   localparam int START_SLACK = 12;            // an offered pass starts within this many cycles once it may
   localparam real WATCHDOG_NS = 300000.0;
 
-  // PASS TIMES OF THE WORKLOAD AND FULL-TILE RUNS
+  // PASS TIMES
+  // The target is the requirement. The others are regression figures of each arbitration revision, measured
+  // on its RTL: the workload's rebuild and replay passes, the full-tile pass, and the one-bank pass of the
+  // arbitration run aimed at each bank in turn.
   localparam int TARGET_CYCLES      = 2800;
+`ifdef DPD_REV_ECO
+  localparam string REVISION        = "eco";
+  localparam int REBUILD_CYCLES     = 2346;
+  localparam int REPLAY_MIN_CYCLES  = 1917;
+  localparam int REPLAY_MAX_CYCLES  = 1922;
+  localparam int FULL_TILE_CYCLES   = 2154;
+  localparam int BANK_PASS_CYCLES [8] = '{2139, 2141, 2142, 2143, 2144, 2146, 2147, 2148};
+`else
+  localparam string REVISION        = "base";
   localparam int REBUILD_CYCLES     = 2345;
   localparam int REPLAY_MIN_CYCLES  = 1917;
   localparam int REPLAY_MAX_CYCLES  = 1923;
   localparam int FULL_TILE_CYCLES   = 2154;
+  localparam int BANK_PASS_CYCLES [8] = '{2139, 2141, 2142, 2143, 2144, 2146, 2147, 2148};
+`endif
 
   // RESET TIMING
   localparam int RESET_ACT_EDGES  = 3;        // from the first edge that samples the pin low
@@ -135,6 +149,18 @@ module gannet_dpd_tb;
   bit [31:0] random_state = 32'h1234_5678;
 
   bit finished = 1'b0;
+
+  // PROBE RESULTS
+  // The project's own runs bind probes into the design, which set these. The sign-off's runs have none.
+  bit probes_on = 1'b0;
+  bit arb_replay_done = 1'b0;
+  int arb_counts [2][4];                     // design, replay: total grants, reaction grants, contested cycles, contested total wins
+  int arb_longest_wait = 0;                  // presentations of one request up to its grant
+
+  initial
+    for (int set = 0; set < 2; set++)
+      for (int k = 0; k < 4; k++)
+        arb_counts[set][k] = 0;
 
   // The simulation stops at the end of the time step, so later calls are ignored.
   function automatic void finish_run();
@@ -545,6 +571,68 @@ module gannet_dpd_tb;
     check_pass_shape(derived);
     $display("derived %s: %0d input beats, STATUS %h expected", pass_label[derived], pass_beat_count[derived],
              pass_status[derived]);
+    return derived;
+  endfunction
+
+  // Records that no tile imports, placed ahead of the record beats, move every slot up by shift and every
+  // update to the bank shift places on. The output is the source's, shift slots later.
+  function automatic int shift_pass(input int source, input int shift);
+    int derived, records, outs, from;
+    bit inserted;
+    logic [135:0] beat;
+    logic [259:0] expected;
+
+    if (case_has_alt[pass_case[source]])
+      fatal({pass_label[source], ": a shifted pass takes no alternate configuration"});
+    if (pass_fill == MAX_PASSES)
+      fatal("too many passes in one run");
+    if (beat_fill + pass_beat_count[source] + shift + 1 > MAX_BEATS)
+      fatal("shifted pass too large for the bench");
+    derived = pass_fill;
+    pass_fill++;
+    pass_case[derived] = pass_case[source];
+    pass_index[derived] = pass_index[source];
+    pass_label[derived] = $sformatf("%s, slots shifted by %0d", pass_label[source], shift);
+    pass_beat_first[derived] = beat_fill;
+
+    records = 0;
+    inserted = 1'b0;
+    for (int k = 0; k < pass_beat_count[source]; k++) begin
+      beat = beat_mem[pass_beat_first[source] + k];
+      if (!beat[132] && !inserted) begin
+        for (int n = 0; n < shift; n++) begin
+          beat_mem[beat_fill] = {2'b00, 1'b0, 1'b0, 4'h0, 128'h0};
+          beat_fill++;
+        end
+        inserted = 1'b1;
+      end
+      if (!beat[132])
+        records++;
+      beat_mem[beat_fill] = beat;
+      beat_fill++;
+    end
+    pass_beat_count[derived] = beat_fill - pass_beat_first[derived];
+    if (records + shift > 1024)
+      fatal({pass_label[derived], ": more than 1,024 records"});
+
+    outs = (records + shift + 3) / 4;
+    if (out_fill + outs + 1 > MAX_OUT)
+      fatal("shifted pass output too large for the bench");
+    pass_out_first[derived] = out_fill;
+    pass_out_count[derived] = outs;
+    pass_alt_first[derived] = -1;
+    for (int k = 0; k < outs; k++) begin
+      expected = {3'b000, k == outs - 1, 256'h0};
+      for (int q = 0; q < 4; q++) begin
+        from = 4 * k + q - shift;
+        if (from >= 0 && from < records)
+          expected[64*q +: 64] = expect_mem[pass_out_first[source] + from / 4][64 * (from % 4) +: 64];
+      end
+      expect_mem[out_fill] = expected;
+      out_fill++;
+    end
+    pass_status[derived] = pass_status[source];
+    check_pass_shape(derived);
     return derived;
   endfunction
 
@@ -1195,6 +1283,8 @@ module gannet_dpd_tb;
     run_case("one_bank", 1'b1, first);
     clean_start();
     run_case("one_slot", 1'b1, first);
+    clean_start();
+    test_short_lists();
   endtask
 
   task automatic test_short_lists();
@@ -1517,6 +1607,46 @@ module gannet_dpd_tb;
     apb_write(address, 32'hFFFF_FFFF, 1'b1);
   endtask
 
+  // Every lane sends its reactions and totals to one bank, which is each bank in turn. Where the probes are
+  // built in, they check every grant against the revision's rule and replay the model's arbiter traces.
+  task automatic test_arb();
+    int index, source, pass, entry, longest;
+    load_case("one_bank", index);
+    source = case_pass(index, 0);
+    longest = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank > 0)
+        restart_steps(index);
+      pass = (bank == 0) ? source : shift_pass(source, bank);
+      entry = plan_add(pass, pass, 1'b0);
+      wait_drained();
+      check_status(pass_status[pass], plan_text(entry));
+      $display("%s: bank %0d, %0d cycles", plan_text(entry), bank, pass_cycles(entry));
+      if (pass_cycles(entry) > longest)
+        longest = pass_cycles(entry);
+      if (pass_cycles(entry) != BANK_PASS_CYCLES[bank])
+        fail($sformatf("%s took %0d cycles, expected %0d", plan_text(entry), pass_cycles(entry), BANK_PASS_CYCLES[bank]));
+    end
+    $display("FIGURE arb_pass_cycles %0d", longest);
+
+    if (!probes_on) begin
+      $display("arbitration probes not built in: grant order and model traces not checked in this run");
+      return;
+    end
+    wait (arb_replay_done);
+    $display("FIGURE arb_total_grants %0d", arb_counts[0][0]);
+    $display("FIGURE arb_reaction_grants %0d", arb_counts[0][1]);
+    $display("FIGURE arb_contested_cycles %0d", arb_counts[0][2]);
+    $display("FIGURE arb_contested_total_wins %0d", arb_counts[0][3]);
+    $display("FIGURE arb_longest_wait %0d", arb_longest_wait);
+    $display("FIGURE arb_trace_total_grants %0d", arb_counts[1][0]);
+    $display("FIGURE arb_trace_reaction_grants %0d", arb_counts[1][1]);
+    $display("FIGURE arb_trace_contested_cycles %0d", arb_counts[1][2]);
+    $display("FIGURE arb_trace_contested_total_wins %0d", arb_counts[1][3]);
+    if (arb_counts[0][2] == 0 || arb_counts[1][2] == 0)
+      fail("no cycle in which a total and a reaction competed for a bank");
+  endtask
+
   task automatic test_small_pass();
     int first;
     run_case("small_pass", 1'b0, first);
@@ -1532,6 +1662,7 @@ module gannet_dpd_tb;
       fatal("no +test= given");
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+    $display("arbitration revision %s", REVISION);
     clean_start();
 
     case (test_name)
@@ -1547,6 +1678,7 @@ module gannet_dpd_tb;
       "errors":         test_errors();
       "apb_access":     test_apb_access();
       "small_pass":     test_small_pass();
+      "arb":            test_arb();
       default:          fatal({"unknown test ", test_name});
     endcase
 
