@@ -7,7 +7,7 @@ JOBS        ?= 8
 BUILD       := build
 FLOW_HOME   ?= /opt/orfs/flow
 
-.PHONY: signoff signoff-coverage own-checks picture all ci ci-function ci-flow reset-ports-check model-check cases sim signoff-function signoff-mutants early floorplan-check \
+.PHONY: signoff signoff-coverage own-checks picture all ci ci-function ci-flow reset-ports-check model-check cases sim sim-4state-base sim-4state-eco signoff-function signoff-mutants early floorplan-check \
         reset-ports-check signoff clean
 
 all: ci
@@ -18,9 +18,13 @@ all: ci
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
+# The four-state runs of both revisions go side by side, on two threads each.
 ci-function: model-check
-	$(MAKE) --no-print-directory sim-4state
+	$(MAKE) --no-print-directory -j 2 --output-sync=target sim-4state-base sim-4state-eco
 	$(MAKE) --no-print-directory signoff-function signoff-mutants signoff-coverage
+
+sim-4state-base sim-4state-eco: sim-4state-%:
+	$(MAKE) --no-print-directory sim-4state REV=$* POPPY_THREADS=2
 
 ci-flow:
 	$(MAKE) --no-print-directory synth-tile synth-top
@@ -38,37 +42,27 @@ model-check:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# QUICK BENCH RUNS IN VERILATOR
+# BENCH SOURCES
 # The kit's fakeram models OR each write into the old word; a run-time copy writes the data instead.
+# The probes bind into the design and stand outside design.json, since the sign-off's bench reads the
+# ports only. REV=eco defines DPD_REV_ECO, which gives the bench and the probes the ECO's rule and figures.
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 SIM_DIR     := $(BUILD)/sim
 RTL_FILES   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TB_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+TB_PROBES   := tb/gannet_dpd_probes.sv
+TB_MODELS   := rtl/models/dpd_fakeregfile_128x64_model.v $(SIM_DIR)/models/fakeram_256x128.v \
+               $(SIM_DIR)/models/fakeram_256x64.v
+REV_SUFFIX  := $(if $(filter eco,$(REV)),-eco)
+REV_DEFINES := $(if $(filter eco,$(REV)),DPD_REV_ECO)
 
 $(SIM_DIR)/models/%.v: $(KIT_VERILOG)/%.v
 	mkdir -p $(@D)
 	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $< > $@
 	grep -q '<= wd_in;' $@
 
-$(SIM_DIR)/obj/bench: $(RTL_FILES) $(TB_FILES) rtl/models/dpd_fakeregfile_128x64_model.v \
-                      $(SIM_DIR)/models/fakeram_256x128.v $(SIM_DIR)/models/fakeram_256x64.v
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(SIM_DIR)/obj \
-	  --top-module gannet_dpd_tb -o bench $(RTL_FILES) rtl/models/dpd_fakeregfile_128x64_model.v \
-	  $(SIM_DIR)/models/fakeram_256x128.v $(SIM_DIR)/models/fakeram_256x64.v \
-	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_FILES) > $(SIM_DIR)/build.log 2>&1
-
 include scripts/netlist_checks.mk
 include tools/netlist_x.mk
-
-sim: $(SIM_DIR)/obj/bench
-	mkdir -p $(SIM_DIR)/logs
-	failed=0; while read -r args; do \
-	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-	  timeout 120 $(SIM_DIR)/obj/bench $$args +period_ns=0.9375 > $(SIM_DIR)/logs/$$name.log 2>&1 || true; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/logs/$$name.log | tail -1); \
-	  echo "$$name: $${verdict:-no verdict} $$(grep '^FIGURE' $(SIM_DIR)/logs/$$name.log | tr '\n' ' ')"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	done < tb/runs.txt; [ $$failed = 0 ]
 
 # FUNCTION: DESIGN, BENCH AND MUTANTS THROUGH THE SIGN-OFF
 signoff-function:
@@ -108,6 +102,27 @@ include tools/synth.mk
 include tools/sim.mk
 include tools/pnr.mk
 include tools/handoff.mk
+
+# QUICK BENCH RUNS IN VERILATOR
+# make sim runs every run of tb/runs.txt on the revision that REV picks, in build/sim or build/sim-eco.
+SIM_REV_DIR := $(SIM_DIR)$(REV_SUFFIX)
+
+$(SIM_REV_DIR)/obj/bench: $(REV_RTL_FILES) $(TB_FILES) $(TB_PROBES) $(TB_MODELS)
+	mkdir -p $(SIM_REV_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(SIM_REV_DIR)/obj \
+	  $(addprefix -D,$(REV_DEFINES)) --top-module gannet_dpd_tb -o bench $(REV_RTL_FILES) $(TB_MODELS) \
+	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_FILES) $(TB_PROBES) \
+	  > $(SIM_REV_DIR)/build.log 2>&1 || { tail -20 $(SIM_REV_DIR)/build.log; exit 1; }
+
+sim: $(SIM_REV_DIR)/obj/bench
+	mkdir -p $(SIM_REV_DIR)/logs
+	failed=0; while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  timeout 120 $(SIM_REV_DIR)/obj/bench $$args +period_ns=0.9375 > $(SIM_REV_DIR)/logs/$$name.log 2>&1 || true; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_REV_DIR)/logs/$$name.log | tail -1); \
+	  echo "$(REV) $$name: $${verdict:-no verdict} $$(grep '^FIGURE' $(SIM_REV_DIR)/logs/$$name.log | tr '\n' ' ')"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done < tb/runs.txt; [ $$failed = 0 ]
 
 # RESET PORTS: no output is combinational from a reset pin (own check, with its bad case)
 reset-ports-check: $(SYN_BUILD)/gannet_dpd/synth.v
