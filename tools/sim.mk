@@ -22,3 +22,33 @@ sim-4state: $(POPPY_DIR)/files.f
 	  echo "$(REV) $$name: exit $$status, $${verdict:-no verdict} $$(grep '^FIGURE' $(POPPY_DIR)/logs/$$name.log | tr '\n' ' ')"; \
 	  [ "$$status" = 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done < tb/runs.txt; [ $$failed = 0 ]
+
+# BAD CASES OF THE BENCH'S OWN CHECKS
+# Each line of tb/bad/cases.txt gives a fault (a patch on a copy of the RTL, or none), the revision of
+# the RTL and of the bench's rule, whether the probes are built in, a run and a message. The run must
+# fail and print the message.
+BAD_DIR := $(BUILD)/poppy-bad
+
+.PHONY: sim-4state-bad
+sim-4state-bad: $(TB_FILES) $(TB_PROBES) $(TB_MODELS) $(ECO_DESIGN)
+	@command -v poppy >/dev/null || { echo "poppy not found"; exit 1; }
+	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	failed=0; number=0; while read -r fault rtl rule probes run message; do \
+	  number=$$((number + 1)); dir=$(BAD_DIR)/$$number-$$fault; mkdir -p $$dir; \
+	  files="$(RTL_FILES)"; [ $$rtl = eco ] && files="$(ECO_RTL_FILES)"; \
+	  if [ $$fault != - ]; then \
+	    cp -r rtl $$dir/rtl; \
+	    patch -d $$dir -p1 --forward --batch --fuzz=0 < tb/bad/$$fault.patch > $$dir/patch.log 2>&1 \
+	      || { cat $$dir/patch.log; exit 1; }; \
+	    files=$$(printf '%s\n' $$files | sed "s|^rtl/|$$dir/rtl/|"); \
+	  fi; \
+	  { [ $$rule = eco ] && echo -DDPD_REV_ECO; printf '%s\n' $$files $(TB_MODELS) \
+	      $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_FILES); \
+	    [ $$probes = yes ] && echo $(TB_PROBES); true; } > $$dir/files.f; \
+	  status=0; timeout 300 poppy sim -f $$dir/files.f --top gannet_dpd_tb --threads $(POPPY_THREADS) \
+	    $$run +period_ns=0.9375 > $$dir/run.log 2>&1 || status=$$?; \
+	  where="$$fault, $$rtl RTL, $$rule rule, probes $$probes, $$run"; \
+	  if [ $$status = 0 ] || grep -q '^BENCH PASS' $$dir/run.log; then echo "$$where: passed"; failed=1; \
+	  elif ! grep -qF -- "$$message" $$dir/run.log; then echo "$$where: failed without '$$message'"; failed=1; \
+	  else echo "$$where: failed with '$$message'"; fi; \
+	done < <(grep -v '^#' tb/bad/cases.txt); [ $$failed = 0 ]
