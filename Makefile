@@ -18,9 +18,11 @@ all: ci
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
-# The four-state runs of both revisions go side by side, on two threads each.
+# The four-state runs of both revisions go side by side, on two threads each, and then the bench's
+# bad cases.
 ci-function: model-check
 	$(MAKE) --no-print-directory -j 2 --output-sync=target sim-4state-base sim-4state-eco
+	$(MAKE) --no-print-directory sim-4state-bad
 	$(MAKE) --no-print-directory signoff-function signoff-mutants signoff-coverage
 
 sim-4state-base sim-4state-eco: sim-4state-%:
