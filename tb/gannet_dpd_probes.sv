@@ -18,6 +18,7 @@ module dpd_arbiter_rule #(
 
   int last = LANES - 1;
   bit total_won = 1'b0;
+  bit contested_before = 1'b0;
   int losses [LANES];
 
   initial
@@ -33,6 +34,7 @@ module dpd_arbiter_rule #(
     logic [LANES-1:0] expected;
     bit contested;
 
+    contested = (request & total) != '0 && (request & ~total) != '0;
     if (rst === 1'b1) begin
       last = LANES - 1;
       total_won = 1'b0;
@@ -41,7 +43,6 @@ module dpd_arbiter_rule #(
     end
     else if (active) begin
       // eligible class
-      contested = (request & total) != '0 && (request & ~total) != '0;
       eligible = request;
       if (ECO && contested)
         eligible = request & (total_won ? ~total : total);
@@ -65,6 +66,11 @@ module dpd_arbiter_rule #(
       else if (grant !== expected)
         gannet_dpd_tb.fail($sformatf("%s granted lane %0d, round robin after lane %0d gives lane %0d (eligible %b)",
                                      where(), $clog2(grant), last, $clog2(expected), eligible));
+
+      // In two cycles in a row in which both kinds request, each kind wins once.
+      if (ECO && contested && contested_before && grant != '0 && ((grant & total) != '0) == total_won)
+        gannet_dpd_tb.fail($sformatf("%s granted a %s in two contested cycles in a row", where(),
+                                     total_won ? "total" : "reaction"));
 
       // A lane eligible in LANES cycles in a row wins in one of them, since every cycle that it loses
       // takes the last winner strictly closer to it.
@@ -97,6 +103,7 @@ module dpd_arbiter_rule #(
     end
     if (rst !== 1'b1)
       total_won = (grant & total) != '0;
+    contested_before = rst !== 1'b1 && contested;
   end
 
 endmodule
