@@ -24,8 +24,8 @@ sim-4state: $(POPPY_DIR)/files.f
 	done < tb/runs.txt; [ $$failed = 0 ]
 
 # BAD CASES OF THE BENCH'S OWN CHECKS
-# Each line of tb/bad/cases.txt gives a fault (a patch on a copy of the RTL, or none), the revision of
-# the RTL and of the bench's rule, whether the probes are built in, a run and a message. The run must
+# Each line of tb/bad/cases.txt gives a fault (a patch on a copy of the revision's RTL, or none), the
+# revision of the RTL and of the bench's rule, whether the probes are built in, a run and a message. The run must
 # fail and print the message.
 BAD_DIR := $(BUILD)/poppy-bad
 
@@ -37,10 +37,11 @@ sim-4state-bad: $(TB_FILES) $(TB_PROBES) $(TB_MODELS) $(ECO_DESIGN)
 	  number=$$((number + 1)); dir=$(BAD_DIR)/$$number-$$fault; mkdir -p $$dir; \
 	  files="$(RTL_FILES)"; [ $$rtl = eco ] && files="$(ECO_RTL_FILES)"; \
 	  if [ $$fault != - ]; then \
-	    cp -r rtl $$dir/rtl; \
+	    source=rtl; [ $$rtl = eco ] && source=$(ECO_RTL); \
+	    cp -r $$source $$dir/rtl; \
 	    patch -d $$dir -p1 --forward --batch --fuzz=0 < tb/bad/$$fault.patch > $$dir/patch.log 2>&1 \
 	      || { cat $$dir/patch.log; exit 1; }; \
-	    files=$$(printf '%s\n' $$files | sed "s|^rtl/|$$dir/rtl/|"); \
+	    files=$$(printf '%s\n' $$files | sed "s|^rtl/|$$dir/rtl/|; s|^$(ECO_RTL)/|$$dir/rtl/|"); \
 	  fi; \
 	  { [ $$rule = eco ] && echo -DDPD_REV_ECO; printf '%s\n' $$files $(TB_MODELS) \
 	      $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_FILES); \
