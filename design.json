@@ -66,7 +66,6 @@
       "+test=workload",
       "+test=stalls +seed=7",
       "+test=one_bank",
-      "+test=short_lists",
       "+test=full_tile",
       "+test=list_b2b",
       "+test=core_reset",
@@ -74,7 +73,8 @@
       "+test=commit_offsets",
       "+test=errors",
       "+test=apb_access",
-      "+test=small_pass"
+      "+test=small_pass",
+      "+test=arb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -92,3 +92,61 @@ The plan was reviewed before design work from the requirements and the plan alon
      - Serious
      - `ctl_start` and `ctl_done` form a four-phase handshake. `ctl_start` rises only when every `ctl_done` is low, and falls once every `ctl_done` is high.
      - Bench run small_pass.
+
+Arbitration ECO
+---------------
+
+The ECO's plan (a `total_won` register a bank and a mask of the eligible requests ahead of the unchanged
+round robin, built from the spare group beside each arbiter) was reviewed in the same way, from the
+requirements and the plan alone, with the base layout's timing reports and databases to work cases on.
+The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The base's grant path to the spine's grant register has +28.8 ps at SS on lane 6 (t20), and the mask, synthesized alone, adds 96 ps between the bank decode and the grant cone (136 ps in the spare groups' cells). Lane 6 would end near -67 ps before any wire.
+     - Serious
+     - The ECO stage is timed on the routed ECO database before sign-off. Where the grant path misses, the stage repairs it inside the cell budget (faster cells on the mask and the grant OR), and a miss that three such attempts do not close stays open with its figure.
+     - Sign-off `slack` of the ECO configuration (func SS), with the grant register endpoints in the ECO's run record.
+   * - E-2
+     - The plan's 30 to 40 cells a bank reach 320 cells over eight banks, above the limit of 300 before any repair. The spare groups hold x1 cells (NAND2, NOR2, AOI21, OAI21, AND2, OR2, XOR2, INV, BUF), not the cells that synthesis maps the mask to.
+     - Serious
+     - Cells are counted from the ECO's databases, not estimated: added, removed, resized and moved, with the spares used, against 300.
+     - The ECO's own cell count script (`make eco-count`), with its bad case, and the sign-off's `frozen` check.
+   * - E-3
+     - The bench holds the rebuild pass to exactly 2,345 cycles. The ECO revision takes 2,346, so its bench run fails although the target of 2,800 is met.
+     - Moderate
+     - Each revision has its own regression figures in the bench. The requirement stays at most 2,800 cycles.
+     - Bench run workload in both revisions (`make sim REV=eco`, CI).
+   * - E-4
+     - A refused request comes back three cycles later, but `total_won` looks back one cycle. A total was refused 24 times at one bank in a worked case where the base grants it at once, and a reaction 56 times (base 3).
+     - Moderate
+     - No change: the rule is the requirement's, and one flop a bank is its budget. The specification's Arbitration section gives the bounds that hold and the patterns with none.
+     - Model tests of the bounds (`make model-check`), and the bench's arbitration probes in both revisions.
+   * - E-5
+     - "Unless it won there the previous cycle" can mean any total at that bank or that lane's total.
+     - Minor
+     - The specification and the interface take it as any total at that bank, with the outcome at each contention in a table.
+     - The arbitration cases of the reference model in both revisions, run by the bench.
+   * - E-6
+     - In t20 three spare groups lay 10 to 20 um from their arbiters, on clock leaves that hold none of the arbiter's registers.
+     - Minor
+     - The ECO uses the spare flop already on the leaf and adds no clock buffer. In t23 every group is within 2 um of its arbiter.
+     - The ECO stage's report of each new flop's leaf, and the sign-off's `clocks` and `frozen` checks of the ECO configuration.
+   * - E-7
+     - A spare flop joins a chain only with its scan enable on the enable tree, its scan input cut into the chain and its inverted output driving the next scan input, which changes the chain's inversion count.
+     - Minor
+     - The ECO stage stitches each new flop into the chain of its arbiter's registers and writes the new chain lengths into the stitch report.
+     - Scan shift on the ECO netlist (`make scan-shift-top` with the ECO's netlist and report).
+   * - E-8
+     - With lane 0 sending totals and lanes 1 and 2 reactions to one bank in every cycle, the ECO grants 0, 1, 0, 1 and never lane 2, because the order is shared by both kinds. The base itself starves a lane that shows a bank in one turn of three against six lanes that show it in every cycle.
+     - Moderate
+     - No change within the eight flops and the cell budget (an order for each kind would add flops). Every pass still ends, because a bank with a request grants one every cycle and the requests of a pass are finite. The specification states both patterns.
+     - Model tests of both patterns, and the pass time of both revisions in the workload run.

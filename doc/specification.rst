@@ -177,7 +177,7 @@ Reset. A core reset clears `total_won`, `win_valid` and `win_lane`, and restores
 How long a request waits. A lane shows each holding register once in three cycles and shows a refused request again three cycles later, so a waiting request takes part in every third cycle only. We derived the following bounds, and the reference model's tests check each of them on the lane model.
 
 * Between the kinds (ECO). In any two consecutive cycles in which both kinds request a bank, each kind is granted once. With `total_won` at 0 the first goes to a total and sets it, and with `total_won` at 1 the first goes to a reaction and clears it.
-* A total that is the only total requesting its bank (ECO) is granted when it is first shown. `total_won` can be 1 only after a total won in the cycle before, and the lone total was not shown then.
+* A total that is shown to its bank when no other total requests that bank, in that cycle or the cycle before (ECO), is granted at once. `total_won` can be 1 only after a total won in the cycle before, and no total requested the bank then.
 * A reaction that is the only reaction requesting its bank, while totals request it in every cycle (ECO), is refused at most once and granted within three cycles of its first showing. A refusal in cycle c means a total won in c. In c+1 and c+2 only totals request, so totals win both, and `total_won` is 1 in c+3, when the reaction is shown again.
 * All eight lanes requesting one bank in every cycle (base). The winners step through the lanes one a cycle, so a lane wins once in eight cycles, and a request waits at most seven of its showings, 21 cycles after the first.
 
