@@ -583,10 +583,255 @@ def command_float(args):
     return 0
 
 
+# SCAN CAPTURE
+STATE_PRIMITIVE = re.compile(r"^\s*altos_dff(?:_r|_s|_sr_0|_sr_1)?\s*\(", re.M)
+
+
+def state_cell_types(paths):
+    """Cell models that hold a flop."""
+    found = set()
+    for path in paths:
+        text = COMMENTS.sub("", Path(path).read_text(errors="replace"))
+        for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+            if STATE_PRIMITIVE.search(match.group(2)):
+                found.add(match.group(1))
+    return found
+
+
+def chain_flops(design, module_name, chain, path):
+    """Flops of one chain from the scan_in end, each with the inverting stages from its output pin to
+    scan_out, and the chain's inverting stages in all."""
+    module = design.modules[module_name]
+    drivers = design.driver_map(module)
+    flops = []
+    inversions = 0
+    net = f"scan_out[{chain}]"
+    seen = set()
+    while True:
+        if net in seen or net.startswith("1'b") or net not in drivers:
+            raise NetlistError(f"{path} chain {chain}: cannot follow net {net}")
+        seen.add(net)
+        source = drivers[net]
+        if source[0] == "port":
+            if source[1] != f"scan_in[{chain}]":
+                raise NetlistError(f"{path} chain {chain}: reaches input {source[1]}")
+            break
+        if source[0] == "assign":
+            net = source[1]
+            continue
+        _, name, pin, index = source
+        cell_type, pins = module.instances[name]
+        cell = design.cells.get(cell_type)
+        if cell is not None and cell.kind in ("buffer", "inverter"):
+            inversions += cell.kind == "inverter"
+            net = first_bit(pins, next(iter(cell.inputs)))
+        elif cell is not None and cell.kind == "scan_flop" and pin in ("Q", "QN"):
+            flops.append((name, inversions))
+            inversions += pin == "QN"
+            net = first_bit(pins, "SI")
+        elif cell_type in design.modules and pin == "scan_out":
+            port_index = design.port_index(cell_type, pin, index)
+            inner, inner_inversions = chain_flops(design, cell_type, port_index, f"{path}/{name}")
+            flops += [(f"{name}/{flop}", after + inversions) for flop, after in reversed(inner)]
+            inversions += inner_inversions
+            net = design.pin_bit(cell_type, pins, "scan_in", port_index)
+        else:
+            raise NetlistError(f"{path} chain {chain}: net {net} is driven by {name} ({cell_type}) pin {pin}")
+        if net is None:
+            raise NetlistError(f"{path} chain {chain}: open input after {len(flops)} flops")
+    flops.reverse()
+    return flops, inversions
+
+
+def all_instances(design, module_name, kinds, prefix=""):
+    """Hierarchical names of every instance whose cell type is in kinds, entering child modules."""
+    found = []
+    for name, (cell_type, _) in design.modules[module_name].instances.items():
+        if cell_type in kinds:
+            found.append(prefix + name)
+        elif cell_type in design.modules:
+            found += all_instances(design, cell_type, kinds, f"{prefix}{name}/")
+    return found
+
+
+def simulator_path(name):
+    """A hierarchical netlist name as the simulator prints it (%m): no escapes, levels joined by dots."""
+    return ".".join(part.lstrip("\\").rstrip() for part in name.split("/"))
+
+
+def command_flops(args):
+    """Every flop and macro of the design for the capture bench: chain, position from scan_in and the
+    inverting stages from the flop's output pin to scan_out, or chain -1 for a flop on no chain."""
+    design = load(args)
+    top = design.modules[args.top]
+    width = top.ranges.get("scan_in", (0, 0))[0] + 1
+    state_types = state_cell_types(args.cells)
+    macro_types = set(args.macro)
+    rows, problems, scanned = [], [], set()
+    for chain in range(width):
+        try:
+            traced = design.trace(args.top, chain, args.top)
+            flops, inversions = chain_flops(design, args.top, chain, args.top)
+        except NetlistError as error:
+            problems.append(str(error))
+            continue
+        if [flop for flop, _ in flops] != traced["flops"] or inversions != traced["inversions"]:
+            problems.append(f"chain {chain}: the two traces differ")
+            continue
+        for position, (flop, after) in enumerate(flops):
+            if flop in scanned:
+                problems.append(f"chain {chain}: {plain(flop)} is on two chains")
+            scanned.add(flop)
+            rows.append(("flop", chain, position, after, simulator_path(flop)))
+    everything = all_instances(design, args.top, state_types)
+    unscanned = [flop for flop in everything if flop not in scanned]
+    if len(everything) != len(scanned) + len(unscanned):
+        problems.append("a chain holds a flop that is not in the netlist")
+    rows += [("flop", -1, 0, 0, simulator_path(flop)) for flop in unscanned]
+    macros = all_instances(design, args.top, macro_types)
+    rows += [("macro", -1, 0, 0, simulator_path(macro)) for macro in macros]
+    paths = [row[4] for row in rows]
+    if len(set(paths)) != len(paths):
+        problems.append("two instances have one simulator path")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        return 1
+    with open(args.out, "w") as table:
+        table.write("kind\tchain\tposition\tafter\tpath\n")
+        for row in rows:
+            table.write("\t".join(str(field) for field in row) + "\n")
+    print(f"{len(scanned)} scanned flops on {width} chains, {len(unscanned)} flops on no chain, "
+          f"{len(macros)} macros")
+    return 0
+
+
+def command_tie(args):
+    """Ties one pin of one flop in a chain to a constant, in a copy of the netlist."""
+    design = load(args)
+    flops = [f for f in design.trace(args.top, args.chain, args.top)["flops"] if "/" not in f]
+    if not flops:
+        raise NetlistError(f"chain {args.chain} has no flops of its own in {args.top}")
+    position = min(args.position, len(flops) - 1)
+    victim = flops[position]
+    text = Path(args.netlist[0]).read_text()
+    name = re.escape(victim + (" " if victim.startswith("\\") else ""))
+    pin = re.escape(args.pin)
+    pattern = re.compile(r"(\b\w+\s+" + name + r"\s*\((?:[^;])*?\." + pin + r"\()([^)]*)(\))", re.S)
+    edited, count = pattern.subn(lambda m: m.group(1) + args.constant + m.group(3), text, count=1)
+    if count != 1:
+        raise NetlistError(f"could not find pin {args.pin} of {victim}")
+    Path(args.out).write_text(edited)
+    print(f"chain {args.chain}: {args.pin} of flop {position + 1} of {len(flops)} ({plain(victim)}) "
+          f"tied to {args.constant}")
+    return 0
+
+
+def read_state(path):
+    """Patterns of a capture bench's state file: {pattern: {"setting": words, tag: bits, (tag, chain): bits}}."""
+    patterns, current = {}, None
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "pattern" and len(fields) >= 2 and fields[1].isdigit():
+            current = patterns.setdefault(int(fields[1]), {"setting": " ".join(fields[2:])})
+        elif current is not None and len(fields) == 2 and set(fields[1]) <= {"0", "1"}:
+            current[fields[0]] = fields[1]
+        elif current is not None and len(fields) == 3 and fields[1].isdigit() and set(fields[2]) <= {"0", "1"}:
+            current[(fields[0], int(fields[1]))] = fields[2]
+        else:
+            raise NetlistError(f"{path}:{number}: cannot read '{line[:60]}'")
+    return patterns
+
+
+def command_capture_verdict(args):
+    """Judges a capture run: the state loaded through the chains, the state unloaded after the capture
+    and the state read directly, all against the reference run's state."""
+    rows = [line.split("\t") for line in Path(args.map).read_text().splitlines()[1:] if line]
+    flops = [(int(chain), int(position), int(after), path) for kind, chain, position, after, path in rows
+             if kind == "flop"]
+    table = [line.split("\t") for line in Path(args.table).read_text().splitlines()[1:] if line]
+    chains = {int(row[0]): {"clock": row[1], "length": int(row[2]), "inversions": int(row[3])} for row in table}
+    longest = max(chain["length"] for chain in chains.values())
+    scan = read_state(args.scan)
+    reference = read_state(args.reference)
+    if not scan or sorted(scan) != list(range(len(scan))):
+        raise NetlistError(f"{args.scan}: patterns missing")
+    if sorted(reference) != sorted(scan):
+        raise NetlistError(f"{args.reference}: patterns {sorted(reference)}, the scan run {sorted(scan)}")
+
+    counts = {chain: dict(loaded=0, captured=0, compared=0, mismatches=0, direct=0, changed=0) for chain in chains}
+    counts[-1] = dict(loaded=0, captured=0, compared=0, mismatches=0, direct=0, changed=0)
+    wrong = []
+    for pattern in sorted(scan):
+        record = scan[pattern]
+        expected = reference[pattern].get("reference")
+        for tag, bits in (("loaded", record.get("loaded")), ("direct", record.get("direct")), ("reference", expected)):
+            if bits is None or len(bits) != len(flops):
+                raise NetlistError(f"pattern {pattern}: {tag} state missing or of the wrong size")
+        for index, (chain, position, after, path) in enumerate(flops):
+            count = counts[chain]
+            loaded, direct, want = record["loaded"][index], record["direct"][index], expected[index]
+            count["changed"] += loaded != want
+            if direct != want:
+                count["direct"] += 1
+                wrong.append((pattern, chain, path, "read directly"))
+            if chain < 0:
+                count["compared"] += 1
+                count["mismatches"] += direct != want
+                continue
+            sent = record.get(("sent", chain))
+            unloaded = record.get(("unloaded", chain))
+            length = chains[chain]["length"]
+            if sent is None or unloaded is None or len(sent) != longest or len(unloaded) < length:
+                raise NetlistError(f"pattern {pattern}: chain {chain} stream missing or short")
+            intended = int(sent[longest - 1 - position]) ^ ((chains[chain]["inversions"] - after) & 1)
+            count["loaded"] += int(loaded) == intended
+            captured = int(unloaded[length - 1 - position]) ^ (after & 1)
+            count["captured"] += 1
+            count["compared"] += 1
+            if captured != int(want):
+                count["mismatches"] += 1
+                wrong.append((pattern, chain, path, "unloaded"))
+
+    lines = [f"two-state simulation, seed {args.seed}, {len(scan)} patterns: "
+             + "; ".join(f"{p} {scan[p]['setting']}" for p in sorted(scan))]
+    failed = 0
+    patterns = len(scan)
+    for chain in sorted(chains):
+        count = counts[chain]
+        length = chains[chain]["length"]
+        # A chain whose flops all keep their state at the capture suggests that its clock never rose.
+        good = count["loaded"] == count["captured"] == count["compared"] == length * patterns \
+            and count["mismatches"] == count["direct"] == 0 and count["changed"] > 0
+        failed += not good
+        lines.append(f"CHAIN {chain} {'PASS' if good else 'FAIL'} {chains[chain]['clock']} {length} flops: "
+                     f"{count['loaded']} loaded, {count['captured']} captured, {count['compared']} compared, "
+                     f"{count['mismatches']} mismatches ({count['direct']} read directly), {count['changed']} changed")
+    count = counts[-1]
+    unscanned = count["compared"] // patterns
+    good = count["mismatches"] == 0
+    failed += not good
+    lines.append(f"NO CHAIN {'PASS' if good else 'FAIL'} {unscanned} flops read directly: {count['compared']} compared, "
+                 f"{count['mismatches']} mismatches, {count['changed']} changed")
+    for pattern, chain, path, how in wrong[:20]:
+        lines.append(f"MISMATCH pattern {pattern} chain {chain} {path} ({how})")
+    scanned = sum(chains[chain]["length"] for chain in chains)
+    total = {key: sum(counts[chain][key] for chain in chains) for key in counts[-1]}
+    summary = (f"{args.name}: {patterns} patterns, {scanned} scanned flops, {total['loaded']} loaded, "
+               f"{total['captured']} captured, {total['compared']} compared, {total['mismatches']} mismatches, "
+               f"{total['changed']} changed; {unscanned} flops on no chain, {count['mismatches']} mismatches")
+    lines.append(f"SCAN CAPTURE {'FAIL' if failed else 'PASS'} {summary}")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    for name in ("chains", "cut", "float"):
+    for name in ("chains", "cut", "float", "flops", "tie"):
         sub = commands.add_parser(name)
         sub.add_argument("--netlist", action="append", required=True, help="top netlist first, then child netlists")
         sub.add_argument("--cells", action="append", required=True, help="Verilog models of cells and macros")
@@ -605,8 +850,26 @@ def main():
     floating = commands.choices["float"]
     floating.add_argument("--port", required=True, help="output port bit, such as ctl_done or acc_valid[1]")
     floating.add_argument("--out", required=True)
+    flops = commands.choices["flops"]
+    flops.add_argument("--macro", action="append", default=[], help="cell type of a macro")
+    flops.add_argument("--out", required=True)
+    tie = commands.choices["tie"]
+    tie.add_argument("--chain", type=int, required=True)
+    tie.add_argument("--position", type=int, required=True, help="flop index from the scan_in end")
+    tie.add_argument("--pin", default="D")
+    tie.add_argument("--constant", default="1'b0")
+    tie.add_argument("--out", required=True)
+    verdict = commands.add_parser("capture-verdict")
+    verdict.add_argument("--name", required=True)
+    verdict.add_argument("--map", required=True, help="table of the flops command")
+    verdict.add_argument("--table", required=True, help="chains.tsv of the chains command")
+    verdict.add_argument("--scan", required=True, help="state file of the scan run")
+    verdict.add_argument("--reference", required=True, help="state file of the reference run")
+    verdict.add_argument("--seed", default="1")
+    verdict.add_argument("--out", required=True)
     args = parser.parse_args()
-    run = {"chains": command_chains, "cut": command_cut, "float": command_float}[args.command]
+    run = {"chains": command_chains, "cut": command_cut, "float": command_float, "flops": command_flops,
+           "tie": command_tie, "capture-verdict": command_capture_verdict}[args.command]
     try:
         return run(args)
     except NetlistError as error:
