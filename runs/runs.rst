@@ -270,3 +270,36 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `top_route_t18_t21.rst`
+   * - r7
+     - dpd_tile
+     - routed, b5dcec4 (memory pin end vias removed); sign-off PASS, lock compared
+     - +13.7
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 7,149
+     - 47%
+     - `closure_r7_t23.rst`
+   * - t22
+     - gannet_dpd
+     - routed, 501643c (regions released after global placement), on r7; quick sign-off: clocks pass (27.6 ps)
+     - +55.9
+     - 0
+     - +9.3
+     - -
+     - 0
+     - 4,347
+     - 21%
+     - `closure_r7_t23.rst`
+   * - t23
+     - gannet_dpd
+     - routed, 1694ea4 (t22 with the routed ECO's guard); sign-off: 29 checks pass, record fails on figures not yet recorded
+     - +55.9
+     - 0
+     - +9.3
+     - -
+     - 0
+     - 4,347
+     - 21%
+     - `closure_r7_t23.rst`
