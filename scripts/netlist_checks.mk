@@ -141,14 +141,17 @@ scan-shift-top: $(NETSIM_DIR)/top/inputs.sha $(NETSIM_DIR)/top/shift.log
 # SCAN CAPTURE THROUGH THE ROUTED NETLISTS (Verilator)
 # Each pattern loads a random state through the chains with scan_en and test_mode high, applies one
 # capture edge of clk and apb_pclk together with scan_en low, and unloads. A second run of a bench built
-# from the same netlist puts the loaded state straight into every flop and clocks once with scan_en low,
-# and the unloaded state must equal its result flop by flop. Even patterns capture with test_mode low, as
+# from the same netlist presets every flop to the loaded state, bypassing the chains, and clocks once
+# with scan_en low. The unloaded state must equal its result flop by flop. Even patterns capture with test_mode low, as
 # in the functional mode of the constraints, and odd ones with it high, so with the reset bypass on.
 # The primary inputs hold one random value a pattern through load, capture and unload, with rst_n low in
 # one pattern of four and apb_presetn low in another. The macros are replaced by models whose read data
 # hold one random word a pattern, so neither their contents nor their timing are exercised. Flops on no
 # chain (synchronizers, spares) are compared as read directly. The simulation is two-state and has no
-# delays. CAPTURE_ECO_NETLIST names the top netlist of an ECO revision for scan-capture-eco.
+# delays. Both runs simulate one netlist, so the check covers the order and inversions of every chain,
+# the change of scan_en around the capture edge and the state that no chain reaches. A fault in the
+# capture logic itself shows in both runs alike and is not found here. CAPTURE_ECO_NETLIST names the
+# top netlist of an ECO revision for scan-capture-eco. A tile build takes about 2 minutes, the top's 5.
 CAPTURE_TILE_NETLIST ?= $(NETSIM_TILE_NETLIST)
 CAPTURE_TILE_CHAINS  ?= $(NETSIM_TILE_CHAINS)
 CAPTURE_TOP_NETLIST  ?= $(NETSIM_TOP_NETLIST)
