@@ -12,18 +12,19 @@ dpd_tile,setup_slack_ns,0.013672
 dpd_tile,synth_cells,42435
 dpd_tile,timed_endpoints,31506
 dpd_tile,wire_length_um,265815
+gannet_dpd-base,bench_arb_pass_cycles,2148
 gannet_dpd-base,bench_full_tile_cycles,2154
 gannet_dpd-base,bench_pass_cycles,2345
-gannet_dpd-base,cell_area_um2,4368.11
+gannet_dpd-base,cell_area_um2,4346.9
 gannet_dpd-base,core_area_um2,25761.4
 gannet_dpd-base,die_area_um2,127728
 gannet_dpd-base,excepted_endpoints,1500
 gannet_dpd-base,exceptions,17
-gannet_dpd-base,hold_slack_ns,0.003671
+gannet_dpd-base,hold_slack_ns,0.009222
 gannet_dpd-base,max_delays_ns,10.9375
 gannet_dpd-base,period_ns,0.9375
-gannet_dpd-base,power_mw,262.7
-gannet_dpd-base,setup_slack_ns,0.017213
+gannet_dpd-base,power_mw,261.89
+gannet_dpd-base,setup_slack_ns,0.04229
 gannet_dpd-base,synth_cells,20260
 gannet_dpd-base,timed_endpoints,24398
-gannet_dpd-base,wire_length_um,677406
+gannet_dpd-base,wire_length_um,590153

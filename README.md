@@ -9,43 +9,54 @@ configuration runs at 100 MHz, asynchronous. The block holds 20 macros: three in
 register files in the top's spine. The specification is in `doc/specification.rst` and the ports and
 registers in `doc/interface.rst`.
 
-![The top routed, with the four tiles around the spine and its eight bank macros (run t20)](runs/gannet_dpd_routed.png)
+![The top routed, with the four tiles around the spine and its eight bank macros (run t23)](runs/gannet_dpd_routed.png)
 
-**Status: not signed off.** `make signoff` was run from a clean checkout of 0cb048c. The tile `dpd_tile`
-is signed off there (`SIGNOFF PASS`, run r6, the same layout as r5). The top `gannet_dpd` (run t20) passed
-26 checks and failed two: clock slew at 64 clock pins (67.8 ps against 60 at TT) and 70 markers of two M4
-rules at one place inside a tile's supply grid vias. Both stand in `signoff/pending` and under open items
-below. The RTL is frozen (see below).
+**Status: the base revision is signed off.** `make signoff` from a clean checkout of 3aa379a, beside the
+project's checkout so that the lock was compared, gave `SIGNOFF PASS` for the tile `dpd_tile` (run r7, 28
+checks passed) and for the top `gannet_dpd` (run t23, 29 checks passed), with an empty pending list
+(`runs/signoff_clean_3aa379a.rst`). The ECO revision of the bank arbitration is described below with its
+own status. The RTL is frozen (see below).
 
 ## Targets and results
 
 Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 5% OCV. Runs are listed in
-`runs/runs.rst`; each figure names its run and the commit it was made at.
+`runs/runs.rst`; each figure names its run and the commit it was made at. "Clean 3aa379a" is the run of
+`make signoff` from a clean checkout of that commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Pass time, 1,024 records and 6,144 pairs | at most 2,800 cycles | 2,345 cycles (longest pass of the workload run) | `make sim`, `make sim-4state`, 5fbc813 |
-| Pass with one tile at its full list capacity | - | 2,154 cycles | `make sim`, 5fbc813 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; again from a clean checkout, 26 passed (lock not compared there) | r5, layout 2b3a53a; r6, 0cb048c |
-| Tile setup at 0.9375 ns, routed, sign-off | at least 0 | +13.7 ps | r5, 2b3a53a |
-| Tile hold, routed, sign-off | at least 0 | +9.2 ps | r5, 2b3a53a |
-| Tile static IR drop | at most 1.0% | 0.82% (VSS), 0.55% (VDD) | r5, 2b3a53a |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; drc and clocks open (see below) | t20, 0cb048c, clean checkout |
-| Top setup at 0.9375 ns, routed, sign-off | at least 0 | +17.2 ps | t20, 0cb048c |
-| Top hold, routed, sign-off | at least 0 | +3.7 ps | t20, 0cb048c |
-| Top clock slew at TT, sign-off | at most 60 ps | 67.8 ps, 64 of 5,361 pins over | t20, 0cb048c |
-| Top data slew, sign-off | at most 320 ps | met at every corner | t20, 0cb048c |
-| Top setup and hold, routed, flow's extraction | at least 0 | +12.8 ps (SS), +7.3 ps (FF), after the routed ECO | t20, 0cb048c |
-| Flat timing across both levels, both modes, SS and FF | at least 0 | setup +8.0 ps, hold +6.6 ps (func); shift setup +688 ps | `make own-checks`, t20 and r6 |
-| Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40 | `make scan-shift-*`, t20 and r6 (`make signoff`) |
-| No control output unknown after reset, final netlists | all known | tile and top pass | `make netlist-x-*`, t20 and r6 (`make signoff`) |
-| Tile cells | at most 54,000 | 42,435 | r5 synthesis |
-| Top's own cells | at most 30,000 | 20,260 | t20 synthesis |
-| Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | t20 |
-| SLVT share of cells, both levels | at most 35% | 13.1% | `make level-figures`, t20 and r6 |
-| Utilization | tile 45 to 65%, top 10 to 60% of the spine | tile 47.1%, top 20.9% | `make level-figures`, t20 and r6 |
-| Mutants caught by the bench | at least 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 90% (18 of 20); tile passes | sign-off `mutants` alone at 8d3ffcc; tile r6 |
-| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, CI at 7beff15 and r5 |
+| Pass time, 1,024 records and 6,144 pairs | at most 2,800 cycles | 2,345 cycles (longest pass of the workload run) | sign-off `bench`, clean 3aa379a |
+| Pass with one tile at its full list capacity | - | 2,154 cycles | sign-off `bench`, clean 3aa379a |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock compared | r7, clean 3aa379a |
+| Tile setup at 0.9375 ns, routed, sign-off | at least 0 | +13.7 ps | r7, clean 3aa379a |
+| Tile hold, routed, sign-off | at least 0 | +9.2 ps | r7, clean 3aa379a |
+| Tile static IR drop | at most 1.0% | 0.55% (VDD), 0.82% (VSS) | r7, clean 3aa379a |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, lock compared | t23, clean 3aa379a |
+| Top setup at 0.9375 ns, routed, sign-off | at least 0 | +42.3 ps | t23, clean 3aa379a |
+| Top hold, routed, sign-off | at least 0 | +9.2 ps | t23, clean 3aa379a |
+| Top clock slew at TT, sign-off | at most 60 ps | 27.6 ps | t23, clean 3aa379a |
+| Top static IR drop | at most 2.0% | 1.78% (VDD), 1.89% (VSS) | t23, clean 3aa379a |
+| Drop of both levels together | at most 3% a rail | 2.33% (VDD), 2.71% (VSS), the tile's and the top's added | r7 and t23, clean 3aa379a |
+| Clock skew and latency at the top's own registers, sign-off | - | 34.1 ps, 368 ps (SS) | t23, clean 3aa379a |
+| Clock insertion delay at every register, flat, SS (FF) | - | clk 327 to 431 ps (184 to 250), apb_pclk 188 to 200 ps (109 to 119); in the tile alone 230 to 254 ps (131 to 151) | `make port-clocks`, r7 and t23 (`runs/closure_r7_t23.rst`) |
+| Flat timing across both levels, both modes, SS and FF | at least 0 | setup +8.0 ps, hold +9.3 ps (func); shift setup +799 ps | `make own-checks`, r7 and t23 |
+| Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40 | `make scan-shift-*`, r7 and t23 |
+| Scan capture, one capture edge from a loaded state, final netlists | no mismatch | tile 60,968 and top 286,520 flop comparisons over 8 patterns, 0 mismatches | `make scan-capture-*`, r6 and the top of t22/t23 |
+| No control output unknown after reset, final netlists | all known | tile and top pass | `make netlist-x-*`, r7 and t23 (`make signoff`) |
+| Tile cells | at most 54,000 | 42,435 (synthesis), 42,296 placed logic cells | clean 3aa379a |
+| Top's own cells | at most 30,000 | 20,260 (synthesis), 20,246 | clean 3aa379a |
+| Placed cells over all levels (`all_levels_cells`) | about 123,000 in the requirements' estimate | 189,430 | t23 and r7, clean 3aa379a |
+| Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | t23 |
+| SLVT share of cells, both levels | at most 35% | 13.4% | `make level-figures`, r7 and t23 |
+| Utilization | tile 45 to 65%, top 10 to 60% of the spine | tile 47.1%, top 20.8% | `make level-figures`, r7 and t23 |
+| Mutants caught by the bench | at least 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); tile passes | sign-off `mutants`, clean 3aa379a |
+| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, clean 3aa379a |
+
+The cell count is above the requirements' early estimate because each tile needs its two pair
+pipelines (PIPES_PER_TILE = 2) for its three macros and the pass time: one pipeline is about 13,000 cells
+of ASAP7 logic with 17 multipliers, and the lane queues add about 4,700 flops a tile. The specification's
+planned sizes were corrected at the first synthesis (`runs/synthesis_size.rst`), and no function was cut to
+reach the estimate.
 
 ## Building and testing
 
@@ -75,6 +86,10 @@ Other targets:
 | `make own-checks` | flat timing across the hierarchy in both modes at SS and FF, port-register clock arrival at both levels, SLVT share, utilization and pass time |
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift through every chain of the final netlists |
 | `make netlist-x-tile`, `make netlist-x-top` | no control output unknown after reset in the final netlists, in the four-state simulator |
+| `make grid-vias` | counts each level's supply vias by definition and fails on a pad whose width is an even multiple of its layer's minimum width (with its bad case) |
+| `make scan-capture-tile`, `make scan-capture-top` | a random state loaded through the chains, one capture edge, unloaded and compared with the same netlist clocked once from that state (`make scan-capture-bad` must fail) |
+| `make top-eco-guard-bad` | the routed slew ECO on the routed top with a bound it must break, which must stop it |
+| `make handoff` | the hand-off views of a revision into `build/handoff/REV/` with their manifest (`REV=base` or `REV=eco`) |
 | `make picture` | the layout picture of `runs/` |
 | `make check-floorplan-bad`, `make check-merge-bad` | the floorplan, abstract and GDS merge checks on their bad cases, each of which must fail |
 
@@ -104,37 +119,28 @@ commands lives in `tools/`.
 
 ## RTL freeze
 
-The RTL is frozen at the tag `rtl-freeze` (commit ba91927). `rtl/` has not changed since 2170c96, and
-the layouts of r6 and t20 were made from it. The outlines that join the limits at freeze are those of the
+The RTL was frozen at commit ba91927. `rtl/` has not changed since 2170c96, and
+every layout since r6 and t20, r7 and t23 among them, was made from it. The outlines that join the limits at freeze are those of the
 specification's Floorplan section: the tile 174.258 x 134.46 um and the top 370.548 x 344.7 um. Changes
 from here on are ECOs: the frozen RTL and scripts stay as they are, and an ECO is a script on the routed
 database, with any RTL or test change as a patch in `eco/`.
 
 ## Open items
 
-- Top sign-off (t20): clock slew at TT of up to 67.8 ps against 60 at 64 of 5,361 clock pins. The APB
-  register file lies thinly beside the bank macros, and its leaves of 20 to 26 registers still span about
-  50 um with their buffers at one end. Smaller leaves (t21) did not help. One core-clock trunk net to bank
-  clock gates up to 135 um apart also misses. The placement of the APB register file is the next step
-  (`runs/top_route_t18_t21.rst`).
-- Top sign-off (t20): drc, 70 markers of M4.S.2 and M4.W.3 at one place inside u_tile_2, on via arrays of
-  the tile's own supply grid with a 0.096 um M4 enclosure. The tile's own sign-off passed on its sampled
-  windows, which did not include that place; the deck samples 266 of the top's 1,330 windows, so the
-  same vias may stand elsewhere in the tiles. The tile's grid needs a fix and a new tile run.
-- The routed ECO stage finds no free row near its repeaters when the spine is crowded: with the smaller
-  clock leaves of t21, its repeaters landed 14 to 68 um from their places and setup fell to -83 ps at the
-  sign-off. It has no guard against that yet, and a run whose ECO loses setup has to be read by hand.
-- `make signoff` from a clean checkout (0cb048c) ran its own checks without a bench log and stopped them;
-  the target now runs the bench first. That run's clone stood where the sign-off finds no lock folder, so
-  its `lock` check was not compared.
-- Surviving mutants at the top (sign-off `mutants` at 8d3ffcc): a config-beat decode in the tile input
-  that only loads the step one beat early, a constant in the replay controller's partner read-ahead that
-  only delays one list read when 22 or more partner bytes are buffered, the status snapshot's load enable
-  in the clock-domain crossing, which only reloads the same value, and the arbiters' round-robin reset.
-  The last was caught by a hand-made copy of the mutant (one bank arbiter with its reset inverted changes
-  the workload's rebuild pass from 2,345 to 2,352 cycles), but the sign-off's own mutant survives, and the
-  difference was not traced. The workload and full-tile runs check the specification's pass times exactly,
-  which were measured on this RTL.
-- Scan capture is exercised by no bench or netlist run; the scan check covers shift only. The test-mode
-  reset bypass is checked at the ports in the core-reset run (in_ready and out_valid close at the next
-  edge), from the specification's reset section read together with the synchronous-reset registers.
+- Surviving mutants at the top (sign-off `mutants`, clean 3aa379a): 29, a constant in the replay
+  controller's partner read-ahead that only changes the buffer's peak fill, and 110, the status snapshot's
+  load enable in the clock-domain crossing, which only reloads the same value. No legal input sequence
+  shows either at a port; `tb/README.rst` gives the argument and the probes that see 110 in our own runs.
+  Mutant 105 (the arbiters' order reset) is now caught by the arbitration run.
+- The drc deck runs on a sample of windows (266 of the top's 1,330). The supply vias are counted by
+  definition at both levels by an own check (`make grid-vias`), which the memory pin end vias of r6 failed.
+- The slack guard of the routed slew ECO has not been seen to fail: no run lost slack there, and it has no
+  bad case. Its move guard has one (`make top-eco-guard-bad`).
+- The scan capture check compares a netlist with itself (loaded through the chains against preset), so it
+  shows faults of the chains and of the scan enable's switch, not of the capture logic. The capture mode
+  (`scan_en` low, `test_mode` high) is timed by no mode of the constraints.
+- The tile's timing views are written from its constraints without a mode, which hold `scan_en` and
+  `test_mode` at 0, so the views time neither pin; the flat own timing covers them.
+- Both revisions can leave one lane's request refused for long when requests of several lanes meet at a
+  bank in fixed patterns (the specification's Arbitration section). Every pass ends, because a bank with
+  a request grants one every cycle.
