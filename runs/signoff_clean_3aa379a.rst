@@ -147,3 +147,35 @@ over the top's own registers), static drop
 and 189,430 placed cells over all levels (`all_levels_cells`). Mutants at the top: 28 of 30 caught
 (survivors 29 and 110), 19 of 20 in control logic. The tile: setup +13.7 ps, hold +9.2 ps, drop 0.55% (VDD)
 and 0.82% (VSS) against 1.0%.
+
+Worst paths at sign-off
+-----------------------
+
+===========  ======  =======================================================================  ==========
+Level        Check   Path                                                                     Slack
+===========  ======  =======================================================================  ==========
+dpd_tile     setup   u_pipe[1].u_pair_pipe.u_rsqrt.a_p[3] to u_rsqrt.b_q[15], the Newton      +13.7 ps
+                     step of the reciprocal square root (func, SS)
+dpd_tile     hold    u_pipe[1].u_pair_pipe.s6_dv[2][1] to s6_dv[2][5], neighbours in a scan   +9.2 ps
+                     chain (func, FF)
+gannet_dpd   setup   input `out_ready` to u_drain.held[0]: the port's budget leaves 469 ps    +42.3 ps
+                     after the reference clock edge, then four levels of drain logic (func, SS)
+gannet_dpd   hold    u_distributor.state[1] QN to u_distributor.last_beat[0] SI, neighbours   +9.2 ps
+                     in a scan chain on one clock leaf (func, FF)
+===========  ======  =======================================================================  ==========
+
+The top's setup path from its report (`timing/func/SS/setup.rpt`), data part::
+
+         0.4690    0.8619 ^ input external delay
+         0.0129    0.8748 ^ out_ready (in)
+         0.0354    0.9102 ^ hold9618/Y (HB1xp67_ASAP7_75t_R)
+         0.0304    0.9406 ^ hold11062/Y (BUFx2_ASAP7_75t_R)
+         0.0202    0.9607 ^ input714/Y (BUFx6f_ASAP7_75t_SL)
+         0.0362    0.9969 ^ _26282_/Y (AND2x6_ASAP7_75t_SL)
+         0.0515    1.0485 ^ rebuffer2759/Y (BUFx12f_ASAP7_75t_SL)
+         0.0497    1.0982 ^ rebuffer2760/Y (BUFx12f_ASAP7_75t_SL)
+         0.0335    1.1317 v _36100_/Y (NOR2x2_ASAP7_75t_SL)
+         0.0289    1.1606 v _36102_/Y (AO21x2_ASAP7_75t_SL)
+         0.0211    1.1817 v _36103_/Y (XNOR2xp5_ASAP7_75t_SL)
+         0.0208    1.2025 v _36104_/Y (AND2x2_ASAP7_75t_SL)
+         0.0000    1.2025 v u_drain.held[0]$_SDFF_PP0_/D (SDFHx3_ASAP7_75t_L)
