@@ -179,3 +179,27 @@ The top's setup path from its report (`timing/func/SS/setup.rpt`), data part::
          0.0211    1.1817 v _36103_/Y (XNOR2xp5_ASAP7_75t_SL)
          0.0208    1.2025 v _36104_/Y (AND2x2_ASAP7_75t_SL)
          0.0000    1.2025 v u_drain.held[0]$_SDFF_PP0_/D (SDFHx3_ASAP7_75t_L)
+
+Own checks of the same run
+--------------------------
+
+`make signoff` then ran the bench (12 runs, all BENCH PASS), the own checks, scan shift and the four-state
+reset check on the same layouts, and ended with no step failed::
+
+   report                      setup_wns_ps  setup_tns_ps   hold_wns_ps   hold_tns_ps
+   func_ss.rpt                         8.01          0.00         25.41          0.00
+   func_ff.rpt                       183.21          0.00          9.30          0.00
+   shift_ss.rpt                      799.15          0.00         25.41          0.00
+   shift_ff.rpt                      876.20          0.00          9.30          0.00
+   slvt_share                       13.4 %  at most 35     PASS
+   utilization_dpd_tile             47.1 %  45 to 65       PASS
+   utilization_gannet_dpd           20.8 %  10 to 60       PASS
+   pass_cycles                2,345 cycles  at most 2,800  PASS
+   PASS 84119 supply vias of 13 definitions
+   PASS 59600 supply vias of 13 definitions
+   SCAN SHIFT PASS 8 chains, 4813 cycles a domain
+   SCAN SHIFT PASS 40 chains, 4813 cycles a domain
+   RESET X PASS 407 cycles after reset, reset held 16 cycles
+   RESET X PASS 460 cycles after reset, reset held 16 cycles
+
+The scan capture check joined `make signoff` after this run, and was run on its own (see the README).

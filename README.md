@@ -39,16 +39,16 @@ Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 
 | Drop of both levels together | at most 3% a rail | 2.33% (VDD), 2.71% (VSS), the tile's and the top's added | r7 and t23, clean 3aa379a |
 | Clock skew and latency at the top's own registers, sign-off | - | 34.1 ps, 368 ps (SS) | t23, clean 3aa379a |
 | Clock insertion delay at every register, flat, SS (FF) | - | clk 327 to 431 ps (184 to 250), apb_pclk 188 to 200 ps (109 to 119); in the tile alone 230 to 254 ps (131 to 151) | `make port-clocks`, r7 and t23 (`runs/closure_r7_t23.rst`) |
-| Flat timing across both levels, both modes, SS and FF | at least 0 | setup +8.0 ps, hold +9.3 ps (func); shift setup +799 ps | `make own-checks`, r7 and t23 |
-| Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40 | `make scan-shift-*`, r7 and t23 |
+| Flat timing across both levels, both modes, SS and FF | at least 0 | setup +8.0 ps, hold +9.3 ps (func); shift setup +799 ps | `make own-checks`, clean 3aa379a |
+| Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40 | `make scan-shift-*`, clean 3aa379a |
 | Scan capture, one capture edge from a loaded state, final netlists | no mismatch | tile 60,968 and top 286,520 flop comparisons over 8 patterns, 0 mismatches | `make scan-capture-*`, r6 and the top of t22/t23 |
-| No control output unknown after reset, final netlists | all known | tile and top pass | `make netlist-x-*`, r7 and t23 (`make signoff`) |
+| No control output unknown after reset, final netlists | all known | tile and top pass | `make netlist-x-*`, clean 3aa379a |
 | Tile cells | at most 54,000 | 42,435 (synthesis), 42,296 placed logic cells | clean 3aa379a |
 | Top's own cells | at most 30,000 | 20,260 (synthesis), 20,246 | clean 3aa379a |
 | Placed cells over all levels (`all_levels_cells`) | about 123,000 in the requirements' estimate | 189,430 | t23 and r7, clean 3aa379a |
 | Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | t23 |
-| SLVT share of cells, both levels | at most 35% | 13.4% | `make level-figures`, r7 and t23 |
-| Utilization | tile 45 to 65%, top 10 to 60% of the spine | tile 47.1%, top 20.8% | `make level-figures`, r7 and t23 |
+| SLVT share of cells, both levels | at most 35% | 13.4% | `make level-figures`, clean 3aa379a |
+| Utilization | tile 45 to 65%, top 10 to 60% of the spine | tile 47.1%, top 20.8% | `make level-figures`, clean 3aa379a |
 | Mutants caught by the bench | at least 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); tile passes | sign-off `mutants`, clean 3aa379a |
 | Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, clean 3aa379a |
 
