@@ -41,7 +41,7 @@ Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 
 | Clock insertion delay at every register, flat, SS (FF) | - | clk 327 to 431 ps (184 to 250), apb_pclk 188 to 200 ps (109 to 119); in the tile alone 230 to 254 ps (131 to 151) | `make port-clocks`, r7 and t23 (`runs/closure_r7_t23.rst`) |
 | Flat timing across both levels, both modes, SS and FF | at least 0 | setup +8.0 ps, hold +9.3 ps (func); shift setup +799 ps | `make own-checks`, clean 3aa379a |
 | Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40 | `make scan-shift-*`, clean 3aa379a |
-| Scan capture, one capture edge from a loaded state, final netlists | no mismatch | tile 60,968 and top 286,520 flop comparisons over 8 patterns, 0 mismatches | `make scan-capture-*`, r6 and the top of t22/t23 |
+| Scan capture, one capture edge from a loaded state, final netlists | no mismatch | tile 60,968 and top 286,520 flop comparisons over 8 patterns, 0 mismatches | `make scan-capture-*`, r7 and t23 |
 | No control output unknown after reset, final netlists | all known | tile and top pass | `make netlist-x-*`, clean 3aa379a |
 | Tile cells | at most 54,000 | 42,435 (synthesis), 42,296 placed logic cells | clean 3aa379a |
 | Top's own cells | at most 30,000 | 20,260 (synthesis), 20,246 | clean 3aa379a |
