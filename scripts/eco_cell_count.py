@@ -107,17 +107,21 @@ def compare(base_path, eco_path):
     added = sorted(eco_logic - logic)
     removed = sorted(logic - eco_logic)
 
-    # A spare that only took a new name keeps its master and place.
+    # A spare that took a new name keeps its function and place; a new master
+    # on it counts as a resize.
     renamed = []
-    spots = {(base_cells[name][0], base_cells[name][1]): name for name in removed}
+    spots = {(family(base_cells[name][0]), base_cells[name][1]): name for name in removed}
     for name in list(added):
-        key = (eco_cells[name][0], eco_cells[name][1])
+        key = (family(eco_cells[name][0]), eco_cells[name][1])
         if key in spots and spots[key] in removed:
             renamed.append((spots[key], name))
             removed.remove(spots[key])
             added.remove(name)
 
     resized, moved, rewired = [], [], []
+    for old, new in renamed:
+        if base_cells[old][0] != eco_cells[new][0]:
+            resized.append((new, base_cells[old][0], eco_cells[new][0]))
     for name in sorted(logic & eco_logic):
         (old_master, old_place), (new_master, new_place) = base_cells[name], eco_cells[name]
         if old_master != new_master:
@@ -168,7 +172,9 @@ def main():
     base, eco = result["base_cells"], result["eco_cells"]
     resized = result["resized"]
     threshold = [item for item in resized if change_of_master(item[1], item[2]) == "threshold"]
-    total = len(result["added"]) + len(result["removed"]) + len(resized) + len(result["moved"])
+    # A cell both resized and moved counts once.
+    changed = {name for name, _, _ in resized} | {name for name, _, _ in result["moved"]}
+    total = len(result["added"]) + len(result["removed"]) + len(changed)
     spares = sorted({old for old, _ in result["renamed"] if old.startswith("spare_")}
                     | {name for name in result["rewired"] if name.startswith("spare_")})
 
