@@ -103,6 +103,7 @@ include eco/eco.mk
 include tools/synth.mk
 include tools/sim.mk
 include tools/pnr.mk
+include tools/eco_pnr.mk
 include tools/handoff.mk
 
 # QUICK BENCH RUNS IN VERILATOR
