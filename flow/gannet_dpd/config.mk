@@ -138,6 +138,7 @@ export ECO_SLEW_TARGET = 290
 # A new or resized cell that legalization moves further than 10 um stops the
 # stage before it routes, and a round that leaves a negative worst slack more
 # than 1 ps below its start fails it.
+export ECO_REPEATER_CELL    = BUFx4_ASAP7_75t_R
 export ECO_MAX_DISPLACEMENT = 10
 export ECO_SLACK_TOLERANCE  = 1
 

@@ -5,7 +5,7 @@
 # driver one size up. Only the new and resized cells move, and only the nets
 # that they touch are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,6 +43,22 @@ proc slew_violators { report } {
 proc pin_location { iterm } {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The point of the rows nearest to a wanted place. Rows stand in the spine only, and the midpoint of a
+# net from a tile's pin can lie over the tile, 30 um from any row (the ECO revision's first run).
+proc nearest_row_point { x y } {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), [$box xMax])}]
+    set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $px $py]
+    }
+  }
+  return [lrange $best 1 2]
 }
 
 # Next drive strength of the same function and threshold voltage.
@@ -136,9 +152,11 @@ for { set round 1 } { $round <= 3 && [llength $violators] > 0 } { incr round } {
     if { [llength $far] > 0 } {
       lassign [pin_location $driver] driver_x driver_y
       set count [llength $far]
-      set x [expr {($driver_x + $far_x / double($count)) / 2.0 / $dbu}]
-      set y [expr {($driver_y + $far_y / double($count)) / 2.0 / $dbu}]
-      set buffer [insert_buffer -load_pins [get_pins $far] -buffer_cell BUFx4_ASAP7_75t_R \
+      lassign [nearest_row_point [expr {($driver_x + $far_x / double($count)) / 2.0}] \
+        [expr {($driver_y + $far_y / double($count)) / 2.0}]] x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      set buffer [insert_buffer -load_pins [get_pins $far] -buffer_cell $::env(ECO_REPEATER_CELL) \
         -location [list $x $y] -buffer_name eco_repeater -net_name eco_repeater]
       lappend new_cells [get_full_name $buffer]
       dict set wanted [get_full_name $buffer] [list [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]]
