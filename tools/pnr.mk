@@ -284,7 +284,7 @@ TOP_ECO := $(TOP_RESULTS)/5_4_eco.odb
 $(TOP_ECO): $(TOP_RESULTS)/5_3_fillcell.odb flow/gannet_dpd/eco_slew.tcl flow/gannet_dpd/config.mk
 	rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_*
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUTPUT=5_4_eco.odb > /dev/null
+	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb > /dev/null
 	grep -q 'FLW-0967' $(TOP_LOGS)/5_4_eco.log || { tail -20 $(TOP_LOGS)/5_4_eco.log; exit 1; }
 	test -s $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
@@ -302,7 +302,7 @@ top-eco-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
 	rm -rf $(TOP_ECO_BAD) && mkdir -p $(TOP_ECO_BAD)
 	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_guard_bad \
-	  ECO_SLEW_TARGET=200 ECO_MAX_DISPLACEMENT=0.2 ECO_OUTPUT=5_4_eco_guard_bad.odb \
+	  ECO_SLEW_TARGET=200 ECO_MAX_DISPLACEMENT=0.2 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_guard_bad.odb \
 	  REPORTS_DIR=$(TOP_ECO_BAD) > $(TOP_ECO_BAD)/make.log 2>&1
 	grep -E 'FLW-09(60|68|69)' $(TOP_LOGS)/5_4_eco_guard_bad.log
 	grep -q 'FLW-0969' $(TOP_LOGS)/5_4_eco_guard_bad.log
