@@ -43,6 +43,7 @@ $(ECO_DESIGN): design.json $(RTL_FILES) $(ECO_PATCH) $(ECO_MODULES) eco/eco.mk
 	  design = json.load(open("design.json")); \
 	  arbiter = design["files"].index("rtl/dpd_bank_arbiter.sv"); \
 	  design["files"][arbiter:arbiter + 1] = sys.argv[1:]; \
+	  design["bench"]["defines"] = ["DPD_REV_ECO"]; \
 	  json.dump(design, open("$@.part", "w"), indent=2); \
 	  open("$@.part", "a").write("\n")' $(ECO_CHANGED)
 	mv $@.part $@
