@@ -1,15 +1,9 @@
-include = "signoff/gannet_dpd.limits.toml"
+include = ["signoff/gannet_dpd.limits.toml", "signoff/$variant.toml"]
 name = "gannet_dpd-$variant"
-design = "design.json"
 patience = 4
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/syn/gannet_dpd/synth.v"
-def = "build/pnr/gannet_dpd/final.def"
-gds = "build/pnr/gannet_dpd/final.gds"
 
 [[mode]]
 name = "func"
