@@ -93,8 +93,35 @@ signoff:
 	$(MAKE) --no-print-directory sim || failed="$$failed sim"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory scan-capture-tile scan-capture-top || failed="$$failed scan-capture"; \
 	$(MAKE) --no-print-directory netlist-x-tile netlist-x-top || failed="$$failed netlist-x"; \
+	$(MAKE) --no-print-directory handoff REV=base || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# ECO REVISION
+# The arbitration ECO on the base's routed top (make signoff builds the base first): the patched RTL and
+# its synthesis, the ECO stage, its cell count and equivalence, the sign-off command on the eco variant,
+# the bench in that revision, scan shift and capture on its netlist, and its hand-off views.
+ECO_TOP_NETLIST := $(BUILD)/pnr/gannet_dpd/results/asap7/gannet_dpd/eco/6_final.v
+ECO_TOP_CHAINS  := $(BUILD)/pnr/gannet_dpd/reports/asap7/gannet_dpd/eco/scan_chains.rpt
+
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) --no-print-directory eco-rtl eco-synth
+	$(MAKE) --no-print-directory eco-final
+	failed=; \
+	$(MAKE) --no-print-directory eco-count eco-count-bad || failed="$$failed eco-count"; \
+	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
+	signoff run signoff/gannet_dpd.toml -D variant=eco -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/eco-full \
+	  || failed="$$failed gannet_dpd-eco"; \
+	$(MAKE) --no-print-directory sim REV=eco || failed="$$failed sim-eco"; \
+	$(MAKE) --no-print-directory scan-shift-top NETSIM_DIR=$(BUILD)/netsim-eco NETSIM_TOP_NETLIST=$(ECO_TOP_NETLIST) \
+	  NETSIM_TOP_CHAINS=$(ECO_TOP_CHAINS) || failed="$$failed scan-shift-eco"; \
+	$(MAKE) --no-print-directory scan-capture-eco CAPTURE_ECO_NETLIST=$(ECO_TOP_NETLIST) CAPTURE_TOP_CHAINS=$(ECO_TOP_CHAINS) \
+	  || failed="$$failed scan-capture-eco"; \
+	$(MAKE) --no-print-directory handoff REV=eco || failed="$$failed handoff-eco"; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi
 
 TILE_PLACE_NETLIST := build/pnr/dpd_tile/results/asap7/dpd_tile/base/3_place.v
 
