@@ -58,6 +58,26 @@ of ASAP7 logic with 17 multipliers, and the lane queues add about 4,700 flops a 
 planned sizes were corrected at the first synthesis (`runs/synthesis_size.rst`), and no function was cut to
 reach the estimate.
 
+## ECO revision
+
+After netlist freeze the arbitration changes for the second stepping: when an i-force total and a reaction
+force compete for a bank, the total wins unless a total won that bank in the previous cycle. Both
+revisions ship. The base keeps the frozen round robin; the ECO revision is the patch
+`eco/dpd_bank_arbiter.patch` with the mask module `eco/dpd_bank_eligible.sv`, which make applies to a
+copy of `rtl/` (`make eco-rtl`, `REV=eco` for the bench). Its layout is a scripted stage on the base's
+routed top (`make eco-final`, run e1 on t23, `runs/eco_e1.rst`), with no tile run: the mask from
+synthesis of the patched arbiter, built from the spare group beside each arbiter and new cells, each
+bank's new register on a spare flop of its arbiter's clock leaf, stitched into a chain, then the routed
+slew stage for the new loads. The specification's Arbitration section gives both rules, their bounds
+and their reset, and `doc/design_review.rst` the review of the ECO's plan (E-1 to E-8).
+
+| Figure | Base | ECO | Run, commit |
+|---|---|---|---|
+| Longest pass of the sustained workload | 2,345 cycles | 2,346 cycles (at most 2,800) | `make sim`, `make sim REV=eco`, c073dd2 |
+| Top cells added, removed, resized or moved | - | 219 (at most 300): 202 added (6 of them repeaters), 17 resized, 2 moved, 32 spares used | `make eco-count`, e1 |
+| Equivalence | base netlist to the frozen RTL: sign-off `equiv` and `rtl` pass | ECO netlist to the patched RTL: EQUIVALENT (`make eco-equiv`), sign-off `equiv` passes | clean 3aa379a; e1 |
+| Setup and hold at sign-off | +42.3 ps, +9.2 ps | see the ECO sign-off below | clean 3aa379a; e1 |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
