@@ -3,7 +3,7 @@ Gannet-DPD integration
 
 `gannet_dpd` is a hard block of 370.548 x 344.7 um in ASAP7. It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
 
-Figures carry their run: t20 for the top and r6 (or r5, the same layout) for the tile, the layouts that the sign-off from a clean checkout judged. They are not the layouts that are handed off. Every figure that the final runs set is left as a marked placeholder until those runs are read.
+Figures carry their run. The base revision's layouts are t23 for the top and r7 for the tile, signed off by `make signoff` from a clean checkout of 3aa379a. The ECO revision's top is run e1, made from t23. Figures of t20 and r6 describe earlier layouts of the same RTL and are marked so.
 
 Hand-off views
 --------------
@@ -35,8 +35,8 @@ The target writes `MANIFEST.tsv` last, and fails instead if a view is missing, e
 ========  ==================================================
 Revision  Manifest
 ========  ==================================================
-base      **[final run: folder, run and commit]**
-eco       **[final run: folder, run and commit]**
+base      `build/handoff/base/MANIFEST.tsv` (t23 and r7, `make handoff REV=base`)
+eco       `build/handoff/eco/MANIFEST.tsv` (e1 and r7, `make handoff REV=eco`)
 ========  ==================================================
 
 Outline and pins
@@ -82,11 +82,11 @@ The static drop is shared as 1.0% in the tile and 2.0% in the top, and the top's
 =======================================  ==============================  ======
 Figure                                   Value                           Run
 =======================================  ==============================  ======
-Static drop, top with tiles, VDD / VSS   1.78% / 1.89% (at most 2.0%)    t20
-Static drop, tile alone, VDD / VSS       0.55% / 0.82% (at most 1.0%)    r5
-Power, workload run, TT                  262.7 mW                        t20
-Drop the accelerator may add above M7    **[the accelerator's share]**   -
-Drop and power of the final runs         **[final runs]**                -
+Static drop, top with tiles, VDD / VSS   1.78% / 1.89% (at most 2.0%)    t23
+Static drop, tile alone, VDD / VSS       0.55% / 0.82% (at most 1.0%)    r7
+Power, workload run, TT                  261.9 mW                        t23
+Drop the accelerator may add above M7    0.29% (VSS), 0.67% (VDD)         t23 and r7, against 3%
+Both levels together, VDD / VSS          2.33% / 2.71% (at most 3%)      t23 and r7
 =======================================  ==============================  ======
 
 Clocks
@@ -101,7 +101,7 @@ apb_pclk  10 ns      South edge           `dpd_apb_regs` and the CDC's APB side
 
 The two clocks are asynchronous and are timed with 28 ps setup and 8 ps hold uncertainty. Their trees are inside the block. Every arc of the views counts from the clock pin, and the views give the insertion delay (the clock-tree paths) for the accelerator's tree to balance against.
 
-Port budgets count from the mean clock arrival at the block's port registers. At the sign-off of t20 that arrival was 421 ps (SS), 312 ps (TT) and 251 ps (FF) on `clk`, and 204, 153 and 125 ps on `apb_pclk`, with every port register within 36.4 ps of its mean. The final runs' arrivals are **[final runs]**.
+Port budgets count from the mean clock arrival at the block's port registers. At the sign-off of t20 that arrival was 421 ps (SS), 312 ps (TT) and 251 ps (FF) on `clk`, and 204, 153 and 125 ps on `apb_pclk`, with every port register within 36.4 ps of its mean. In t23 the arrival on `clk` was 368 ps (SS), 270 ps (TT) and 216 ps (FF), with every port register within 13.3 ps of its mean at SS, and 181, 133 and 107 ps on `apb_pclk`.
 
 Modes and constraints
 ---------------------
@@ -152,7 +152,7 @@ bits 32 to 38    clk       spine, core domain       655 or 656 each  t20
 bit 39           apb_pclk  APB domain               741              t20
 ===============  ========  =======================  ===============  ===
 
-The longest chain has 953 flops, so a load takes 953 shift cycles at 10 ns. In shift, `scan_en` and `test_mode` are high, and both resets bypass their synchronizers and act as synchronous inputs of their domains. Clock gates take `scan_en` as their test enable. The flops of the reset synchronizers and of the two-flop synchronizers are not scanned. The ECO's eight new flops join the spine's chains, so the lengths of chains 32 to 38 in the ECO revision are **[final ECO run]**.
+The longest chain has 953 flops, so a load takes 953 shift cycles at 10 ns. In shift, `scan_en` and `test_mode` are high, and both resets bypass their synchronizers and act as synchronous inputs of their domains. Clock gates take `scan_en` as their test enable. The flops of the reset synchronizers and of the two-flop synchronizers are not scanned. The ECO's eight new flops join the spine's chains, so in the ECO revision (e1) chains 34 and 36 hold 660 flops each, four more than in the base, and the other chains keep their lengths (655 or 656, and 741 on `apb_pclk`).
 
 Resets
 ------
@@ -185,13 +185,22 @@ The ECO is a change of the routed base layout: a mask in front of each of the ei
 =============================================  =======================  =======
 Figure                                         base / eco               Run
 =============================================  =======================  =======
-Longest pass of the workload run (cycles)      2,345 / **[ECO bench]**  5fbc813
-Bench runs against the reference model         pass / **[ECO bench]**   5fbc813
-Top cells added, removed or moved by the ECO   - / **[ECO stage]**      -
-Setup and hold slack at the sign-off           **[final runs]**         -
+Longest pass of the workload run (cycles)      2,345 / 2,346        c073dd2
+Bench runs against the reference model         pass / pass          c073dd2
+Top cells added, removed or moved by the ECO   - / 219 of 300   e1
+Setup and hold slack at the sign-off (ps)      +42.3, +9.2 / +3.8, +8.6  t23 / e1
 =============================================  =======================  =======
 
 Open items
 ----------
 
-**[To be filled in before release: what is open in each revision's sign-off, what the accelerator must still decide, and who takes each item.]**
+- The ECO revision's grant paths keep +3.8 ps of setup at SS (e1), against +42.3 ps in the base. Any
+  change of the accelerator's clock uncertainty or port loads reaches them first.
+- The tile's timing views do not time `scan_en` and `test_mode` (the views are written in the functional
+  form), so the accelerator's timing of those two pins into the block rests on the top's own views.
+- The scan capture mode (`scan_en` low, `test_mode` high) is timed by no mode of the constraints. The
+  accelerator's test flow must add such a mode or run capture slowly.
+- The bank register files and the tiles' RAMs are the kit's placeholder macros with typical-only timing
+  views, and every figure on their paths is an estimate.
+- The static drop was measured with an ideal supply at every M7 pin shape; the accelerator's grid must keep
+  its own drop above M7 within the share above.

@@ -16,7 +16,7 @@ Stages
    grant and reset nets were found by random simulation and the requests and resets proved over their own
    inputs (72 nets). The mask goes between the requests and the unchanged grant cone. Each bank's
    `total_won` is the spare flop already on its arbiter's clock leaf, renamed, with its scan input cut into
-   the nearest chain (chains 32, 34 and 37 gain one to four flops) and the stitch report rewritten. 196 new
+   the nearest chain (chains 34 and 36 gain four flops each, to 660) and the stitch report rewritten. 196 new
    cells and 32 spares (16 inverters, 8 XOR2, 8 flops), 394 nets routed again, no router violation::
 
       [INFO FLW-0996] cells: 196 new, 32 spares used
