@@ -114,12 +114,12 @@ The findings and what followed:
      - The base's grant path to the spine's grant register has +28.8 ps at SS on lane 6 (t20), and the mask, synthesized alone, adds 96 ps between the bank decode and the grant cone (136 ps in the spare groups' cells). Lane 6 would end near -67 ps before any wire.
      - Serious
      - The ECO stage is timed on the routed ECO database before sign-off. Where the grant path misses, the stage repairs it inside the cell budget (faster cells on the mask and the grant OR), and a miss that three such attempts do not close stays open with its figure.
-     - Sign-off `slack` of the ECO configuration (func SS), with the grant register endpoints in the ECO's run record.
+     - Sign-off `slack` of the ECO configuration: +3.8 ps at SS on run e1, after the stage's sizing (-96 ps straight after the edits on the flow's extraction). Record `eco_e1.rst`.
    * - E-2
      - The plan's 30 to 40 cells a bank reach 320 cells over eight banks, above the limit of 300 before any repair. The spare groups hold x1 cells (NAND2, NOR2, AOI21, OAI21, AND2, OR2, XOR2, INV, BUF), not the cells that synthesis maps the mask to.
      - Serious
      - Cells are counted from the ECO's databases, not estimated: added, removed, resized and moved, with the spares used, against 300.
-     - The ECO's own cell count script (`make eco-count`), with its bad case, and the sign-off's `frozen` check.
+     - The ECO's own cell count (`make eco-count`, with its bad case `make eco-count-bad`): 219 on run e1. The sign-off's `frozen` check of the eco variant passes.
    * - E-3
      - The bench holds the rebuild pass to exactly 2,345 cycles. The ECO revision takes 2,346, so its bench run fails although the target of 2,800 is met.
      - Moderate
@@ -139,12 +139,12 @@ The findings and what followed:
      - In t20 three spare groups lay 10 to 20 um from their arbiters, on clock leaves that hold none of the arbiter's registers.
      - Minor
      - The ECO uses the spare flop already on the leaf and adds no clock buffer. In t23 every group is within 2 um of its arbiter.
-     - The ECO stage's report of each new flop's leaf, and the sign-off's `clocks` and `frozen` checks of the ECO configuration.
+     - The sign-off's `clocks` and `frozen` (clock tree kept) checks of the eco variant pass on run e1.
    * - E-7
      - A spare flop joins a chain only with its scan enable on the enable tree, its scan input cut into the chain and its inverted output driving the next scan input, which changes the chain's inversion count.
      - Minor
      - The ECO stage stitches each new flop into the chain of its arbiter's registers and writes the new chain lengths into the stitch report.
-     - Scan shift on the ECO netlist (`make scan-shift-top` with the ECO's netlist and report).
+     - Scan shift (40 of 40 chains) and scan capture (0 mismatches) on the ECO netlist of run e1.
    * - E-8
      - With lane 0 sending totals and lanes 1 and 2 reactions to one bank in every cycle, the ECO grants 0, 1, 0, 1 and never lane 2, because the order is shared by both kinds. The base itself starves a lane that shows a bank in one turn of three against six lanes that show it in every cycle.
      - Moderate

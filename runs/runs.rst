@@ -303,3 +303,14 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - 4,347
      - 21%
      - `closure_r7_t23.rst`
+   * - e1
+     - gannet_dpd, ECO revision
+     - routed ECO on t23 (arbitration mask, 202 cells added, 6 of them repeaters), c073dd2
+     - +2.2
+     - 0
+     - +9.3
+     - -
+     - 0
+     - -
+     - -
+     - `eco_e1.rst`

@@ -11,7 +11,7 @@ registers in `doc/interface.rst`.
 
 ![The top routed, with the four tiles around the spine and its eight bank macros (run t23)](runs/gannet_dpd_routed.png)
 
-**Status: the base revision is signed off.** `make signoff` from a clean checkout of 3aa379a, beside the
+**Status: the base revision is signed off; the ECO revision's sign-off is described below.** `make signoff` from a clean checkout of 3aa379a, beside the
 project's checkout so that the lock was compared, gave `SIGNOFF PASS` for the tile `dpd_tile` (run r7, 28
 checks passed) and for the top `gannet_dpd` (run t23, 29 checks passed), with an empty pending list
 (`runs/signoff_clean_3aa379a.rst`). The ECO revision of the bank arbitration is described below with its
@@ -76,7 +76,27 @@ and their reset, and `doc/design_review.rst` the review of the ECO's plan (E-1 t
 | Longest pass of the sustained workload | 2,345 cycles | 2,346 cycles (at most 2,800) | `make sim`, `make sim REV=eco`, c073dd2 |
 | Top cells added, removed, resized or moved | - | 219 (at most 300): 202 added (6 of them repeaters), 17 resized, 2 moved, 32 spares used | `make eco-count`, e1 |
 | Equivalence | base netlist to the frozen RTL: sign-off `equiv` and `rtl` pass | ECO netlist to the patched RTL: EQUIVALENT (`make eco-equiv`), sign-off `equiv` passes | clean 3aa379a; e1 |
-| Setup and hold at sign-off | +42.3 ps, +9.2 ps | see the ECO sign-off below | clean 3aa379a; e1 |
+| Setup and hold at sign-off | +42.3 ps, +9.2 ps | +3.8 ps, +8.6 ps | clean 3aa379a; e1, sign-off of the eco variant |
+| Clock slew at TT, sign-off | 27.6 ps | ECO_CLOCK_SLEW | clean 3aa379a; e1 |
+| Static IR drop, VDD / VSS | 1.78%, 1.89% | ECO_IR | clean 3aa379a; e1 |
+| Scan shift and capture on the final netlist | 40 of 40 chains; 286,520 comparisons, 0 mismatches | 40 of 40 chains (34 and 36 at 660 flops); 286,584 comparisons, 0 mismatches | r7 with t23; r7 with e1 |
+| Sign-off | SIGNOFF PASS, lock compared, from a clean checkout | ECO_VERDICT | clean 3aa379a; e1 with the sign-off configuration of 9029f35, in the project's checkout |
+
+The ECO's sign-off configuration is the variant `eco` of `signoff/gannet_dpd.toml` (`signoff run
+signoff/gannet_dpd.toml -D variant=eco`, name `gannet_dpd-eco`). It includes the same locked limits and a
+`[frozen]` table on the base's routed DEF that keeps ports, pins, outline, clock tree and placement, with
+the eight spare flops that became the new registers and two base cells that legalization moved beside
+the new cells excepted. The base layers are not kept: the ECO's cells take fill out of the spine's rows,
+and the router touched about 800 nets on every layer from M1 to M7. `make signoff` builds both revisions
+and runs every check of both.
+
+## Release
+
+Release 1.0 is not declared. The base revision is signed off from a clean checkout (3aa379a) and the ECO
+revision in the project's checkout (e1), but `make signoff` of both revisions together from one fresh
+clone has not been run: it takes about three hours here, and the session's time did not allow it after
+the ECO's layout closed. The README's figures name the run and commit of each.
+
 
 ## Building and testing
 
