@@ -105,7 +105,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It checks the reference model and regenerates the test cases, runs the bench's 12 runs in the four-state
-simulator, runs the sign-off command's design, bench, mutants and coverage checks, and in parallel synthesizes both
+simulator in both revisions with the bench's bad cases, runs the sign-off command's design, bench, mutants and coverage checks, and in parallel synthesizes both
 levels, takes the tile through placement with its floorplan and scan checks, proves the placed tile's
 netlist equal to the RTL, runs the sign-off command's early checks on both levels, and checks that no
 output is combinational from a reset port. It takes about 20 minutes on 15 cores.
@@ -122,7 +122,9 @@ Other targets:
 | `make tile-views` | the tile's clock tree, routing, GDS and hand-off views (`build/pnr/dpd_tile_final/`): LEF abstract, Liberty for the slow, fast and typical corners, netlist, SPEF, SDC and GDS |
 | `make top-eco` | the top's clock tree and routing, then the routed ECO stage that puts repeaters on nets still over the slew limit (`flow/gannet_dpd/eco_slew.tcl`) |
 | `make top-final` | the top through the routed ECO to its final report and GDS on the tile's hand-off views (`build/pnr/gannet_dpd/final.def`, `final.gds`) |
-| `make signoff` | both levels from synthesis to GDS, the sign-off command on each level, and the own checks below |
+| `make signoff` | both levels from synthesis to GDS, the sign-off command on each level, the own checks below, the hand-off views, then `make signoff-eco` |
+| `make signoff-eco` | the ECO revision on the base's routed top: patched RTL, synthesis, routed ECO, cell count, equivalence, the sign-off command on the eco variant, the bench, scan shift and capture, hand-off views |
+| `make sim REV=eco`, `make sim-4state REV=eco` | the bench's runs in the ECO revision |
 | `make own-checks` | flat timing across the hierarchy in both modes at SS and FF, port-register clock arrival at both levels, SLVT share, utilization and pass time |
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift through every chain of the final netlists |
 | `make netlist-x-tile`, `make netlist-x-top` | no control output unknown after reset in the final netlists, in the four-state simulator |
