@@ -74,3 +74,48 @@ Equivalence
 
 The bench in the ECO revision (`make sim REV=eco`, Verilator): all 12 runs BENCH PASS, `FIGURE
 pass_cycles 2346` in the sustained workload (at most 2,800), full tile 2,154 cycles.
+
+Sign-off of the ECO revision
+----------------------------
+
+`signoff run signoff/gannet_dpd.toml -D variant=eco -j 4 --record` in the project's checkout (the
+configuration of 9029f35, lock compared), on e1 and r7::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  grid         7 of 7 items passed, 40 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  frozen       6 of 6 items passed, 109 s
+   PASS  crossings    6 of 6 items passed, 159 s
+   PASS  parasitics   3 of 3 items passed, 366 s
+   PASS  electrical   13 of 13 items passed, 372 s
+   PASS  slack        36 of 36 items passed, 377 s
+   PASS  corners      11 of 11 items passed, 382 s
+   PASS  rtl          6 of 6 items passed, 411 s
+   PASS  bench        16 of 16 items passed, 496 s
+   PASS  routing      5 of 5 items passed, 570 s
+   PASS  lvs          7 of 7 items passed, 603 s
+   PASS  exceptions   3 of 3 items passed, 622 s
+   PASS  constrained  19 of 19 items passed, 622 s
+   PASS  clocks       16 of 16 items passed, 622 s
+   PASS  sdc          21 of 21 items passed, 623 s
+   PASS  macros       11 of 11 items passed, 699 s
+   PASS  power        4 of 4 items passed, 732 s
+   PASS  equiv        6 of 6 items passed, 775 s
+   PASS  ir           2 of 2 items passed, 858 s
+   PASS  coverage     3 of 3 items passed, 858 s
+   PASS  gatesim      24 of 24 items passed, 950 s
+   PASS  mutants      2 of 2 items passed, 2464 s
+   PASS  drc          3 of 3 items passed, 3473 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gannet_dpd-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +3.8 ps (SS), hold +8.6 ps (FF), clock slew 27.6 ps, static drop 1.78% (VDD) and 1.89% (VSS), bench
+pass time 2,346 cycles, 261.9 mW. This run was not made from a fresh clone.

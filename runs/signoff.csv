@@ -28,3 +28,19 @@ gannet_dpd-base,setup_slack_ns,0.04229
 gannet_dpd-base,synth_cells,20260
 gannet_dpd-base,timed_endpoints,24398
 gannet_dpd-base,wire_length_um,590153
+gannet_dpd-eco,bench_arb_pass_cycles,2148
+gannet_dpd-eco,bench_full_tile_cycles,2154
+gannet_dpd-eco,bench_pass_cycles,2346
+gannet_dpd-eco,cell_area_um2,4374.96
+gannet_dpd-eco,core_area_um2,25761.4
+gannet_dpd-eco,die_area_um2,127728
+gannet_dpd-eco,excepted_endpoints,1500
+gannet_dpd-eco,exceptions,17
+gannet_dpd-eco,hold_slack_ns,0.008615
+gannet_dpd-eco,max_delays_ns,10.9375
+gannet_dpd-eco,period_ns,0.9375
+gannet_dpd-eco,power_mw,261.9
+gannet_dpd-eco,setup_slack_ns,0.003773
+gannet_dpd-eco,synth_cells,22427
+gannet_dpd-eco,timed_endpoints,24430
+gannet_dpd-eco,wire_length_um,593748

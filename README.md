@@ -11,7 +11,7 @@ registers in `doc/interface.rst`.
 
 ![The top routed, with the four tiles around the spine and its eight bank macros (run t23)](runs/gannet_dpd_routed.png)
 
-**Status: the base revision is signed off; the ECO revision's sign-off is described below.** `make signoff` from a clean checkout of 3aa379a, beside the
+**Status: the base revision is signed off from a clean checkout; the ECO revision gives SIGNOFF PASS in the project's checkout (run e1).** `make signoff` from a clean checkout of 3aa379a, beside the
 project's checkout so that the lock was compared, gave `SIGNOFF PASS` for the tile `dpd_tile` (run r7, 28
 checks passed) and for the top `gannet_dpd` (run t23, 29 checks passed), with an empty pending list
 (`runs/signoff_clean_3aa379a.rst`). The ECO revision of the bank arbitration is described below with its
@@ -77,10 +77,10 @@ and their reset, and `doc/design_review.rst` the review of the ECO's plan (E-1 t
 | Top cells added, removed, resized or moved | - | 219 (at most 300): 202 added (6 of them repeaters), 17 resized, 2 moved, 32 spares used | `make eco-count`, e1 |
 | Equivalence | base netlist to the frozen RTL: sign-off `equiv` and `rtl` pass | ECO netlist to the patched RTL: EQUIVALENT (`make eco-equiv`), sign-off `equiv` passes | clean 3aa379a; e1 |
 | Setup and hold at sign-off | +42.3 ps, +9.2 ps | +3.8 ps, +8.6 ps | clean 3aa379a; e1, sign-off of the eco variant |
-| Clock slew at TT, sign-off | 27.6 ps | ECO_CLOCK_SLEW | clean 3aa379a; e1 |
-| Static IR drop, VDD / VSS | 1.78%, 1.89% | ECO_IR | clean 3aa379a; e1 |
+| Clock slew at TT, sign-off | 27.6 ps | 27.6 ps | clean 3aa379a; e1 |
+| Static IR drop, VDD / VSS | 1.78%, 1.89% | 1.78%, 1.89% | clean 3aa379a; e1 |
 | Scan shift and capture on the final netlist | 40 of 40 chains; 286,520 comparisons, 0 mismatches | 40 of 40 chains (34 and 36 at 660 flops); 286,584 comparisons, 0 mismatches | r7 with t23; r7 with e1 |
-| Sign-off | SIGNOFF PASS, lock compared, from a clean checkout | ECO_VERDICT | clean 3aa379a; e1 with the sign-off configuration of 9029f35, in the project's checkout |
+| Sign-off | SIGNOFF PASS, lock compared, from a clean checkout | SIGNOFF PASS, 30 checks, lock compared (`gannet_dpd-eco`), in the project's checkout | clean 3aa379a; e1 with the sign-off configuration of 9029f35, in the project's checkout |
 
 The ECO's sign-off configuration is the variant `eco` of `signoff/gannet_dpd.toml` (`signoff run
 signoff/gannet_dpd.toml -D variant=eco`, name `gannet_dpd-eco`). It includes the same locked limits and a
