@@ -86,8 +86,9 @@ The ECO's sign-off configuration is the variant `eco` of `signoff/gannet_dpd.tom
 signoff/gannet_dpd.toml -D variant=eco`, name `gannet_dpd-eco`). It includes the same locked limits and a
 `[frozen]` table on the base's routed DEF that keeps ports, pins, outline, clock tree and placement, with
 the eight spare flops that became the new registers and two base cells that legalization moved beside
-the new cells excepted. The base layers are not kept: the ECO's cells take fill out of the spine's rows,
-and the router touched about 800 nets on every layer from M1 to M7. `make signoff` builds both revisions
+the new cells excepted, and the layers that the change leaves alone, V7 to M9 (the power grid; signals
+route up to M7). `base_layers` is not kept, since this is no metal-only change: the ECO's cells take fill
+out of the spine's rows, and the router touched about 800 nets on every layer from M1 to M7. `make signoff` builds both revisions
 and runs every check of both.
 
 ## Release
