@@ -182,14 +182,14 @@ eco       When an i-force total and a reaction compete for a bank, the total win
 
 The ECO is a change of the routed base layout: a mask in front of each of the eight round-robin arbiters, and a flop for each arbiter that holds whether a total won it in the last cycle. Every bank adds its updates with a wrapping sum, so the order in which they reach a slot changes no total. The two revisions are therefore to return the same output beats for the same input, and can differ only in the cycles that a pass takes. No register tells the revisions apart, so the manifests do.
 
-=============================================  =======================  =======
-Figure                                         base / eco               Run
-=============================================  =======================  =======
-Longest pass of the workload run (cycles)      2,345 / 2,346        c073dd2
-Bench runs against the reference model         pass / pass          c073dd2
-Top cells added, removed or moved by the ECO   - / 219 of 300   e1
-Setup and hold slack at the sign-off (ps)      +42.3, +9.2 / +3.8, +8.6  t23 / e1
-=============================================  =======================  =======
+=============================================  ==========================  ========
+Figure                                         base / eco                  Run
+=============================================  ==========================  ========
+Longest pass of the workload run (cycles)      2,345 / 2,346               c073dd2
+Bench runs against the reference model         pass / pass                 c073dd2
+Top cells added, removed or moved by the ECO   - / 219 of 300              e1
+Setup and hold slack at the sign-off (ps)      +42.3, +9.2 / +3.8, +8.6    t23 / e1
+=============================================  ==========================  ========
 
 Open items
 ----------

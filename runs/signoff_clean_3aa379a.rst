@@ -159,7 +159,8 @@ dpd_tile     setup   u_pipe[1].u_pair_pipe.u_rsqrt.a_p[3] to u_rsqrt.b_q[15], th
 dpd_tile     hold    u_pipe[1].u_pair_pipe.s6_dv[2][1] to s6_dv[2][5], neighbours in a scan   +9.2 ps
                      chain (func, FF)
 gannet_dpd   setup   input `out_ready` to u_drain.held[0]: the port's budget leaves 469 ps    +42.3 ps
-                     after the reference clock edge, then four levels of drain logic (func, SS)
+                     after the reference clock edge, then four levels of drain logic
+                     (func, SS)
 gannet_dpd   hold    u_distributor.state[1] QN to u_distributor.last_beat[0] SI, neighbours   +9.2 ps
                      in a scan chain on one clock leaf (func, FF)
 ===========  ======  =======================================================================  ==========

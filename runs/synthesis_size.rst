@@ -3,14 +3,14 @@ s1: cell counts at the first synthesis
 
 The tile was synthesized at SS for each accepted number of pair pipelines, from the RTL of 06:20, with scan-ready flops, kept registers and kept clock gates (`make synth-tile-pipes`). The top's own cells were counted with the tiles as black boxes (`make synth-top`).
 
-============  ======  =======================  ======  =====  ======
-Level         PIPES   Cells                    Logic   Flops  SLVT
-============  ======  =======================  ======  =====  ======
-dpd_tile      1       27,413                   27,404  5,665  11.1%
-dpd_tile      2       50,713                   50,613  10,027 12.7%
-dpd_tile      3       76,800                   76,690  14,389 16.4%
-gannet_dpd    2       19,824 (own cells)       19,810  5,311  1.5%
-============  ======  =======================  ======  =====  ======
+============  ======  =======================  ======  ======  ======
+Level         PIPES   Cells                    Logic   Flops   SLVT
+============  ======  =======================  ======  ======  ======
+dpd_tile      1       27,413                   27,404  5,665   11.1%
+dpd_tile      2       50,713                   50,613  10,027  12.7%
+dpd_tile      3       76,800                   76,690  14,389  16.4%
+gannet_dpd    2       19,824 (own cells)       19,810  5,311   1.5%
+============  ======  =======================  ======  ======  ======
 
 Logic counts leave out buffers and ties. One pair pipeline is about 13,000 cells, 17 multipliers of up to 16 x 16 and 1,525 flops. The two lane queues of 32 entries of 74 bits add about 4,700 flops a tile.
 

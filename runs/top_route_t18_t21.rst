@@ -1,5 +1,5 @@
 t18 to t21: the top's open sign-off items after t17
-==================================================
+===================================================
 
 The sign-off of t17 left five items open at the top. Each run below was built with `make top-final`
 (8 threads) from synthesis or from the stage that changed, and judged with `signoff run --only` on the
@@ -32,10 +32,10 @@ weak drivers on 100 to 240 um of spine wire.
 Run         Change                                                               Slew at SS (sign-off)
 ==========  ===================================================================  ================================
 t17         -                                                                    79 pins over, worst 988 ps
-t18, try 1  `scan_en`, `test_mode` free in the flow, no input delay                placement check stops: 5,340 unconstrained scan enable pins
-t18, try 2  the same, timed from the mean register edge                            flow setup -159 ps: 1,750 hold misses put buffers on shared reset and enable logic
+t18, try 1  `scan_en`, `test_mode` free in the flow, no input delay              placement check stops: 5,340 unconstrained scan enable pins
+t18, try 2  the same, timed from the mean register edge                          flow setup -159 ps: 1,750 hold misses put buffers on shared reset and enable logic
 t18         changing a quarter period after that edge; 35% slew margin after
-            routing, 20% at placement                                          27 pins over, worst 404 ps
+            routing, 20% at placement                                            27 pins over, worst 404 ps
 t19         routed ECO: repeaters on nets over 290 ps (three rounds)             passes
 t20         the same (and a 40 ps clock aim)                                     passes
 ==========  ===================================================================  ================================
