@@ -20,7 +20,7 @@ ci:
 
 # The four-state runs of both revisions go side by side, on two threads each, and then the bench's
 # bad cases.
-ci-function: model-check
+ci-function: model-check docs docs-bad
 	$(MAKE) --no-print-directory -j 2 --output-sync=target sim-4state-base sim-4state-eco
 	$(MAKE) --no-print-directory sim-4state-bad
 	$(MAKE) --no-print-directory signoff-function signoff-mutants signoff-coverage
@@ -35,6 +35,22 @@ ci-flow:
 	$(MAKE) --no-print-directory equiv-tile EQ_NETLIST=$(TILE_PLACE_NETLIST)
 	$(MAKE) --no-print-directory early-tile early-top
 	$(MAKE) --no-print-directory reset-ports-check
+
+# DOCUMENTS
+# Every committed reStructuredText file is read by docutils, which fails the check on a warning or an
+# error (a malformed table, a short title underline, a broken reference). The bad case has a malformed
+# table, and the check must report it.
+RST_FILES = $(shell git ls-files '*.rst')
+DOCUTILS  = $(PYTHON) -m docutils --halt=2 --report=2 --exit-status=2
+docs:
+	@test -n "$(RST_FILES)" || { echo "docs: no document found"; exit 1; }
+	@set -e; for f in $(RST_FILES); do $(DOCUTILS) $$f /dev/null; done; echo "docs: $(words $(RST_FILES)) documents read, no warning"
+docs-bad:
+	@mkdir -p $(BUILD)
+	@if $(DOCUTILS) tests/cases/docs_bad.rst /dev/null > $(BUILD)/docs_bad.log 2>&1; then \
+	  echo "docs-bad: the bad case passed"; exit 1; fi
+	@grep -q 'Malformed table' $(BUILD)/docs_bad.log || { cat $(BUILD)/docs_bad.log; echo "docs-bad: no table error reported"; exit 1; }
+	@echo "docs-bad: the bad case fails as it must"
 
 # REFERENCE MODEL AND CASES
 model-check:
