@@ -179,8 +179,9 @@ database, with any RTL or test change as a patch in `eco/`.
   Mutant 105 (the arbiters' order reset) is now caught by the arbitration run.
 - The drc deck runs on a sample of windows (266 of the top's 1,330). The supply vias are counted by
   definition at both levels by an own check (`make grid-vias`), which the memory pin end vias of r6 failed.
-- The slack guard of the routed slew ECO has not been seen to fail: no run lost slack there, and it has no
-  bad case. Its move guard has one (`make top-eco-guard-bad`).
+- The slack guard of the routed slew ECO has failed only on a real case (run e1: setup 3.2 ps before a
+  try, -100.5 ps after, and the try was stopped, `runs/eco_e1.rst`); it has no bad case of its own. Its
+  move guard has one (`make top-eco-guard-bad`).
 - The scan capture check compares a netlist with itself (loaded through the chains against preset), so it
   shows faults of the chains and of the scan enable's switch, not of the capture logic. The capture mode
   (`scan_en` low, `test_mode` high) is timed by no mode of the constraints.
