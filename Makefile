@@ -7,7 +7,7 @@ JOBS        ?= 8
 BUILD       := build
 FLOW_HOME   ?= /opt/orfs/flow
 
-.PHONY: signoff signoff-coverage own-checks picture all ci ci-function ci-flow reset-ports-check model-check cases sim sim-4state-base sim-4state-eco signoff-function signoff-mutants early floorplan-check \
+.PHONY: lib-corners lib-corners-bad signoff signoff-coverage own-checks picture all ci ci-function ci-flow reset-ports-check model-check cases sim sim-4state-base sim-4state-eco signoff-function signoff-mutants early floorplan-check \
         reset-ports-check signoff clean
 
 all: ci
@@ -20,7 +20,7 @@ ci:
 
 # The four-state runs of both revisions go side by side, on two threads each, and then the bench's
 # bad cases.
-ci-function: model-check docs docs-bad
+ci-function: model-check docs docs-bad lib-corners-bad
 	$(MAKE) --no-print-directory -j 2 --output-sync=target sim-4state-base sim-4state-eco
 	$(MAKE) --no-print-directory sim-4state-bad
 	$(MAKE) --no-print-directory signoff-function signoff-mutants signoff-coverage
@@ -51,6 +51,25 @@ docs-bad:
 	  echo "docs-bad: the bad case passed"; exit 1; fi
 	@grep -q 'Malformed table' $(BUILD)/docs_bad.log || { cat $(BUILD)/docs_bad.log; echo "docs-bad: no table error reported"; exit 1; }
 	@echo "docs-bad: the bad case fails as it must"
+
+# TIMING VIEWS BY CORNER
+# Every delay arc of a level's slow, typical and fast Liberty views must be slower at slow than at typical
+# and at typical than at fast: a view written with another corner's libraries loaded fails. make
+# lib-corners reads the hand-off views of REV (tile and top); the bad case has a fast view with the slow
+# delays, and the check must report it.
+LIB_CORNERS_DIR ?= $(BUILD)/handoff/$(REV)
+lib-corners:
+	@set -e; for level in dpd_tile gannet_dpd; do \
+	  echo "$$level ($(LIB_CORNERS_DIR)):"; \
+	  $(PYTHON) scripts/check_lib_corners.py $(addprefix $(LIB_CORNERS_DIR)/$$level,_slow.lib _typical.lib _fast.lib); \
+	done
+lib-corners-bad:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/check_lib_corners.py $(addprefix tests/cases/lib_corners_bad/,slow.lib typical.lib fast.lib) \
+	  > $(BUILD)/lib_corners_bad.log 2>&1; then echo "lib-corners-bad: the bad case passed"; exit 1; fi
+	@grep -q 'out of order' $(BUILD)/lib_corners_bad.log || { cat $(BUILD)/lib_corners_bad.log; \
+	  echo "lib-corners-bad: no arc reported out of order"; exit 1; }
+	@echo "lib-corners-bad: the bad case fails as it must"
 
 # REFERENCE MODEL AND CASES
 model-check:
@@ -112,6 +131,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-capture-tile scan-capture-top || failed="$$failed scan-capture"; \
 	$(MAKE) --no-print-directory netlist-x-tile netlist-x-top || failed="$$failed netlist-x"; \
 	$(MAKE) --no-print-directory handoff REV=base || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory lib-corners REV=base || failed="$$failed lib-corners"; \
 	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
@@ -137,6 +157,7 @@ signoff-eco:
 	$(MAKE) --no-print-directory scan-capture-eco CAPTURE_ECO_NETLIST=$(ECO_TOP_NETLIST) CAPTURE_TOP_CHAINS=$(ECO_TOP_CHAINS) \
 	  || failed="$$failed scan-capture-eco"; \
 	$(MAKE) --no-print-directory handoff REV=eco || failed="$$failed handoff-eco"; \
+	$(MAKE) --no-print-directory lib-corners REV=eco || failed="$$failed lib-corners-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi
 
 TILE_PLACE_NETLIST := build/pnr/dpd_tile/results/asap7/dpd_tile/base/3_place.v

@@ -106,7 +106,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It checks the reference model and regenerates the test cases, reads every reStructuredText document with
-docutils (failing on any warning, with a bad case that must fail), runs the bench's 12 runs in the four-state
+docutils (failing on any warning, with a bad case that must fail), runs the timing-view corner check's bad case, runs the bench's 12 runs in the four-state
 simulator in both revisions with the bench's bad cases, runs the sign-off command's design, bench, mutants and coverage checks, and in parallel synthesizes both
 levels, takes the tile through placement with its floorplan and scan checks, proves the placed tile's
 netlist equal to the RTL, runs the sign-off command's early checks on both levels, and checks that no
@@ -134,6 +134,7 @@ Other targets:
 | `make scan-capture-tile`, `make scan-capture-top` | a random state loaded through the chains, one capture edge, unloaded and compared with the same netlist clocked once from that state (`make scan-capture-bad` must fail) |
 | `make top-eco-guard-bad` | the routed slew ECO on the routed top with a bound it must break, which must stop it |
 | `make handoff` | the hand-off views of a revision into `build/handoff/REV/` with their manifest (`REV=base` or `REV=eco`) |
+| `make lib-corners`, `make lib-corners-bad` | every delay arc of the tile's and the top's slow, typical and fast Liberty views of a revision's hand-off (`REV`) ordered slow > typical > fast, so that a view written with another corner's libraries fails; the bad case, a fast view with the slow delays, must fail |
 | `make docs`, `make docs-bad` | every reStructuredText document read by docutils, failing on a warning; the bad case must fail |
 | `make picture` | the layout picture of `runs/` |
 | `make check-floorplan-bad`, `make check-merge-bad` | the floorplan, abstract and GDS merge checks on their bad cases, each of which must fail |
