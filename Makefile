@@ -61,7 +61,7 @@ LIB_CORNERS_DIR ?= $(BUILD)/handoff/$(REV)
 lib-corners:
 	@set -e; for level in dpd_tile gannet_dpd; do \
 	  echo "$$level ($(LIB_CORNERS_DIR)):"; \
-	  $(PYTHON) scripts/check_lib_corners.py $(addprefix $(LIB_CORNERS_DIR)/$$level,_slow.lib _typical.lib _fast.lib); \
+	  $(PYTHON) scripts/check_lib_corners.py $(addprefix $(LIB_CORNERS_DIR)/$${level},_slow.lib _typical.lib _fast.lib); \
 	done
 lib-corners-bad:
 	@mkdir -p $(BUILD)

@@ -3,12 +3,13 @@
 
 Reads the slow, typical and fast Liberty views of one partition (as written by
 the flow, one corner a session) and compares every delay arc across them: the
-largest entry of each cell_rise / cell_fall table of an arc must be strictly
-larger at slow than at typical, and at typical than at fast. A fast view that
+smallest and the largest entry of each arc's cell_rise / cell_fall tables must
+each be strictly larger at slow than at typical, and at typical than at fast. A fast view that
 was written with the slow libraries loaded carries the slow delays and hides
 hold misses at the level above; this check fails on it.
 
-It prints the range of clock-to-output delays of each corner and fails (exit 1)
+It prints the range of clock-to-output delays of each corner (smallest to
+largest table entry) and fails (exit 1)
 on an arc out of order, an arc missing from a view, a view without arcs, or a
 file that cannot be read or parsed.
 
@@ -75,7 +76,8 @@ def arcs(path):
                 key = (cell, pin, timing.get("related_pin", "").strip('"'),
                        timing.get("timing_type", "combinational").strip('"'),
                        timing.get("timing_sense", "").strip('"'), timing.get("when", "").strip('"'), group)
-                out[key] = max(max(nums), out.get(key, float("-inf")))
+                old = out.get(key, (float("inf"), float("-inf")))
+                out[key] = (min(min(nums), old[0]), max(max(nums), old[1]))
         elif m.group(4):
             if stack:
                 stack[-1][2][m.group(4)] = m.group(5).strip()
@@ -108,18 +110,20 @@ def main():
     bad = []
     for k in sorted(keys):
         s, t, f = (v[k] for v in views)
-        if not (s > t > f):
+        # both the smallest and the largest entry of the arc's tables
+        if not (s[0] > t[0] > f[0] and s[1] > t[1] > f[1]):
             bad.append((k, s, t, f))
     for name, v in zip(names, views):
         c2q = [x for k, x in v.items() if k[3] in ("rising_edge", "falling_edge")]
         if c2q:
-            print("lib-corners: %-7s %4d arcs, clock-to-output %.4g to %.4g (largest table entry of each arc, time unit %s)" % (
-                name, len(v), min(c2q), max(c2q), units[0]))
+            print("lib-corners: %-7s %4d arcs, clock-to-output %.4g to %.4g %s over the tables of %d arcs" % (
+                name, len(v), min(x[0] for x in c2q), max(x[1] for x in c2q), units[0].lstrip("1"), len(c2q)))
         else:
             print("lib-corners: %-7s %4d arcs, no clock-to-output arc" % (name, len(v)))
     if bad:
         for k, s, t, f in bad[:10]:
-            print("lib-corners: out of order %s: slow %.4g typical %.4g fast %.4g" % (k, s, t, f))
+            print("lib-corners: out of order %s: slow %.4g to %.4g, typical %.4g to %.4g, fast %.4g to %.4g" % (
+                (k,) + s + t + f))
         fail("%d of %d arcs not slower at slow than at typical and at typical than at fast" % (len(bad), len(keys)))
     print("lib-corners: PASS, %d arcs in order slow > typical > fast" % len(keys))
 
