@@ -3,7 +3,7 @@ Gannet-DPD integration
 
 `gannet_dpd` is a hard block of 370.548 x 344.7 um in ASAP7. It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
 
-Figures carry their run. The base revision's layouts are t23 for the top and r7 for the tile, signed off by `make signoff` from a clean checkout of 3aa379a. The ECO revision's top is run e1, made from t23. Figures of t20 and r6 describe earlier layouts of the same RTL and are marked so.
+Figures carry their run. The base revision's layouts are t23 for the top and r7 for the tile, signed off by `make signoff` from a fresh clone of face716, release 1.0's run, which also signed off the ECO revision's top, run e1, made from t23. Figures of t20 and r6 describe earlier layouts of the same RTL and are marked so.
 
 Hand-off views
 --------------
@@ -24,7 +24,7 @@ dpd_tile_slow.lib, _fast, _typical      The tile's timing views
 MANIFEST.tsv                            Name, size in bytes and SHA-256 of every view above
 ======================================  ==================================================================
 
-Each corner's Liberty and SPEF come from a session of their own, with only that corner's libraries loaded and the tile's view of the same corner. With several corners in one session the fast view would take the slow clock-to-output and hide hold misses at the accelerator. The kit has one set of extraction rules, so the three SPEF files describe the same wires. In t20 they differ in ten resistor values on five nets, by at most 0.3%.
+Each corner's Liberty and SPEF come from a session of their own, with only that corner's libraries loaded and the tile's view of the same corner. With several corners in one session the fast view would take the slow clock-to-output and hide hold misses at the accelerator. `make lib-corners` reads the slow, typical and fast views of both levels of a revision's hand-off and fails if any delay arc is not slower at slow than at typical, and at typical than at fast, in both its smallest and its largest table entry. On the base hand-off of release 1.0's run all 330 arcs of the tile and 670 of the top are in order; clock-to-output over the tables reads 252.6 to 746.9 ps slow, 188.9 to 514.3 ps typical and 153.3 to 397.8 ps fast for the tile, and 294.5 to 1,626 ps, 215.1 to 1,468 ps and 169.5 to 1,380 ps for the top, whose largest entries are those of the APB read data `apb_prdata` on the 10 ns APB clock. The kit has one set of extraction rules, so the three SPEF files describe the same wires. In t20 they differ in ten resistor values on five nets, by at most 0.3%.
 
 The top's Liberty views are written from the constraints that the flow reads, which also time the scan inputs and the two test pins, and without the port driving cell, which would otherwise enter every arc. Their setup, hold and minimum period checks include the block's own 5% derate and the macros' 1.45 and 0.72. Their delay arcs include none. We saw this on the tile's slow view, written once with the derates and once without: all 286 setup and hold checks changed, and none of the 326 clock-to-output tables or the clock-tree paths did. At the accelerator the block's delay arcs therefore take the accelerator's derate like any cell, and its checks take none.
 

@@ -314,3 +314,14 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `eco_e1.rst`
+   * - clean face716
+     - both levels, both revisions
+     - `make signoff` from a fresh clone of face716 (release 1.0): r7, t23 and e1 rebuilt, sign-off PASS at all three, figures as r7, t23 and e1
+     - +13.7, +42.3, +3.8 (sign-off)
+     - 0
+     - +9.2, +9.2, +8.6 (sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `signoff_clean_face716.rst`

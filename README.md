@@ -11,46 +11,49 @@ registers in `doc/interface.rst`.
 
 ![The top routed, with the four tiles around the spine and its eight bank macros (run t23)](runs/gannet_dpd_routed.png)
 
-**Status: the base revision is signed off from a clean checkout; the ECO revision gives SIGNOFF PASS in the project's checkout (run e1).** `make signoff` from a clean checkout of 3aa379a, beside the
-project's checkout so that the lock was compared, gave `SIGNOFF PASS` for the tile `dpd_tile` (run r7, 28
-checks passed) and for the top `gannet_dpd` (run t23, 29 checks passed), with an empty pending list
-(`runs/signoff_clean_3aa379a.rst`). The ECO revision of the bank arbitration is described below with its
-own status. The RTL is frozen (see below).
+**Status: release 1.0; both revisions are signed off from a clean checkout.** `make signoff` from a fresh
+clone of face716, beside the project's checkout so that the lock was compared, gave `SIGNOFF PASS` for the
+tile `dpd_tile` (run r7, 28 checks passed), the top `gannet_dpd` (run t23, 29 checks passed) and the ECO
+revision `gannet_dpd-eco` (run e1, 30 checks passed), with an empty pending list, and every own check of
+both revisions passed (`runs/signoff_clean_face716.rst`). The ECO revision of the bank arbitration is
+described below. The RTL is frozen (see below).
 
 ## Targets and results
 
 Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 5% OCV. Runs are listed in
-`runs/runs.rst`; each figure names its run and the commit it was made at. "Clean 3aa379a" is the run of
-`make signoff` from a clean checkout of that commit.
+`runs/runs.rst`; each figure names its run and the commit it was made at. "Clean face716" is the run of
+`make signoff` from a fresh clone of that commit (release 1.0's run); it rebuilt the layouts r7, t23 and e1
+with the same figures as their earlier runs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Pass time, 1,024 records and 6,144 pairs | at most 2,800 cycles | 2,345 cycles (longest pass of the workload run) | sign-off `bench`, clean 3aa379a |
-| Pass with one tile at its full list capacity | - | 2,154 cycles | sign-off `bench`, clean 3aa379a |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock compared | r7, clean 3aa379a |
-| Tile setup at 0.9375 ns, routed, sign-off | at least 0 | +13.7 ps | r7, clean 3aa379a |
-| Tile hold, routed, sign-off | at least 0 | +9.2 ps | r7, clean 3aa379a |
-| Tile static IR drop | at most 1.0% | 0.55% (VDD), 0.82% (VSS) | r7, clean 3aa379a |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, lock compared | t23, clean 3aa379a |
-| Top setup at 0.9375 ns, routed, sign-off | at least 0 | +42.3 ps | t23, clean 3aa379a |
-| Top hold, routed, sign-off | at least 0 | +9.2 ps | t23, clean 3aa379a |
-| Top clock slew at TT, sign-off | at most 60 ps | 27.6 ps | t23, clean 3aa379a |
-| Top static IR drop | at most 2.0% | 1.78% (VDD), 1.89% (VSS) | t23, clean 3aa379a |
-| Drop of both levels together | at most 3% a rail | 2.33% (VDD), 2.71% (VSS), the tile's and the top's added | r7 and t23, clean 3aa379a |
-| Clock skew and latency at the top's own registers, sign-off | - | 34.1 ps, 368 ps (SS) | t23, clean 3aa379a |
+| Pass time, 1,024 records and 6,144 pairs | at most 2,800 cycles | 2,345 cycles (longest pass of the workload run) | sign-off `bench`, clean face716 |
+| Pass with one tile at its full list capacity | - | 2,154 cycles | sign-off `bench`, clean face716 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock compared | r7, clean face716 |
+| Tile setup at 0.9375 ns, routed, sign-off | at least 0 | +13.7 ps | r7, clean face716 |
+| Tile hold, routed, sign-off | at least 0 | +9.2 ps | r7, clean face716 |
+| Tile static IR drop | at most 1.0% | 0.55% (VDD), 0.82% (VSS) | r7, clean face716 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, lock compared | t23, clean face716 |
+| Top setup at 0.9375 ns, routed, sign-off | at least 0 | +42.3 ps | t23, clean face716 |
+| Top hold, routed, sign-off | at least 0 | +9.2 ps | t23, clean face716 |
+| Top clock slew at TT, sign-off | at most 60 ps | 27.6 ps | t23, clean face716 |
+| Top static IR drop | at most 2.0% | 1.78% (VDD), 1.89% (VSS) | t23, clean face716 |
+| Drop of both levels together | at most 3% a rail | 2.33% (VDD), 2.71% (VSS), the tile's and the top's added | r7 and t23, clean face716 |
+| Clock skew and latency at the top's own registers, sign-off | - | 34.1 ps, 368 ps (SS) | t23, clean face716 |
 | Clock insertion delay at every register, flat, SS (FF) | - | clk 327 to 431 ps (184 to 250), apb_pclk 188 to 200 ps (109 to 119); in the tile alone 230 to 254 ps (131 to 151) | `make port-clocks`, r7 and t23 (`runs/closure_r7_t23.rst`) |
-| Flat timing across both levels, both modes, SS and FF | at least 0 | setup +8.0 ps, hold +9.3 ps (func); shift setup +799 ps | `make own-checks`, clean 3aa379a |
-| Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40 | `make scan-shift-*`, clean 3aa379a |
+| Flat timing across both levels, both modes, SS and FF | at least 0 | setup +8.0 ps, hold +9.3 ps (func); shift setup +799 ps | `make own-checks`, clean face716 |
+| Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40 | `make scan-shift-*`, clean face716 |
 | Scan capture, one capture edge from a loaded state, final netlists | no mismatch | tile 60,968 and top 286,520 flop comparisons over 8 patterns, 0 mismatches | `make scan-capture-*`, r7 and t23 |
-| No control output unknown after reset, final netlists | all known | tile and top pass | `make netlist-x-*`, clean 3aa379a |
-| Tile cells | at most 54,000 | 42,435 (synthesis), 42,296 placed logic cells | clean 3aa379a |
-| Top's own cells | at most 30,000 | 20,260 (synthesis), 20,246 | clean 3aa379a |
-| Placed cells over all levels (`all_levels_cells`) | about 123,000 in the requirements' estimate | 189,430 | t23 and r7, clean 3aa379a |
+| No control output unknown after reset, final netlists | all known | tile and top pass | `make netlist-x-*`, clean face716 |
+| Timing views ordered slow > typical > fast, every delay arc | all in order | tile 330 and top 670 arcs, both revisions | `make lib-corners` on the hand-off views of clean face716 |
+| Tile cells | at most 54,000 | 42,435 (synthesis), 42,296 placed logic cells | clean face716 |
+| Top's own cells | at most 30,000 | 20,260 (synthesis), 20,246 | clean face716 |
+| Placed cells over all levels (`all_levels_cells`) | about 123,000 in the requirements' estimate | 189,430 | t23 and r7, clean face716 |
 | Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | t23 |
-| SLVT share of cells, both levels | at most 35% | 13.4% | `make level-figures`, clean 3aa379a |
-| Utilization | tile 45 to 65%, top 10 to 60% of the spine | tile 47.1%, top 20.8% | `make level-figures`, clean 3aa379a |
-| Mutants caught by the bench | at least 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); tile passes | sign-off `mutants`, clean 3aa379a |
-| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, clean 3aa379a |
+| SLVT share of cells, both levels | at most 35% | 13.4% | `make level-figures`, clean face716 |
+| Utilization | tile 45 to 65%, top 10 to 60% of the spine | tile 47.1%, top 20.8% | `make level-figures`, clean face716 |
+| Mutants caught by the bench | at least 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); tile 90% (27 of 30) and 80% (16 of 20) | sign-off `mutants`, clean face716 |
+| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, clean face716 |
 
 The cell count is above the requirements' early estimate because each tile needs its two pair
 pipelines (PIPES_PER_TILE = 2) for its three macros and the pass time: one pipeline is about 13,000 cells
@@ -73,14 +76,14 @@ and their reset, and `doc/design_review.rst` the review of the ECO's plan (E-1 t
 
 | Figure | Base | ECO | Run, commit |
 |---|---|---|---|
-| Longest pass of the sustained workload | 2,345 cycles | 2,346 cycles (at most 2,800) | `make sim`, `make sim REV=eco`, c073dd2 |
-| Top cells added, removed, resized or moved | - | 219 (at most 300): 202 added (6 of them repeaters), 17 resized, 2 moved, 32 spares used | `make eco-count`, e1 |
-| Equivalence | base netlist to the frozen RTL: sign-off `equiv` and `rtl` pass | ECO netlist to the patched RTL: EQUIVALENT (`make eco-equiv`), sign-off `equiv` passes | clean 3aa379a; e1 |
-| Setup and hold at sign-off | +42.3 ps, +9.2 ps | +3.8 ps, +8.6 ps | clean 3aa379a; e1, sign-off of the eco variant |
-| Clock slew at TT, sign-off | 27.6 ps | 27.6 ps | clean 3aa379a; e1 |
-| Static IR drop, VDD / VSS | 1.78%, 1.89% | 1.78%, 1.89% | clean 3aa379a; e1 |
-| Scan shift and capture on the final netlist | 40 of 40 chains; 286,520 comparisons, 0 mismatches | 40 of 40 chains (34 and 36 at 660 flops); 286,584 comparisons, 0 mismatches | r7 with t23; r7 with e1 |
-| Sign-off | SIGNOFF PASS, lock compared, from a clean checkout | SIGNOFF PASS, 30 checks, lock compared (`gannet_dpd-eco`), in the project's checkout | clean 3aa379a; e1 with the sign-off configuration of 9029f35, in the project's checkout |
+| Longest pass of the sustained workload | 2,345 cycles | 2,346 cycles (at most 2,800) | `make sim`, `make sim REV=eco`, clean face716 |
+| Top cells added, removed, resized or moved | - | 219 (at most 300): 202 added (6 of them repeaters), 17 resized, 2 moved, 32 spares used | `make eco-count`, e1, clean face716 |
+| Equivalence | base netlist to the frozen RTL: sign-off `equiv` and `rtl` pass | ECO netlist to the patched RTL: EQUIVALENT (`make eco-equiv`), sign-off `equiv` passes | clean face716 (e1) |
+| Setup and hold at sign-off | +42.3 ps, +9.2 ps | +3.8 ps, +8.6 ps | clean face716 (t23; e1, sign-off of the eco variant) |
+| Clock slew at TT, sign-off | 27.6 ps | 27.6 ps | clean face716 (t23; e1) |
+| Static IR drop, VDD / VSS | 1.78%, 1.89% | 1.78%, 1.89% | clean face716 (t23; e1) |
+| Scan shift and capture on the final netlist | 40 of 40 chains; 286,520 comparisons, 0 mismatches | 40 of 40 chains (34 and 36 at 660 flops); 286,584 comparisons, 0 mismatches | clean face716 (r7 with t23; r7 with e1) |
+| Sign-off | SIGNOFF PASS, 29 checks, lock compared (`gannet_dpd-base`) | SIGNOFF PASS, 30 checks, lock compared (`gannet_dpd-eco`) | clean face716 (t23; e1) |
 
 The ECO's sign-off configuration is the variant `eco` of `signoff/gannet_dpd.toml` (`signoff run
 signoff/gannet_dpd.toml -D variant=eco`, name `gannet_dpd-eco`). It includes the same locked limits and a
@@ -173,11 +176,17 @@ database, with any RTL or test change as a patch in `eco/`.
 
 ## Open items
 
-- Surviving mutants at the top (sign-off `mutants`, clean 3aa379a): 29, a constant in the replay
-  controller's partner read-ahead that only changes the buffer's peak fill, and 110, the status snapshot's
-  load enable in the clock-domain crossing, which only reloads the same value. No legal input sequence
-  shows either at a port; `tb/README.rst` gives the argument and the probes that see 110 in our own runs.
-  Mutant 105 (the arbiters' order reset) is now caught by the arbitration run.
+- Surviving mutants at the top (sign-off `mutants`, clean face716): 5, config beat 1's case match stuck
+  at 0 in the logic of `cfg_step` alone, which beat 2 writes right before any pair uses it; 29, a
+  constant in the replay controller's partner read-ahead that only changes the buffer's peak fill; and
+  110, the status snapshot's load enable in the clock-domain crossing, which only reloads the same
+  value. No legal input sequence shows any of them at a port; `tb/README.rst` gives the argument and the
+  probes that see 5 and 110 in our own runs. Mutant 105 (the arbiters' order reset) is now caught by the
+  arbitration run. The ECO revision's sign-off leaves the same three (numbered 4, 30 and 110 in its draw).
+- Surviving mutants at the tile (sign-off `mutants`, clean face716, 27 of 30 and 16 of 20, above the
+  bars): 18 and 19 on a lane's total flag and queue write, 24 on the replay credit, and 98, 100, 101 and
+  103 in the replay controller and the configuration registers. The tile's sign-off bench ran only the
+  workload run; none of them has been answered by a test in release 1.0.
 - The drc deck runs on a sample of windows (266 of the top's 1,330). The supply vias are counted by
   definition at both levels by an own check (`make grid-vias`), which the memory pin end vias of r6 failed.
 - The slack guard of the routed slew ECO has failed only on a real case (run e1: setup 3.2 ps before a
