@@ -96,11 +96,16 @@ and runs every check of both.
 
 ## Release
 
-Release 1.0 is not declared. The base revision is signed off from a clean checkout (3aa379a) and the ECO
-revision in the project's checkout (e1), but `make signoff` of both revisions together from one fresh
-clone has not been run: it takes about three hours here, and the session's time did not allow it after
-the ECO's layout closed. The README's figures name the run and commit of each.
-
+**Release 1.0 is commit 628e831.** Both revisions are signed off: `make signoff` from a fresh clone of
+face716, beside the project's checkout so that the lock was compared, gave SIGNOFF PASS for `dpd_tile`,
+`gannet_dpd` (base) and `gannet_dpd-eco`, with an empty pending list and no step failed
+(`runs/signoff_clean_face716.rst`); the results above name that run. Between face716 and 628e831 no input
+of a layout, a netlist or a sign-off configuration changed: the commits add the timing-view corner check
+(`make lib-corners`, now part of `make signoff`, run on that run's views of both revisions and passed),
+keep `make docs` from reading its own bad case, and change documents and records. What is closed: the
+base revision at tile and top, the ECO revision's equivalence to its patched RTL and its sign-off on the
+same targets, and the pass time of both revisions in the sustained run. What is open is listed under Open
+items below. Commits after 628e831 are named there with what they change.
 
 ## Building and testing
 
