@@ -102,7 +102,8 @@ include scripts/netlist_checks.mk
 include tools/netlist_x.mk
 
 # FUNCTION: DESIGN, BENCH AND MUTANTS THROUGH THE SIGN-OFF
-signoff-function:
+# The tile's bench runs in both revisions, so the ECO revision's patched copy must stand first.
+signoff-function: eco-rtl
 	signoff run signoff/gannet_dpd.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/function-top
 	signoff run signoff/dpd_tile.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/function-tile
 
@@ -119,7 +120,7 @@ signoff-coverage:
 SIGNOFF_JOBS ?= 4
 
 signoff:
-	$(MAKE) --no-print-directory synth-tile synth-top
+	$(MAKE) --no-print-directory synth-tile synth-top eco-rtl
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-final
 	failed=; \

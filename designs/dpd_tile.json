@@ -60,7 +60,18 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=7",
+      "+test=one_bank",
+      "+test=full_tile",
+      "+test=list_b2b",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=commit_offsets",
+      "+test=errors",
+      "+test=apb_access",
+      "+test=small_pass",
+      "+test=arb"
     ]
   },
   "spec": "doc/specification.rst",
