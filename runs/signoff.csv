@@ -1,4 +1,6 @@
 name,figure,value
+dpd_tile,bench_arb_pass_cycles,2148
+dpd_tile,bench_full_tile_cycles,2154
 dpd_tile,bench_pass_cycles,2345
 dpd_tile,cell_area_um2,7148.79
 dpd_tile,core_area_um2,22768.6

@@ -210,3 +210,14 @@ gannet_dpd  294.5 to 1,626 ps      215.1 to 1,468 ps      169.5 to 1,380 ps
 
 The ECO revision's views read the same for the tile and 294.6 to 1,626, 215.2 to 1,468 and 169.6 to
 1,380 ps for the top.
+
+After the release: the tile's sign-off at 33f8acc
+-------------------------------------------------
+
+Commit 33f8acc changes only the tile's sign-off bench (the top's twelve runs, and the same bench on the
+ECO revision's arbiters as an extra bench). `signoff run signoff/dpd_tile.toml -j 4 --record` at that
+commit, on this run's layouts and beside the project's checkout, gave `SIGNOFF PASS dpd_tile: 28 passed`,
+lock compared, with every layout figure as above. `mutants`: 29 of 30 caught (93.3% by the base bench
+alone) and 16 of 20; survivors 18, 98, 100, 101 and 103. `bench` passed 15 items and `gatesim` 24. The
+record added the tile's `bench_full_tile_cycles` (2,154) and `bench_arb_pass_cycles` (2,148) to
+`runs/signoff.csv`.

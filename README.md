@@ -188,10 +188,15 @@ database, with any RTL or test change as a patch in `eco/`.
   value. No legal input sequence shows any of them at a port; `tb/README.rst` gives the argument and the
   probes that see 5 and 110 in our own runs. Mutant 105 (the arbiters' order reset) is now caught by the
   arbitration run. The ECO revision's sign-off leaves the same three (numbered 4, 30 and 110 in its draw).
-- Surviving mutants at the tile (sign-off `mutants`, clean face716, 27 of 30 and 16 of 20, above the
-  bars): 18 and 19 on a lane's total flag and queue write, 24 on the replay credit, and 98, 100, 101 and
-  103 in the replay controller and the configuration registers. The tile's sign-off bench ran only the
-  workload run; none of them has been answered by a test in release 1.0.
+- Surviving mutants at the tile. In release 1.0's run (clean face716) the tile's sign-off bench ran
+  only the workload run: 27 of 30 and 16 of 20 caught, above the bars, with survivors 18, 19, 24, 98,
+  100, 101 and 103. Commit 33f8acc, after the release, changes only the tile's sign-off bench: the top's
+  twelve runs, and the same bench on the ECO revision's arbiters as an extra bench, since only that
+  revision reads a lane's total flag. The tile's whole sign-off at 33f8acc on the layouts of the release
+  run gave SIGNOFF PASS, 28 checks, lock compared, with 29 of 30 and 16 of 20 caught (24 and 19 now
+  caught; 93.3% by the base bench alone, the figure that binds at a release), and the same layout
+  figures. Left: 18 and 101, not yet traced, and 98, 100 and 103, argued in `tb/README.rst` to change
+  nothing at a port but not proved.
 - The drc deck runs on a sample of windows (266 of the top's 1,330). The supply vias are counted by
   definition at both levels by an own check (`make grid-vias`), which the memory pin end vias of r6 failed.
 - The slack guard of the routed slew ECO has failed only on a real case (run e1: setup 3.2 ps before a
