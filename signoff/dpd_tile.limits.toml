@@ -23,6 +23,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# Scan capture: scan_en low, test_mode high, both clocks at the shift clock's 100 MHz (slow capture).
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
 [[goal]]
 figure = "die_area_um2"
 max = 23431

@@ -29,6 +29,14 @@ modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# Scan capture: scan_en low, test_mode high, both clocks at the shift clock's 100 MHz (slow capture).
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+optional = true
+
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
@@ -52,6 +60,13 @@ name = "*"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+optional = true
 
 [[goal]]
 figure = "bench_pass_cycles"
