@@ -1,5 +1,5 @@
 # MODE
-# The sign-off names the mode in MODE (func or shift). Synthesis and the flow read this file without it
+# The sign-off names the mode in MODE (func, shift or capture). Synthesis and the flow read this file without it
 # and take the functional mode, with the scan inputs timed rather than held (flow_scan): the flow then
 # buffers them at the ports and repairs their hold to the first scan flop, which the shift mode judges.
 if {![info exists ::MODE]} {
@@ -8,7 +8,7 @@ if {![info exists ::MODE]} {
 } else {
   set flow_scan 0
 }
-if {$::MODE ni {func shift}} {
+if {$::MODE ni {func shift capture}} {
   error "gannet_dpd.sdc: unknown MODE $::MODE"
 }
 
@@ -63,6 +63,10 @@ if {$::MODE eq "func"} {
     set static_change [expr {0.25 * $clk_period}]
     set_input_delay {*}[at_mean_arrival clk] -max $static_change [get_ports {scan_en test_mode}]
     set_input_delay {*}[at_mean_arrival clk] -min $static_change [get_ports {scan_en test_mode}]
+    # A tile's scan_en arc holds the tile's own enable tree, which the tile times at the shift clock only.
+    # At the core period it missed by 377 ps (run t24), and repair would go into a path that no mode
+    # times at that period: the capture mode times it at 10 ns.
+    set_false_path -to [get_pins {u_tile_*/scan_en}]
   } else {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -169,6 +173,75 @@ if {$::MODE eq "shift"} {
   # APB PORTS
   # The APB side runs at its functional 10 ns in shift too, so its ports keep the functional budgets of
   # 4.5 ns each way, which leave room for the access phase's path from apb_penable to apb_pslverr.
+  set apb_in [get_ports [list apb_presetn apb_psel apb_penable apb_pwrite {apb_paddr[*]} {apb_pwdata[*]}]]
+  set_input_delay {*}$apb_outside -max 4500 $apb_in
+  set_input_delay {*}$apb_outside -min 0 $apb_in
+
+  set apb_out [get_ports [list {apb_prdata[*]} apb_pready apb_pslverr]]
+  set_output_delay {*}$apb_outside -max 4500 $apb_out
+  set_output_delay {*}$apb_outside -min 0 $apb_out
+
+  # APB SCAN CHAIN
+  set_input_delay {*}$apb_outside -max [expr {0.5 * $apb_period}] [get_ports "scan_in\[$apb_chain\]"]
+  set_input_delay {*}$apb_outside -min 0 [get_ports "scan_in\[$apb_chain\]"]
+  set_output_delay {*}$apb_outside -max [expr {0.5 * $apb_period}] [get_ports "scan_out\[$apb_chain\]"]
+  set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
+
+  # CLOCK CROSSINGS
+  # From apb_pclk to clk cross the commit request and the commit holding registers. The core copies the
+  # holding registers only after the request has passed its two-flop synchronizer, so the data must
+  # settle within one core period. The clocks are asynchronous, so no hold check applies.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+  # From clk to apb_pclk cross the commit acknowledge and the status snapshot. The snapshot is held
+  # until its request has passed the two-flop synchronizer on apb_pclk, so the data must settle within
+  # one APB period. The clocks are asynchronous, so no hold check applies.
+  set_max_delay $apb_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+}
+
+# SCAN CAPTURE MODE
+# The tester shifts a pattern in, lowers scan_en, gives one capture pulse on each clock and raises
+# scan_en again, all on its slow clocks. Capture times the functional paths at the shift clocks' 10 ns,
+# with the resets bypassing their synchronizers, and the switch between shift and capture: scan_en is
+# held in no way here, so its tree to every scan flop's SE pin, to the clock gates' test enable and to
+# the tiles' scan_en is timed as an input of both clock domains with the shift budget.
+if {$::MODE eq "capture"} {
+  # CLOCKS
+  set clk_period 10000
+  create_clock -name clk -period $clk_period [get_ports clk]
+  set apb_period 10000
+  create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
+  set_clock_uncertainty -setup 28 [get_clocks {clk apb_pclk}]
+  set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
+
+  # CASE ANALYSIS
+  # Capture holds the test mode high, so both resets bypass their synchronizers and act as synchronous
+  # inputs of their domains.
+  set_case_analysis 1 [get_ports test_mode]
+
+  set outside [at_mean_arrival clk]
+  set apb_outside [at_mean_arrival apb_pclk]
+
+  # SCAN ENABLE
+  # One tester edge feeds the enable pins of both domains, so it is timed against each clock.
+  set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$apb_outside -max [expr {0.5 * $apb_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+
+  # CORE PORTS
+  set core_in [get_ports [list rst_n in_valid {in_data[*]} {in_mask[*]} in_list in_last out_ready {*}$core_scan_in]]
+  set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $core_in
+  set_input_delay {*}$outside -min 0 $core_in
+
+  set core_out [get_ports [list in_ready out_valid {out_data[*]} out_last {*}$core_scan_out]]
+  set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $core_out
+  set_output_delay {*}$outside -min 0 $core_out
+
+  # APB PORTS
+  # As in shift, the APB ports keep their functional budgets of 4.5 ns each way.
   set apb_in [get_ports [list apb_presetn apb_psel apb_penable apb_pwrite {apb_paddr[*]} {apb_pwdata[*]}]]
   set_input_delay {*}$apb_outside -max 4500 $apb_in
   set_input_delay {*}$apb_outside -min 0 $apb_in

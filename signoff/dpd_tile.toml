@@ -2,6 +2,13 @@ include = "signoff/dpd_tile.limits.toml"
 design = "designs/dpd_tile.json"
 patience = 3
 
+# RELEASE 1.1 OUTLINE
+# Cells and macros at least 60% of the core puts the die near 18,400 um2 (the specification's Floorplan
+# section); release 1.0's 23,431 um2 stands in the specification's limits.
+[[goal]]
+figure = "die_area_um2"
+max = 18400
+
 [files]
 synth = "build/syn/dpd_tile/synth.v"
 def = "build/pnr/dpd_tile/final.def"
@@ -17,10 +24,15 @@ name = "shift"
 sdc = ["constraints/dpd_tile.sdc"]
 vars = { MODE = "shift" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/dpd_tile.sdc"]
+vars = { MODE = "capture" }
+
 # PORT BUDGETS, the specification's split of the period at the tile edge
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -57,7 +69,7 @@ output_ns = [0.0, 0.468]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 

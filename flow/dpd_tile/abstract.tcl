@@ -7,6 +7,15 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 read_sdc $::env(VIEW_SDC)
+# SCAN ARCS
+# The functional constraints hold scan_en low, which leaves the view no arc on
+# it. Here it is timed like scan_in, against the clock's mean arrival, so that
+# the view carries its setup and hold to clk (the SE pins and the clock gates'
+# test enable) and the top's shift and capture modes time the tile's enable.
+# The tile does not read test_mode, which therefore has no arc.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]

@@ -10,5 +10,14 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+# SCAN ARCS
+# The functional constraints hold scan_en low, which leaves the view no arc on
+# it. Here it is timed like scan_in, against the clock's mean arrival, so that
+# the view carries its setup and hold to clk (the SE pins and the clock gates'
+# test enable) and the top's shift and capture modes time the tile's enable.
+# The tile does not read test_mode, which therefore has no arc.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name dpd_tile_$corner $::env(VIEWS_DIR)/dpd_tile_$corner.lib
