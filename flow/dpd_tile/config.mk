@@ -23,17 +23,21 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # The first synthesis gives 7,885 um2 of cells (LEF area, 53,720 cells) and the
-# macros 3,511 um2 (two 16.72 x 84.0, one 16.72 x 42.0). At 50% the core is
-# 22,792 um2, which at 1.3:1 is 172.1 x 132.4 um: 3,187 sites by 490 rows, or
-# 172.098 x 132.3. A 1.08 um margin makes the die 174.258 x 134.46 (1.30:1).
-# The scan swap then adds about 725 um2, so placement starts near 53%.
-export DIE_AREA  = 0 0 174.258 134.46
-export CORE_AREA = 1.08 1.08 173.178 133.38
+# macros 3,511 um2 (two 16.72 x 84.0, one 16.72 x 42.0). Release 1.0 laid the
+# tile out at 50% (die 174.258 x 134.46); routed, it held about 7,150 um2 of
+# cells, 47% of its 22,769 um2 core. This outline takes the same cells and
+# macros at about 62% (the specification's Floorplan section): a core of
+# 2,775 sites by 425 rows, 149.85 x 114.75 um = 17,195 um2, and with the
+# 1.08 um margin a die of 152.01 x 116.91 um (1.30:1, 17,772 um2). Its width
+# is set by the port edge: 309 pins ten M5 tracks (0.48 um) apart span
+# 147.84 um of the 152.01.
+export DIE_AREA  = 0 0 152.01 116.91
+export CORE_AREA = 1.08 1.08 150.93 115.83
 
 # The third of the die along the port edge carries no M6 of the tile. It
-# starts 0.5 um below two thirds of the height (89.64 um), so that the top
+# starts 0.5 um below two thirds of the height (77.94 um), so that the top
 # keeps a third of the M6 tracks after spacing to the tile's last wire.
-export TILE_M6_BAND = 89.14
+export TILE_M6_BAND = 77.44
 
 export MACRO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1.08
@@ -56,7 +60,10 @@ export IO_PLACER_V       = M5
 # M6 track across the pin row, and the landings of neighbouring pins broke the
 # M6 end-of-line rules (535 of the top's 1,160 violations); at eight, 159 such
 # violations were left.
-export PLACE_PINS_ARGS   = -min_distance 10 -min_distance_in_tracks
+# The clock pin is placed first, at the middle (75.996 um on the M5 tracks), and
+# the placer does not space the others from it: its slots within ten tracks
+# either side are excluded.
+export PLACE_PINS_ARGS   = -min_distance 10 -min_distance_in_tracks -exclude top:75.517-76.475
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

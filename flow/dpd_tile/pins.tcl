@@ -23,8 +23,9 @@ foreach bterm [$block getBTerms] {
     lappend other_ports $name
   }
 }
-# Pins reach 0.3 um into the tile, so that the top can land on each from one
-# of several M6 tracks.
+# Pins are asked to reach 0.3 um into the tile, but the placer keeps its own
+# length (0.084 um in the abstract), so the top lands on each from the one M6
+# track across its middle.
 set_pin_length -ver_length 0.3
 
 set_io_pin_constraint -pin_names $lane_ports \
