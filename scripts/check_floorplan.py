@@ -18,10 +18,11 @@ PLATFORM_LEFS = [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt
 
 # FLOORPLAN TARGETS
 # The tile counts cells and macros over its core. The top counts its own cells over the rows of its spine.
-UTILIZATION = {"dpd_tile": (45.0, 65.0), "gannet_dpd": (10.0, 60.0)}
+UTILIZATION = {"dpd_tile": (60.0, 70.0), "gannet_dpd": (10.0, 60.0)}
 ASPECT = {"dpd_tile": (1.2, 1.4)}
 SCAN_CHAIN_COUNT = {"dpd_tile": 8, "gannet_dpd": 8}
 CHAIN_SPREAD = 1.10  # longest chain of a domain over its shortest
+BANK_PIN_REACH = 24  # nm, the width of the fakeregfile's pin strip
 CLOCK_OFFSET_UM = 2.0  # clock pin from the middle of its edge
 SCAN_ENABLE_FANOUT = 48  # largest load count of any net in the scan_en tree, as the flow bounds it
 MIRROR = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
@@ -375,6 +376,20 @@ def check_top_macros(failures, design, boxes):
             wrong.append(f"pair {index // 2}: {left[1]} {right[1]}")
     failures.check(not wrong, "bank pairs face", f"each pair MY then R0: {wrong}")
 
+    # The router took pins up on an M5 track that runs through a bank's pin strip and left hundreds of
+    # violations there (t24), so no M5 track may cross the strip on the bank's channel side.
+    offset, count, step = design["tracks"].get(("M5", "X"), (0, 0, 0))
+    crossed = []
+    for name, box in sorted(box_item for box_item in boxes.items() if box_item[1][0] == "fakeregfile_128x64"):
+        x0, x1 = box[2][0], box[2][2]
+        low, high = (x1 - BANK_PIN_REACH, x1) if box[1] == "MY" else (x0, x0 + BANK_PIN_REACH)
+        first = offset + max(0, -(-(low - offset) // step)) * step if step else None
+        if first is not None and first <= high:
+            crossed.append(f"{name} at x {first / dbu:.3f}")
+    failures.check(count > 0 and not crossed, "bank pins off M5 tracks",
+                   f"{len(crossed)} banks with an M5 track through their pins: {crossed}" if crossed
+                   else "no M5 tracks in the DEF")
+
 
 def check_band(failures, design, settings):
     dbu = design["dbu"]
@@ -541,7 +556,7 @@ def check_chains(failures, level, design, masters, settings):
         for inst, term in design["nets"][net]:
             if inst in scan_flops and term == "SE":
                 enable_loads.add(inst)
-            elif inst != "PIN" and design["components"][inst]["master"].startswith(("BUF", "HB", "INV")):
+            elif inst != "PIN" and design["components"][inst]["master"].startswith(("BUF", "HB", "INV", "CKINV")):
                 pending.append(pin_nets.get((inst, "Y")))
     unreached = len(scan_flops - enable_loads - spares)
     failures.check(unreached == 0 and enable_fanout <= SCAN_ENABLE_FANOUT, "scan_en tree",

@@ -25,27 +25,28 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
                         $(TILE_VIEWS)/dpd_tile_fast.lib
 
 # FLOORPLAN
-# Two rows of two 174.258 x 134.46 tiles with an 11.664 um channel in each row,
-# 5.184 um to the west and east edges, a 70.2 um spine between the rows, the
-# north row up to 0.047 um higher for its pins to meet the tracks, and about
-# 2.7 um to the south and north edges: 370.548 x 344.7 um. Standard cell rows
-# are kept in the spine only. A spine of 45.36 um overflowed global routing in
-# its horizontal layers (run r2t1: up to 356%, 8.8% of the die over capacity),
-# since the eight lane buses, the record broadcast and the drain all run along
-# it; 70.2 um gives it 55% more horizontal tracks.
-export DIE_AREA  = 0 0 370.548 344.7
-export CORE_AREA = 1.08 1.08 369.468 343.62
+# Two rows of two 152.01 x 116.91 tiles with an 11.664 um channel in each row,
+# 5.184 um to the west and east edges, a 70.2 um spine between the rows, and
+# about 2.7 um to the south and north edges. Each row of tiles is placed where
+# an M6 track of the top crosses the middle of its pins (floorplan.tcl), which
+# puts the south row up to one M6 pitch (0.064 um) above TOP_TILE_MARGIN_Y and
+# the north row up to one pitch above the spine. Width: 2 x 152.01 + 11.664 +
+# 2 x 5.184 = 326.052 um; height: 2.7 + 2 x 116.91 + 70.2 + 2 x 0.064 + 2.7 =
+# 309.548 um, rounded up to 309.69 so that the core holds whole rows. Standard
+# cell rows are kept in the spine only. A spine of 45.36 um overflowed global
+# routing in its horizontal layers (run r2t1: up to 356%, 8.8% of the die over
+# capacity), since the eight lane buses, the record broadcast and the drain
+# all run along it; 70.2 um gives it 55% more horizontal tracks.
+export DIE_AREA  = 0 0 326.052 309.69
+export CORE_AREA = 1.08 1.08 324.972 308.61
 export TOP_TILE_MARGIN_X = 5.184
-# 2.686 um rather than 2.7 puts an M6 track across the middle of the south
-# row's pins, as floorplan.tcl does for the north row.
-export TOP_TILE_MARGIN_Y = 2.686
+export TOP_TILE_MARGIN_Y = 2.7
 export TOP_TILE_CHANNEL  = 11.664
 export TOP_SPINE_HEIGHT  = 70.2
 export TOP_BANK_CHANNEL  = 16.2
 export TOP_BANK_GAP      = 10.8
 export TOP_CENTRE_GAP    = 21.6
 export TOP_FREE_STRIP    = 2.7
-export TILE_M6_BAND      = 89.14
 
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 # Rows keep 2.16 um from the sides of the banks, whose 212 pins stand in a

@@ -27,26 +27,16 @@ if { [llength $tiles] != 4 } {
 lassign [master_size $block [lindex $tiles 0]] tile_width tile_height
 set west_x $::env(TOP_TILE_MARGIN_X)
 set east_x [expr {$west_x + $tile_width + $::env(TOP_TILE_CHANNEL)}]
-set south_y $::env(TOP_TILE_MARGIN_Y)
-set spine_low [expr {$south_y + $tile_height}]
-set spine_high [expr {$spine_low + $::env(TOP_SPINE_HEIGHT)}]
+
+source [file join [file dirname $::env(MACRO_PLACEMENT_TCL)] tile_rows.tcl]
+lassign [tile_rows $block] south_dbu north_dbu spine_low_dbu spine_high_dbu
+set south_y [expr {$south_dbu / double($dbu)}]
+set north_y [expr {$north_dbu / double($dbu)}]
+set spine_low [expr {$spine_low_dbu / double($dbu)}]
+set spine_high [expr {$spine_high_dbu / double($dbu)}]
 place_macro -macro_name [lindex $tiles 0] -location [list $west_x $south_y] -orientation R0 -exact
 place_macro -macro_name [lindex $tiles 1] -location [list $east_x $south_y] -orientation R0 -exact
-# A mirrored tile's M5 pins are reached from M6, whose tracks run along them:
-# the north row's lower edge goes to the first y at or above the spine's top
-# edge where an M6 track of the top crosses the middle of the mirrored pins.
-# With the north row moved in 4 nm steps over one M6 pitch, the router reached
-# every pin while the track lay 28 to 56 nm from the pins' outer end, and none
-# of them otherwise; the middle (42 nm) leaves 14 nm either way.
-set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
-lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
-set tile_master [[$block findInst [lindex $tiles 0]] getMaster]
-set pin_box [lindex [[lindex [[$tile_master findMTerm ctl_done] getMPins] 0] getGeometry] 0]
-set pin_middle [expr {[$tile_master getHeight] - ([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set north_dbu [expr {int(round($spine_high * $dbu))}]
-set miss [expr {($north_dbu + $pin_middle - $m6_origin) % $m6_step}]
-set north_dbu [expr {$north_dbu + ($m6_step - $miss) % $m6_step}]
-set north_y [expr {$north_dbu / double($dbu)}]
+utl::info FLW 907 "south row at y = $south_y um"
 place_macro -macro_name [lindex $tiles 2] -location [list $west_x $north_y] -orientation MX -exact
 place_macro -macro_name [lindex $tiles 3] -location [list $east_x $north_y] -orientation MX -exact
 utl::info FLW 935 "north row at y = $north_y um, [format %.3f [expr {$north_y - $spine_high}]] um above the spine"
@@ -81,11 +71,14 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
     -location [list [expr {$x + $bank_width + $::env(TOP_BANK_CHANNEL)}] $bank_y] -orientation R0
 }
 
-# A mirrored bank's pins end on its east edge. Where an M5 track ran through
-# them (the first bank, with its edge 18 nm past a track pitch), the router
-# took them up on that one column beside the ends of the bank's supply stripes
-# and left 420 violations there; the banks whose pins no track crosses routed
-# clean. Such a bank moves west until no M5 track crosses its pins.
+# A bank's pins stand in a strip on its channel side: the east edge of a
+# mirrored bank, the west edge of the other. Where an M5 track ran through
+# them (the first bank of release 1.0, with its edge 18 nm past a track
+# pitch; three unmirrored banks of the release 1.1 top, run t24), the router
+# took them up on that one column beside the ends of the bank's supply
+# stripes and left 420 and 767 violations there; the banks whose pins no
+# track crosses routed clean. Such a bank moves away from its channel until
+# no M5 track crosses its pins.
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
@@ -93,24 +86,26 @@ set bank_pin [lindex [[lindex [[$bank_master findMTerm {rdata_out[0]}] getMPins]
 set pin_reach [expr {[$bank_pin xMax] - [$bank_pin xMin]}]
 foreach name $banks {
   set inst [$block findInst $name]
-  if { [$inst getOrient] ne "MY" } {
-    continue
-  }
   set box [$inst getBBox]
-  set edge [$box xMax]
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  set direction [expr {$mirrored ? -1 : 1}]
   set shift 0
   while { 1 } {
-    set low_end [expr {$edge - $shift - $pin_reach}]
+    if { $mirrored } {
+      set low_end [expr {[$box xMax] - $shift - $pin_reach}]
+    } else {
+      set low_end [expr {[$box xMin] + $shift}]
+    }
     set track [expr {$m5_origin + int(ceil(double($low_end - $m5_origin) / $m5_step)) * $m5_step}]
-    if { $track > $edge - $shift } {
+    if { $track > $low_end + $pin_reach } {
       break
     }
     incr shift 4
   }
   if { $shift > 0 } {
     $inst setPlacementStatus PLACED
-    $inst setLocation [expr {[$box xMin] - $shift}] [$box yMin]
-    utl::info FLW 936 "$name moved $shift nm west, off the M5 track through its pins"
+    $inst setLocation [expr {[$box xMin] + $direction * $shift}] [$box yMin]
+    utl::info FLW 936 "$name moved $shift nm [expr {$mirrored ? "west" : "east"}], off the M5 track through its pins"
   }
 }
 

@@ -6,10 +6,27 @@ set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 # SIDE PINS
 # The particle input and force output spread over the heights of the spine
 # and of the two tile rows' M6 bands beside it, where they can cross the tiles.
-set tile_height [expr {[[[ord::get_db] findMaster dpd_tile] getHeight] / double($dbu)}]
-set spine_low [expr {$::env(TOP_TILE_MARGIN_Y) + $tile_height}]
-set spine_high [expr {$spine_low + $::env(TOP_SPINE_HEIGHT)}]
-set band_depth [expr {$tile_height - $::env(TILE_M6_BAND)}]
+# The spine lies between the two rows of tiles, where floorplan.tcl will
+# place them (tile_rows.tcl; the tiles are not placed yet when the pin
+# constraints are set), and the tile's M6 band is read from its abstract:
+# the band starts at the top of the tile's highest M6 blockage.
+source [file join [file dirname $::env(IO_CONSTRAINTS)] tile_rows.tcl]
+set tile_master [[ord::get_db] findMaster dpd_tile]
+set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
+lassign [tile_rows $block] south_dbu north_dbu spine_low_dbu spine_high_dbu
+set spine_low [expr {$spine_low_dbu / double($dbu)}]
+set spine_high [expr {$north_dbu / double($dbu)}]
+set band_dbu 0
+foreach obs [$tile_master getObstructions] {
+  if { [[$obs getTechLayer] getName] eq "M6" } {
+    set band_dbu [expr {max($band_dbu, [$obs yMax])}]
+  }
+}
+if { $band_dbu == 0 } {
+  utl::error FLW 908 "the tile's abstract has no M6 blockage, so its band is unknown"
+}
+set band_depth [expr {$tile_height - $band_dbu / double($dbu)}]
+utl::info FLW 909 "spine [format %.3f $spine_low] to [format %.3f $spine_high] um, tile band [format %.3f $band_depth] um deep"
 set side_low [expr {$spine_low - $band_depth}]
 set side_high [expr {$spine_high + $band_depth}]
 
