@@ -40,7 +40,7 @@ $(ECO_SYN)/synth.v: tools/synth.tcl constraints/gannet_dpd.sdc $(ECO_DESIGN) $(E
 eco-synth-run:
 	$(call synthesize,gannet_dpd,$(ECO_SYN),,$(ECO_RTL_FILES))
 
-.PHONY: eco-cone eco-synth eco-synth-run eco-arbiter eco-final eco-equiv eco-count eco-count-bad
+.PHONY: eco-cone eco-synth eco-synth-run eco-arbiter eco-final eco-equiv eco-count eco-count-bad eco-frozen eco-frozen-bad
 
 eco-cone: $(ECO_CONE)
 eco-synth: $(ECO_SYN)/synth.v
@@ -113,6 +113,23 @@ eco-count-bad:
 	! $(PYTHON) scripts/eco_cell_count.py tests/cases/eco_count_base.def $(ECO_OUT)/no_such.def > $(ECO_OUT)/count_missing.txt
 	grep -q '^FAIL eco cell count: .*missing' $(ECO_OUT)/count_missing.txt
 	@echo "cell count fails on 301 moved cells and on a missing DEF, and passes at the limit, as expected"
+
+# FROZEN EXCEPTIONS
+# The ECO revision's [frozen] table, written from the cell count's listing of this run, so that it names
+# the cells of the base it is run on (signoff/eco.toml includes it). eco-frozen-bad passes only when a
+# moved cell without a resize gets no exception and an unreadable listing fails.
+ECO_FROZEN := $(ECO_OUT)/frozen.toml
+
+eco-frozen: eco-count
+	mkdir -p $(ECO_OUT)
+	$(PYTHON) scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells.txt $(BUILD)/pnr/gannet_dpd/final.def -o $(ECO_FROZEN)
+
+eco-frozen-bad:
+	mkdir -p $(ECO_OUT)
+	$(PYTHON) scripts/eco_frozen.py tests/cases/eco_frozen_listing.txt base.def -o $(ECO_OUT)/frozen_case.toml
+	grep -q '^except = \["u_arb_\*.total_won\*", "spare_\*", "_100_"\]$$' $(ECO_OUT)/frozen_case.toml
+	! $(PYTHON) scripts/eco_frozen.py tests/cases/eco_frozen_bad_listing.txt base.def -o $(ECO_OUT)/frozen_bad.toml
+	@echo "frozen exceptions leave out a cell moved without a resize and fail on an unread listing, as expected"
 
 # EQUIVALENCE
 # The variant's final netlist against the patched RTL, with the tile as a black box, scan_en held low

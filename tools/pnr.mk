@@ -43,7 +43,7 @@ pnr_flow = $(MAKE) --no-print-directory -f $(PNR_FLOW)/Makefile \
 # Stages rerun from the one whose scripts or settings changed.
 # $(1) results folder, $(2) level.
 define pnr_restarts
-$(1)/.from_floorplan: flow/$(2)/config.mk $(wildcard flow/$(2)/floorplan.tcl flow/$(2)/pins.tcl) flow/common/scan_swap.tcl
+$(1)/.from_floorplan: flow/$(2)/config.mk $(wildcard flow/$(2)/floorplan.tcl flow/$(2)/pins.tcl flow/$(2)/tile_rows.tcl) flow/common/scan_swap.tcl
 	mkdir -p $(1)
 	rm -f $(1)/2_*.odb $(1)/2_*.sdc $(1)/3_*
 	touch $$@
@@ -71,7 +71,7 @@ TOP_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,floorplan pdn place resize det
 
 .PHONY: pnr-check-tools tile-floorplan tile-place tile-abstract tile-pnr-ci tile-place-netlist \
         tile-cts tile-grt tile-route tile-final tile-views \
-        top-floorplan top-place top-cts top-grt top-route top-eco top-eco-guard-bad top-final check-floorplan-bad check-merge-bad pnr-clean
+        top-floorplan top-place top-cts top-grt top-route top-eco top-eco-guard-bad top-eco-slack-guard-bad top-final check-floorplan-bad check-merge-bad pnr-clean
 
 pnr-check-tools:
 	@test -n "$(PNR_EXE)" -a -x "$(PNR_EXE)" || { echo "laypnr not found"; exit 1; }
@@ -308,6 +308,22 @@ top-eco-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
 	grep -q 'FLW-0969' $(TOP_LOGS)/5_4_eco_guard_bad.log
 	test ! -e $(TOP_RESULTS)/5_4_eco_guard_bad.odb
 
+# The slack guard's bad case: a 150 ps target puts repeaters on many routed nets, and with a delay cell
+# as the repeater and no bound on their moves, the first round must lose setup slack below zero and
+# the guard must stop the stage (FLW-0972) before it writes a database.
+TOP_ECO_SLACK_BAD := $(TOP_WORK)/eco_slack_guard_bad
+
+top-eco-slack-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
+	rm -rf $(TOP_ECO_SLACK_BAD) && mkdir -p $(TOP_ECO_SLACK_BAD)
+	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slack_guard_bad \
+	  ECO_SLEW_TARGET=150 ECO_MAX_DISPLACEMENT=1000 ECO_REPEATER_CELL=HB4xp67_ASAP7_75t_R \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_slack_guard_bad.odb \
+	  REPORTS_DIR=$(TOP_ECO_SLACK_BAD) > $(TOP_ECO_SLACK_BAD)/make.log 2>&1
+	grep -E 'FLW-09(60|62|70|71|72)' $(TOP_LOGS)/5_4_eco_slack_guard_bad.log
+	grep -q 'FLW-0972' $(TOP_LOGS)/5_4_eco_slack_guard_bad.log
+	test ! -e $(TOP_RESULTS)/5_4_eco_slack_guard_bad.odb
+
 # Final report, the GDS merged with the tile's and the DEF and GDS that the sign-off reads.
 top-final: top-eco
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) finish
@@ -316,7 +332,8 @@ top-final: top-eco
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
-# The floorplan check must fail on its bad cases, each for the reasons listed.
+# The floorplan check must fail on its bad cases, each for the reasons listed: a tile, its abstract, and a
+# top whose u_bank_3 stands with an M5 track through its pins (placed t25 with the bank put back 4 nm).
 BAD_FLOORPLAN_FAILS := utilization keep-outs "pin sides" "clock at middle" "west record macro" \
                        "M6 band" "M6 band blockage" "flops scanned" "chains traced" "chains complete"
 BAD_ABSTRACT_FAILS  := "abstract M6 tracks" "abstract M6 band" "abstract obstructions" "abstract supply pins"
@@ -339,7 +356,10 @@ check-floorplan-bad:
 	for item in $(BAD_ABSTRACT_FAILS); do \
 	  grep -q "^FAIL $$item:" $(PNR_BUILD)/bad_abstract.txt || { echo "bad abstract passed $$item"; exit 1; }; \
 	done
-	@echo "floorplan check fails on both bad cases as expected"
+	! python3 scripts/check_floorplan.py gannet_dpd tests/cases/gannet_dpd_bank_on_track.def \
+	  --lef tests/cases/dpd_tile_bad_abstract.lef > $(PNR_BUILD)/bad_banks.txt
+	grep -q "^FAIL bank pins off M5 tracks:.*u_bank_3" $(PNR_BUILD)/bad_banks.txt || { echo "bad bank place passed"; exit 1; }
+	@echo "floorplan check fails on its bad cases as expected"
 
 pnr-clean:
 	rm -rf $(TILE_WORK) $(TOP_WORK) $(TILE_VIEWS) $(TILE_HANDOFF)
