@@ -148,7 +148,7 @@ signoff-eco:
 	$(MAKE) --no-print-directory eco-rtl eco-synth
 	$(MAKE) --no-print-directory eco-final
 	failed=; \
-	$(MAKE) --no-print-directory eco-count eco-count-bad || failed="$$failed eco-count"; \
+	$(MAKE) --no-print-directory eco-count eco-count-bad eco-frozen eco-frozen-bad || failed="$$failed eco-count"; \
 	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
 	signoff run signoff/gannet_dpd.toml -D variant=eco -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/eco-full \
 	  || failed="$$failed gannet_dpd-eco"; \
