@@ -18,6 +18,7 @@ TOP_VIEWS = [
     "gannet_dpd_typical.spef",
     "gannet_dpd_func.sdc",
     "gannet_dpd_shift.sdc",
+    "gannet_dpd_capture.sdc",
 ]
 TILE_VIEWS = [
     "dpd_tile.gds",
@@ -27,7 +28,9 @@ TILE_VIEWS = [
     "dpd_tile_fast.lib",
     "dpd_tile_typical.lib",
     "dpd_tile.spef",
-    "dpd_tile.sdc",
+    "dpd_tile_func.sdc",
+    "dpd_tile_shift.sdc",
+    "dpd_tile_capture.sdc",
 ]
 VIEWS = TOP_VIEWS + TILE_VIEWS
 MANIFEST = "MANIFEST.tsv"

@@ -8,6 +8,19 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
+
+# CONSTRAINTS OF A MODE
+# The committed constraints are read with the mode set, on the extracted
+# wires, and written flat for the hand-off. Their port budgets then name the
+# register nearest the mean clock arrival of this layout.
+if { [info exists ::env(VIEW_MODE)] } {
+  set ::MODE $::env(VIEW_MODE)
+  read_sdc $::env(VIEW_MODE_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc $::env(VIEWS_DIR)/dpd_tile_$::MODE.sdc
+  exit
+}
+
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 # SCAN ARCS
