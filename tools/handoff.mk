@@ -10,7 +10,7 @@ HANDOFF_DIR     ?= $(CURDIR)/$(BUILD)/handoff/$(REV)
 HANDOFF_WORK    ?= $(CURDIR)/$(BUILD)/handoff/$(REV).work
 HANDOFF_TILE    := $(TOP_TILE_VIEWS)
 HANDOFF_TILE_VIEWS := dpd_tile.gds dpd_tile.lef dpd_tile_slow.lib dpd_tile_fast.lib dpd_tile_typical.lib \
-                      dpd_tile.v dpd_tile.spef dpd_tile.sdc
+                      dpd_tile.v dpd_tile.spef dpd_tile_func.sdc dpd_tile_shift.sdc dpd_tile_capture.sdc
 
 # One list of the flow's settings for the top, printed without running a stage.
 handoff_list = $(call pnr_flow,gannet_dpd,$(HANDOFF_WORK)/flow,$(TOP_NETLIST),$(TOP_SDC)) \
@@ -56,7 +56,7 @@ handoff: | pnr-check-tools
 	    > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	  [ $$corner != slow ] || echo "$$libs" > $(HANDOFF_WORK)/slow_libs.txt; \
 	done
-	set -e; for mode in func shift; do \
+	set -e; for mode in func shift capture; do \
 	  VIEW_LIBS="$$(cat $(HANDOFF_WORK)/slow_libs.txt)" VIEW_MODE=$$mode VIEW_ODB=$(abspath $(HANDOFF_ODB)) \
 	  VIEWS_DIR=$(HANDOFF_DIR) VIEW_SPEF=$(HANDOFF_DIR)/gannet_dpd_slow.spef VIEW_SDC=$(abspath $(TOP_SDC)) \
 	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit $(CURDIR)/flow/gannet_dpd/views.tcl \

@@ -207,7 +207,14 @@ tile-views: tile-final
 	done
 	cp $(TILE_RESULTS)/6_final.v $(TILE_HANDOFF)/dpd_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/dpd_tile.spef
-	cp $(TILE_RESULTS)/6_final.sdc $(TILE_HANDOFF)/dpd_tile.sdc
+	set -e; libs="$$($(call pnr_flow,dpd_tile,$(TILE_WORK),$(TILE_NETLIST),$(TILE_SDC)) print-SLOW_LIB_FILES \
+	  | sed -n 's/^[A-Z_]*: //p')"; \
+	for mode in func shift capture; do \
+	  VIEW_LIBS="$$libs" VIEW_MODE=$$mode VIEW_MODE_SDC=$(abspath $(TILE_SDC)) VIEWS_DIR=$(TILE_HANDOFF) \
+	  RESULTS_DIR=$(TILE_RESULTS) $(PNR_EXE) -threads $(PNR_THREADS) -exit $(CURDIR)/flow/dpd_tile/views.tcl \
+	    > $(TILE_HANDOFF)/sdc_$$mode.log 2>&1 || { tail -20 $(TILE_HANDOFF)/sdc_$$mode.log; exit 1; }; \
+	  test -s $(TILE_HANDOFF)/dpd_tile_$$mode.sdc; \
+	done
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/dpd_tile.gds
 	test -s $(TILE_HANDOFF)/dpd_tile.lef -a -s $(TILE_HANDOFF)/dpd_tile_slow.lib -a -s $(TILE_HANDOFF)/dpd_tile_fast.lib \
 	  -a -s $(TILE_HANDOFF)/dpd_tile_typical.lib
