@@ -56,7 +56,7 @@ $(OWNCHECK)/liberty_%.txt: flow/dpd_tile/config.mk
 # Both levels' routed netlists, the top's SPEF and the tile's once for each copy, in each mode at SS
 # and FF, one corner a session. A report passes when it is complete, every net with a load is
 # annotated, every register is clocked and no setup or hold slack is negative.
-FLAT_RUNS     := func_ss func_ff shift_ss shift_ff
+FLAT_RUNS     := func_ss func_ff shift_ss shift_ff capture_ss capture_ff
 FLAT_SECTIONS := inputs annotation slack setup_paths hold_paths
 FLAT_INPUTS    = $(OWNCHECK_TILE_NETLIST) $(OWNCHECK_TILE_SPEF) $(OWNCHECK_TOP_NETLIST) $(OWNCHECK_TOP_SPEF)
 

@@ -142,6 +142,10 @@ export ECO_SLEW_TARGET = 290
 export ECO_REPEATER_CELL    = BUFx4_ASAP7_75t_R
 export ECO_MAX_DISPLACEMENT = 10
 export ECO_SLACK_TOLERANCE  = 1
+# The arbitration ECO repairs its grant paths to 10 ps over the constraint:
+# repaired to zero on the release 1.1 base (t25), it left 0.0 ps, and the
+# routed slew stage's repeaters then took 2.2 ps and its guard stopped it.
+export ECO_SETUP_MARGIN     = 10
 
 # FINAL REPORT AND GDS
 # The tile's GDS is merged in; the register files have no layout of their own.

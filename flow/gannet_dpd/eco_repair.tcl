@@ -68,12 +68,12 @@ proc snapshot { } {
 # Sizes only: buffering on these paths added about 600 cells. Cells of the
 # failing paths may shift to make room; they find rows again after.
 set free [path_cells [find_timing_paths -path_delay max -to $ends -group_path_count 1000 \
-  -endpoint_path_count 5 -slack_max 0]]
+  -endpoint_path_count 5 -slack_max $::env(ECO_SETUP_MARGIN)]]
 remove_fillers
 global_route -start_incremental
 set before [snapshot]
 set hold [hold_others $free]
-repair_timing -setup -sequence size -skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_pin_swap \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence size -skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -skip_buffering -max_passes 10
 release $hold
 set resized {}
@@ -114,7 +114,8 @@ proc faster_master { name } {
 set swapped {}
 set swapped_own 0
 for { set round 0 } { $round < 400 } { incr round } {
-  set path [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1 -sort_by_slack -slack_max 0] 0]
+  set path [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1 -sort_by_slack \
+    -slack_max $::env(ECO_SETUP_MARGIN)] 0]
   if { $path eq "" } {
     break
   }
