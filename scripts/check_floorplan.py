@@ -22,6 +22,7 @@ UTILIZATION = {"dpd_tile": (60.0, 70.0), "gannet_dpd": (10.0, 60.0)}
 ASPECT = {"dpd_tile": (1.2, 1.4)}
 SCAN_CHAIN_COUNT = {"dpd_tile": 8, "gannet_dpd": 8}
 CHAIN_SPREAD = 1.10  # longest chain of a domain over its shortest
+PIN_SPACING_UM = 0.48  # ten M5 tracks between tile pins
 BANK_PIN_REACH = 24  # nm, the width of the fakeregfile's pin strip
 CLOCK_OFFSET_UM = 2.0  # clock pin from the middle of its edge
 SCAN_ENABLE_FANOUT = 48  # largest load count of any net in the scan_en tree, as the flow bounds it
@@ -328,6 +329,18 @@ def check_pins(failures, design, rules, clock_edge):
                        f"clk is {offset:.1f} um from the middle of the {clock_edge} edge")
 
 
+def check_pin_spacing(failures, design):
+    # The top lands on every tile pin from the one M6 track across the pin row, so neighbours closer
+    # than ten M5 tracks break the M6 end-of-line rules (t9); the clock pin counts too.
+    dbu = design["dbu"]
+    centres = sorted(((shape[0] + shape[2]) / 2, name) for name, pin in design["pins"].items()
+                     if not pin["special"] for _, shape in pin["shapes"][:1])
+    close = [f"{a} and {b} {(xb - xa) / dbu:.3f} um" for (xa, a), (xb, b) in zip(centres, centres[1:])
+             if xb - xa < PIN_SPACING_UM * dbu - 1]
+    failures.check(len(centres) > 1 and not close, "pin spacing",
+                   f"{len(close)} neighbours closer than {PIN_SPACING_UM} um, such as {close[:3]}")
+
+
 def check_tile_macros(failures, design, boxes, settings):
     dbu = design["dbu"]
     core = [round(float(value) * dbu) for value in settings["CORE_AREA"].split()]
@@ -599,6 +612,7 @@ def main():
         check_keepouts(failures, design, masters, boxes, settings)
         if arguments.level == "dpd_tile":
             check_pins(failures, design, [("*", "top", ["M5"])], "top")
+            check_pin_spacing(failures, design)
             check_tile_macros(failures, design, boxes, settings)
             check_band(failures, design, settings)
         else:
