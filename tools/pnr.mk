@@ -341,7 +341,7 @@ top-final: top-eco
 
 # The floorplan check must fail on its bad cases, each for the reasons listed: a tile, its abstract, and a
 # top whose u_bank_3 stands with an M5 track through its pins (placed t25 with the bank put back 4 nm).
-BAD_FLOORPLAN_FAILS := utilization keep-outs "pin sides" "clock at middle" "west record macro" \
+BAD_FLOORPLAN_FAILS := utilization keep-outs "pin sides" "pin spacing" "clock at middle" "west record macro" \
                        "M6 band" "M6 band blockage" "flops scanned" "chains traced" "chains complete"
 BAD_ABSTRACT_FAILS  := "abstract M6 tracks" "abstract M6 band" "abstract obstructions" "abstract supply pins"
 
