@@ -273,18 +273,18 @@ Release 1.1 lays out the same netlists as release 1.0 on smaller outlines. Relea
 Tile, release 1.1: 152.01 x 116.91 um (1.30:1, 17,772 um2), core 149.85 x 114.75 um (2,775 sites by 425 rows, 17,195 um2). The outline is derived as follows:
 
 * Utilization. At least 60% of the core for cells and macros means a core of at most (7,150 + 3,511) / 0.60 = 17,768 um2 at r7's cell area. The placed tile holds about 7,025 um2 of cells (run r8, 61.4% at detailed placement), since shorter wires need fewer and smaller buffers.
-* Port edge. Every port is on the north edge, on M5, as pins 0.3 um long and at least ten M5 tracks (0.48 um) apart, so that the top can land on each from M6 without end-of-line conflicts with its neighbours. The 309 pins span 147.84 um, which sets the die's width at no less than about 150 um; 152.01 um leaves 2 um at each end. The 152 lane ports (`acc_*`) span 72.5 um within 40 um of the middle, the clock pin is at the middle, and the other 156 pins fill the 72 um on either side and what the lanes leave. At 1.3:1 the width sets the height at 116.91 um.
+* Port edge. Every port is on the north edge, on M5, at least ten M5 tracks (0.48 um) apart, the clock pin included, so that the top can land on each from M6 without end-of-line conflicts with its neighbours. The placed pins are 0.084 um long (the pin placer does not take the 0.3 um asked for), and the top lands on each from the one M6 track across its middle. The 309 pins need 147.84 um, which sets the die's width at no less than about 150 um, and 152.01 um leaves 0.72 um at the west end and 2.95 um at the east end (run r9). The clock pin is at the middle, with the placer's slots within ten tracks of it excluded. The 152 lane ports (`acc_*`) fill the 80 um within 40 um of the middle (79.7 um, with 14 other pins among them), and the other 143 pins stand on either side. At 1.3:1 the width sets the height at 116.91 um.
 * Macros. The two record macros stand flush with the west and east core edges at the south, pins facing inward (the west one MY), and take 84 of the core's 114.75 um of height. The list macro stands flush with the south edge at the centre, with the replay controller beside it. Each pipeline sits in its macro's half and flows north toward the ports; the i-force accumulator and the request queues sit at the middle of the port edge.
 * M6 band. A band along the port edge, from 0.5 um below two thirds of the height (y = 77.44 um) to the edge, 39.47 um deep, holds no tile shape, straps included. The abstract leaves it open for the top's record broadcast and force drain, and the top keeps a third of the tile's M6 tracks. Signals route M1 to M6.
-* Supply. M1 and M2 rails, M5 straps 0.6 um wide every 2.7 um, and M6 straps outside the band, which are the supply pins; their count follows the band (`flow/dpd_tile/pdn.tcl`). The same power flows in 24% less area, so the current density rises by 1.32 times, but the band is fed over at most 39.5 um of M5 instead of 45.3, and a strap's drop goes with the square of that length (0.76 times). The same straps were therefore expected to hold the drop near release 1.0's 0.55% (VDD) and 0.82% (VSS), under the tile's 1.0% share; the sign-off of the routed tile gives the figure (runs table).
-* Congestion. At 61% the tile's global route used 34.4% of its resources, its tightest area was at 97% of what detailed routing can fill, no part of the die was above 100%, and detailed routing left no violation (run r8).
+* Supply. M1 and M2 rails, M5 straps 0.6 um wide every 2.7 um, and M6 straps outside the band, which are the supply pins; their count follows the band (`flow/dpd_tile/pdn.tcl`). The same power flows in 24% less area, so the current density rises by 1.32 times. The last M6 pair ends at y = 72.3 um, so the M5 straps carry the supply alone over the top 43.5 um of the core, against 44.9 um in release 1.0, and the drop scales with that length squared (0.94 times). This estimate (about 1.25 times release 1.0's 0.82% on VSS) did not hold: the sign-off of the routed tile gave 0.54% on both rails (run r8), since release 1.0's drop was not all in the band. The runs table gives the figure of each layout.
+* Congestion. At 61% the tile's global route used 34.4% of its resources, its tightest area was at 97% of what detailed routing can fill, no part of the die was above 100%, and detailed routing left no violation (runs r8 and r9).
 
 Top, release 1.1: 326.052 x 309.69 um (100,975 um2), from the tile's outline, the 12 um channels and a spine of 70.2 um. Every place that depends on the tile is computed from its abstract by the floorplan scripts, none is a constant fitted to one tile:
 
 * Width: 2 x 152.01 um of tiles, an 11.664 um channel between the two tiles of a row and 5.184 um to the west and east edges. Height: the south row at the first y at or above 2.7 um where an M6 track of the top crosses the middle of its pins (2.7 um on this tile), the tile, the spine, the north row at the first y at or above the spine's top edge where an M6 track crosses the middle of its mirrored pins (52 nm above it on this tile), the tile, and 2.7 um; 309.548 um, rounded up to whole rows in the core. Release 1.0 placed the south row at a fixed 2.686 um, fitted to a tile 134.46 um tall; on a tile 119.07 um tall it would have left the track 12 nm from the pins' outer end, where the router reached no pin (run t1). The router reached every pin while the track lay 28 to 56 nm from that end, and none otherwise.
 * Two rows of two tiles. The south row is R0 with its ports facing north, the north row is MX with its ports facing south, and the spine between the rows is 70.2 um tall. A spine of 45.36 um overflowed global routing by up to 356% (run t5), since the eight lane buses, the record broadcast and the drain all run along it; its horizontal demand does not shrink with the tile, so the spine keeps its height, and its global route shows whether it overflows.
 * The side pins (particle input west, force output east, scan and test pins beside them) spread over the spine and the two tile bands beside it. The band's depth is read from the tile's abstract (the top of its highest M6 blockage).
-* The eight bank macros stand in the middle of the spine in four facing pairs, with each pair's pipelines and arbiters in the channel between them. Rows keep 2.16 um from the banks' pin sides, and a mirrored bank whose pins an M5 track crosses moves west off it.
+* The eight bank macros stand in the middle of the spine in four facing pairs, with each pair's pipelines and arbiters in the channel between them. Rows keep 2.16 um from the banks' pin sides. A bank whose pins an M5 track crosses moves away from its channel until none does: on the release 1.1 top three unmirrored banks had a track through their pins, which release 1.0's places had missed by chance, and the router left 767 violations there (run t24).
 * The distributor is at the west end of the spine, beside the input pins. The drain and output register are at the east end. The APB registers sit at the mouth of the south channel, which carries the APB and clock wires.
 * Signals route M1 to M7. M7 straps run over the whole die and tie the tiles' M6 straps to the spine's grid. The spine's M6 strap pairs keep clear of both rows of tile pins, whose landing tracks run across them: their offset in the 5.4 um pitch is the middle of the widest gap that the two rows of pins leave (2.12 um, 2.25 um clear of the pins, on this tile; release 1.0's fitted 1.82 um left 0.62 um). Static drop is shared as 1.0% in the tile and 2.0% in the top.
 * Spare cells: one group of 16 gates and 2 flops beside each bank arbiter, as in release 1.0, for the arbitration ECO and its budget of 300 top cells.
