@@ -20,7 +20,7 @@ OWNCHECK_STA := timeout $(OWNCHECK_TIMEOUT) sta -no_init -no_splash -threads 1 -
 .PHONY: own-checks flat-timing port-clocks level-figures own-checks-bad
 
 # The two timing checks each keep OWNCHECK_JOBS sessions busy, so they never run side by side.
-own-checks: level-figures port-clocks flat-timing grid-vias
+own-checks: level-figures port-clocks flat-timing scan-paths scan-paths-bad grid-vias
 .NOTPARALLEL: own-checks
 
 # SHELL HELPERS
@@ -93,6 +93,36 @@ flat-timing: $(OWNCHECK)/liberty_ss.txt $(OWNCHECK)/liberty_ff.txt
 	printf '%s\n' $(FLAT_RUNS) | xargs -P $(OWNCHECK_JOBS) -n 1 $(SHELL) -c '$(FLAT_SESSION)' session || true
 	@$(call flat_judge,$(addprefix $(OWNCHECK)/flat/,$(addsuffix .rpt,$(FLAT_RUNS))))
 	@echo "flat timing: worst paths in $(OWNCHECK)/flat/MODE_CORNER.rpt"
+
+# SCAN PATHS ACROSS THE TILES
+# The top's routed netlist with the tiles as their hand-off timing views, in shift and capture at SS and
+# FF: a timed path into a tile's scan_in and out of its scan_out in both modes, and into its scan_en in
+# capture (shift holds it). The bad case asks for a scan_en path in the functional mode, which holds
+# scan_en, and must fail.
+SCAN_PATH_RUNS    := shift_ss shift_ff capture_ss capture_ff
+SCAN_PATH_SESSION  = mode=$${1%_*}; corner=$${1\#*_}; view=slow; [ $$corner != ff ] || view=fast; \
+  MODE=$$mode CORNER=$$corner LIBERTY="$$(cat $(OWNCHECK)/liberty_$$corner.txt) $(TOP_TILE_VIEWS)/dpd_tile_$$view.lib" \
+  NETLISTS="$(OWNCHECK_TOP_NETLIST)" DESIGN=gannet_dpd SPEF=$(OWNCHECK_TOP_SPEF) SDC=constraints/gannet_dpd.sdc \
+  EXPECT="$$2" REPORT=$(OWNCHECK)/scan_paths/$$1.rpt $(OWNCHECK_STA) scripts/scan_paths.tcl > $(OWNCHECK)/scan_paths/$$1.log 2>&1
+
+.PHONY: scan-paths scan-paths-bad
+scan-paths: $(OWNCHECK)/liberty_ss.txt $(OWNCHECK)/liberty_ff.txt
+	@$(OWNCHECK_HELPERS); require scan-paths $(OWNCHECK_TOP_NETLIST) $(OWNCHECK_TOP_SPEF) \
+	  $(TOP_TILE_VIEWS)/dpd_tile_slow.lib $(TOP_TILE_VIEWS)/dpd_tile_fast.lib
+	mkdir -p $(OWNCHECK)/scan_paths
+	rm -f $(OWNCHECK)/scan_paths/*
+	failed=0; for run in $(SCAN_PATH_RUNS); do \
+	  expect="$$(case $$run in capture*) echo scan_in scan_out scan_en ;; *) echo scan_in scan_out ;; esac)"; \
+	  $(SHELL) -c '$(SCAN_PATH_SESSION)' session $$run "$$expect" || failed=1; \
+	  test -s $(OWNCHECK)/scan_paths/$$run.rpt || { echo "FAIL $$run: no report"; failed=1; continue; }; \
+	  cat $(OWNCHECK)/scan_paths/$$run.rpt; \
+	done; [ $$failed = 0 ]
+
+scan-paths-bad: $(OWNCHECK)/liberty_ss.txt
+	mkdir -p $(OWNCHECK)/scan_paths
+	! $(SHELL) -c '$(SCAN_PATH_SESSION)' session func_ss scan_en
+	grep -q '^FAIL scan_en max: no timed path' $(OWNCHECK)/scan_paths/func_ss.rpt
+	@echo "scan paths fail where the mode holds scan_en, as expected"
 
 # PORT CLOCKS
 # The tile alone names its port registers. The flat top then measures its own port registers and those
