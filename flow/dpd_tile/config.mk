@@ -83,7 +83,7 @@ export CTS_MEMORY_MASTERS     = fakeram_*
 export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/cts_memories.tcl
 export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_slew 50
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/cts_post.tcl
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_post.tcl
 
 # Hold is repaired at both corners to 10 ps over the constraint, for the
 # difference between estimated and extracted wires.
