@@ -315,7 +315,7 @@ top-eco-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
 	grep -q 'FLW-0969' $(TOP_LOGS)/5_4_eco_guard_bad.log
 	test ! -e $(TOP_RESULTS)/5_4_eco_guard_bad.odb
 
-# The slack guard's bad case: a 150 ps target puts repeaters on many routed nets, and with a delay cell
+# The slack guard's bad case: a 110 ps target puts repeaters on the 458 pins with the most slew, and with a delay cell
 # as the repeater and no bound on their moves, the first round must lose setup slack below zero and
 # the guard must stop the stage (FLW-0972) before it writes a database.
 TOP_ECO_SLACK_BAD := $(TOP_WORK)/eco_slack_guard_bad
@@ -324,7 +324,7 @@ top-eco-slack-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
 	rm -rf $(TOP_ECO_SLACK_BAD) && mkdir -p $(TOP_ECO_SLACK_BAD)
 	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slack_guard_bad \
-	  ECO_SLEW_TARGET=150 ECO_MAX_DISPLACEMENT=1000 ECO_REPEATER_CELL=HB4xp67_ASAP7_75t_R \
+	  ECO_SLEW_TARGET=110 ECO_MAX_DISPLACEMENT=1000 ECO_REPEATER_CELL=HB4xp67_ASAP7_75t_R \
 	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_slack_guard_bad.odb \
 	  REPORTS_DIR=$(TOP_ECO_SLACK_BAD) > $(TOP_ECO_SLACK_BAD)/make.log 2>&1
 	grep -E 'FLW-09(60|62|70|71|72)' $(TOP_LOGS)/5_4_eco_slack_guard_bad.log
