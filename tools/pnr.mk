@@ -306,7 +306,7 @@ top-eco: top-route
 TOP_ECO_BAD := $(TOP_WORK)/eco_guard_bad
 
 top-eco-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
-	rm -rf $(TOP_ECO_BAD) && mkdir -p $(TOP_ECO_BAD)
+	rm -rf $(TOP_ECO_BAD) $(TOP_RESULTS)/5_4_eco_guard_bad.odb && mkdir -p $(TOP_ECO_BAD)
 	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_guard_bad \
 	  ECO_SLEW_TARGET=200 ECO_MAX_DISPLACEMENT=0.2 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_guard_bad.odb \
@@ -321,7 +321,7 @@ top-eco-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
 TOP_ECO_SLACK_BAD := $(TOP_WORK)/eco_slack_guard_bad
 
 top-eco-slack-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
-	rm -rf $(TOP_ECO_SLACK_BAD) && mkdir -p $(TOP_ECO_SLACK_BAD)
+	rm -rf $(TOP_ECO_SLACK_BAD) $(TOP_RESULTS)/5_4_eco_slack_guard_bad.odb && mkdir -p $(TOP_ECO_SLACK_BAD)
 	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slack_guard_bad \
 	  ECO_SLEW_TARGET=110 ECO_MAX_DISPLACEMENT=1000 ECO_REPEATER_CELL=HB4xp67_ASAP7_75t_R \
