@@ -150,3 +150,72 @@ The findings and what followed:
      - Moderate
      - No change within the eight flops and the cell budget (an order for each kind would add flops). Every pass still ends, because a bank with a request grants one every cycle and the requests of a pass are finite. The specification states both patterns.
      - Model tests of both patterns, and the pass time of both revisions in the workload run.
+
+Release 1.1 floorplan
+---------------------
+
+The release 1.1 plan (the same netlists on smaller outlines, a capture mode, scan arcs in the tile's
+views) was reviewed before layout, and RV-1 to RV-4 came out of that review. Once the plan stood in the
+specification's Floorplan section, a second reader who had no part in it checked it against the
+requirements and release 1.0's records, with the first tile layout (r8) and the first top run on it (t24)
+to work cases on, and reported only faults it could show (A-1 to A-5). The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The south tile row stood at a constant 2.686 um, fitted so that an M6 track of the top crossed the middle of the old tile's pins. On a tile of another height the track misses the pins' middle, and where it lay 12 nm from their outer end the router reached no pin (t1). The band's copy and the M6 strap offsets were constants too.
+     - Serious
+     - Both rows are placed by one computation from the tile's abstract and the top's M6 tracks (`tile_rows.tcl`), the pin script reads the spine from it and the band's depth from the abstract, and the spine's M6 pairs go to the middle of the widest gap that the tile pins leave.
+     - Detailed routing of t26 and t27 with no violation and every tile pin reached; the sign-off's `lvs` and `routing` checks of the top.
+   * - RV-2
+     - The ECO's frozen exceptions named two cells of release 1.0's base (`_26209_`, `rebuffer2234`). In the release 1.1 top `_26209_` is an unrelated inverter and `rebuffer2234` does not exist.
+     - Serious
+     - The frozen table is written from the replay's own cell listing (`make eco-frozen`): the spares, and only the base cells that the ECO both resized and moved. A base cell moved without a resize gets no exception, and its bad case shows it.
+     - The sign-off's `frozen` check of the eco variant on the ECO of t27 (e4), and `make eco-frozen-bad`.
+   * - RV-3
+     - A capture mode that held scan_en low would time no path on the enable tree, so the switch between shift and capture would be timed by no mode.
+     - Serious
+     - Capture holds only test_mode high and times scan_en as an input of both clock domains with the shift budget. The tile's flow now buffers its scan_en port and repairs hold on its tree.
+     - The capture reports of both levels, whose worst setup path runs from scan_en to an SE pin (r9 and r10), and `make scan-paths` at the top.
+   * - RV-4
+     - The plan gave the tile's macros as 3,440 um2 (they are 3,511), the tile's capture limits had no port entry, and test_mode was expected to carry an arc in the tile's views.
+     - Minor
+     - The specification uses 3,511 um2. The tile's configuration gives capture its port budgets. The tile does not read test_mode, so its views carry no arc on it.
+     - The specification's Floorplan section and the tile's sign-off (`constrained`, `sdc`).
+   * - A-1
+     - Three unmirrored banks of the new top had an M5 track through their pin strip, which release 1.0's places had missed by chance. The router left 767 violations there (t24).
+     - Serious
+     - A bank of either orientation moves away from its channel until no M5 track crosses its pins. The floorplan check fails on such a bank, with a bad case.
+     - t25 to t27 routed with no violation; `make check-floorplan-bad`.
+   * - A-2
+     - The M5 straps feed the band's supply over 43.5 um (not the 39.5 um that the plan said) at 1.32 times the current density, which estimated the tile's VSS drop at about 1.02%.
+     - Serious
+     - No change to the grid: the estimate did not hold. The specification gives the real length.
+     - The sign-off's `ir` check of the tile: 0.54% (r8) and 0.53% (r9) on each rail.
+   * - A-3
+     - The clock pin stood 0.096 um from one lane pin and 0.384 um from another, against ten M5 tracks (0.48 um) between pins.
+     - Moderate
+     - The pin placer's slots within ten tracks of the clock pin are excluded, and the floorplan check holds every pair of neighbours to ten tracks.
+     - The floorplan check on r9 and r10 (r8's abstract fails it), and its bad case.
+   * - A-4
+     - The specification's pin-edge figures (lane span, end room, pin length) did not match the abstract.
+     - Minor
+     - The specification gives the figures of r9's abstract.
+     - The specification's Floorplan section.
+   * - A-5
+     - The same fault as RV-2, found in the committed configuration while its fix was being written.
+     - Moderate
+     - As RV-2.
+     - As RV-2.
+   * - A-6
+     - Outside the five areas asked for: with the new scan_en arc in the tile's views, the top's flow timed the tiles' enable trees at the core period and missed by 377 ps after the tree (t24).
+     - Moderate
+     - The flow's constraints leave the tiles' scan_en pins out of the core period, with the reason; the sign-off's capture mode times them at 10 ns.
+     - The top's flow timing of t25 to t27, and `make scan-paths` (scan_en into every tile in capture).

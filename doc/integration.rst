@@ -1,9 +1,9 @@
 Gannet-DPD integration
 ======================
 
-`gannet_dpd` is a hard block of 370.548 x 344.7 um in ASAP7. It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
+`gannet_dpd` is a hard block of 326.052 x 309.69 um in ASAP7 (release 1.1; release 1.0 was 370.548 x 344.7 um). It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
 
-Figures carry their run. The base revision's layouts are t23 for the top and r7 for the tile, signed off by `make signoff` from a fresh clone of face716, release 1.0's run, which also signed off the ECO revision's top, run e1, made from t23. Figures of t20 and r6 describe earlier layouts of the same RTL and are marked so.
+Figures carry their run. The base revision's layouts of release 1.1 are t27 for the top and r10 for the tile, and the ECO revision's top is e4, made from t27 (`runs/release11_area.rst`). Release 1.0's layouts were t23, r7 and e1, signed off by `make signoff` from a fresh clone of face716. Figures of earlier runs describe earlier layouts of the same RTL and are marked so.
 
 Hand-off views
 --------------
@@ -18,8 +18,9 @@ gannet_dpd.lef                          Abstract: outline, pins, supply straps, 
 gannet_dpd.v                            Netlist without taps, fill and decaps
 gannet_dpd_slow.lib, _fast, _typical    Timing views at SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.7 V 25 C
 gannet_dpd_slow.spef, _fast, _typical   Extracted parasitics, one file for each corner
-gannet_dpd_func.sdc, _shift             Constraints of each mode, written flat on the layout
-dpd_tile.gds, .lef, .v, .spef, .sdc     The tile's layout, abstract, netlist, parasitics and constraints
+gannet_dpd_func.sdc, _shift, _capture   Constraints of each mode, written flat on the layout
+dpd_tile.gds, .lef, .v, .spef           The tile's layout, abstract, netlist and parasitics
+dpd_tile_func.sdc, _shift, _capture     The tile's constraints of each mode, written flat
 dpd_tile_slow.lib, _fast, _typical      The tile's timing views
 MANIFEST.tsv                            Name, size in bytes and SHA-256 of every view above
 ======================================  ==================================================================
@@ -42,32 +43,32 @@ eco       `build/handoff/eco/MANIFEST.tsv` (e1 and r7, `make handoff REV=eco`)
 Outline and pins
 ----------------
 
-The die is 370.548 x 344.7 um with its origin at the south-west corner. The pins stand on three edges, grouped by interface. The pin placer sets their exact places within each group's span at every run, so the abstract of the revision is the reference. The spans below are those of the flow's constraints.
+The die is 326.052 x 309.69 um with its origin at the south-west corner. The pins stand on three edges, grouped by interface. The pin placer sets their exact places within each group's span at every run, so the abstract of the revision is the reference. The spans below are those of the flow's constraints.
 
 =====  =======================================================  ======  ======================
 Edge   Ports                                                    Layers  Span (um)
 =====  =======================================================  ======  ======================
-West   `in_*` (136), `scan_in[39:0]`, `scan_en`, `test_mode`    M4, M6  y = 91.826 to 252.666
-East   `out_*` (259), `scan_out[39:0]`                          M4, M6  y = 91.826 to 252.666
-South  `clk`, `rst_n`, `apb_*` (83)                             M5      x = 155.274 to 215.274
+West   `in_*` (136), `scan_in[39:0]`, `scan_en`, `test_mode`    M4, M6  y = 80.140 to 229.332
+East   `out_*` (259), `scan_out[39:0]`                          M4, M6  y = 80.140 to 229.332
+South  `clk`, `rst_n`, `apb_*` (83)                             M5      x = 133.026 to 193.026
 =====  =======================================================  ======  ======================
 
-`clk` stands in the middle of the south edge (x = 185.274 um, on the nearest track), below the channel between the south tiles. In t20 the west and east pins lay within y = 136.3 to 208.3 um, beside the spine, and their shapes were 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5, each at the die edge.
+`clk` stands in the middle of the south edge (x = 163.02 um, on the nearest track), below the channel between the south tiles. In t27 the west and east pins lay within y = 118.7 to 190.7 um, beside the spine, and the south pins within x = 133.2 to 168.2 um. In t20 and their shapes were 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5, each at the die edge.
 
 The abstract closes M1 to M7 over the whole die. The accelerator reaches the signal pins at the edges and routes across the block on M8 and M9 alone.
 
 Tiles and their M6 band
 -----------------------
 
-The tile is 174.258 x 134.46 um. Its 309 signal pins stand on its north edge on M5, with `clk` in the middle. Its supply pins are 17 VDD and 17 VSS straps on M6 below y = 88.5 um. The band of M6 from y = 89.14 um to the tile's north edge (45.32 um, 707 of the tile's 2,101 M6 tracks) holds no tile shape, straps included, and the tile's abstract leaves it open. The top routes the record broadcast and the force drain through it (*Gannet-DPD specification*, "Floorplan").
+The tile is 152.01 x 116.91 um (release 1.0: 174.258 x 134.46 um). Its 309 signal pins stand on its north edge on M5, at least ten M5 tracks apart, with `clk` in the middle. Its supply pins are 14 VDD and 14 VSS straps on M6 below y = 72.4 um. The band of M6 from y = 77.44 um to the tile's north edge (39.47 um, 616 of the tile's 1,826 M6 tracks) holds no tile shape, straps included, and the tile's abstract leaves it open. The top routes the record broadcast and the force drain through it (*Gannet-DPD specification*, "Floorplan").
 
 ========  ==================  ===========  ==========================
 Instance  Origin (um)         Orientation  M6 band, y in the top (um)
 ========  ==================  ===========  ==========================
-u_tile_0  (5.184, 2.686)      R0           91.826 to 137.146
-u_tile_1  (191.106, 2.686)    R0           91.826 to 137.146
-u_tile_2  (5.184, 207.398)    MX           207.398 to 252.718
-u_tile_3  (191.106, 207.398)  MX           207.398 to 252.718
+u_tile_0  (5.184, 2.7)        R0           80.14 to 119.61
+u_tile_1  (168.858, 2.7)      R0           80.14 to 119.61
+u_tile_2  (5.184, 189.862)    MX           189.862 to 229.332
+u_tile_3  (168.858, 189.862)  MX           189.862 to 229.332
 ========  ==================  ===========  ==========================
 
 The bands face the spine in both rows, and the top's side pins span the spine and both bands, where the top's input and output nets can cross the tiles. The accelerator sees none of this through the top's abstract. It matters to a team that opens the top, for example to time or check it flat with the tile's views.
@@ -106,36 +107,47 @@ Port budgets count from the mean clock arrival at the block's port registers. At
 Modes and constraints
 ---------------------
 
-=====  =======================================  =================================
-Mode   Held pins                                Clocks
-=====  =======================================  =================================
-func   scan_en = 0, test_mode = 0, scan_in = 0  clk at 0.9375 ns, apb_pclk at 10 ns
-shift  scan_en = 1, test_mode = 1               clk and apb_pclk at 10 ns
-=====  =======================================  =================================
+=======  =======================================  ===================================
+Mode     Held pins                                Clocks
+=======  =======================================  ===================================
+func     scan_en = 0, test_mode = 0, scan_in = 0  clk at 0.9375 ns, apb_pclk at 10 ns
+shift    scan_en = 1, test_mode = 1               clk and apb_pclk at 10 ns
+capture  test_mode = 1                            clk and apb_pclk at 10 ns
+=======  =======================================  ===================================
 
-`gannet_dpd_func.sdc` and `gannet_dpd_shift.sdc` are the sign-off's constraints of each mode, read on the final layout and written flat, derates and exceptions included. Each port delay names the register clock pin nearest the mean clock arrival at SS as its reference. These files therefore serve with the block's own netlist and SPEF, for example to time the block again inside the accelerator's run. Read back on t20's layout at SS, they gave the same worst setup and hold slack as the committed constraints in both modes. The accelerator's own constraints time the block through its Liberty views, and the budgets below are those of the block's sign-off constraints.
+Each mode has its use. The functional SDC times the block in the accelerator's mission mode. The shift
+SDC times the chains with the enable high. The capture SDC times the tester's slow capture: test_mode is
+high, so both resets bypass their synchronizers, and scan_en is an input with the shift budget against
+both clocks, so the switch between shift and capture is timed from the scan_en pin to every SE pin, every
+clock gate's test enable and every tile's scan_en. Neither other mode times that tree. The tile's hand-off
+holds the same three modes as `dpd_tile_func.sdc`, `dpd_tile_shift.sdc` and `dpd_tile_capture.sdc`, and
+its Liberty views carry setup and hold on scan_in and scan_en and clock-to-output on scan_out (the tile
+does not read test_mode, which has no arc).
 
-The crossings between `clk` and `apb_pclk` lie inside the block: the commit and status handshakes pass two-flop synchronizers, and their data are held until the request has been synchronized (*Gannet-DPD specification*, "Configuration, commit and status"). No port is timed against the other clock.
+`gannet_dpd_func.sdc`, `gannet_dpd_shift.sdc` and `gannet_dpd_capture.sdc` are the sign-off's constraints of each mode, read on the final layout and written flat, derates and exceptions included. Each port delay names the register clock pin nearest the mean clock arrival at SS as its reference. These files therefore serve with the block's own netlist and SPEF, for example to time the block again inside the accelerator's run. Read back on t20's layout at SS, they gave the same worst setup and hold slack as the committed constraints in both modes. The accelerator's own constraints time the block through its Liberty views, and the budgets below are those of the block's sign-off constraints.
+
+The crossings between `clk` and `apb_pclk` lie inside the block: the commit and status handshakes pass two-flop synchronizers, and their data are held until the request has been synchronized (*Gannet-DPD specification*, "Configuration, commit and status"). No port is timed against the other clock, but scan_en in capture, which is timed against both.
 
 Port budgets
 ------------
 
 Every input is driven by a BUFx4_ASAP7_75t_R and every output is loaded with 4 fF. The delays lie outside the block and count from the mean clock arrival given above.
 
-========================================================  ========  =================  ==========
-Ports                                                     Clock     func (max / min)   shift
-========================================================  ========  =================  ==========
-in_valid, in_data, in_mask, in_list, in_last, in_ready    clk       375 ps / 0         5 ns / 0
-out_valid, out_data, out_last, out_ready                  clk       469 ps / 0         5 ns / 0
-apb_* other than apb_pclk and apb_presetn                 apb_pclk  4.5 ns / 0         4.5 ns / 0
-scan_in[38:0]                                             clk       held at 0          5 ns / 0
-scan_out[38:0]                                            clk       234 ps / 0         5 ns / 0
-scan_in[39]                                               apb_pclk  held at 0          5 ns / 0
-scan_out[39]                                              apb_pclk  4.5 ns / 0         5 ns / 0
-rst_n                                                     clk       937.5 ps, no hold  5 ns / 0
-apb_presetn                                               apb_pclk  10 ns, no hold     4.5 ns / 0
-scan_en, test_mode                                        -         held               held
-========================================================  ========  =================  ==========
+========================================================  ========  =================  ==========  ==========
+Ports                                                     Clock     func (max / min)   shift       capture
+========================================================  ========  =================  ==========  ==========
+in_valid, in_data, in_mask, in_list, in_last, in_ready    clk       375 ps / 0         5 ns / 0    5 ns / 0
+out_valid, out_data, out_last, out_ready                  clk       469 ps / 0         5 ns / 0    5 ns / 0
+apb_* other than apb_pclk and apb_presetn                 apb_pclk  4.5 ns / 0         4.5 ns / 0  4.5 ns / 0
+scan_in[38:0]                                             clk       held at 0          5 ns / 0    5 ns / 0
+scan_out[38:0]                                            clk       234 ps / 0         5 ns / 0    5 ns / 0
+scan_in[39]                                               apb_pclk  held at 0          5 ns / 0    5 ns / 0
+scan_out[39]                                              apb_pclk  4.5 ns / 0         5 ns / 0    5 ns / 0
+rst_n                                                     clk       937.5 ps, no hold  5 ns / 0    5 ns / 0
+apb_presetn                                               apb_pclk  10 ns, no hold     4.5 ns / 0  4.5 ns / 0
+scan_en                                                   both      held               held        5 ns / 0
+test_mode                                                 -         held               held        held
+========================================================  ========  =================  ==========  ==========
 
 `apb_pslverr` has a path from `apb_penable` within the access phase, for which the two 4.5 ns budgets leave 1 ns. In the functional mode `rst_n` and `apb_presetn` reach only the first stage of their synchronizers, and their release must arrive within one period of their clock.
 

@@ -129,18 +129,19 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the reference model (`model/gen_cases.py`) |
 | `make synth-tile synth-top` | synthesis of each level into `build/syn/` |
 | `make tile-place`, `make top-place` | floorplan, power grid, scan and placement of each level |
-| `make tile-views` | the tile's clock tree, routing, GDS and hand-off views (`build/pnr/dpd_tile_final/`): LEF abstract, Liberty for the slow, fast and typical corners, netlist, SPEF, SDC and GDS |
+| `make tile-views` | the tile's clock tree, routing, GDS and hand-off views (`build/pnr/dpd_tile_final/`): LEF abstract, Liberty for the slow, fast and typical corners, netlist, SPEF, an SDC of each mode and GDS |
 | `make top-eco` | the top's clock tree and routing, then the routed ECO stage that puts repeaters on nets still over the slew limit (`flow/gannet_dpd/eco_slew.tcl`) |
 | `make top-final` | the top through the routed ECO to its final report and GDS on the tile's hand-off views (`build/pnr/gannet_dpd/final.def`, `final.gds`) |
 | `make signoff` | both levels from synthesis to GDS, the sign-off command on each level, the own checks below, the hand-off views, then `make signoff-eco` |
 | `make signoff-eco` | the ECO revision on the base's routed top: patched RTL, synthesis, routed ECO, cell count, equivalence, the sign-off command on the eco variant, the bench, scan shift and capture, hand-off views |
 | `make sim REV=eco`, `make sim-4state REV=eco` | the bench's runs in the ECO revision |
-| `make own-checks` | flat timing across the hierarchy in both modes at SS and FF, port-register clock arrival at both levels, SLVT share, utilization and pass time |
+| `make own-checks` | flat timing across the hierarchy in the three modes at SS and FF, port-register clock arrival at both levels, the tiles' scan pins at the top (`make scan-paths`, with its bad case), SLVT share, utilization and pass time |
 | `make scan-shift-tile`, `make scan-shift-top` | scan shift through every chain of the final netlists |
 | `make netlist-x-tile`, `make netlist-x-top` | no control output unknown after reset in the final netlists, in the four-state simulator |
 | `make grid-vias` | counts each level's supply vias by definition and fails on a pad whose width is an even multiple of its layer's minimum width (with its bad case) |
 | `make scan-capture-tile`, `make scan-capture-top` | a random state loaded through the chains, one capture edge, unloaded and compared with the same netlist clocked once from that state (`make scan-capture-bad` must fail) |
-| `make top-eco-guard-bad` | the routed slew ECO on the routed top with a bound it must break, which must stop it |
+| `make top-eco-guard-bad`, `make top-eco-slack-guard-bad` | the routed slew ECO on the routed top with a move bound it must break, and with delay cells that must cost it setup slack; each guard must stop it |
+| `make eco-frozen`, `make eco-frozen-bad` | the ECO revision's `[frozen]` table from the ECO's own cell listing (the spares and the base cells that it both resized and moved), and its bad case |
 | `make handoff` | the hand-off views of a revision into `build/handoff/REV/` with their manifest (`REV=base` or `REV=eco`) |
 | `make lib-corners`, `make lib-corners-bad` | every delay arc of the tile's and the top's slow, typical and fast Liberty views of a revision's hand-off (`REV`) ordered slow > typical > fast, so that a view written with another corner's libraries fails; the bad case, a fast view with the slow delays, must fail |
 | `make docs`, `make docs-bad` | every reStructuredText document read by docutils, failing on a warning; the bad case must fail |
@@ -164,7 +165,7 @@ commands lives in `tools/`.
 | `rtl/` | SystemVerilog, one module per file, with the wrappers of the macros, clock gate and synchronizers |
 | `tb/` | the self-checking testbench and its run list |
 | `model/` | the bit-exact reference model of a pass and the generator of `tests/cases/` |
-| `constraints/` | SDC by level, with the `func` and `shift` modes |
+| `constraints/` | SDC by level, with the `func`, `shift` and `capture` modes |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree and report scripts of each level |
 | `scripts/` | own checks: floorplan and abstract, reset ports, layout picture |
 | `signoff/` | the sign-off configuration of each level and its locked limits |
