@@ -87,19 +87,19 @@ reason = "registers are 32-bit words on word addresses; the interface ignores th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.apb_commit_req", "u_cdc.apb_status_ack", "u_cdc.core_commit_ack", "u_cdc.core_status_req"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "the four levels of the commit and status four-phase handshakes, each through a dpd_sync of two stages"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.commit_hold"]
 to = ["u_distributor.dissipation", "u_distributor.repulsion", "u_distributor.seed", "u_distributor.step"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "the commit holding registers change only while request and acknowledge are both low, and the core copies them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.status_hold"]
 to = ["u_apb_regs.passes", "u_apb_regs.status"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "the status snapshot is held from before the request until the acknowledge, and the APB side copies it only on the synchronized request"
