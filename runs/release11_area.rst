@@ -119,9 +119,42 @@ violations and stopped at extraction; neither is the bad case. The floorplan che
 abstract (clock pin spacing) and on a top whose u_bank_3 is put back on its track, and passes on r10 and
 t27.
 
+Top sign-off of t27
+-------------------
+
+`signoff run signoff/gannet_dpd.toml -j 4 --record` in the project folder, lock compared, on t27 with
+r10's views (00:23 on 2026-12-24, drc still running when this was written) failed four checks::
+
+   fail unlisted/capture: 373 crossings with no [[crossing]] entry: u_cdc.apb_commit_req (apb_pclk) to ...
+   fail drop/VSS: 2.1929 % (at most 2), 15.4 mV at u_tile_1 (244.863, 39.393)
+   fail min_period/func/SS: -0.002858 ns (at least 0), u_tile_0/clk; 4 of 4 endpoints miss
+   fail hold/shift/FF: -0.008937 ns (at least 0), rst_n to u_core_reset.stage1_n$_DFF_P_/D; 1 of 11885 endpoints miss
+   fail hold/capture/FF: -0.009134 ns (at least 0), scan_en to u_drain.issue_addr[2]$_DFF_P_/SE; 3 of 17229 endpoints miss
+
+Every other check that had ended passed, among them clocks, electrical, routing, lvs, equiv, bench and
+mutants. What each failure comes from, as far as read:
+
+- Crossings: the synchronizer and qualified-data entries named only the functional mode, and the capture
+  mode times the same crossings. The entries now name capture too (not yet run on a whole sign-off).
+- Drop: the narrower die has 30 M7 supply pin shapes a rail against 36, and VSS reads 2.19% at a south
+  tile. The top's M7 straps need more copper over the tiles; not yet changed.
+- Minimum period of the tiles' clock pins: r10's own setup is +5.3 ps, but its view's minimum period
+  misses the 0.9375 ns period by 2.9 ps at SS. The tile needs more setup margin.
+- Hold from rst_n to the core reset synchronizer's first stage in shift and capture (2 to 9 ps), and
+  from scan_en to three SE pins in capture (up to 9 ps): the flow gives rst_n no hold check and times
+  scan_en for hold a quarter period late, so neither is hold-repaired. A change at the edge (t18) once
+  put hold buffers on the shared reset and enable logic and cost the functional paths 160 ps, so this
+  needs its own run.
+
+The own flat timing on r10 and t27 (`make own-checks`) failed on the same causes: setup -2.7 ps at SS
+(func) and hold -4.3 ps at FF (func), -44.6 ps (shift) and -47.8 ps (capture). `make scan-paths` passed
+(every tile scan_in, scan_out and, in capture, scan_en path timed and met), as did scan shift, scan
+capture and netlist X checks of both revisions, the hand-off views and `make lib-corners` of both
+revisions, and the ECO's bench. The ECO revision's sign-off on e4 was not run, since its base has not
+passed.
+
 Not run or not judged here
 --------------------------
 
-The top's and the ECO's sign-off on t27 and e4, and the own checks on them, are recorded in the runs
-table. The drc deck samples windows at both levels. The full `make signoff` from a fresh clone, which
-release 1.1 needs, is not part of these runs.
+The drc deck samples windows at both levels. The full `make signoff` from a fresh clone, which release
+1.1 needs, has not been run.

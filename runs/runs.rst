@@ -325,3 +325,113 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `signoff_clean_face716.rst`
+   * - r8
+     - dpd_tile
+     - routed, 110702b (release 1.1 outline); sign-off fails capture hold and the scan_en port buffer, drop 0.54%
+     - +7.7 (flow)
+     - 0
+     - +8.4 (flow)
+     - -
+     - 0
+     - -
+     - 61.4% placed
+     - `release11_area.rst`
+   * - t24
+     - gannet_dpd
+     - routed on r8; 767 router violations on three bank pin strips crossed by M5 tracks
+     - -
+     - -
+     - -
+     - 0.1% of die over 100%
+     - 767
+     - -
+     - -
+     - `release11_area.rst`
+   * - t25
+     - gannet_dpd
+     - routed on r8, 4da5cf8 (banks off M5 tracks in both orientations)
+     - +14.9 (flow)
+     - 0
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `release11_area.rst`
+   * - e2
+     - gannet_dpd, ECO revision
+     - routed ECO on t25; the slew stage's slack guard stopped it (0.0 ps to -2.2 ps)
+     - -2.2 (flow)
+     - -
+     - +8.2
+     - -
+     - 0
+     - -
+     - -
+     - `release11_area.rst`
+   * - r9
+     - dpd_tile
+     - routed, aebdd64 (scan_en buffered, clock pin spaced); sign-off 27 of 28, clock slew 69.3 ps
+     - +9.2 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - -
+     - 0
+     - 7,193
+     - 62.6%
+     - `release11_area.rst`
+   * - t26
+     - gannet_dpd
+     - routed on r9
+     - +12.7 (flow)
+     - 0
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `release11_area.rst`
+   * - e3
+     - gannet_dpd, ECO revision
+     - routed ECO on t26, 003a46f (grant paths to 10 ps); 257 cells
+     - +12.6 (flow)
+     - 0
+     - +10.4
+     - -
+     - 0
+     - -
+     - -
+     - `release11_area.rst`
+   * - r10
+     - dpd_tile
+     - routed, 68a1387 (memory clock buffers); sign-off PASS, 28 checks, lock compared
+     - +5.3 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - -
+     - 0
+     - 7,219
+     - 62.7%
+     - `release11_area.rst`
+   * - t27
+     - gannet_dpd
+     - routed on r10; sign-off fails crossings, ir (VSS 2.19%), slack (tile clock minimum period, test-mode hold)
+     - +17.9 (flow)
+     - 0
+     - -
+     - 0.2% of die over 100%
+     - 0
+     - -
+     - -
+     - `release11_area.rst`
+   * - e4
+     - gannet_dpd, ECO revision
+     - routed ECO on t27; 251 cells of 300, EQUIVALENT; sign-off not run
+     - +14.3 (flow)
+     - 0
+     - +8.5
+     - -
+     - 0
+     - -
+     - -
+     - `release11_area.rst`

@@ -9,14 +9,39 @@ configuration runs at 100 MHz, asynchronous. The block holds 20 macros: three in
 register files in the top's spine. The specification is in `doc/specification.rst` and the ports and
 registers in `doc/interface.rst`.
 
-![The top routed, with the four tiles around the spine and its eight bank macros (run t23)](runs/gannet_dpd_routed.png)
+![The release 1.1 top routed, with the four tiles around the spine and its eight bank macros (run t27)](runs/gannet_dpd_routed.png)
 
-**Status: release 1.0; both revisions are signed off from a clean checkout.** `make signoff` from a fresh
+**Status: release 1.0 stands; release 1.1 (area recovery) is in progress, see below.** `make signoff` from a fresh
 clone of face716, beside the project's checkout so that the lock was compared, gave `SIGNOFF PASS` for the
 tile `dpd_tile` (run r7, 28 checks passed), the top `gannet_dpd` (run t23, 29 checks passed) and the ECO
 revision `gannet_dpd-eco` (run e1, 30 checks passed), with an empty pending list, and every own check of
 both revisions passed (`runs/signoff_clean_face716.rst`). The ECO revision of the bank arbitration is
 described below. The RTL is frozen (see below).
+
+## Release 1.1, in progress
+
+Release 1.1 lays out the same netlists (synthesis gives release 1.0's, byte for byte) on smaller outlines,
+adds a `capture` mode to both levels, scan arcs to the tile's timing views and three SDCs a level to the
+hand-off. The tile is closed on its new outline; the top on it is not yet. Records:
+`runs/release11_area.rst`, derivation: the specification's Floorplan section.
+
+![The release 1.1 tile routed, run r10](runs/dpd_tile_routed.png)
+
+| Figure | Release 1.0 (clean face716) | Release 1.1 | Run, commit |
+|---|---|---|---|
+| Tile die | 174.258 x 134.46 um, 23,431 um2 | 152.01 x 116.91 um, 17,771 um2 (-24.2%) | r10, 68a1387 |
+| Tile utilization (cells and macros over the core) | 47.1% | 62.7% (at least 60%) | r10, 68a1387 |
+| Tile sign-off | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, lock compared | r10, 68a1387 |
+| Tile setup / hold, sign-off | +13.7 ps / +9.2 ps | +5.3 ps / +9.2 ps | r10, 68a1387 |
+| Tile capture mode, worst setup | not timed | +4,502 ps, scan_en to an SE pin | r10, 68a1387 |
+| Tile clock slew at TT | 56.8 ps | 36.9 ps | r10, 68a1387 |
+| Tile static drop VDD / VSS | 0.55% / 0.82% | 0.53% / 0.53% | r10, 68a1387 |
+| Tile mutants, all / control | 27 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | r10, 68a1387 |
+| Top die | 370.548 x 344.7 um, 127,728 um2 | 326.052 x 309.69 um, 100,975 um2 (-20.9%) | t27, 68a1387 |
+| Area of one engine (the top's die) over 32 engines | 4.087 mm2 | 3.231 mm2, 0.856 mm2 recovered | t27 |
+| Top sign-off | SIGNOFF PASS, 29 checks | fails crossings (capture entries missing), ir (VSS 2.19%), slack (tile clock pin minimum period -2.9 ps; hold in shift and capture, -2 to -9 ps) | t27, 68a1387 |
+| ECO cell count / equivalence | 219 of 300 / EQUIVALENT | 251 of 300 / EQUIVALENT | e4 on t27, 68a1387 |
+| ECO sign-off | SIGNOFF PASS, 30 checks | not run, its base has not passed | - |
 
 ## Targets and results
 
@@ -96,7 +121,8 @@ and runs every check of both.
 
 ## Release
 
-**Release 1.0 is commit 628e831.** Both revisions are signed off: `make signoff` from a fresh clone of
+**Release 1.0 is commit 628e831**, and it is rebuilt from that commit (`git checkout 628e831`, then
+`make signoff`): later commits carry release 1.1's outlines, constraints and checks. Both revisions are signed off: `make signoff` from a fresh clone of
 face716, beside the project's checkout so that the lock was compared, gave SIGNOFF PASS for `dpd_tile`,
 `gannet_dpd` (base) and `gannet_dpd-eco`, with an empty pending list and no step failed
 (`runs/signoff_clean_face716.rst`); the results above name that run. Between face716 and 628e831 no input
@@ -175,8 +201,8 @@ commands lives in `tools/`.
 ## RTL freeze
 
 The RTL was frozen at commit ba91927. `rtl/` has not changed since 2170c96, and
-every layout since r6 and t20, r7 and t23 among them, was made from it. The outlines that join the limits at freeze are those of the
-specification's Floorplan section: the tile 174.258 x 134.46 um and the top 370.548 x 344.7 um. Changes
+every layout since r6 and t20, r7 and t23 among them, was made from it. Release 1.0's outlines were the tile 174.258 x 134.46 um and
+the top 370.548 x 344.7 um; release 1.1's are in the specification's Floorplan section, on the same netlists. Changes
 from here on are ECOs: the frozen RTL and scripts stay as they are, and an ECO is a script on the routed
 database, with any RTL or test change as a patch in `eco/`.
 
@@ -200,14 +226,19 @@ database, with any RTL or test change as a patch in `eco/`.
   nothing at a port but not proved.
 - The drc deck runs on a sample of windows (266 of the top's 1,330). The supply vias are counted by
   definition at both levels by an own check (`make grid-vias`), which the memory pin end vias of r6 failed.
-- The slack guard of the routed slew ECO has failed only on a real case (run e1: setup 3.2 ps before a
-  try, -100.5 ps after, and the try was stopped, `runs/eco_e1.rst`); it has no bad case of its own. Its
-  move guard has one (`make top-eco-guard-bad`).
+- Release 1.1's top (t27) does not pass its sign-off: the capture mode's crossings had no entry (the
+  entries now name capture, not yet run on a whole sign-off), VSS drops 2.19% against 2.0% on the
+  narrower die's 30 M7 pin shapes a rail, the tiles' clock pins miss their minimum period by 2.9 ps at
+  SS, and hold misses by 2 to 9 ps from rst_n in shift and capture and from scan_en in capture, which the
+  flow does not hold-repair. The own flat timing fails on the same causes. `runs/release11_area.rst`
+  gives each cause; the ECO revision's sign-off waits for the base.
 - The scan capture check compares a netlist with itself (loaded through the chains against preset), so it
   shows faults of the chains and of the scan enable's switch, not of the capture logic. The capture mode
-  (`scan_en` low, `test_mode` high) is timed by no mode of the constraints.
-- The tile's timing views are written from its constraints without a mode, which hold `scan_en` and
-  `test_mode` at 0, so the views time neither pin; the flat own timing covers them.
+  now times that logic at 10 ns (both levels' sign-off, and `make scan-paths` at the top).
+- The tile's timing views carry scan_in, scan_out and scan_en arcs since release 1.1 (r10); test_mode has
+  none, since the tile does not read it.
+- The slack guard of the routed slew ECO now has a bad case of its own (`make top-eco-slack-guard-bad`,
+  seen to stop the stage on t27), beside the move guard's (`make top-eco-guard-bad`).
 - Both revisions can leave one lane's request refused for long when requests of several lanes meet at a
   bank in fixed patterns (the specification's Arbitration section). Every pass ends, because a bank with
   a request grants one every cycle.
