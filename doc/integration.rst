@@ -208,10 +208,10 @@ Open items
 
 - The ECO revision's grant paths keep +3.8 ps of setup at SS (e1), against +42.3 ps in the base. Any
   change of the accelerator's clock uncertainty or port loads reaches them first.
-- The tile's timing views do not time `scan_en` and `test_mode` (the views are written in the functional
-  form), so the accelerator's timing of those two pins into the block rests on the top's own views.
-- The scan capture mode (`scan_en` low, `test_mode` high) is timed by no mode of the constraints. The
-  accelerator's test flow must add such a mode or run capture slowly.
+- Release 1.1's top (t27) has not passed its sign-off yet: the capture mode's crossings, the VSS drop
+  (2.19% against 2.0%), the tiles' clock pins' minimum period (2.9 ps short at SS) and hold from rst_n
+  and scan_en in the test modes (2 to 9 ps) are open, and the figures of this note at the new outline
+  may change with their fixes. Release 1.0's hand-off (628e831) is the one signed off.
 - The bank register files and the tiles' RAMs are the kit's placeholder macros with typical-only timing
   views, and every figure on their paths is an estimate.
 - The static drop was measured with an ideal supply at every M7 pin shape; the accelerator's grid must keep
