@@ -135,7 +135,9 @@ Every other check that had ended passed, among them clocks, electrical, routing,
 mutants. What each failure comes from, as far as read:
 
 - Crossings: the synchronizer and qualified-data entries named only the functional mode, and the capture
-  mode times the same crossings. The entries now name capture too (not yet run on a whole sign-off).
+  mode times the same crossings. The entries now name capture too (a7adbd2), and `signoff run
+  signoff/gannet_dpd.toml --only crossings` on t27 then passed 8 of 8 items; no whole sign-off has run
+  on it yet.
 - Drop: the narrower die has 30 M7 supply pin shapes a rail against 36, and VSS reads 2.19% at a south
   tile. The top's M7 straps need more copper over the tiles; not yet changed.
 - Minimum period of the tiles' clock pins: r10's own setup is +5.3 ps, but its view's minimum period

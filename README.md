@@ -227,7 +227,7 @@ database, with any RTL or test change as a patch in `eco/`.
 - The drc deck runs on a sample of windows (266 of the top's 1,330). The supply vias are counted by
   definition at both levels by an own check (`make grid-vias`), which the memory pin end vias of r6 failed.
 - Release 1.1's top (t27) does not pass its sign-off: the capture mode's crossings had no entry (the
-  entries now name capture, not yet run on a whole sign-off), VSS drops 2.19% against 2.0% on the
+  entries now name capture, and `--only crossings` on t27 passes; no whole sign-off has run on it), VSS drops 2.19% against 2.0% on the
   narrower die's 30 M7 pin shapes a rail, the tiles' clock pins miss their minimum period by 2.9 ps at
   SS, and hold misses by 2 to 9 ps from rst_n in shift and capture and from scan_en in capture, which the
   flow does not hold-repair. The own flat timing fails on the same causes. `runs/release11_area.rst`
