@@ -123,7 +123,9 @@ Top sign-off of t27
 -------------------
 
 `signoff run signoff/gannet_dpd.toml -j 4 --record` in the project folder, lock compared, on t27 with
-r10's views (00:23 on 2026-12-24, drc still running when this was written) failed four checks::
+r10's views (ended 00:39 on 2026-12-24) ended with `SIGNOFF FAIL gannet_dpd-base: 26 passed; failed:
+crossings, ir, slack`. Setup was +26.5 ps at SS in the functional mode, drc passed on its sample, and
+the goals passed (die 100,975 um2, at most 104,000). The failed items::
 
    fail unlisted/capture: 373 crossings with no [[crossing]] entry: u_cdc.apb_commit_req (apb_pclk) to ...
    fail drop/VSS: 2.1929 % (at most 2), 15.4 mV at u_tile_1 (244.863, 39.393)
@@ -131,8 +133,7 @@ r10's views (00:23 on 2026-12-24, drc still running when this was written) faile
    fail hold/shift/FF: -0.008937 ns (at least 0), rst_n to u_core_reset.stage1_n$_DFF_P_/D; 1 of 11885 endpoints miss
    fail hold/capture/FF: -0.009134 ns (at least 0), scan_en to u_drain.issue_addr[2]$_DFF_P_/SE; 3 of 17229 endpoints miss
 
-Every other check that had ended passed, among them clocks, electrical, routing, lvs, equiv, bench and
-mutants. What each failure comes from, as far as read:
+Every other check passed, among them clocks, electrical, routing, lvs, equiv, drc, bench and mutants. What each failure comes from, as far as read:
 
 - Crossings: the synchronizer and qualified-data entries named only the functional mode, and the capture
   mode times the same crossings. The entries now name capture too (a7adbd2), and `signoff run

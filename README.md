@@ -39,7 +39,7 @@ hand-off. The tile is closed on its new outline; the top on it is not yet. Recor
 | Tile mutants, all / control | 27 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | r10, 68a1387 |
 | Top die | 370.548 x 344.7 um, 127,728 um2 | 326.052 x 309.69 um, 100,975 um2 (-20.9%) | t27, 68a1387 |
 | Area of one engine (the top's die) over 32 engines | 4.087 mm2 | 3.231 mm2, 0.856 mm2 recovered | t27 |
-| Top sign-off | SIGNOFF PASS, 29 checks | fails crossings (capture entries missing), ir (VSS 2.19%), slack (tile clock pin minimum period -2.9 ps; hold in shift and capture, -2 to -9 ps) | t27, 68a1387 |
+| Top sign-off | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 26 passed; fails crossings (capture entries, since added), ir (VSS 2.19%), slack (tile clock pin minimum period -2.9 ps; hold in shift and capture, -2 to -9 ps); setup +26.5 ps | t27, 68a1387 |
 | ECO cell count / equivalence | 219 of 300 / EQUIVALENT | 251 of 300 / EQUIVALENT | e4 on t27, 68a1387 |
 | ECO sign-off | SIGNOFF PASS, 30 checks | not run, its base has not passed | - |
 
