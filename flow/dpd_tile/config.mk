@@ -88,6 +88,11 @@ export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_post.tcl
 # Hold is repaired at both corners to 10 ps over the constraint, for the
 # difference between estimated and extracted wires.
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired to 15 ps over the constraint. With none, r10 ended its
+# flow at -2.9 ps (sign-off read +5.3), and its timing view, written from the
+# flow's extraction, gave the clock pin a minimum period 2.9 ps over the
+# 937.5 ps period, which the top's sign-off failed at SS (t27).
+export SETUP_SLACK_MARGIN = 15
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_report.tcl
