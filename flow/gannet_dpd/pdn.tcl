@@ -63,7 +63,7 @@ set m6_offset [expr {fmod($best_middle - $pair_height / 2.0 + $m6_pitch, $m6_pit
 set m6_offset [expr {round($m6_offset * 1000) / 1000.0}]
 utl::info FLW 918 "M6 pairs at offset $m6_offset um, [format %.3f [expr {($best_gap - $pair_height) / 2.0}]] um clear of the tile pins"
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
