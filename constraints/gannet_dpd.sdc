@@ -56,13 +56,17 @@ if {$::MODE eq "func"} {
   # sign-off found 79 pins over the 320 ps slew limit at SS on them and on the gates behind them (t17).
   # The sign-off's modes hold them, so they have no budget there. The flow gives them one of its own,
   # a change a quarter period after the mean port-register edge, so that every scan enable pin stays
-  # constrained and their trees are built and sized at the core period. A change at the edge itself
-  # (a first try of t18) gave 1,750 hold misses from the late-clocked registers, and the hold buffers that went onto
-  # the shared reset and enable logic cost the functional paths 160 ps.
+  # constrained and their trees are built and sized at the core period. A change of both at the edge
+  # itself (a first try of t18) gave 1,750 hold misses from the late-clocked registers, and the hold
+  # buffers that went onto the shared reset and enable logic cost the functional paths 160 ps.
+  # scan_en's earliest change is at the edge, as the capture mode times it: with it a quarter period
+  # late, nothing held its tree back, and three SE pins missed hold in capture by up to 9 ps at FF (t27).
+  # test_mode, which the reset bypass shares with the functional resets, keeps the quarter period.
   if {$flow_scan} {
     set static_change [expr {0.25 * $clk_period}]
     set_input_delay {*}[at_mean_arrival clk] -max $static_change [get_ports {scan_en test_mode}]
-    set_input_delay {*}[at_mean_arrival clk] -min $static_change [get_ports {scan_en test_mode}]
+    set_input_delay {*}[at_mean_arrival clk] -min $static_change [get_ports test_mode]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
     # A tile's scan_en arc holds the tile's own enable tree, which the tile times at the shift clock only.
     # At the core period it missed by 377 ps (run t24), and repair would go into a path that no mode
     # times at that period: the capture mode times it at 10 ns.
@@ -89,7 +93,15 @@ if {$::MODE eq "func"} {
   # PARTICLE INPUT
   set particle_in [get_ports {in_valid in_data[*] in_mask[*] in_list in_last}]
   set_input_delay {*}$outside -max 375 $particle_in
-  set_input_delay {*}$outside -min 0 $particle_in
+  # The flow repairs the particle input's hold 20 ps beyond its budget. Timed flat across the hierarchy,
+  # the tiles' registers join the mean clock arrival and move the reference edge later than with the
+  # tiles as timing views, and 20 of these inputs to the distributor missed hold there by up to 1.3 ps
+  # at FF (t28), where the flow and the sign-off read at least +12 ps.
+  if {$flow_scan} {
+    set_input_delay {*}$outside -min -20 $particle_in
+  } else {
+    set_input_delay {*}$outside -min 0 $particle_in
+  }
   set_output_delay {*}$outside -max 375 [get_ports in_ready]
   set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
@@ -120,12 +132,22 @@ if {$::MODE eq "func"} {
   # rst_n is asserted asynchronously and reaches only the first stage of the core reset synchronizer in
   # this mode. Its release must land within one core period, and it has no hold relation to clk.
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
-
   # apb_presetn is asserted asynchronously and reaches only the first stage of the APB reset
   # synchronizer. Its release must land within one APB period, and it has no hold relation to apb_pclk.
   set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]
-  set_false_path -hold -from [get_ports apb_presetn]
+  # In shift and capture both resets bypass their synchronizers and are timed for hold from the mean
+  # clock arrival; with no hold check here, rst_n reached the synchronizer's first stage 9 ps early at
+  # FF in those modes (t27). The flow therefore times their hold as those modes do, while the sign-off's
+  # functional mode has no hold relation for them.
+  if {$flow_scan} {
+    set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival apb_pclk] -max 0 [get_ports apb_presetn]
+    set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 [get_ports apb_presetn]
+  } else {
+    set_false_path -hold -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports apb_presetn]
+  }
 
   # CLOCK CROSSINGS
   # From apb_pclk to clk cross the commit request and the commit holding registers. The core copies the
