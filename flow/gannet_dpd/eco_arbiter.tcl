@@ -467,26 +467,22 @@ for { set bank 0 } { $bank < $banks } { incr bank } {
   }
 
   # GRANTS
-  # A net of the grant in true form where one exists, else the D net of the
-  # winner register, which is the grant gated by the reset: the cone ANDs
-  # its next state with the inverted reset, so both give the same register.
+  # The D net of the winner register, which is the grant gated by the reset:
+  # the cone ANDs its next state with the inverted reset, so it gives the same
+  # register as the grant itself. A net of the grant in true form was once
+  # taken where the random patterns matched one, but a net that differs from
+  # the grant only on a rare input can match too: on t29 one arbiter took an
+  # AND gate ahead of the grant's last gate, and the sign-off's equivalence
+  # failed. The register's D net is the grant by the base's structure, and the
+  # patterns only confirm it.
   for { set lane 0 } { $lane < $lanes } { incr lane } {
-    set found ""
-    foreach net $nets {
-      if { [value $net] == $grant($lane) } {
-        set found $net
-        break
-      }
+    set winner [$block findInst "u_arb_$bank.win_lane\\\[$lane\\\]\$_SDFF_PP0_"]
+    if { $winner eq "NULL" } {
+      utl::error FLW 990 "u_arb_$bank: no register win_lane\[$lane\]"
     }
-    if { $found eq "" } {
-      set winner [$block findInst "u_arb_$bank.win_lane\\\[$lane\\\]\$_SDFF_PP0_"]
-      if { $winner eq "NULL" } {
-        utl::error FLW 990 "u_arb_$bank: no register win_lane\[$lane\]"
-      }
-      set found [[$winner findITerm D] getNet]
-      if { [value $found] != ($grant($lane) & ~$reset & $mask) } {
-        utl::error FLW 990 "u_arb_$bank grant $lane: no net in true form, and win_lane\[$lane\]/D is not the gated grant"
-      }
+    set found [[$winner findITerm D] getNet]
+    if { [value $found] != ($grant($lane) & ~$reset & $mask) } {
+      utl::error FLW 990 "u_arb_$bank grant $lane: win_lane\[$lane\]/D is not the gated grant"
     }
     dict set bank_edits grant $lane $found
   }
