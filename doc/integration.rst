@@ -3,7 +3,7 @@ Gannet-DPD integration
 
 `gannet_dpd` is a hard block of 326.052 x 309.69 um in ASAP7 (release 1.1; release 1.0 was 370.548 x 344.7 um). It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
 
-Figures carry their run. The base revision's layouts of release 1.1 are t27 for the top and r10 for the tile, and the ECO revision's top is e4, made from t27 (`runs/release11_area.rst`). Release 1.0's layouts were t23, r7 and e1, signed off by `make signoff` from a fresh clone of face716. Figures of earlier runs describe earlier layouts of the same RTL and are marked so.
+Figures carry their run. The base revision's layouts of release 1.1 are t29 for the top and r11 for the tile, and the ECO revision's top is e7, made from t29 (`runs/release11_area.rst`); t27, r10 and e4 were the same outlines before the fixes that the record gives. Release 1.0's layouts were t23, r7 and e1, signed off by `make signoff` from a fresh clone of face716. Figures of earlier runs describe earlier layouts of the same RTL and are marked so.
 
 Hand-off views
 --------------
@@ -53,7 +53,7 @@ East   `out_*` (259), `scan_out[39:0]`                          M4, M6  y = 80.1
 South  `clk`, `rst_n`, `apb_*` (83)                             M5      x = 133.026 to 193.026
 =====  =======================================================  ======  ======================
 
-`clk` stands in the middle of the south edge (x = 163.02 um, on the nearest track), below the channel between the south tiles. In t27 the west and east pins lay within y = 118.7 to 190.7 um, beside the spine, and the south pins within x = 133.2 to 168.2 um. In t20 and their shapes were 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5, each at the die edge.
+`clk` stands in the middle of the south edge (x = 163.02 um, on the nearest track), below the channel between the south tiles. In t29 (as in t27) the west and east pins lay within y = 118.7 to 190.7 um, beside the spine, and the south pins within x = 133.2 to 168.2 um. In t20 and their shapes were 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5, each at the die edge.
 
 The abstract closes M1 to M7 over the whole die. The accelerator reaches the signal pins at the edges and routes across the block on M8 and M9 alone.
 
@@ -76,19 +76,19 @@ The bands face the spine in both rows, and the top's side pins span the spine an
 Supply
 ------
 
-The block has one supply, VDD and VSS, and no power switch. Its supply pins are the top's M7 straps, 0.544 um wide, which run north to south over the die in pairs every 10.8 um, 36 pin shapes for each rail in t20. The M7 straps tie the tiles' M6 straps to the spine's grid.
+The block has one supply, VDD and VSS, and no power switch. Its supply pins are the top's M7 straps, 0.544 um wide, which run north to south over the die in pairs every 5.4 um, 60 pin shapes for each rail in t29 (release 1.0: every 10.8 um, 36 shapes a rail in t20 on the larger die). The M7 straps tie the tiles' M6 straps to the spine's grid.
 
 The static drop is shared as 1.0% in the tile and 2.0% in the top, and the top's share holds the tile's. The sign-off measures it with an ideal supply at every M7 pin shape. The accelerator's grid must therefore reach every strap of both rails from M8, and its own drop down to the M7 pins comes on top of ours.
 
-=======================================  ==============================  ======
+=======================================  ==============================  ==========
 Figure                                   Value                           Run
-=======================================  ==============================  ======
-Static drop, top with tiles, VDD / VSS   1.78% / 1.89% (at most 2.0%)    t23
-Static drop, tile alone, VDD / VSS       0.55% / 0.82% (at most 1.0%)    r7
-Power, workload run, TT                  261.9 mW                        t23
-Drop the accelerator may add above M7    0.29% (VSS), 0.67% (VDD)         t23 and r7, against 3%
-Both levels together, VDD / VSS          2.33% / 2.71% (at most 3%)      t23 and r7
-=======================================  ==============================  ======
+=======================================  ==============================  ==========
+Static drop, top with tiles, VDD / VSS   1.19% / 1.20% (at most 2.0%)    t29
+Static drop, tile alone, VDD / VSS       0.53% / 0.53% (at most 1.0%)    r11
+Drop the accelerator may add above M7    1.28% (VDD), 1.27% (VSS)        t29 and r11, against 3%
+Both levels together, VDD / VSS          1.72% / 1.73% (at most 3%)      t29 and r11
+Release 1.0, both levels, VDD / VSS      2.33% / 2.71%                   t23 and r7
+=======================================  ==============================  ==========
 
 Clocks
 ------

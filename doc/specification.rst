@@ -286,7 +286,7 @@ Top, release 1.1: 326.052 x 309.69 um (100,975 um2), from the tile's outline, th
 * The side pins (particle input west, force output east, scan and test pins beside them) spread over the spine and the two tile bands beside it. The band's depth is read from the tile's abstract (the top of its highest M6 blockage).
 * The eight bank macros stand in the middle of the spine in four facing pairs, with each pair's pipelines and arbiters in the channel between them. Rows keep 2.16 um from the banks' pin sides. A bank whose pins an M5 track crosses moves away from its channel until none does: on the release 1.1 top three unmirrored banks had a track through their pins, which release 1.0's places had missed by chance, and the router left 767 violations there (run t24).
 * The distributor is at the west end of the spine, beside the input pins. The drain and output register are at the east end. The APB registers sit at the mouth of the south channel, which carries the APB and clock wires.
-* Signals route M1 to M7. M7 straps run over the whole die and tie the tiles' M6 straps to the spine's grid. The spine's M6 strap pairs keep clear of both rows of tile pins, whose landing tracks run across them: their offset in the 5.4 um pitch is the middle of the widest gap that the two rows of pins leave (2.12 um, 2.25 um clear of the pins, on this tile; release 1.0's fitted 1.82 um left 0.62 um). Static drop is shared as 1.0% in the tile and 2.0% in the top.
+* Signals route M1 to M7. M7 straps run over the whole die in pairs every 5.4 um and tie the tiles' M6 straps to the spine's grid. At 10.8 um, on the narrower die's 30 M7 pin shapes a rail, a south tile's VSS dropped 2.19% against the top's 2.0% (run t27); at 5.4 um the top reads 1.19% and 1.20% (run t29), and M7 carries 5% of the global route's demand. The spine's M6 strap pairs keep clear of both rows of tile pins, whose landing tracks run across them: their offset in the 5.4 um pitch is the middle of the widest gap that the two rows of pins leave (2.12 um, 2.25 um clear of the pins, on this tile; release 1.0's fitted 1.82 um left 0.62 um). Static drop is shared as 1.0% in the tile and 2.0% in the top.
 * Spare cells: one group of 16 gates and 2 flops beside each bank arbiter, as in release 1.0, for the arbitration ECO and its budget of 300 top cells.
 
 Timing plan

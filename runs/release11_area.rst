@@ -156,6 +156,62 @@ capture and netlist X checks of both revisions, the hand-off views and `make lib
 revisions, and the ECO's bench. The ECO revision's sign-off on e4 was not run, since its base has not
 passed.
 
+Closing the top: r11, t28 and t29, e5 to e7
+-------------------------------------------
+
+Each of t27's four causes got its own fix, and the layouts were rebuilt from synthesis (both netlists
+again release 1.0's by sha256, d9e367c7... and b32e38f8...).
+
+- Tile setup margin (81dd5ad): the tile flow now repairs setup to 15 ps over the constraint. r11 ended
+  its flow at +1.65 ps (r10: -2.9 ps), and its clock's minimum period in the flow's report is 935.85 ps,
+  under the 937.5 ps period. Its worst flow paths are outputs (acc_slot, acc_force) from registers
+  39 ps late on the tree, which sizing cannot move further.
+- Top grid (cf06687): the M7 straps stand every 5.4 um in place of 10.8 um. M7 then carried 5.1% of
+  the top's global-route demand, and the tiles' M6 straps get twice the feeds.
+- Top flow constraints (d257574), the flow's branch alone, so that the sign-off's modes are unchanged:
+  rst_n and apb_presetn are timed for hold from the mean clock arrival, as the shift and capture modes
+  time them; scan_en's earliest change is at the edge (test_mode keeps its quarter period, for the
+  reason in the constraints); and the particle input's hold is repaired 20 ps beyond its budget. The
+  last came from t28's flat timing: with the tiles' registers in the mean clock arrival, the reference
+  edge lies later than with the tiles as views, and 20 particle inputs into the distributor missed hold
+  by up to 1.3 ps at FF, where the flow read +12.3 ps.
+- ECO grant nets (c525818): see e6 below.
+
+=============================================  ================  ================  ================
+Figure                                         t27               t28               t29
+=============================================  ================  ================  ================
+Flow setup, SS / hold, FF (ps)                 +17.9 / -         +33.8 / +12.3     +34.9 / +8.6
+Hold buffers inserted after the tree           -                 3,323             3,550
+Router violations                              0                 0                 0
+Sign-off slack (``--only``)                    fail (3 items)    54 of 54          54 of 54
+Sign-off drop VDD / VSS (``--only ir``)        - / 2.19%         not run           1.19% / 1.20%
+Flat timing, worst setup SS / hold FF (ps)     -2.7 / -47.8      +22.4 / -1.3      +22.4 / +1.9
+=============================================  ================  ================  ================
+
+t28's and t29's sign-off items ran with `signoff run signoff/gannet_dpd.toml --only ...` in the project
+folder, each with an --out of its own; t29's drop was read against r11's tile report, which names the
+tile's worst drop at 0.53% on each rail. The flat timing is `make flat-timing` (six runs, SS and FF in
+func, shift and capture); t29 passes all six.
+
+r11's whole sign-off (`signoff run signoff/dpd_tile.toml -j 4 --record --out build/signoff/tile-full`,
+lock compared) ended `SIGNOFF PASS dpd_tile: 28 passed`: setup +28.4 ps, hold +1.9 ps, utilization 63.0%,
+cell area 7,264.8 um2, drop 0.53% on each rail, clock slew 36.9 ps at TT, mutants 29 of 30 and 16 of 20.
+Its first run stopped at mutants and coverage, which need the ECO revision's RTL copy that `make
+signoff` makes first (`make eco-rtl`); the whole run was repeated after it.
+
+The ECO on t28 (e5) gave 269 cells and EQUIVALENT. On t29 (e6) it gave 245 cells, but `make eco-equiv`
+ended INCONCLUSIVE and the sign-off's equivalence (`--only equiv`, eco variant) failed: 216 registers'
+next states differed, in seven of the eight arbiters. The layout script had taken each grant as the
+first net whose values over 4,096 random patterns matched the grant's, and in u_arb_6 an AND gate one
+level before the grant's last gate matched too (a structural comparison of e5 and e6 showed the new
+AO332's input on _26288_ in place of _26289_). The grant is now the D net of its winner register,
+which is the grant gated by the reset by the base's structure, and the patterns only confirm it. e7 on
+t29: 245 cells of 300 (202 added, 43 resized, 3 moved), the sign-off's equivalence passes and `make
+eco-equiv` gives EQUIVALENT; flow setup +11.6 ps, the grant paths' worst +11.3 ps (u_arb_2).
+
+`make top-eco-slack-guard-bad` on t29: setup fell from +34.9 ps to -5,125.3 ps in the first round and
+FLW-0972 stopped the stage.
+
 Not run or not judged here
 --------------------------
 

@@ -435,3 +435,69 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `release11_area.rst`
+   * - r11
+     - dpd_tile
+     - routed, 81dd5ad (setup repaired to 15 ps over); sign-off PASS, 28 checks, lock compared
+     - +28.4 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - -
+     - 0
+     - 7,265
+     - 63.0%
+     - `release11_area.rst`
+   * - t28
+     - gannet_dpd
+     - routed on r11, M7 every 5.4 um, flow hold of resets and scan_en; sign-off slack 54 of 54; flat hold -1.3 at FF
+     - +33.8 (flow)
+     - 0
+     - +12.3
+     - -
+     - 0
+     - -
+     - -
+     - `release11_area.rst`
+   * - t29
+     - gannet_dpd
+     - as t28, particle input hold 20 ps beyond, d257574; sign-off slack 54 of 54, drop 1.19% / 1.20%; flat timing passes
+     - +34.9 (flow)
+     - 0
+     - +8.6
+     - -
+     - 0
+     - -
+     - -
+     - `release11_area.rst`
+   * - e5
+     - gannet_dpd, ECO revision
+     - routed ECO on t28; 269 cells of 300, EQUIVALENT
+     - +10.8 (flow)
+     - 0
+     - +12.3
+     - -
+     - 0
+     - -
+     - -
+     - `release11_area.rst`
+   * - e6
+     - gannet_dpd, ECO revision
+     - routed ECO on t29; 245 cells; equivalence fails (a grant taken from a matching wrong net)
+     - +11.3 (flow)
+     - 0
+     - +8.6
+     - -
+     - 0
+     - -
+     - -
+     - `release11_area.rst`
+   * - e7
+     - gannet_dpd, ECO revision
+     - routed ECO on t29, c525818 (grant from the winner register's D net); 245 cells of 300, EQUIVALENT
+     - +11.6 (flow)
+     - 0
+     - +8.6
+     - -
+     - 0
+     - -
+     - -
+     - `release11_area.rst`
