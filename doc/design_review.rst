@@ -178,7 +178,7 @@ to work cases on, and reported only faults it could show (A-1 to A-5). The findi
      - The ECO's frozen exceptions named two cells of release 1.0's base (`_26209_`, `rebuffer2234`). In the release 1.1 top `_26209_` is an unrelated inverter and `rebuffer2234` does not exist.
      - Serious
      - The frozen table is written from the replay's own cell listing (`make eco-frozen`): the spares, and only the base cells that the ECO both resized and moved. A base cell moved without a resize gets no exception, and its bad case shows it.
-     - The sign-off's `frozen` check of the eco variant on the ECO of t27 (e4), and `make eco-frozen-bad`.
+     - The sign-off's `frozen` check of the eco variant on release 1.1's ECO (e7 on t29, in the run of `make signoff` from a fresh clone of c525818), and `make eco-frozen-bad`. The ECO of t27 (e4) was not signed off.
    * - RV-3
      - A capture mode that held scan_en low would time no path on the enable tree, so the switch between shift and capture would be timed by no mode.
      - Serious

@@ -3,7 +3,7 @@ Gannet-DPD integration
 
 `gannet_dpd` is a hard block of 326.052 x 309.69 um in ASAP7 (release 1.1; release 1.0 was 370.548 x 344.7 um). It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
 
-Figures carry their run. The base revision's layouts of release 1.1 are t29 for the top and r11 for the tile, and the ECO revision's top is e7, made from t29 (`runs/release11_area.rst`); t27, r10 and e4 were the same outlines before the fixes that the record gives. Release 1.0's layouts were t23, r7 and e1, signed off by `make signoff` from a fresh clone of face716. Figures of earlier runs describe earlier layouts of the same RTL and are marked so.
+Figures carry their run. The base revision's layouts of release 1.1 are t29 for the top and r11 for the tile, and the ECO revision's top is e7, made from t29 (`runs/release11_area.rst`); t27, r10 and e4 were the same outlines before the fixes that the record gives. Release 1.1 (c525818) was signed off by `make signoff` from a fresh clone of that commit, which rebuilt r11, t29 and e7. Release 1.0's layouts were t23, r7 and e1, signed off by `make signoff` from a fresh clone of face716. Figures of earlier runs describe earlier layouts of the same RTL and are marked so.
 
 Hand-off views
 --------------
@@ -194,24 +194,22 @@ eco       When an i-force total and a reaction compete for a bank, the total win
 
 The ECO is a change of the routed base layout: a mask in front of each of the eight round-robin arbiters, and a flop for each arbiter that holds whether a total won it in the last cycle. Every bank adds its updates with a wrapping sum, so the order in which they reach a slot changes no total. The two revisions are therefore to return the same output beats for the same input, and can differ only in the cycles that a pass takes. No register tells the revisions apart, so the manifests do.
 
-=============================================  ==========================  ========
+=============================================  ==========================  ==============
 Figure                                         base / eco                  Run
-=============================================  ==========================  ========
-Longest pass of the workload run (cycles)      2,345 / 2,346               c073dd2
-Bench runs against the reference model         pass / pass                 c073dd2
-Top cells added, removed or moved by the ECO   - / 219 of 300              e1
-Setup and hold slack at the sign-off (ps)      +42.3, +9.2 / +3.8, +8.6    t23 / e1
-=============================================  ==========================  ========
+=============================================  ==========================  ==============
+Longest pass of the workload run (cycles)      2,345 / 2,346               clean c525818
+Bench runs against the reference model         pass / pass                 clean c525818
+Top cells added, removed or moved by the ECO   - / 245 of 300              e7
+Setup and hold slack at the sign-off (ps)      +37.8, +7.3 / +15.8, +7.3   t29 / e7
+=============================================  ==========================  ==============
 
 Open items
 ----------
 
-- The ECO revision's grant paths keep +3.8 ps of setup at SS (e1), against +42.3 ps in the base. Any
-  change of the accelerator's clock uncertainty or port loads reaches them first.
-- Release 1.1's top (t27) has not passed its sign-off yet: the capture mode's crossings, the VSS drop
-  (2.19% against 2.0%), the tiles' clock pins' minimum period (2.9 ps short at SS) and hold from rst_n
-  and scan_en in the test modes (2 to 9 ps) are open, and the figures of this note at the new outline
-  may change with their fixes. Release 1.0's hand-off (628e831) is the one signed off.
+- The ECO revision's worst setup at SS is +15.8 ps (e7; release 1.0's e1 kept +3.8 ps on its grant
+  paths), against +37.8 ps in the base (t29). Any change of the accelerator's clock uncertainty or port
+  loads reaches the ECO revision first.
+- The top's hold is +7.3 ps and the tile's +1.9 ps at FF (t29, r11), thinner than release 1.0's +9.2 ps.
 - The bank register files and the tiles' RAMs are the kit's placeholder macros with typical-only timing
   views, and every figure on their paths is an estimate.
 - The static drop was measured with an ideal supply at every M7 pin shape; the accelerator's grid must keep

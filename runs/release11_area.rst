@@ -212,8 +212,16 @@ eco-equiv` gives EQUIVALENT; flow setup +11.6 ps, the grant paths' worst +11.3 p
 `make top-eco-slack-guard-bad` on t29: setup fell from +34.9 ps to -5,125.3 ps in the first round and
 FLW-0972 stopped the stage.
 
+Release 1.1's run
+-----------------
+
+`make signoff SIGNOFF_JOBS=4 PNR_THREADS=8` from a fresh clone of c525818, beside the project's checkout
+so that the lock was compared, rebuilt r11, t29 and e7 and gave SIGNOFF PASS for `dpd_tile` (28 checks),
+`gannet_dpd-base` (29) and `gannet_dpd-eco` (30), with every own check passed
+(`runs/signoff_clean_c525818.rst`). The tile's and the top's sign-off figures equal those of the runs
+in the project's checkout above.
+
 Not run or not judged here
 --------------------------
 
-The drc deck samples windows at both levels. The full `make signoff` from a fresh clone, which release
-1.1 needs, has not been run.
+The drc deck samples windows at both levels.

@@ -9,76 +9,62 @@ configuration runs at 100 MHz, asynchronous. The block holds 20 macros: three in
 register files in the top's spine. The specification is in `doc/specification.rst` and the ports and
 registers in `doc/interface.rst`.
 
-![The release 1.1 top routed, with the four tiles around the spine and its eight bank macros (run t27)](runs/gannet_dpd_routed.png)
+![The release 1.1 top routed, with the four tiles around the spine and its eight bank macros (run t29)](runs/gannet_dpd_routed.png)
 
-**Status: release 1.0 stands; release 1.1 (area recovery) is in progress, see below.** `make signoff` from a fresh
-clone of face716, beside the project's checkout so that the lock was compared, gave `SIGNOFF PASS` for the
-tile `dpd_tile` (run r7, 28 checks passed), the top `gannet_dpd` (run t23, 29 checks passed) and the ECO
-revision `gannet_dpd-eco` (run e1, 30 checks passed), with an empty pending list, and every own check of
-both revisions passed (`runs/signoff_clean_face716.rst`). The ECO revision of the bank arbitration is
-described below. The RTL is frozen (see below).
+**Status: release 1.1 is commit c525818.** `make signoff` from a fresh clone of c525818, beside the
+project's checkout so that the lock was compared, gave `SIGNOFF PASS` for the tile `dpd_tile` (run r11,
+28 checks passed), the top `gannet_dpd` (run t29, 29 checks passed) and the ECO revision `gannet_dpd-eco`
+(run e7, 30 checks passed), with an empty pending list, and every own check of both revisions passed
+(`runs/signoff_clean_c525818.rst`). Release 1.1 lays out release 1.0's netlists (synthesis gives them
+byte for byte) on smaller outlines, adds a `capture` mode to both levels, scan arcs to the tile's timing
+views and three SDCs a level to the hand-off. Release 1.0 is commit 628e831 (see Release below). The
+ECO revision of the bank arbitration is described below. The RTL is frozen (see below).
 
-## Release 1.1, in progress
-
-Release 1.1 lays out the same netlists (synthesis gives release 1.0's, byte for byte) on smaller outlines,
-adds a `capture` mode to both levels, scan arcs to the tile's timing views and three SDCs a level to the
-hand-off. The tile is closed on its new outline; the top on it is not yet. Records:
-`runs/release11_area.rst`, derivation: the specification's Floorplan section.
-
-![The release 1.1 tile routed, run r10](runs/dpd_tile_routed.png)
-
-| Figure | Release 1.0 (clean face716) | Release 1.1 | Run, commit |
-|---|---|---|---|
-| Tile die | 174.258 x 134.46 um, 23,431 um2 | 152.01 x 116.91 um, 17,771 um2 (-24.2%) | r10, 68a1387 |
-| Tile utilization (cells and macros over the core) | 47.1% | 62.7% (at least 60%) | r10, 68a1387 |
-| Tile sign-off | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, lock compared | r10, 68a1387 |
-| Tile setup / hold, sign-off | +13.7 ps / +9.2 ps | +5.3 ps / +9.2 ps | r10, 68a1387 |
-| Tile capture mode, worst setup | not timed | +4,502 ps, scan_en to an SE pin | r10, 68a1387 |
-| Tile clock slew at TT | 56.8 ps | 36.9 ps | r10, 68a1387 |
-| Tile static drop VDD / VSS | 0.55% / 0.82% | 0.53% / 0.53% | r10, 68a1387 |
-| Tile mutants, all / control | 27 of 30 / 16 of 20 | 29 of 30 / 16 of 20 | r10, 68a1387 |
-| Top die | 370.548 x 344.7 um, 127,728 um2 | 326.052 x 309.69 um, 100,975 um2 (-20.9%) | t27, 68a1387 |
-| Area of one engine (the top's die) over 32 engines | 4.087 mm2 | 3.231 mm2, 0.856 mm2 recovered | t27 |
-| Top sign-off | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 26 passed; fails crossings (capture entries, since added), ir (VSS 2.19%), slack (tile clock pin minimum period -2.9 ps; hold in shift and capture, -2 to -9 ps); setup +26.5 ps | t27, 68a1387 |
-| ECO cell count / equivalence | 219 of 300 / EQUIVALENT | 251 of 300 / EQUIVALENT | e4 on t27, 68a1387 |
-| ECO sign-off | SIGNOFF PASS, 30 checks | not run, its base has not passed | - |
+![The release 1.1 tile routed, run r11](runs/dpd_tile_routed.png)
 
 ## Targets and results
 
 Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 5% OCV. Runs are listed in
-`runs/runs.rst`; each figure names its run and the commit it was made at. "Clean face716" is the run of
-`make signoff` from a fresh clone of that commit (release 1.0's run); it rebuilt the layouts r7, t23 and e1
-with the same figures as their earlier runs.
+`runs/runs.rst`; each figure names its run. "Clean c525818" is the run of `make signoff` from a fresh
+clone of that commit, release 1.1's run; it rebuilt the layouts r11, t29 and e7 with the same figures as
+their earlier runs. "Clean face716" is release 1.0's run, on the layouts r7, t23 and e1. The derivation of
+the new outlines is in the specification's Floorplan section and the runs that led to them in
+`runs/release11_area.rst`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Release 1.1 (clean c525818) | Release 1.0 (clean face716) |
 |---|---|---|---|
-| Pass time, 1,024 records and 6,144 pairs | at most 2,800 cycles | 2,345 cycles (longest pass of the workload run) | sign-off `bench`, clean face716 |
-| Pass with one tile at its full list capacity | - | 2,154 cycles | sign-off `bench`, clean face716 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock compared | r7, clean face716 |
-| Tile setup at 0.9375 ns, routed, sign-off | at least 0 | +13.7 ps | r7, clean face716 |
-| Tile hold, routed, sign-off | at least 0 | +9.2 ps | r7, clean face716 |
-| Tile static IR drop | at most 1.0% | 0.55% (VDD), 0.82% (VSS) | r7, clean face716 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, lock compared | t23, clean face716 |
-| Top setup at 0.9375 ns, routed, sign-off | at least 0 | +42.3 ps | t23, clean face716 |
-| Top hold, routed, sign-off | at least 0 | +9.2 ps | t23, clean face716 |
-| Top clock slew at TT, sign-off | at most 60 ps | 27.6 ps | t23, clean face716 |
-| Top static IR drop | at most 2.0% | 1.78% (VDD), 1.89% (VSS) | t23, clean face716 |
-| Drop of both levels together | at most 3% a rail | 2.33% (VDD), 2.71% (VSS), the tile's and the top's added | r7 and t23, clean face716 |
-| Clock skew and latency at the top's own registers, sign-off | - | 34.1 ps, 368 ps (SS) | t23, clean face716 |
-| Clock insertion delay at every register, flat, SS (FF) | - | clk 327 to 431 ps (184 to 250), apb_pclk 188 to 200 ps (109 to 119); in the tile alone 230 to 254 ps (131 to 151) | `make port-clocks`, r7 and t23 (`runs/closure_r7_t23.rst`) |
-| Flat timing across both levels, both modes, SS and FF | at least 0 | setup +8.0 ps, hold +9.3 ps (func); shift setup +799 ps | `make own-checks`, clean face716 |
-| Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40 | `make scan-shift-*`, clean face716 |
-| Scan capture, one capture edge from a loaded state, final netlists | no mismatch | tile 60,968 and top 286,520 flop comparisons over 8 patterns, 0 mismatches | `make scan-capture-*`, r7 and t23 |
-| No control output unknown after reset, final netlists | all known | tile and top pass | `make netlist-x-*`, clean face716 |
-| Timing views ordered slow > typical > fast, every delay arc | all in order | tile 330 and top 670 arcs, both revisions | `make lib-corners` on the hand-off views of clean face716 |
-| Tile cells | at most 54,000 | 42,435 (synthesis), 42,296 placed logic cells | clean face716 |
-| Top's own cells | at most 30,000 | 20,260 (synthesis), 20,246 | clean face716 |
-| Placed cells over all levels (`all_levels_cells`) | about 123,000 in the requirements' estimate | 189,430 | t23 and r7, clean face716 |
-| Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | t23 |
-| SLVT share of cells, both levels | at most 35% | 13.4% | `make level-figures`, clean face716 |
-| Utilization | tile 45 to 65%, top 10 to 60% of the spine | tile 47.1%, top 20.8% | `make level-figures`, clean face716 |
-| Mutants caught by the bench | at least 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); tile 90% (27 of 30) and 80% (16 of 20) | sign-off `mutants`, clean face716 |
-| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, clean face716 |
+| Tile die | about 18,400 um2, at most 18,400 in the goals | 152.01 x 116.91 um, 17,771 um2 (r11) | 174.258 x 134.46 um, 23,431 um2 (r7) |
+| Tile utilization, cells and macros over the core | at least 60% | 63.0% (7,265 um2 of cells, 3,511 um2 of macros) | 47.1% (7,149 um2 of cells) |
+| Top die | about 104,000 um2, at most 104,000 in the goals | 326.052 x 309.69 um, 100,975 um2 (t29) | 370.548 x 344.7 um, 127,728 um2 (t23) |
+| Area of one engine, and of the accelerator's 32 | - | 0.1010 mm2; 3.231 mm2 for 32 | 0.1277 mm2; 4.087 mm2 for 32 |
+| Area recovered | - | 26,753 um2 an engine (20.9%); 0.856 mm2 over 32 engines | - |
+| Pass time, 1,024 records and 6,144 pairs | at most 2,800 cycles | 2,345 cycles | 2,345 cycles |
+| Pass with one tile at its full list capacity | - | 2,154 cycles | 2,154 cycles |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared | SIGNOFF PASS, 28 checks |
+| Tile setup / hold, routed, sign-off | at least 0 | +28.4 ps / +1.9 ps | +13.7 ps / +9.2 ps |
+| Tile capture mode, worst setup | at least 0 | +4,501 ps, scan_en to an SE pin | not timed |
+| Tile clock slew at TT | at most 60 ps | 36.9 ps | 56.8 ps |
+| Tile static drop, VDD / VSS | at most 1.0% | 0.53% / 0.53% | 0.55% / 0.82% |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock compared | SIGNOFF PASS, 29 checks |
+| Top setup / hold, routed, sign-off | at least 0 | +37.8 ps / +7.3 ps | +42.3 ps / +9.2 ps |
+| Tiles' clock pins, minimum period against 0.9375 ns, SS | at least 0 | +22.4 ps | - |
+| Top capture mode, worst setup | at least 0 | +3,978 ps, scan_en to an SE pin | not timed |
+| Top clock slew at TT | at most 60 ps | 24.6 ps | 27.6 ps |
+| Top static drop, VDD / VSS | at most 2.0% | 1.19% / 1.20% | 1.78% / 1.89% |
+| Drop of both levels together, VDD / VSS | at most 3% | 1.72% / 1.73% | 2.33% / 2.71% |
+| Power of the workload at TT, top with tiles | - | 264.3 mW | 261.9 mW |
+| Flat timing across both levels, three modes, SS and FF (`make own-checks`) | at least 0 | setup +22.4 ps, hold +1.9 ps (every mode) | setup +8.0 ps, hold +9.3 ps (func) |
+| Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40 | tile 8 of 8, top 40 of 40 |
+| Scan capture, one capture edge from a loaded state | no mismatch | 0 mismatches at both levels | 0 mismatches at both levels |
+| No control output unknown after reset, final netlists | all known | tile and top pass | tile and top pass |
+| Timing views ordered slow > typical > fast (`make lib-corners`) | all in order | tile 330 and top 670 arcs, both revisions | tile 330 and top 670 arcs |
+| Tile cells / top's own cells | at most 54,000 / 30,000 | 42,435 / 20,260 (synthesis, release 1.0's netlists) | 42,435 / 20,260 |
+| Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | 20 |
+| SLVT share of cells, both levels | at most 35% | 19.6% | 13.4% |
+| Utilization of the top's spine rows | 10 to 60% | 26.1% | 20.8% |
+| Mutants caught by the bench, top | at least 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Mutants caught by the bench, tile | the same bars | 29 of 30, 16 of 20 | 27 of 30, 16 of 20 |
+| Line and branch coverage | 90% | passes at both levels | passes at both levels |
 
 The cell count is above the requirements' early estimate because each tile needs its two pair
 pipelines (PIPES_PER_TILE = 2) for its three macros and the pass time: one pipeline is about 13,000 cells
@@ -93,45 +79,52 @@ force compete for a bank, the total wins unless a total won that bank in the pre
 revisions ship. The base keeps the frozen round robin; the ECO revision is the patch
 `eco/dpd_bank_arbiter.patch` with the mask module `eco/dpd_bank_eligible.sv`, which make applies to a
 copy of `rtl/` (`make eco-rtl`, `REV=eco` for the bench). Its layout is a scripted stage on the base's
-routed top (`make eco-final`, run e1 on t23, `runs/eco_e1.rst`), with no tile run: the mask from
+routed top (`make eco-final`; release 1.1's run e7 on t29, `runs/release11_area.rst`; release 1.0's e1 on t23, `runs/eco_e1.rst`), with no tile run: the mask from
 synthesis of the patched arbiter, built from the spare group beside each arbiter and new cells, each
 bank's new register on a spare flop of its arbiter's clock leaf, stitched into a chain, then the routed
 slew stage for the new loads. The specification's Arbitration section gives both rules, their bounds
 and their reset, and `doc/design_review.rst` the review of the ECO's plan (E-1 to E-8).
 
-| Figure | Base | ECO | Run, commit |
+| Figure | Base (t29) | ECO (e7) | Release 1.0's ECO (e1) |
 |---|---|---|---|
-| Longest pass of the sustained workload | 2,345 cycles | 2,346 cycles (at most 2,800) | `make sim`, `make sim REV=eco`, clean face716 |
-| Top cells added, removed, resized or moved | - | 219 (at most 300): 202 added (6 of them repeaters), 17 resized, 2 moved, 32 spares used | `make eco-count`, e1, clean face716 |
-| Equivalence | base netlist to the frozen RTL: sign-off `equiv` and `rtl` pass | ECO netlist to the patched RTL: EQUIVALENT (`make eco-equiv`), sign-off `equiv` passes | clean face716 (e1) |
-| Setup and hold at sign-off | +42.3 ps, +9.2 ps | +3.8 ps, +8.6 ps | clean face716 (t23; e1, sign-off of the eco variant) |
-| Clock slew at TT, sign-off | 27.6 ps | 27.6 ps | clean face716 (t23; e1) |
-| Static IR drop, VDD / VSS | 1.78%, 1.89% | 1.78%, 1.89% | clean face716 (t23; e1) |
-| Scan shift and capture on the final netlist | 40 of 40 chains; 286,520 comparisons, 0 mismatches | 40 of 40 chains (34 and 36 at 660 flops); 286,584 comparisons, 0 mismatches | clean face716 (r7 with t23; r7 with e1) |
-| Sign-off | SIGNOFF PASS, 29 checks, lock compared (`gannet_dpd-base`) | SIGNOFF PASS, 30 checks, lock compared (`gannet_dpd-eco`) | clean face716 (t23; e1) |
+| Longest pass of the sustained workload | 2,345 cycles | 2,346 cycles (at most 2,800) | 2,346 cycles |
+| Top cells added, removed, resized or moved | - | 245 (at most 300): 202 added (6 of them repeaters), 43 resized, 3 moved, 32 spares used | 219 |
+| Equivalence | base netlist to the frozen RTL: sign-off `equiv` and `rtl` pass | ECO netlist to the patched RTL: EQUIVALENT (`make eco-equiv`), sign-off `equiv` passes | the same |
+| Setup and hold at sign-off | +37.8 ps, +7.3 ps | +15.8 ps, +7.3 ps | +3.8 ps, +8.6 ps |
+| Clock slew at TT, sign-off | 24.6 ps | 24.6 ps | 27.6 ps |
+| Static IR drop, VDD / VSS | 1.19%, 1.20% | 1.19%, 1.20% | 1.78%, 1.89% |
+| Sign-off | SIGNOFF PASS, 29 checks, lock compared (`gannet_dpd-base`) | SIGNOFF PASS, 30 checks, lock compared (`gannet_dpd-eco`) | SIGNOFF PASS, 30 checks |
+
+All figures of the first two columns are from the clean run of c525818. The ECO revision's worst setup
+path (+15.8 ps) runs from a tile's acc_slot output through an arbiter to the crossbar's lane grant;
+release 1.0's ECO kept +3.8 ps on its grant paths. The layout script now takes each grant from its
+winner register's D net (c525818): on t29 a net that matched the grant only over random patterns was
+taken, and both equivalence checks failed (e6, `runs/release11_area.rst`).
 
 The ECO's sign-off configuration is the variant `eco` of `signoff/gannet_dpd.toml` (`signoff run
 signoff/gannet_dpd.toml -D variant=eco`, name `gannet_dpd-eco`). It includes the same locked limits and a
 `[frozen]` table on the base's routed DEF that keeps ports, pins, outline, clock tree and placement, with
-the eight spare flops that became the new registers and two base cells that legalization moved beside
-the new cells excepted, and the layers that the change leaves alone, V7 to M9 (the power grid; signals
+the spares that the ECO used and the base cells that it both resized and moved excepted (a table that
+`make eco-frozen` writes from the ECO's own cell listing, since each base has other cells), and the layers that the change leaves alone, V7 to M9 (the power grid; signals
 route up to M7). `base_layers` is not kept, since this is no metal-only change: the ECO's cells take fill
 out of the spine's rows, and the router touched about 800 nets on every layer from M1 to M7. `make signoff` builds both revisions
 and runs every check of both.
 
 ## Release
 
-**Release 1.0 is commit 628e831**, and it is rebuilt from that commit (`git checkout 628e831`, then
-`make signoff`): later commits carry release 1.1's outlines, constraints and checks. Both revisions are signed off: `make signoff` from a fresh clone of
-face716, beside the project's checkout so that the lock was compared, gave SIGNOFF PASS for `dpd_tile`,
+**Release 1.1 is commit c525818.** `make signoff SIGNOFF_JOBS=4 PNR_THREADS=8` from a fresh clone of
+c525818, beside the project's checkout so that the lock was compared, gave SIGNOFF PASS for `dpd_tile`,
 `gannet_dpd` (base) and `gannet_dpd-eco`, with an empty pending list and no step failed
-(`runs/signoff_clean_face716.rst`); the results above name that run. Between face716 and 628e831 no input
-of a layout, a netlist or a sign-off configuration changed: the commits add the timing-view corner check
-(`make lib-corners`, now part of `make signoff`, run on that run's views of both revisions and passed),
-keep `make docs` from reading its own bad case, and change documents and records. What is closed: the
-base revision at tile and top, the ECO revision's equivalence to its patched RTL and its sign-off on the
-same targets, and the pass time of both revisions in the sustained run. What is open is listed under Open
-items below. Commits after 628e831 are named there with what they change.
+(`runs/signoff_clean_c525818.rst`); the results above name that run. Commits after c525818 change only
+records and documents. What is closed: both outlines at every target of release 1.0, the base revision
+at tile and top, the ECO revision's equivalence to its patched RTL and its sign-off, the capture mode at
+both levels, the tile's scan arcs in its views, and the pass time of both revisions in the sustained run.
+What is open is listed under Open items below.
+
+**Release 1.0 is commit 628e831**, and it is rebuilt from that commit (`git checkout 628e831`, then
+`make signoff`): later commits carry release 1.1's outlines, constraints and checks. Release 1.0 was
+signed off by `make signoff` from a fresh clone of face716 (`runs/signoff_clean_face716.rst`); between
+face716 and 628e831 no input of a layout, a netlist or a sign-off configuration changed.
 
 ## Building and testing
 
@@ -226,19 +219,19 @@ database, with any RTL or test change as a patch in `eco/`.
   nothing at a port but not proved.
 - The drc deck runs on a sample of windows (266 of the top's 1,330). The supply vias are counted by
   definition at both levels by an own check (`make grid-vias`), which the memory pin end vias of r6 failed.
-- Release 1.1's top (t27) does not pass its sign-off: the capture mode's crossings had no entry (the
-  entries now name capture, and `--only crossings` on t27 passes; no whole sign-off has run on it), VSS drops 2.19% against 2.0% on the
-  narrower die's 30 M7 pin shapes a rail, the tiles' clock pins miss their minimum period by 2.9 ps at
-  SS, and hold misses by 2 to 9 ps from rst_n in shift and capture and from scan_en in capture, which the
-  flow does not hold-repair. The own flat timing fails on the same causes. `runs/release11_area.rst`
-  gives each cause; the ECO revision's sign-off waits for the base.
+- Release 1.1's margins that are thinner than release 1.0's: the tile's hold is +1.9 ps at FF (r11; +9.2 ps
+  in r7), since its flow now repairs setup to 15 ps over the constraint, and its flat hold at the top is
+  the same path at +1.9 ps; the top's hold is +7.3 ps (t29). The tile's flow ends at +1.65 ps of setup on
+  its own extraction, where the sign-off reads +28.4 ps.
+- The top's flow repairs the particle input's hold 20 ps beyond its budget, for the flat timing's later
+  reference edge (`runs/release11_area.rst`); the sign-off's constraints are unchanged.
 - The scan capture check compares a netlist with itself (loaded through the chains against preset), so it
   shows faults of the chains and of the scan enable's switch, not of the capture logic. The capture mode
   now times that logic at 10 ns (both levels' sign-off, and `make scan-paths` at the top).
-- The tile's timing views carry scan_in, scan_out and scan_en arcs since release 1.1 (r10); test_mode has
+- The tile's timing views carry scan_in, scan_out and scan_en arcs since release 1.1 (r10, r11); test_mode has
   none, since the tile does not read it.
 - The slack guard of the routed slew ECO now has a bad case of its own (`make top-eco-slack-guard-bad`,
-  seen to stop the stage on t27), beside the move guard's (`make top-eco-guard-bad`).
+  seen to stop the stage on t27 and t29), beside the move guard's (`make top-eco-guard-bad`).
 - Both revisions can leave one lane's request refused for long when requests of several lanes meet at a
   bank in fixed patterns (the specification's Arbitration section). Every pass ends, because a bank with
   a request grants one every cycle.
