@@ -29,8 +29,12 @@ name = "clk"
 modes = ["capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
-optional = true
 
 [[goal]]
 figure = "die_area_um2"
-max = 23431
+max = 18400
+
+# Release 1.2: workload power at TT at least 10% below release 1.1's.
+[[goal]]
+figure = "power_mw"
+max = 38.6

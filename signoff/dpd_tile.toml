@@ -2,13 +2,6 @@ include = "signoff/dpd_tile.limits.toml"
 design = "designs/dpd_tile.json"
 patience = 3
 
-# RELEASE 1.1 OUTLINE
-# Cells and macros at least 60% of the core puts the die near 18,400 um2 (the specification's Floorplan
-# section); release 1.0's 23,431 um2 stands in the specification's limits.
-[[goal]]
-figure = "die_area_um2"
-max = 18400
-
 [files]
 synth = "build/syn/dpd_tile/synth.v"
 def = "build/pnr/dpd_tile/final.def"

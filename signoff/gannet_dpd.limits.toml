@@ -35,7 +35,6 @@ name = "*"
 modes = ["capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
-optional = true
 
 [[timing.port]]
 name = "in_*"
@@ -66,7 +65,6 @@ name = "*"
 modes = ["capture"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-optional = true
 
 [[goal]]
 figure = "bench_pass_cycles"
@@ -74,4 +72,9 @@ max = 2800
 
 [[goal]]
 figure = "die_area_um2"
-max = 127728
+max = 104000
+
+# Release 1.2: workload power at TT at least 10% below release 1.1's.
+[[goal]]
+figure = "power_mw"
+max = 237.8

@@ -20,13 +20,6 @@ name = "capture"
 sdc = ["constraints/gannet_dpd.sdc"]
 vars = { MODE = "capture" }
 
-# RELEASE 1.1 OUTLINE
-# The top on the release 1.1 tile, with release 1.0's arrangement (the specification's Floorplan section);
-# release 1.0's 127,728 um2 stands in the specification's limits.
-[[goal]]
-figure = "die_area_um2"
-max = 104000
-
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 [[timing.port]]
 name = "scan_out*"
