@@ -6,7 +6,7 @@ PNR_BUILD    ?= $(CURDIR)/build/pnr
 
 # DFFHQx4 has no scan twin. The SDFH drives stay free, so that repair can size
 # the port registers, but the falling-edge SDFL never replaces them.
-PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7*
 
 TILE_NETLIST ?= build/syn/dpd_tile/synth.v
 TILE_SDC     ?= constraints/dpd_tile.sdc
@@ -340,9 +340,11 @@ top-final: top-eco
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
 # The floorplan check must fail on its bad cases, each for the reasons listed: a tile, its abstract, and a
-# top whose u_bank_3 stands with an M5 track through its pins (placed t25 with the bank put back 4 nm).
+# top whose u_bank_3 stands with an M5 track through its pins (placed t25 with the bank put back 4 nm) and
+# whose spare flop takes a gated clock.
 BAD_FLOORPLAN_FAILS := utilization keep-outs "pin sides" "pin spacing" "clock at middle" "west record macro" \
-                       "M6 band" "M6 band blockage" "flops scanned" "chains traced" "chains complete"
+                       "M6 band" "M6 band blockage" "flops scanned" "chains traced" "chains complete" \
+                       "clock gate test enables"
 BAD_ABSTRACT_FAILS  := "abstract M6 tracks" "abstract M6 band" "abstract obstructions" "abstract supply pins"
 
 # The merge check must fail on a log whose block had no LEF, and on a missing log.
@@ -366,6 +368,7 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py gannet_dpd tests/cases/gannet_dpd_bank_on_track.def \
 	  --lef tests/cases/dpd_tile_bad_abstract.lef > $(PNR_BUILD)/bad_banks.txt
 	grep -q "^FAIL bank pins off M5 tracks:.*u_bank_3" $(PNR_BUILD)/bad_banks.txt || { echo "bad bank place passed"; exit 1; }
+	grep -q "^FAIL spare flop clocks:.*spare_3_16_SDFHx1" $(PNR_BUILD)/bad_banks.txt || { echo "gated spare flop passed"; exit 1; }
 	@echo "floorplan check fails on its bad cases as expected"
 
 pnr-clean:

@@ -55,7 +55,7 @@ equiv-tile: $(SYN_BUILD)/dpd_tile/synth.v
 	  --remove-port scan_out --findings $(EQ_WORK)/ref/findings.txt -o $(EQ_WORK)/ref/ref.v $(TILE_RTL) \
 	  > $(EQ_WORK)/ref/ref.log 2>&1 || { cat $(EQ_WORK)/ref/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/job.py --top dpd_tile --netlist $(EQ_NETLIST) --reference $(EQ_WORK)/ref/ref.v \
-	  --stages $(SYN_BUILD)/dpd_tile/stages --work $(EQ_WORK) --lib-list $(SYN_BUILD)/dpd_tile/libs.txt \
+	  --hints $(SYN_BUILD)/dpd_tile/hints --work $(EQ_WORK) --lib-list $(SYN_BUILD)/dpd_tile/libs.txt \
 	  --clock clk --constant scan_en=0 --remove-port scan_out --wall $(EQ_WALL) \
 	  $(addprefix --ignore-cell ,$(EQ_IGNORE))
 	cd "$$(realpath $(EQ_WORK))" && status=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \

@@ -33,8 +33,9 @@ set_thread_count 8
 read_liberty $libs
 
 # The platform's bars, plus every flop without a scan twin. DFFHQNx* stays, so that scan insertion can
-# swap it for SDFH after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# swap it for SDFH after the floorplan. Clock gates are RVT ICGx2 alone, inferred below.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set clock_gate ICGx2_ASAP7_75t_R
 
 read_lef [list $kit/lef/asap7_tech_1x_201209.lef \
   $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -66,10 +67,18 @@ read_sdc -read_dir /opt/signoff constraints/$level.sdc
 set_clock_latency 0 [all_clocks]
 
 # Instantiated clock gates stay as written, also where their enable is constant.
-set gates [get_cells -hierarchical -quiet *u_icg]
+set gates [get_cells -hierarchical -quiet *u_icg*]
 if {[llength $gates]} {
   set_dont_touch $gates
 }
+
+# CLOCK GATING
+# Registers that share an enable get a library gate in place of their hold multiplexer. The bank
+# arbiters stay ungated, since the ECO's new flop must take an existing leaf of its arbiter that clocks
+# in every cycle. The scan step ties every gate's test enable to scan_en after the floorplan.
+set gating_except [dict get {dpd_tile {} gannet_dpd {u_arb_*}} $level]
+set_clock_gating -cells $clock_gate -min_bits [expr {[info exists env(CLOCK_GATE_MIN_BITS)] ? $env(CLOCK_GATE_MIN_BITS) : 8}] \
+  {*}[expr {[llength $gating_except] ? [list -except $gating_except] : {}}]
 
 # SYNTHESIS
 # High effort without -provable gave a tile netlist whose proof was still open after 17 minutes. With it
@@ -78,6 +87,7 @@ synthesize -effort high -provable -stages $out/stages
 
 # RESULTS
 write_netlist $out/synth.v
+write_hints $out/hints
 write_register_record $out/registers.tsv
 set listing [open $out/libs.txt w]
 puts $listing [join $libs \n]

@@ -29,7 +29,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--reference", required=True, help="the reference written from the RTL, with its .boxes beside it")
-    parser.add_argument("--stages", help="the synthesis stages, as hints")
+    parser.add_argument("--hints", help="the synthesis run's hints folder, with hints.lec and its stages")
     parser.add_argument("--work", required=True, help="the folder the check runs in; no symbolic link on its path")
     parser.add_argument("--lib-list", required=True, help="a file of Liberty paths, one a line")
     parser.add_argument("--clock", action="append", default=[])
@@ -52,8 +52,14 @@ def main():
     netlist = pathlib.Path(args.netlist).read_text()
     (inputs / "net.v").write_text(strip_ports(netlist, args.top, args.remove_port))
 
-    if args.stages:
-        shutil.copytree(args.stages, inputs / "stages")
+    # The hints name the keys that the job needs, such as clock gates standing for enables.
+    needed = []
+    if args.hints:
+        listing = pathlib.Path(args.hints) / "hints.lec"
+        if not listing.is_file():
+            sys.exit(f"job.py: no hints.lec in {args.hints}")
+        shutil.copytree(args.hints, inputs / "hints")
+        needed = re.findall(r"^# the job needs (\w+: \w+)$", listing.read_text(), re.M)
 
     # Taps, fill and decap cells of a placed netlist have no function and no Liberty view.
     ignored = set(args.ignore_cell)
@@ -88,8 +94,9 @@ def main():
         f"budget_wall_s: {args.wall}",
         f"threads: {args.threads}",
     ]
-    if args.stages:
-        lines.append("hints: ['in/stages']")
+    lines += needed
+    if args.hints:
+        lines.append("hints: ['in/hints']")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
 
 
