@@ -110,12 +110,14 @@ module dpd_tile #(
   logic [63:0] list_read_data;
 
   dpd_sram_256x64 u_list_ram (
-    .clk  (clk),
-    .ce   (list_write | list_read),
-    .we   (list_write),
-    .addr (list_write ? list_write_addr : list_read_addr),
-    .wdata(list_write_data),
-    .rdata(list_read_data)
+    .clk    (clk),
+    .rst    (rst),
+    .scan_en(scan_en),
+    .ce     (list_write | list_read),
+    .we     (list_write),
+    .addr   (list_write ? list_write_addr : list_read_addr),
+    .wdata  (list_write_data),
+    .rdata  (list_read_data)
   );
 
   // The assertions wait for a reset held eight cycles, since the state before it is arbitrary. A
@@ -195,12 +197,14 @@ module dpd_tile #(
     logic [127:0] record_i;
 
     dpd_sram_256x128 u_rec_ram (
-      .clk  (clk),
-      .ce   (record_write | record_read[p]),
-      .we   (record_write),
-      .addr (record_write ? record_write_addr : record_read_addr[8*p +: 8]),
-      .wdata(record_write_data),
-      .rdata(record_j)
+      .clk    (clk),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .ce     (record_write | record_read[p]),
+      .we     (record_write),
+      .addr   (record_write ? record_write_addr : record_read_addr[8*p +: 8]),
+      .wdata  (record_write_data),
+      .rdata  (record_j)
     );
 
     always_ff @(posedge clk) begin
