@@ -19,6 +19,10 @@ PLATFORM_LEFS = [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt
 # FLOORPLAN TARGETS
 # The tile counts cells and macros over its core. The top counts its own cells over the rows of its spine.
 UTILIZATION = {"dpd_tile": (60.0, 70.0), "gannet_dpd": (10.0, 60.0)}
+
+# The placed tile still lacks its clock tree, the gates' subtrees and the hold buffers, which took the
+# gated tile from 59.2% placed to 60.4% routed (r12). The routed levels are held to UTILIZATION.
+PLACED_UTILIZATION = {"dpd_tile": (59.0, 70.0), "gannet_dpd": (10.0, 60.0)}
 ASPECT = {"dpd_tile": (1.2, 1.4)}
 SCAN_CHAIN_COUNT = {"dpd_tile": 8, "gannet_dpd": 8}
 CHAIN_SPREAD = 1.10  # longest chain of a domain over its shortest
@@ -236,7 +240,7 @@ def check_utilization(failures, level, design, masters, settings):
         used += master["size"][0] * master["size"][1]
     failures.check(not unknown, "masters", f"no LEF for {sorted(unknown)[:5]}")
     utilization = 100.0 * used / core_area
-    low, high = UTILIZATION[level]
+    low, high = PLACED_UTILIZATION[level]
     failures.check(low <= utilization <= high, "utilization",
                    f"{utilization:.1f}%, target {low:.0f} to {high:.0f}%")
     die = [value / dbu for value in design["die"]]
@@ -559,6 +563,7 @@ def check_chains(failures, level, design, masters, settings):
     spares = {name for name in scan_flops if name.startswith("spare_")}
     missing = len(scan_flops - visited - spares)
     failures.check(missing == 0, "chains complete", f"{missing} scan flops on no chain")
+    clock_gates = {name for name, component in design["components"].items() if component["master"].startswith("ICG")}
     enable_loads, enable_fanout, pending, seen = set(), 0, [pin_nets.get(("PIN", "scan_en"))], set()
     while pending:
         net = pending.pop()
@@ -567,18 +572,47 @@ def check_chains(failures, level, design, masters, settings):
         seen.add(net)
         enable_fanout = max(enable_fanout, len(design["nets"][net]) - 1)
         for inst, term in design["nets"][net]:
-            if inst in scan_flops and term == "SE":
+            if term == "SE" and (inst in scan_flops or inst in clock_gates):
                 enable_loads.add(inst)
             elif inst != "PIN" and design["components"][inst]["master"].startswith(("BUF", "HB", "INV", "CKINV")):
                 pending.append(pin_nets.get((inst, "Y")))
     unreached = len(scan_flops - enable_loads - spares)
     failures.check(unreached == 0 and enable_fanout <= SCAN_ENABLE_FANOUT, "scan_en tree",
                    f"{unreached} scan flops off the scan_en tree, largest fanout {enable_fanout}")
+    # A gate whose test enable is elsewhere stays shut in shift behind flops full of shifted data.
+    stray_gates = sorted(clock_gates - enable_loads)
+    failures.check(not stray_gates, "clock gate test enables",
+                   f"{len(stray_gates)} of {len(clock_gates)} clock gates with SE off the scan_en tree: {stray_gates[:3]}")
+    if level == "gannet_dpd":
+        check_spare_clocks(failures, design, masters, drivers)
     for root, values in lengths.items():
         if values and min(values) > 0:
             failures.check(max(values) <= CHAIN_SPREAD * min(values) + 1, f"chain balance {root}",
                            f"lengths {values}")
     return lengths
+
+
+def check_spare_clocks(failures, design, masters, drivers):
+    """The ECO's new registers take spare flops, which must clock in every cycle: clk through buffers alone."""
+    spares = sorted(name for name, component in design["components"].items()
+                    if name.startswith("spare_") and component["master"].startswith(("SDF", "DFF")))
+    gated = []
+    for flop in spares:
+        net, reached = design["pin_nets"].get((flop, "CLK")), False
+        for _ in range(32):
+            if net is None:
+                break
+            if ("PIN", "clk") in design["nets"].get(net, []):
+                reached = True
+                break
+            driver = drivers.get(net)
+            if driver is None or not design["components"][driver[0]]["master"].startswith(("BUF", "CKINV", "INV", "HB")):
+                break
+            net = design["pin_nets"].get((driver[0], "A"))
+        if not reached:
+            gated.append(flop)
+    failures.check(spares and not gated, "spare flop clocks",
+                   f"{len(spares)} spare flops, {len(gated)} not on clk through buffers alone: {gated[:3]}")
 
 
 def check_layers(failures, level, settings):

@@ -7,7 +7,7 @@ set_wire_rc -clock -layer M5
 # The tree builder would give the memories a macro tree of their own, which
 # clocks them well ahead of the flops around them. Their clock pins are taken
 # off the clock net here and joined to leaves of the register tree after it
-# is built (cts_post.tcl). CTS_MEMORY_MASTERS lists the memories' masters
+# is built (cts_post.tcl), with the clock gate in front of a gated memory. CTS_MEMORY_MASTERS lists the memories' masters
 # (glob patterns); other blocks, such as a hardened partition, stay sinks of
 # the tree, which balances them by the insertion delay of their views.
 set block [ord::get_db_block]
@@ -40,7 +40,21 @@ foreach inst [$block getInsts] {
     if { $clock_loads == 0 } {
       continue
     }
-    lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+
+    # A memory behind its own clock gate keeps the gate, and the gate's clock pin is taken instead.
+    set gate "NULL"
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]] } {
+        set gate [$other getInst]
+      }
+    }
+    if { $gate ne "NULL" } {
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+      lappend ::memory_clock_pins [list [$gate getName] CLK [$net getName]]
+    } else {
+      lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    }
     $iterm disconnect
   }
 }

@@ -51,3 +51,38 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 906 "scan swap: $swapped flops now scan flops, $kept synchronizer flops kept"
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. A scan flop behind a closed gate
+# misses shift edges, so every gate's SE joins scan_en, and a tie cell left without loads goes.
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+set tied 0
+set loose {}
+foreach inst $gates {
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if { $net eq $scan_enable } {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr tied
+  if { $net ne "NULL" && [lsearch -exact $loose $net] < 0 } {
+    lappend loose $net
+  }
+}
+foreach net $loose {
+  if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { [string match TIE* [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+}
+utl::info FLW 922 "scan swap: $tied clock gate test enables joined to scan_en"

@@ -3,7 +3,9 @@
 # rule, which needs about 100 gates and eight flops in all. Gate inputs are
 # tied low through the group's own tie cell and the gates are dont_touch.
 # The flops sit on the arbiter's clock net with D, SI and SE tied low and
-# stay free, because a dont_touch flop stops the clock tree builder.
+# stay free, because a dont_touch flop stops the clock tree builder. That net
+# is the clk port's own, never a gate's output, so the new register of the
+# change loads in every cycle.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set anchor $::env(SPARE_ANCHOR)
@@ -37,13 +39,16 @@ dict for {key members} $groups {
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
     set clock_pin [$inst findITerm CLK]
     if { $clock_net eq "NULL" && $clock_pin ne "NULL" && [[$inst getMaster] isSequential] } {
-      set clock_net [$clock_pin getNet]
+      set candidate [$clock_pin getNet]
+      if { $candidate ne "NULL" && [$candidate getBTerms] ne "" } {
+        set clock_net $candidate
+      }
     }
   }
   set x [expr {$x / [llength $members]}]
   set y [expr {$y / [llength $members]}]
   if { $clock_net eq "NULL" } {
-    utl::error FLW 941 "no clocked register in $key to give the spare flops their clock"
+    utl::error FLW 941 "no register on the clk port's net in $key to give the spare flops their clock"
   }
 
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$threshold] "spare_${count}_tie"]

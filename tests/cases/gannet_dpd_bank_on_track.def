@@ -37,7 +37,7 @@ TRACKS Y 225 DO 1147 STEP 270 LAYER M2 ;
 TRACKS Y 270 DO 1146 STEP 270 LAYER M2 ;
 TRACKS X 9 DO 9057 STEP 36 LAYER M1 ;
 TRACKS Y 9 DO 8603 STEP 36 LAYER M1 ;
-COMPONENTS 12 ;
+COMPONENTS 14 ;
     - u_bank_0.u_ram.u_macro fakeregfile_128x64 + FIXED ( 75586 137952 ) FN ;
     - u_bank_1.u_ram.u_macro fakeregfile_128x64 + FIXED ( 100146 137952 ) N ;
     - u_bank_2.u_ram.u_macro fakeregfile_128x64 + FIXED ( 119282 137952 ) FN ;
@@ -50,5 +50,17 @@ COMPONENTS 12 ;
     - u_tile_1 dpd_tile + FIXED ( 168858 2700 ) N ;
     - u_tile_2 dpd_tile + FIXED ( 5184 189862 ) FS ;
     - u_tile_3 dpd_tile + FIXED ( 168858 189862 ) FS ;
+    - u_arb_3.gate_2 ICGx2_ASAP7_75t_R + PLACED ( 150000 120000 ) N ;
+    - spare_3_16_SDFHx1 SDFHx1_ASAP7_75t_L + PLACED ( 152000 120000 ) N ;
 END COMPONENTS
+PINS 1 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 163026 42 ) N ;
+END PINS
+NETS 2 ;
+    - clk ( PIN clk ) ( u_arb_3.gate_2 CLK ) + USE SIGNAL ;
+    - _0001_ ( u_arb_3.gate_2 GCLK ) ( spare_3_16_SDFHx1 CLK ) + USE SIGNAL ;
+END NETS
 END DESIGN
