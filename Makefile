@@ -20,7 +20,7 @@ ci:
 
 # The four-state runs of both revisions go side by side, on two threads each, and then the bench's
 # bad cases.
-ci-function: model-check docs docs-bad lib-corners-bad
+ci-function: model-check docs docs-bad lib-corners-bad power-table-bad
 	$(MAKE) --no-print-directory -j 2 --output-sync=target sim-4state-base sim-4state-eco
 	$(MAKE) --no-print-directory sim-4state-bad
 	$(MAKE) --no-print-directory signoff-function signoff-mutants signoff-coverage
@@ -223,3 +223,4 @@ picture:
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	test -s $(PICTURE_PNG)
 include scripts/own_checks.mk
+include scripts/power_table.mk
