@@ -1,7 +1,8 @@
 # SCAN CHAIN STITCHING
 # Each clock domain's flops are cut into equal chains by x. Within a chain
 # the west half runs down in serpentine bands and the east half back up, so
-# that both ends lie near the port edge. SDFH has only QN, so every chain inverts.
+# that both ends lie near the port edge, and the flops behind one clock gate
+# stay together. SDFH has only QN, so every chain inverts.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -84,6 +85,67 @@ proc serpentine { flops band_height downward } {
   return $ordered
 }
 
+# The nearest clock gate above a clock pin, or "" for a flop on the ungated tree.
+proc clock_gate { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net ne "NULL" && $depth < 32 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return ""
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set inputs {}
+    foreach candidate [$inst getITerms] {
+      if { [$candidate isInputSignal] && [$candidate getNet] ne "NULL" } {
+        lappend inputs $candidate
+      }
+    }
+    if { [llength $inputs] != 1 } {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Orders the flops behind one clock gate as a run of the chain, and the runs and ungated flops in
+# serpentine bands by their centres. A chain then steps between the gate's late subtree and the rest
+# of the tree once at each end of a run, where each such step needs hold buffers.
+proc gated_serpentine { flops band_height downward } {
+  set units [dict create]
+  foreach entry $flops {
+    set inst [lindex $entry 0]
+    set gate [clock_gate [$inst findITerm CLK]]
+    dict lappend units [expr {$gate eq "" ? [$inst getName] : $gate}] $entry
+  }
+  set centres {}
+  dict for {key members} $units {
+    set x 0.0
+    set y 0.0
+    foreach entry $members {
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    lappend centres [list $key [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set ordered {}
+  foreach key [serpentine $centres $band_height $downward] {
+    lappend ordered {*}[serpentine [dict get $units $key] $band_height $downward]
+  }
+  return $ordered
+}
+
 # SCAN FLOPS BY DOMAIN
 set domains [dict create]
 set unplaced 0
@@ -137,8 +199,8 @@ dict for {root range} $chain_spec {
     set members [lrange $flops $lo $hi]
     set split_at [expr {[llength $members] / 2}]
     set order [concat \
-      [serpentine [lrange $members 0 [expr {$split_at - 1}]] 6.0 1] \
-      [serpentine [lrange $members $split_at end] 6.0 0]]
+      [gated_serpentine [lrange $members 0 [expr {$split_at - 1}]] 6.0 1] \
+      [gated_serpentine [lrange $members $split_at end] 6.0 0]]
 
     set index [expr {$first + $chain}]
     set previous [net_of_port $block "scan_in\[$index\]"]
