@@ -114,15 +114,13 @@ module dpd_bank (
   assign read_data = ram_data[62:0];
 
   dpd_sram_128x64_2clk u_ram (
-    .clk    (clk),
-    .rst    (rst),
-    .scan_en(scan_en),
-    .ren    (read_enable),
-    .raddr  (read_addr),
-    .rdata  (ram_data),
-    .wen    (write_enable),
-    .waddr  (write_addr),
-    .wdata  (write_data)
+    .clk  (clk),
+    .ren  (read_enable),
+    .raddr(read_addr),
+    .rdata(ram_data),
+    .wen  (write_enable),
+    .waddr(write_addr),
+    .wdata(write_data)
   );
 
 endmodule
