@@ -142,7 +142,7 @@ eco-equiv: $(ECO_SYN)/synth.v $(ECO_RESULTS)/6_final.v
 	  --remove-port scan_out --findings $(ECO_EQ)/ref/findings.txt -o $(ECO_EQ)/ref/ref.v $(ECO_RTL_FILES) \
 	  > $(ECO_EQ)/ref/ref.log 2>&1 || { cat $(ECO_EQ)/ref/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/job.py --top gannet_dpd --netlist $(ECO_RESULTS)/6_final.v --reference $(ECO_EQ)/ref/ref.v \
-	  --hints $(ECO_SYN)/hints --work $(ECO_EQ) --lib-list $(ECO_SYN)/libs.txt \
+	  --stages $(ECO_SYN)/stages --work $(ECO_EQ) --lib-list $(ECO_SYN)/libs.txt \
 	  --clock clk --clock apb_pclk --constant scan_en=0 --remove-port scan_out --wall $(EQ_WALL) --threads 4
 	cd "$$(realpath $(ECO_EQ))" && status=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
 	  { grep -h 'Verdict' eqcheck.out || tail -5 eqcheck.out; } && exit $$status

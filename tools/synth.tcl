@@ -73,12 +73,13 @@ if {[llength $gates]} {
 }
 
 # CLOCK GATING
-# Registers that share an enable get a library gate in place of their hold multiplexer. The bank
-# arbiters stay ungated, since the ECO's new flop must take an existing leaf of its arbiter that clocks
-# in every cycle. The scan step ties every gate's test enable to scan_en after the floorplan.
-set gating_except [dict get {dpd_tile {} gannet_dpd {u_arb_*}} $level]
-set_clock_gating -cells $clock_gate -min_bits [expr {[info exists env(CLOCK_GATE_MIN_BITS)] ? $env(CLOCK_GATE_MIN_BITS) : 8}] \
-  {*}[expr {[llength $gating_except] ? [list -except $gating_except] : {}}]
+# In the tile, registers that share an enable get a library gate in place of their hold multiplexer.
+# The top is built as in release 1.1: gating there rebuilt the arbiters' neighbourhood, and the ECO on
+# that base needed 399 cells against 300 and missed setup by 33 ps (e8). The scan step ties every gate's
+# test enable to scan_en after the floorplan.
+if {$level eq "dpd_tile"} {
+  set_clock_gating -cells $clock_gate -min_bits [expr {[info exists env(CLOCK_GATE_MIN_BITS)] ? $env(CLOCK_GATE_MIN_BITS) : 8}]
+}
 
 # SYNTHESIS
 # High effort without -provable gave a tile netlist whose proof was still open after 17 minutes. With it
@@ -87,7 +88,9 @@ synthesize -effort high -provable -stages $out/stages
 
 # RESULTS
 write_netlist $out/synth.v
-write_hints $out/hints
+if {$level eq "dpd_tile"} {
+  write_hints $out/hints
+}
 write_register_record $out/registers.tsv
 set listing [open $out/libs.txt w]
 puts $listing [join $libs \n]

@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--reference", required=True, help="the reference written from the RTL, with its .boxes beside it")
     parser.add_argument("--hints", help="the synthesis run's hints folder, with hints.lec and its stages")
+    parser.add_argument("--stages", help="the synthesis stages alone, as hints")
     parser.add_argument("--work", required=True, help="the folder the check runs in; no symbolic link on its path")
     parser.add_argument("--lib-list", required=True, help="a file of Liberty paths, one a line")
     parser.add_argument("--clock", action="append", default=[])
@@ -60,6 +61,8 @@ def main():
             sys.exit(f"job.py: no hints.lec in {args.hints}")
         shutil.copytree(args.hints, inputs / "hints")
         needed = re.findall(r"^# the job needs (\w+: \w+)$", listing.read_text(), re.M)
+    elif args.stages:
+        shutil.copytree(args.stages, inputs / "hints")
 
     # Taps, fill and decap cells of a placed netlist have no function and no Liberty view.
     ignored = set(args.ignore_cell)
@@ -95,7 +98,7 @@ def main():
         f"threads: {args.threads}",
     ]
     lines += needed
-    if args.hints:
+    if args.hints or args.stages:
         lines.append("hints: ['in/hints']")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
 
