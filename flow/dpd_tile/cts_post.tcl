@@ -8,9 +8,17 @@ source [file join [file dirname $::env(POST_CTS_TCL)] .. common cts_post.tcl]
 # cts_post.tcl chose for it, as the top's banks do.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
+# A gated memory's clock gate loads the leaf with its own clock pin alone and
+# drives the macro itself, so it takes no buffer, which would clock the macro
+# a buffer's delay after the registers that write it.
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set inst [$block findInst $inst_name]
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    utl::info FLW 948 "$inst_name on [[[$inst findITerm CLK] getNet] getName] without a memory clock buffer"
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
   set leaf [$iterm getNet]
   set driver [net_driver $leaf]
   if { $driver eq "NULL" } {
