@@ -49,6 +49,19 @@ if {$::MODE eq "func"} {
   set_clock_uncertainty -setup 28 [get_clocks {clk apb_pclk}]
   set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
 
+  # GRANT PATHS
+  # The arbitration ECO puts its mask on the paths from the tiles' acc_* outputs through the arbiters
+  # to the grant registers, about 22 ps on release 1.1's layout (e7). Once the tree stands the flow
+  # repairs the arbiters' and grant registers 20 ps beyond the other registers, so that the base keeps
+  # at least 35 ps there. The sign-off's modes never take this branch.
+  if {$flow_scan && [info exists ::clock_tree_built]} {
+    set grant_clocks [get_pins -quiet {u_crossbar.lane_grant*/CLK u_arb_*/CLK}]
+    if {[llength $grant_clocks] == 0} {
+      error "gannet_dpd.sdc: no arbiter or grant register clock pins"
+    }
+    set_clock_uncertainty -setup 48 $grant_clocks
+  }
+
   # CASE ANALYSIS
   # Functional mode holds the scan enable low, and the test mode low, which also takes out the reset
   # bypass. Synthesis and the flow leave both free (flow_scan): held constant, their nets to every

@@ -743,8 +743,8 @@ proc scan_link { inst } {
 }
 
 # The input port that a clock pin's net comes from, through buffers,
-# inverters and clock gates.
-proc clock_root { iterm } {
+# inverters and, unless gates is 0, clock gates.
+proc clock_root { iterm { gates 1 } } {
   set net [$iterm getNet]
   for { set depth 0 } { $net ne "NULL" && $depth < 32 } { incr depth } {
     foreach bterm [$net getBTerms] {
@@ -758,6 +758,9 @@ proc clock_root { iterm } {
     }
     set cell [$driver getInst]
     if { [string match ICG* [[$cell getMaster] getName]] } {
+      if { !$gates } {
+        return ""
+      }
       set net [[$cell findITerm CLK] getNet]
     } elseif { [regexp {^(BUF|INV|CKINV|HB)} [base_type [[$cell getMaster] getName]]] } {
       set net [[lindex [lmap candidate [$cell getITerms] {
@@ -773,8 +776,9 @@ proc clock_root { iterm } {
 set new_flops [lmap item $registers { lindex $item 1 }]
 foreach item $registers {
   lassign $item bank flop spare_name
-  if { [clock_root [$flop findITerm CLK]] ne "clk" } {
-    utl::error FLW 995 "[$flop getName] ($spare_name) is not on a leaf of the clk tree"
+  # The new register must load in every cycle, so no clock gate may stand between it and clk.
+  if { [clock_root [$flop findITerm CLK] 0] ne "clk" } {
+    utl::error FLW 995 "[$flop getName] ($spare_name) does not reach clk through buffers alone"
   }
   set place [centre $flop]
   set nearest ""
