@@ -7,7 +7,8 @@ POWER_TSV   ?= $(basename $(OUT)).tsv
 
 power-table:
 	@test -n "$(DIR)" && test -n "$(OUT)" || { echo "FAIL power-table: give DIR=<sign-off folder> and OUT=<file>"; exit 1; }
-	$(POWER_TABLE) $(DIR) $(if $(BASELINE),--baseline $(BASELINE)) --out $(OUT) --tsv $(POWER_TSV)
+	$(POWER_TABLE) $(DIR) $(if $(BASELINE),--baseline $(BASELINE)) $(if $(RUN),--run '$(RUN)') \
+	  $(if $(BASELINE_RUN),--baseline-run '$(BASELINE_RUN)') --out $(OUT) --tsv $(POWER_TSV)
 
 # The bad case has an instance row whose power is not a number, and the script must fail on that row.
 # The good case must pass, with rows as written by hand, in a document that docutils reads without a warning.
