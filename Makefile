@@ -20,7 +20,7 @@ ci:
 
 # The four-state runs of both revisions go side by side, on two threads each, and then the bench's
 # bad cases.
-ci-function: model-check docs docs-bad lib-corners-bad power-table-bad
+ci-function: model-check docs docs-bad lib-corners-bad power-table-bad hold-buffers-bad
 	$(MAKE) --no-print-directory -j 2 --output-sync=target sim-4state-base sim-4state-eco
 	$(MAKE) --no-print-directory sim-4state-bad
 	$(MAKE) --no-print-directory signoff-function signoff-mutants signoff-coverage
@@ -224,3 +224,4 @@ picture:
 	test -s $(PICTURE_PNG)
 include scripts/own_checks.mk
 include scripts/power_table.mk
+include scripts/hold_buffers.mk
