@@ -219,3 +219,46 @@ to work cases on, and reported only faults it could show (A-1 to A-5). The findi
      - Moderate
      - The flow's constraints leave the tiles' scan_en pins out of the core period, with the reason; the sign-off's capture mode times them at 10 ns.
      - The top's flow timing of t25 to t27, and `make scan-paths` (scan_en into every tile in capture).
+
+Release 1.2 power
+-----------------
+
+The release 1.2 plan (clock gating of the tile's and the top's enable registers, stage enables in the
+pair pipelines only if needed, hold buffers fixed at their cause, repair to correlated margins) was read
+against the requirements, the locked limits, the RTL, the scripts and release 1.1's records before any
+run. The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PW-1
+     - The plan counted 4,700 lane queue flops a tile, but the queues are 16 deep (2,368 of 7,621 flops), so gating the queues, holding and configuration registers was short of the tile's goal.
+     - Serious
+     - The baseline table ranks the levers. It showed the memories' clock pins (9.1 mW a tile, 47.2 mW in the banks, charged on every edge) ahead of the registers, and the tile's memories are gated by their enables. The stage enables were not needed.
+     - The power tables of r11 and t29 (`runs/power/`), and the sign-off's `power_mw` goals on r14, t34 and e11 in the clean run.
+   * - PW-2
+     - Synthesis and the flow barred ICG cells, and the scan step put `scan_en` only on the SE pins of the flops it swaps, so an inferred gate in shift would follow shifted data and its flops would miss shift edges.
+     - Serious
+     - The scan step joins every clock gate's test enable to `scan_en`, and the floorplan and scan check fails on a gate whose test enable is off the `scan_en` tree.
+     - `make check-floorplan-bad` (a gate tied low fails), the placement check of r12 to r14 (400 gates joined), and scan shift (8 of 8 chains) and capture on r14's netlist.
+   * - PW-3
+     - The equivalence job set no clock-gate handling, so a library gate might not stand for an enable and the placed tile's proof in CI could fail.
+     - Serious
+     - The job takes the keys that synthesis's hints name, here `clock_gates: as_enables`. The sign-off's `equiv` and `rtl` checks stay binding. On r12's synthesized tile the proof also passed without the key.
+     - CI's equivalence of the placed tile (`make equiv-tile` on r14: EQUIVALENT), `make eco-equiv` on e11, the sign-off's `equiv` on r14 and t34.
+   * - PW-4
+     - The spare flops take the clock net of the first clocked cell of their arbiter, and a gated `leads` register found first would leave `total_won` behind a gate that a quiet bank keeps shut.
+     - Serious
+     - The arbiters are never gated (the top has no inferred gates in this release), spare flops take only the `clk` port's net, the floorplan check fails on a spare flop whose clock is not `clk` through buffers alone, and the ECO stops on such a new register.
+     - `make check-floorplan-bad` (a spare flop behind a gate fails), the placement check of t34, and e11's equivalence and sign-off.
+   * - PW-5
+     - Downsizing to a 15 ps margin would leave the grant paths about 7 ps short once the ECO's mask is added.
+     - Moderate
+     - No downsizing in this release. The flow repairs the arbiters' and grant registers 20 ps beyond the others, so that the base keeps at least 35 ps there.
+     - t34's flow (+63.1 ps), e11's cell count (274 of 300) and the ECO revision's sign-off in the clean run.

@@ -226,7 +226,7 @@ Resets. `rst_n` (core) and `apb_presetn` (APB) are active low and may be asserte
 
 Functional flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one. The synchronizers' first stages are unscanned. Every clock-gate enable is forced on while its domain is in reset, so the synchronous reset reaches the flops behind a gate.
 
-Test. Full scan, both domains, no chain mixes clocks. Eight chains per tile, seven chains for the spine's core-domain flops and one for the APB domain (`scan_in[39:0]`, `scan_out[39:0]`; tile t chain c on bit 8t+c, spine on bits 32 to 38, APB on bit 39). In the `shift` mode every clock runs at 10 ns with `scan_en` = 1 and `test_mode` = 1. Clock gates take `scan_en` as their test enable, and `test_mode` bypasses the reset synchronizers for the logic. The ports (`in_ready`, `out_valid`, `apb_pready`, `apb_pslverr`) are closed by the synchronizers' registered output in both modes, so no path runs from a reset pin to an output port in scan shift. Clock gates sit on each pair pipeline, each bank pipeline and the drain. At the top, `scan_in`, `scan_en` and `test_mode` stand on the west edge and `scan_out` on the east edge, beside the spine: from the south edge their nets crossed a tile's height with no row for a buffer (run t15).
+Test. Full scan, both domains, no chain mixes clocks. Eight chains per tile, seven chains for the spine's core-domain flops and one for the APB domain (`scan_in[39:0]`, `scan_out[39:0]`; tile t chain c on bit 8t+c, spine on bits 32 to 38, APB on bit 39). In the `shift` mode every clock runs at 10 ns with `scan_en` = 1 and `test_mode` = 1. Clock gates take `scan_en` as their test enable, and `test_mode` bypasses the reset synchronizers for the logic. The ports (`in_ready`, `out_valid`, `apb_pready`, `apb_pslverr`) are closed by the synchronizers' registered output in both modes, so no path runs from a reset pin to an output port in scan shift. Clock gates sit on each pair pipeline, each bank pipeline, the drain and each tile memory, and synthesis adds one for every set of 8 or more tile register bits that share an enable (release 1.2). At the top, `scan_in`, `scan_en` and `test_mode` stand on the west edge and `scan_out` on the east edge, beside the spine: from the south edge their nets crossed a tile's height with no row for a buffer (run t15).
 
 Errors
 ------
@@ -333,9 +333,40 @@ gannet_dpd own  -                           19,824  -
 
 `PIPES_PER_TILE` = 2 is the only accepted value that gives 20 macros and the pass time. At 1 the four lanes carry 6,656 updates at about 0.59 each a cycle, about 2,820 cycles for the crossbar phase alone. At 2 the block is about 4 x 50,700 + 19,800 = 222,600 cells. The early estimate of 27,000 cells a tile and 15,000 for the top is therefore corrected to about 51,000 and 20,000. A pair pipeline alone is about 13,000 cells, with 17 multipliers of up to 16 x 16 bits, and the two lane queues hold about 4,700 flops a tile.
 
-Those counts are at lane queues of 32 entries. The queues now hold 16 entries, which the pass time allows, and synthesis at that depth gives 42,435 cells a tile (7,621 flops, 14.9% SLVT) and 22,204 of the top's own (5,345 flops, 2.6% SLVT), about 4 x 42,400 + 22,200 = 191,900 cells in all (`make synth-tile synth-top`, run p12 in the runs table).
+Those counts are at lane queues of 32 entries, where the two queues held about 4,700 flops a tile. The queues now hold 16 entries (2 x 16 entries of 74 bits, 2,368 flops), which the pass time allows, and synthesis at that depth gives 42,435 cells a tile (7,621 flops, 14.9% SLVT) and 22,204 of the top's own (5,345 flops, 2.6% SLVT), about 4 x 42,400 + 22,200 = 191,900 cells in all (`make synth-tile synth-top`, run p12 in the runs table).
 
 The M6 band runs from y = 89.14 um to the tile's north edge, 45.3 um of the 134.46 um height, and leaves 707 of the tile's 2,101 M6 tracks (33.7%) to the top.
+
+Power
+-----
+
+The power figure is the sign-off's workload power at TT: the testbench's sustained workload run on the routed netlist, with the activity of every pin and the fixed macro figures of the limits. Release 1.1 drew 42.96 mW a tile (run r11) and 264.3 mW an engine with its four tiles (run t29), about 8.5 W for the 32 engines of the accelerator. Release 1.2 lowers both by at least 10%, to 38.6 and 237.8 mW, at every other target of release 1.1 and on the same outlines.
+
+Release 1.1's power by cell class (`make power-table`, tables in `runs/power/`):
+
+=================================================  ==========  ==========
+Class, mW                                          Tile, r11   Top, t29
+=================================================  ==========  ==========
+Fixed figures beyond the instance table            13.00       203.83
+Memory macros, computed                            9.10        47.22
+Flops                                              10.06       5.06
+Other logic                                        7.22        4.95
+Clock buffers and gates                            3.44        2.62
+Hold buffers                                       0.15        0.64
+Total                                              42.96       264.31
+=================================================  ==========  ==========
+
+The fixed figures are the limits' memory power in the tile (5.0 + 5.0 + 3.0 mW), and at the top the four tiles at their own sign-off power with 4.0 mW for each bank. The earlier estimate took the memories at these fixed figures alone. Their Liberty views also charge 1.345 pJ on every edge of each clock pin, enabled or not, which is 94 to 97% of their computed power: 2.87 mW for each record and list memory and 5.75 mW for each bank register file, whose two ports have a clock pin each. On the workload the list memory is enabled in 14% of cycles and the record memories in 57 to 60% (the sign-off's activity of r11), so the memory clocks are the tile's largest lever, ahead of the enable registers.
+
+Levers and what each gave:
+
+* Memory clock gates. Each tile memory runs on a clock gate of its own, opened by its enable and held open in reset and scan shift (`dpd_sram_256x128`, `dpd_sram_256x64`). This is an RTL change of the memory wrappers. It keeps every cycle, and the ECO patch applies unchanged. From the enable rates it saves about 4.9 mW a tile.
+* Clock gating of enable registers. Synthesis gates every set of 8 or more tile register bits that share an enable: 400 gates for 4,278 of the 7,621 flops, among them the lane queue entries, the holding registers and the configuration registers. Each gate opens while the tile is in reset, since synthesis takes the synchronous reset into the enable. The scan step ties every gate's test enable to `scan_en`.
+* Scan chain order. The flops behind one gate stay together in their chain, and the gated memories take their register-tree leaf without a buffer. Each cuts hold buffers at its cause (runs r13 and r14).
+* Not taken: the top's own levers. The bank register files' port gates would save about 31 mW and gating the top's registers a little more, but both rebuilt the top's netlist around the arbiters, and the arbitration ECO on that base needed 399 cells against its 300 and missed setup by 33 ps (run e8). The top keeps release 1.1's netlist, and the arbiters are not gated.
+* Not taken: stage enables in the pair pipelines (the goals are met without an RTL change of the pipelines), and downsizing on correlated margins. The flow reads the tile's output ports about 27 ps worse than the sign-off, since it counts the budget's reference register at its early arrival with a reconvergence credit where the sign-off takes its late arrival. The correction is recorded in `runs/release12_power.rst` and not applied in this release.
+
+Release 1.2 draws 31.53 mW a tile (run r14, 26.6% less than in release 1.1) and 218.7 mW an engine (run t34, 17.3% less), 7.00 W for 32 engines.
 
 Arbitration ECO
 ---------------
