@@ -1,9 +1,11 @@
 Gannet-DPD integration
 ======================
 
-`gannet_dpd` is a hard block of 326.052 x 309.69 um in ASAP7 (release 1.1; release 1.0 was 370.548 x 344.7 um). It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
+`gannet_dpd` is a hard block of 326.052 x 309.69 um in ASAP7 (releases 1.1 and 1.2; release 1.0 was 370.548 x 344.7 um). It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
 
-Figures carry their run. The base revision's layouts of release 1.1 are t29 for the top and r11 for the tile, and the ECO revision's top is e7, made from t29 (`runs/release11_area.rst`); t27, r10 and e4 were the same outlines before the fixes that the record gives. Release 1.1 (c525818) was signed off by `make signoff` from a fresh clone of that commit, which rebuilt r11, t29 and e7. Release 1.0's layouts were t23, r7 and e1, signed off by `make signoff` from a fresh clone of face716. Figures of earlier runs describe earlier layouts of the same RTL and are marked so.
+Figures carry their run. The base revision's layouts of release 1.2 are t34 for the top and r14 for the tile, and the ECO revision's top is e11, made from t34 (`runs/release12_power.rst`). Release 1.2 (01596b9) was signed off by `make signoff` from a fresh clone of that commit, which rebuilt r14, t34 and e11. It keeps release 1.1's outlines, pins, grid and the top's netlist, and lowers the workload power: the tile's memories run on clock gates and synthesis gates the tile's enable registers. Release 1.1's layouts were t29, r11 and e7 (c525818), and release 1.0's t23, r7 and e1 (face716). Figures of earlier runs describe earlier layouts and are marked so.
+
+The block draws 218.7 mW at TT on the sustained workload with its four tiles (t34, of which 31.53 mW each tile, r14; release 1.1: 264.3 mW). The figure holds the memories' fixed power that the limits give and is an estimate on the memories' paths, whose views are typical only.
 
 Hand-off views
 --------------
@@ -76,17 +78,18 @@ The bands face the spine in both rows, and the top's side pins span the spine an
 Supply
 ------
 
-The block has one supply, VDD and VSS, and no power switch. Its supply pins are the top's M7 straps, 0.544 um wide, which run north to south over the die in pairs every 5.4 um, 60 pin shapes for each rail in t29 (release 1.0: every 10.8 um, 36 shapes a rail in t20 on the larger die). The M7 straps tie the tiles' M6 straps to the spine's grid.
+The block has one supply, VDD and VSS, and no power switch. Its supply pins are the top's M7 straps, 0.544 um wide, which run north to south over the die in pairs every 5.4 um, 60 pin shapes for each rail in t29 and t34 (release 1.0: every 10.8 um, 36 shapes a rail in t20 on the larger die). The M7 straps tie the tiles' M6 straps to the spine's grid.
 
 The static drop is shared as 1.0% in the tile and 2.0% in the top, and the top's share holds the tile's. The sign-off measures it with an ideal supply at every M7 pin shape. The accelerator's grid must therefore reach every strap of both rails from M8, and its own drop down to the M7 pins comes on top of ours.
 
 =======================================  ==============================  ==========
 Figure                                   Value                           Run
 =======================================  ==============================  ==========
-Static drop, top with tiles, VDD / VSS   1.19% / 1.20% (at most 2.0%)    t29
-Static drop, tile alone, VDD / VSS       0.53% / 0.53% (at most 1.0%)    r11
-Drop the accelerator may add above M7    1.28% (VDD), 1.27% (VSS)        t29 and r11, against 3%
-Both levels together, VDD / VSS          1.72% / 1.73% (at most 3%)      t29 and r11
+Static drop, top with tiles, VDD / VSS   0.87% / 0.88% (at most 2.0%)    t34
+Static drop, tile alone, VDD / VSS       0.31% / 0.30% (at most 1.0%)    r14
+Drop the accelerator may add above M7    1.82% (VDD), 1.82% (VSS)        t34 and r14, against 3%
+Both levels together, VDD / VSS          1.18% / 1.18% (at most 3%)      t34 and r14
+Release 1.1, both levels, VDD / VSS      1.72% / 1.73%                   t29 and r11
 Release 1.0, both levels, VDD / VSS      2.33% / 2.71%                   t23 and r7
 =======================================  ==============================  ==========
 
@@ -197,19 +200,19 @@ The ECO is a change of the routed base layout: a mask in front of each of the ei
 =============================================  ==========================  ==============
 Figure                                         base / eco                  Run
 =============================================  ==========================  ==============
-Longest pass of the workload run (cycles)      2,345 / 2,346               clean c525818
-Bench runs against the reference model         pass / pass                 clean c525818
-Top cells added, removed or moved by the ECO   - / 245 of 300              e7
-Setup and hold slack at the sign-off (ps)      +37.8, +7.3 / +15.8, +7.3   t29 / e7
+Longest pass of the workload run (cycles)      2,345 / 2,346               clean 01596b9
+Bench runs against the reference model         pass / pass                 clean 01596b9
+Top cells added, removed or moved by the ECO   - / 274 of 300              e11
+Setup and hold slack at the sign-off (ps)      +66.3, +8.9 / +34.7, +8.9   t34 / e11
 =============================================  ==========================  ==============
 
 Open items
 ----------
 
-- The ECO revision's worst setup at SS is +15.8 ps (e7; release 1.0's e1 kept +3.8 ps on its grant
-  paths), against +37.8 ps in the base (t29). Any change of the accelerator's clock uncertainty or port
-  loads reaches the ECO revision first.
-- The top's hold is +7.3 ps and the tile's +1.9 ps at FF (t29, r11), thinner than release 1.0's +9.2 ps.
+- The ECO revision's worst setup at SS is +34.7 ps (e11; release 1.1's e7 kept +15.8 ps), against
+  +66.3 ps in the base (t34). Any change of the accelerator's clock uncertainty or port loads reaches the
+  ECO revision first.
+- The top's hold is +8.9 ps and the tile's +7.3 ps at FF (t34, r14).
 - The bank register files and the tiles' RAMs are the kit's placeholder macros with typical-only timing
   views, and every figure on their paths is an estimate.
 - The static drop was measured with an ideal supply at every M7 pin shape; the accelerator's grid must keep

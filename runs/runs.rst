@@ -501,3 +501,124 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `release11_area.rst`
+   * - r12
+     - dpd_tile
+     - routed, memory clock gates and synthesis gating (400 gates); placed 59.2%; sign-off stopped: hold -0.08 ps on one scan hop into a gated register
+     - +10.2 (flow)
+     - 0
+     - -0.4
+     - -
+     - 0
+     - -
+     - 60.4%
+     - `release12_power.rst`
+   * - r13
+     - dpd_tile
+     - as r12, chains kept together by clock gate; sign-off PASS, 28 checks, 31.57 mW
+     - +21.3 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - -
+     - 0
+     - 6,802
+     - 60.3%
+     - `release12_power.rst`
+   * - r14
+     - dpd_tile
+     - as r13, gated memories' gates on their leaves without a buffer; 1,211 hold buffers; sign-off PASS, 28 checks, 31.53 mW
+     - +22.5 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - -
+     - 0
+     - 6,760
+     - 60.1%
+     - `release12_power.rst`
+   * - t30
+     - gannet_dpd
+     - routed on r12, top gating and bank port gates; 7,490 hold buffers
+     - +18.5 (flow)
+     - 0
+     - +8.8
+     - -
+     - 0
+     - -
+     - -
+     - `release12_power.rst`
+   * - t31
+     - gannet_dpd
+     - as t30 on r13; sign-off slack 54 of 54 (partial run); 6,807 hold buffers
+     - +23.0 (flow)
+     - 0
+     - +8.4
+     - -
+     - 0
+     - -
+     - -
+     - `release12_power.rst`
+   * - e8
+     - gannet_dpd, ECO revision
+     - routed ECO on t31; 399 cells of 300 (requests left in inverted form), setup missed
+     - -33.3 (flow)
+     - -
+     - +8.4
+     - -
+     - 0
+     - -
+     - -
+     - `release12_power.rst`
+   * - t32
+     - gannet_dpd
+     - without the top's gating, with the bank port gates, on r13
+     - -119.7 (flow)
+     - -3,275.9
+     - +12.9
+     - -
+     - -
+     - -
+     - -
+     - `release12_power.rst`
+   * - t33
+     - gannet_dpd
+     - as t31 with the arbiters' request nets kept; e10 on it missed setup by 67.6 ps after sizing
+     - +15.9 (flow)
+     - 0
+     - +11.7
+     - -
+     - -
+     - -
+     - -
+     - `release12_power.rst`
+   * - t34
+     - gannet_dpd
+     - release 1.1's netlist (b32e38f8) on r14, grant registers repaired 20 ps beyond; 4,509 hold buffers; sign-off slack 54 of 54 (partial run)
+     - +63.1 (flow)
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+     - -
+     - `release12_power.rst`
+   * - e11
+     - gannet_dpd, ECO revision
+     - routed ECO on t34; 274 cells of 300, EQUIVALENT
+     - +11.1 (flow)
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+     - -
+     - `release12_power.rst`
+   * - clean 01596b9
+     - both levels, both revisions
+     - `make signoff` from a fresh clone of 01596b9 (release 1.2): r14, t34 and e11 rebuilt, sign-off PASS at all three
+     - +22.5 / +66.3 / +34.7 (sign-off)
+     - 0
+     - +7.3 / +8.9 / +8.9 (sign-off)
+     - -
+     - 0
+     - 6,760
+     - 60.1%
+     - `signoff_clean_01596b9.rst`
