@@ -34,7 +34,7 @@ uncertainty_ns = [0.008, 0.028]
 figure = "die_area_um2"
 max = 18400
 
-# Release 1.2: workload power at TT at least 10% below release 1.1's.
+# Workload power at TT, within 3% of release 1.2's 31.53 mW.
 [[goal]]
 figure = "power_mw"
-max = 38.6
+max = 32.5

@@ -74,7 +74,7 @@ max = 2800
 figure = "die_area_um2"
 max = 104000
 
-# Release 1.2: workload power at TT at least 10% below release 1.1's.
+# Workload power at TT with the four tiles, within 3% of release 1.2's 218.7 mW.
 [[goal]]
 figure = "power_mw"
-max = 237.8
+max = 225.0
