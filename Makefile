@@ -84,14 +84,15 @@ cases:
 # The probes bind into the design and stand outside design.json, since the sign-off's bench reads the
 # ports only. REV=eco defines DPD_REV_ECO, which gives the bench and the probes the ECO's rule and figures.
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+KIT_MODELS  := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_VERILOG)/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SIM_DIR     := $(BUILD)/sim
 RTL_FILES   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TB_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 TB_PROBES   := tb/gannet_dpd_probes.sv
 TB_MODELS   := rtl/models/dpd_fakeregfile_128x64_model.v $(SIM_DIR)/models/fakeram_256x128.v \
                $(SIM_DIR)/models/fakeram_256x64.v
-REV_SUFFIX  := $(if $(filter eco,$(REV)),-eco)
-REV_DEFINES := $(if $(filter eco,$(REV)),DPD_REV_ECO)
+REV_SUFFIX  := $(if $(filter-out base,$(REV)),-$(REV))
+REV_DEFINES := $(if $(filter eco,$(REV)),DPD_REV_ECO)$(if $(filter metal,$(REV)),DPD_REV_ECO DPD_REV_METAL)
 
 $(SIM_DIR)/models/%.v: $(KIT_VERILOG)/%.v
 	mkdir -p $(@D)
@@ -180,7 +181,7 @@ $(SIM_REV_DIR)/obj/bench: $(REV_RTL_FILES) $(TB_FILES) $(TB_PROBES) $(TB_MODELS)
 	mkdir -p $(SIM_REV_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --Mdir $(SIM_REV_DIR)/obj \
 	  $(addprefix -D,$(REV_DEFINES)) --top-module gannet_dpd_tb -o bench $(REV_RTL_FILES) $(TB_MODELS) \
-	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_FILES) $(TB_PROBES) \
+	  $(KIT_MODELS) $(TB_FILES) $(TB_PROBES) \
 	  > $(SIM_REV_DIR)/build.log 2>&1 || { tail -20 $(SIM_REV_DIR)/build.log; exit 1; }
 
 sim: $(SIM_REV_DIR)/obj/bench

@@ -19,6 +19,7 @@
     "rtl/dpd_tile.sv",
     "rtl/dpd_distributor.sv",
     "rtl/dpd_pass_ctrl.sv",
+    "rtl/dpd_revision_code.sv",
     "rtl/dpd_apb_regs.sv",
     "rtl/dpd_cdc.sv",
     "rtl/dpd_crossbar.sv",

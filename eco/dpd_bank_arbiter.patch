@@ -71,3 +71,19 @@
    always_ff @(posedge clk) begin
      for (int l = 0; l < LANES; l++) begin
        for (int k = l + 1; k < LANES; k++) begin
+--- a/rtl/gannet_dpd.sv
++++ b/rtl/gannet_dpd.sv
+@@ -527,11 +527,11 @@
+   logic [15:0]  apb_status_passes;
+ 
+   // REVISION
+-  // Stepping 1, metal revision 0. Each bit has its own tie pair beside the register file.
++  // Stepping 2, metal revision 0. Each bit has its own tie pair beside the register file.
+   logic [7:0] revision;
+ 
+   dpd_revision_code #(
+-    .CODE(8'h10)
++    .CODE(8'h20)
+   ) u_revision (
+     .code(revision)
+   );

@@ -1,4 +1,4 @@
-// APB register file: configuration, step base, commit and the status of the last drained pass.
+// APB register file: configuration, step base, commit, revision and the status of the last drained pass.
 module dpd_apb_regs (
   input  logic         clk,            // apb_pclk
   input  logic         rst,            // APB reset
@@ -22,7 +22,10 @@ module dpd_apb_regs (
   // STATUS
   input  logic         status_load,
   input  logic [16:0]  status_flags,
-  input  logic [15:0]  status_passes
+  input  logic [15:0]  status_passes,
+
+  // REVISION
+  input  logic [7:0]   revision        // {stepping, metal revision}
 );
 
   import dpd_pkg::*;
@@ -31,6 +34,7 @@ module dpd_apb_regs (
   localparam logic [9:0] WORD_COMMIT      = 10'h000;
   localparam logic [9:0] WORD_STATUS      = 10'h001;
   localparam logic [9:0] WORD_PASSES      = 10'h002;
+  localparam logic [9:0] WORD_REVISION    = 10'h003;
   localparam logic [9:0] WORD_REPULSION   = 10'h004;   // to 0x00B
   localparam logic [9:0] WORD_DISSIPATION = 10'h00C;
   localparam logic [9:0] WORD_SEED        = 10'h00D;
@@ -120,6 +124,10 @@ module dpd_apb_regs (
       end
       WORD_PASSES: begin
         read_value = {16'd0, passes};
+        read_only  = 1'b1;
+      end
+      WORD_REVISION: begin
+        read_value = {24'd0, revision};
         read_only  = 1'b1;
       end
       WORD_DISSIPATION: read_value = dissipation;

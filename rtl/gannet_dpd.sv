@@ -526,6 +526,16 @@ module gannet_dpd #(
   logic [16:0]  apb_status_flags;
   logic [15:0]  apb_status_passes;
 
+  // REVISION
+  // Stepping 1, metal revision 0. Each bit has its own tie pair beside the register file.
+  logic [7:0] revision;
+
+  dpd_revision_code #(
+    .CODE(8'h10)
+  ) u_revision (
+    .code(revision)
+  );
+
   dpd_apb_regs u_apb_regs (
     .clk           (apb_pclk),
     .rst           (apb_rst),
@@ -543,7 +553,8 @@ module gannet_dpd #(
     .commit_pending(commit_pending),
     .status_load   (status_load),
     .status_flags  (apb_status_flags),
-    .status_passes (apb_status_passes)
+    .status_passes (apb_status_passes),
+    .revision      (revision)
   );
 
   dpd_cdc u_cdc (

@@ -9,7 +9,7 @@ POPPY_THREADS ?= 2
 $(POPPY_DIR)/files.f: $(REV_RTL_FILES) $(TB_FILES) $(TB_PROBES) $(TB_MODELS)
 	mkdir -p $(@D)
 	printf '%s\n' $(addprefix -D,$(REV_DEFINES)) $(REV_RTL_FILES) $(TB_MODELS) \
-	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_FILES) $(TB_PROBES) > $@
+	  $(KIT_MODELS) $(TB_FILES) $(TB_PROBES) > $@
 
 sim-4state: $(POPPY_DIR)/files.f
 	@command -v poppy >/dev/null || { echo "poppy not found"; exit 1; }
@@ -44,7 +44,7 @@ sim-4state-bad: $(TB_FILES) $(TB_PROBES) $(TB_MODELS) $(ECO_DESIGN)
 	    files=$$(printf '%s\n' $$files | sed "s|^rtl/|$$dir/rtl/|; s|^$(ECO_RTL)/|$$dir/rtl/|"); \
 	  fi; \
 	  { [ $$rule = eco ] && echo -DDPD_REV_ECO; printf '%s\n' $$files $(TB_MODELS) \
-	      $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(TB_FILES); \
+	      $(KIT_MODELS) $(TB_FILES); \
 	    [ $$probes = yes ] && echo $(TB_PROBES); true; } > $$dir/files.f; \
 	  status=0; timeout 300 poppy sim -f $$dir/files.f --top gannet_dpd_tb --threads $(POPPY_THREADS) \
 	    $$run +period_ns=0.9375 > $$dir/run.log 2>&1 || status=$$?; \
