@@ -76,9 +76,11 @@ Address   Name          Access  Reset         Fields
 ========  ============  ======  ============  ===================================================================
 0x000     COMMIT        RW      0x0000_0000   Bit 0: write 1 to commit the configuration. Reads 1 while a commit is pending.
 0x004     STATUS        RO      0x0000_0000   Bits 15:0: error flags of the last drained pass, tile t in bits 4t+3 to 4t
-                                              (bit 0 ERR_RECORDS, 1 ERR_PARTNER, 2 ERR_NO_LISTS, 3 ERR_LIST).
-                                              Bit 16: record overflow.
+                        (W1C)                 (bit 0 ERR_RECORDS, 1 ERR_PARTNER, 2 ERR_NO_LISTS, 3 ERR_LIST).
+                                              Bit 16: record overflow. Sticky and write-one-to-clear in the metal
+                                              revision (see below).
 0x008     PASSES        RO      0x0000_0000   Bits 15:0: passes drained since the last core reset, modulo 2^16
+0x00C     REVISION      RO      see below     Bits 7:4: stepping. Bits 3:0: metal revision.
 0x010+4m  REPULSION_m   RW      0x6400_6400   m = 0 to 7. Bits 15:0: repulsion[2m]. Bits 31:16: repulsion[2m+1].
 0x030     DISSIPATION   RW      0x67EC_0480   Bits 15:0: gamma. Bits 31:16: sigma.
 0x034     SEED          RW      0x0000_0000   Bits 23:0: seed
@@ -88,6 +90,21 @@ Address   Name          Access  Reset         Fields
 A commit copies REPULSION, DISSIPATION, SEED and STEP_BASE into holding registers at the write to COMMIT. Writes to the configuration registers after that change only the registers, not the commit in flight. A write of 1 to COMMIT while a commit is pending is ignored.
 
 STATUS and PASSES change only when a status snapshot arrives from the core, which happens at the end of each drain. They read 0 after an APB reset until the next snapshot.
+
+The block ships in three revisions, which software tells apart by REVISION:
+
+========  ========  ==================  ===================================================================
+Revision  REVISION  Bank arbitration    STATUS
+========  ========  ==================  ===================================================================
+Base      0x10      Round robin         Flags of the last drained pass. Read-only: a write is ignored and
+                                        gives `apb_pslverr` = 1.
+ECO       0x20      Totals first,       As in the base revision.
+                    bounded drain
+Metal     0x21      As in ECO           Sticky: the flags of every drained pass are ORed in. A write sets no
+                                        flag, clears each bit written as 1 and gives no `apb_pslverr`.
+========  ========  ==================  ===================================================================
+
+In the metal revision a flag that arrives in the cycle of a clearing write is set after that write, so no pass's flag is lost to a clear. Every drained pass then delivers its own snapshot: the engine does not start the next pass's drain while the last pass's snapshot still waits to enter the crossing, which can delay back-to-back short passes by up to about 60 core cycles each. In the base and ECO revisions a snapshot that waits is replaced by a newer one, so when two drains end within one crossing handshake (about 60 core cycles) STATUS shows only the later pass's flags, while PASSES counts both.
 
 Timing at the ports
 -------------------
@@ -109,12 +126,13 @@ Resets
 
 * `rst_n` is asserted asynchronously and synchronized in both directions. The core reset acts three rising edges after `rst_n` is first sampled low, and ends three edges after `rst_n` is first sampled high. No transfer on the particle input or force output completes from the edge at which the reset acts until the reset has ended (and, for the input, until the sweep of 128 cycles is over).
 * `apb_presetn` is treated the same way on `apb_pclk`. `apb_pready` is low from the edge at which the APB reset acts until it ends.
+* A status snapshot that has not reached the APB domain when the core reset acts can be lost, and one that still waits to enter the crossing always is. STATUS and PASSES then keep their values until the first drain after the reset, which delivers PASSES = 1.
 * A beat taken before the core reset acts is lost with the pass that it belonged to. The host starts again with a new pass, with a list phase for every tile, since a core reset invalidates the stored lists.
 
 Arbitration revisions
 ---------------------
 
-The block ships in two revisions that differ only in the bank arbiters (*Gannet-DPD specification*, sections "Arbitration" and "Arbitration ECO"). Nothing at the ports tells them apart except the order in which updates reach the banks, and the force totals are the same in both. What each revision guarantees to a waiting request:
+The base and ECO revisions differ in the bank arbiters (*Gannet-DPD specification*, sections "Arbitration" and "Arbitration ECO"), and the metal revision arbitrates as the ECO revision does. REVISION tells them apart. Apart from it and STATUS, only the order in which updates reach the banks differs, and the force totals are the same in all three. What each revision guarantees to a waiting request:
 
 =====================================================  ==========================  ============================================
 Contention at one bank                                 Base                        ECO
