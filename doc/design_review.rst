@@ -262,3 +262,38 @@ run. The findings and what followed:
      - Moderate
      - No downsizing in this release. The flow repairs the arbiters' and grant registers 20 ps beyond the others, so that the base keeps at least 35 ps there.
      - t34's flow (+63.1 ps), e11's cell count (274 of 300) and the ECO revision's sign-off in the clean run.
+
+Release 1.3: spare cells, revision register, metal-only ECO
+------------------------------------------------------------
+
+The release 1.3 plan (spare cells in both levels, a REVISION register beside the APB registers, the arbitration ECO replayed on a rebuilt base, and a metal-only third revision that makes STATUS sticky) was read against the requirements, the specification and interface, the register file and crossing RTL, the spare script and the sign-off configurations. The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - The crossing holds one waiting snapshot and takes the newest at each drain's end. A handshake takes about 60 core cycles and back-to-back passes of four records end their drains 40 to 45 cycles apart, so a sticky STATUS would still lose an earlier pass's ERR_PARTNER. A core reset while a snapshot waits drops it the same way.
+     - Serious
+     - The metal change has a core-domain part: the pass controller holds the next drain while a snapshot waits, built from the core-domain spare island beside the crossing. The interface states what a core reset does to a snapshot in flight.
+     - The metal revision's bench run of eight back-to-back short passes, one with ERR_PARTNER, with STATUS against the OR of the model's flags, and a core reset two cycles after a last output beat.
+   * - MO-2
+     - The REVISION register changes the top's RTL, so the top would be synthesized again. The ECO needed 245 cells on t29 and 274 on t34 on one netlist, and the only rebuilt top (e8) needed 399 and missed setup by 33 ps.
+     - Serious
+     - The top's netlist stays release 1.2's except the register file's changed logic and the revision wrapper, which are spliced in and proved equal to the new RTL. The arbiter spare groups take the cell types and counts of e11's mask. The arbitration ECO is replayed on the first routed base of the release before other base work.
+     - The splice's equivalence proof, the early ECO replay's cell count and request-to-grant margin in the runs table, and the ECO revision's sign-off.
+   * - MO-3
+     - Making 17 bits sticky takes about two gates a bit and a decode. A general island holds two AOI21 and no OR2, one or two islands lie within 30 um of the register file, and x1 spares farther up the channel would risk slew and capacitance. Their flops are on `clk`, so an APB-domain state bit would cross clocks unsynchronized.
+     - Moderate
+     - A register island beside the register file and the crossing, sized to rewrite one 32-bit register, with two flops on `apb_pclk` in the APB chain. The mix is derived in the specification's Floorplan section.
+     - The floorplan and scan check (spares by type near the register file, the `apb_pclk` spare flops in chain 39), the metal stage's listing of each used spare's distance, and the sign-off's slew and capacitance on the metal revision.
+   * - MO-4
+     - About 290 of the tile's 7,621 flops are ungated, mostly port registers on the pin edge. Islands far from them would stretch the port registers' leaves or need new branches a gate's delay from the gated registers beside them, and chains ordered by place would break release 1.2's order by gate.
+     - Moderate
+     - Each tile island's flops take the leaf of the nearest register group, gated leaves included, and join that group's run of its chain. The spare listing records each flop's gate and enable.
+     - The sign-off's port-register skew on the new tile, `make hold-buffers` on the tile against r14's scan class, and the spare listing.

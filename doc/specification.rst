@@ -209,7 +209,14 @@ Configuration, commit and status
 
 The core takes a request that it has not acknowledged only at the start of a pass, before the config beats. It copies the holding registers into its own configuration, loads the step counter from the step base, and acknowledges. A commit therefore applies from the next pass and never between the config beats of one. The APB side lowers the request when it sees the acknowledge, and the core lowers the acknowledge when it sees the request low.
 
-At the end of every drain the core sends a status snapshot to the APB side by a second four-phase handshake: the error flags of each tile, the record overflow flag of the distributor, and the count of finished passes.
+At the end of every drain the core sends a status snapshot to the APB side by a second four-phase handshake: the error flags of each tile, the record overflow flag of the distributor, and the count of finished passes. A handshake takes about 60 core cycles (two synchronizer stages each way on either clock). A snapshot that comes while a handshake runs waits in `dpd_cdc` for the next one.
+
+Revisions and STATUS (release 1.3). REVISION (0x00C) is read-only: bits 7:4 give the stepping and bits 3:0 the metal revision. Each bit is taken from its own TIEHI and TIELO pair in `dpd_revision_code`, beside `dpd_apb_regs`, so that a change of wiring alone can flip any bit. The base revision reads 0x10, the ECO revision 0x20 (the ECO rewires bits 4 and 5) and the metal revision 0x21. The revisions differ in STATUS as follows:
+
+* Base and ECO. STATUS holds the last delivered snapshot's flags and is read-only. The waiting snapshot is the newest one, so when two drains end within one handshake (back-to-back passes of a few records end their drains 40 to 45 cycles apart) the earlier pass's flags are never shown.
+* Metal. STATUS is sticky: each delivered snapshot's flags are ORed in, and a write clears each bit written as 1 without `apb_pslverr`. The next state of a bit is its value with the write's clear applied, ORed with the arriving flag, so a flag that arrives in the cycle of a clearing write stays set. The pass controller starts no drain while a snapshot waits, so no snapshot is ever replaced. This costs a back-to-back short pass at most one handshake, and a pass of the workload nothing, since its drain starts about 2,000 cycles after the last one ended. Accumulating the waiting flags instead would have needed 17 more flops in the core domain; the held drain needs one AND term on the drain start.
+
+A core reset clears the waiting snapshot and the handshake's core side. A snapshot that has not reached the APB side by then is lost, and STATUS and PASSES keep their values until the first drain after the reset.
 
 Clocks, resets and test
 -----------------------

@@ -207,6 +207,15 @@ their memory through a clock gate opened by its enable; the function, every cycl
 ECO patch are unchanged, and the top's netlist is release 1.1's. Other changes are ECOs: an ECO is a
 script on the routed database, with any RTL or test change as a patch in `eco/`.
 
+Release 1.3 changes the top's RTL after freeze: a read-only REVISION register at 0x00C in
+`dpd_apb_regs`, fed by the tie cells of `dpd_revision_code`. Software must know which arbitration rule
+and which STATUS behaviour it drives, and before this release nothing at the ports or registers told the
+revisions apart. The change is confined to the register file and the wrapper: the top's netlist is
+release 1.2's with only their changed logic spliced in, proved equal to the new RTL, so that the
+arbiters' neighbourhood is not rebuilt. The tile's RTL and netlist are release 1.2's. The ECO patch sets
+REVISION to 0x20, and the metal revision's patch (`eco/dpd_status_sticky.patch`, applied after it) sets
+0x21 and makes STATUS sticky.
+
 ## Open items
 
 - Surviving mutants at the top (sign-off `mutants`, clean 01596b9): 5, config beat 1's case match stuck
