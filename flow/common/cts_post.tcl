@@ -100,28 +100,3 @@ foreach entry $::memory_clock_pins {
   utl::info FLW 934 "memory clock $inst_name/$pin_name on [$best getName],\
     [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its driver"
 }
-
-# TIMING REPAIR ON THE BUILT TREE
-# The port delays count from the registers' mean clock arrival, which the
-# constraints can only find once the tree stands, so they are read again here.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_ORIGINAL)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# FIGURES
-set figures $::env(REPORTS_DIR)/4_cts_summary.txt
-report_worst_slack -max -digits 1 > $figures
-report_tns -max -digits 1 >> $figures
-report_worst_slack -min -digits 1 >> $figures
-report_tns -min -digits 1 >> $figures
-report_clock_skew -digits 1 >> $figures
-report_design_area >> $figures
-report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_worst_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/4_worst_paths.rpt
-report_checks -path_delay max -group_path_count 2 -sort_by_slack -fields {fanout capacitance slew} \
-  >> $::env(REPORTS_DIR)/4_worst_paths.rpt

@@ -38,6 +38,8 @@ foreach entry $::memory_clock_pins {
   incr count
 }
 
+source [file join [file dirname $::env(POST_CTS_TCL)] .. common cts_repair.tcl]
+
 global_connect
 detailed_placement
 check_placement -verbose

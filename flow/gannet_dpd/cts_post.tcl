@@ -35,6 +35,8 @@ dict for {inst_name pin_names} $banks_pins {
   incr count
 }
 
+source $::env(COMMON_FLOW_DIR)/cts_repair.tcl
+
 # INPUT PORT BUFFERS
 # Setup repair on the tree takes out buffers, the ports' own among them: six
 # APB address inputs were left driving logic directly at t18. Each data input
