@@ -134,7 +134,7 @@ tile-abstract: $(TILE_RESULTS)/3_place.odb
 TILE_LOGS    := $(TILE_WORK)/logs/asap7/dpd_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/dpd_tile/base
 
-$(TILE_RESULTS)/.from_cts: flow/common/cts_memories.tcl flow/common/cts_post.tcl flow/dpd_tile/cts_post.tcl
+$(TILE_RESULTS)/.from_cts: flow/common/cts_memories.tcl flow/common/cts_post.tcl flow/common/cts_repair.tcl flow/dpd_tile/cts_post.tcl
 	mkdir -p $(TILE_RESULTS)
 	rm -f $(TILE_RESULTS)/4_*
 	touch $@
@@ -256,7 +256,7 @@ top-place: $(TOP_INPUTS)
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/gannet_dpd/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/gannet_dpd/base
 
-$(TOP_RESULTS)/.from_cts: flow/common/cts_memories.tcl flow/common/cts_post.tcl flow/gannet_dpd/cts_post.tcl
+$(TOP_RESULTS)/.from_cts: flow/common/cts_memories.tcl flow/common/cts_post.tcl flow/common/cts_repair.tcl flow/gannet_dpd/cts_post.tcl
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/4_*
 	touch $@
