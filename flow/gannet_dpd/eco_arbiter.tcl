@@ -554,8 +554,21 @@ for { set bank 0 } { $bank < $banks } { incr bank } {
     }
   }
 
+  # The register: a spare flop of the group, on the arbiter's clock leaf. A
+  # flop that the base stitched into a chain keeps its place there, and its
+  # QN net, which drives the next scan input, carries the state.
+  if { [llength $spare_flops] == 0 } {
+    utl::error FLW 994 "spare group $group has no flop"
+  }
+  set flop [lindex $spare_flops 0]
+  set spare_name [$flop getName]
+  set chained [expr {[eco_driver [[$flop findITerm SI] getNet]] ne "NULL"}]
+
   # Cone nets in the layout: the border nets by their role, new nets otherwise.
   set net_map [dict create]
+  if { $chained } {
+    dict set net_map "A:$state_net" [[$flop findITerm QN] getNet]
+  }
   proc map_net { scope name } {
     upvar net_map net_map roles roles bank_edits bank_edits prefix prefix mask_alias mask_alias
     if { [string match "1'b*" $name] } {
@@ -628,26 +641,24 @@ for { set bank 0 } { $bank < $banks } { incr bank } {
     }
   }
 
-  # The register: a spare flop of the group, on the arbiter's clock leaf.
-  if { [llength $spare_flops] == 0 } {
-    utl::error FLW 994 "spare group $group has no flop"
-  }
-  set flop [lindex $spare_flops 0]
-  set spare_name [$flop getName]
-  foreach pin {D SE SI QN} {
+  # The register's next state, and its chain where the base left it in none.
+  set pins [expr {$chained ? {D} : {D SE SI QN}}]
+  foreach pin $pins {
     set iterm [$flop findITerm $pin]
     touch [$iterm getNet]
     $iterm disconnect
   }
   [$flop findITerm D] connect [map_net A $next_net]
-  [$flop findITerm QN] connect [map_net A $state_net]
+  if { !$chained } {
+    [$flop findITerm QN] connect [map_net A $state_net]
+  }
   touch [map_net A $next_net]
   touch [map_net A $state_net]
   if { ![$flop rename "${prefix}$register"] } {
     utl::error FLW 994 "could not name $spare_name ${prefix}$register"
   }
   lappend used_spares $spare_name
-  lappend registers [list $bank $flop $spare_name]
+  lappend registers [list $bank $flop $spare_name $chained]
   puts $summary "$bank $group $spare_name [[$flop getMaster] getName] spare for ${prefix}$register"
 
   # Requests: their loads move behind the mask. Where the request's root is
@@ -775,10 +786,15 @@ proc clock_root { iterm { gates 1 } } {
 
 set new_flops [lmap item $registers { lindex $item 1 }]
 foreach item $registers {
-  lassign $item bank flop spare_name
+  lassign $item bank flop spare_name chained
   # The new register must load in every cycle, so no clock gate may stand between it and clk.
   if { [clock_root [$flop findITerm CLK] 0] ne "clk" } {
     utl::error FLW 995 "[$flop getName] ($spare_name) does not reach clk through buffers alone"
+  }
+  if { $chained } {
+    utl::info FLW 995 "[$flop getName] keeps its place in the base's scan chain"
+    puts $summary "$bank - [$flop getName] chain of the base"
+    continue
   }
   set place [centre $flop]
   set nearest ""
@@ -861,6 +877,47 @@ foreach index [lsort -integer [dict keys $chains]] {
 }
 close $stream
 utl::info FLW 996 "cells: [llength $new_cells] new, [llength $used_spares] spares used"
+
+# REVISION
+# The stepping goes from 1 to 2: bits 4 and 5 of REVISION change tie cell.
+# Each bit's loads move from its tie of one level to its tie of the other.
+set flipped 0
+foreach bit {4 5} {
+  set ties [dict create]
+  set pattern [format {^u_revision\.g_bit\\?\[%d\\?\]\.u_(high|low)$} $bit]
+  foreach inst [$block getInsts] {
+    if { [regexp $pattern [$inst getName] -> level] } {
+      dict set ties $level $inst
+    }
+  }
+  if { [dict size $ties] != 2 } {
+    utl::error FLW 991 "REVISION bit $bit: found [dict size $ties] of its two tie cells"
+  }
+  # The tie that drives nothing may have been left without a net.
+  foreach {level pin} {high H low L} {
+    set iterm [[dict get $ties $level] findITerm $pin]
+    if { [$iterm getNet] eq "NULL" } {
+      $iterm connect [new_net "u_revision_bit${bit}_$level"]
+    }
+  }
+  set high [[[dict get $ties high] findITerm H] getNet]
+  set low [[[dict get $ties low] findITerm L] getNet]
+  set from [expr {[llength [$high getITerms]] > 1 ? $high : $low}]
+  set to [expr {$from eq $high ? $low : $high}]
+  set loads [lmap iterm [$from getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if { [llength $loads] == 0 || [llength [$to getITerms]] != 1 } {
+    utl::error FLW 991 "REVISION bit $bit: loads on both ties or on neither"
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $to
+  }
+  touch $from
+  touch $to
+  puts $summary "- - REVISION bit $bit: [llength $loads] loads from [$from getName] to [$to getName]"
+  utl::info FLW 991 "REVISION bit $bit: [llength $loads] loads moved from [$from getName] to [$to getName]"
+  incr flipped
+}
 
 # PLACEMENT AND ROUTING
 place_cells $new_cells
