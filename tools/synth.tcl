@@ -66,10 +66,11 @@ read_sdc -read_dir /opt/signoff constraints/$level.sdc
 # count them from the register edge too, where it would otherwise take the tree's depth off every output.
 set_clock_latency 0 [all_clocks]
 
-# Instantiated clock gates stay as written, also where their enable is constant.
-set gates [get_cells -hierarchical -quiet *u_icg*]
-if {[llength $gates]} {
-  set_dont_touch $gates
+# Instantiated clock gates stay as written, also where their enable is constant, and so do the revision
+# code's tie cells where nothing reads them, since a metal change may connect them later.
+set kept [get_cells -hierarchical -quiet {*u_icg* *u_revision*}]
+if {[llength $kept]} {
+  set_dont_touch $kept
 }
 
 # CLOCK GATING
