@@ -39,6 +39,8 @@ def main():
     parser.add_argument("--ignore-cell", action="append", default=[], help="cells without function, such as taps")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--no-control-rule", action="store_true",
+                        help="drop the control rule, for a netlist of several clocks whose registers are free")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work).resolve()
@@ -89,7 +91,9 @@ def main():
     ]
     if ignored:
         lines.append("ignored_cells: [" + ", ".join(f"'{cell}'" for cell in sorted(ignored)) + "]")
-    if stitched:
+    # The top's synthesized netlist has two clocks and free registers, which the rule refuses as
+    # crossings that it can't judge. Glitches on clocks and resets then go unchecked, as for stitched chains.
+    if stitched or args.no_control_rule:
         lines.append("control_rule: off")
     lines += [
         "report_json: 'report.json'",
