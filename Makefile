@@ -30,6 +30,7 @@ sim-4state-base sim-4state-eco: sim-4state-%:
 
 ci-flow:
 	$(MAKE) --no-print-directory synth-tile synth-top
+	$(MAKE) --no-print-directory synth-top-frozen-bad splice-bad equiv-top equiv-top-bad
 	$(MAKE) --no-print-directory tile-pnr-ci
 	$(MAKE) --no-print-directory tile-place-netlist
 	$(MAKE) --no-print-directory equiv-tile EQ_NETLIST=$(TILE_PLACE_NETLIST)
