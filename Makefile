@@ -171,6 +171,7 @@ include tools/synth.mk
 include tools/sim.mk
 include tools/pnr.mk
 include tools/eco_pnr.mk
+include tools/metal_pnr.mk
 include tools/handoff.mk
 
 # QUICK BENCH RUNS IN VERILATOR
