@@ -100,3 +100,23 @@ metal-equiv: $(METAL_SYN)/synth.v $(METAL_RESULTS)/6_final.v
 	  --clock clk --clock apb_pclk --constant scan_en=0 --remove-port scan_out --wall $(EQ_WALL) --threads 4
 	cd "$$(realpath $(METAL_EQ))" && status=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
 	  { grep -h 'Verdict' eqcheck.out || tail -5 eqcheck.out; } && exit $$status
+
+# FROZEN TABLE, BAD CASES
+# Two layouts made from the variant's final DEF: one cell moved by a site (metal_bad_moved), and one
+# M6 wire of a net that the change leaves alone moved by a track (metal_bad_m6). The sign-off's
+# frozen check of the metal variant must fail base_layers on the first and layer M6 on the second.
+METAL_BAD := $(ECO_WORK)/results/asap7/gannet_dpd/metal_bad
+
+metal-frozen-bad: $(METAL_RESULTS)/6_final.def $(METAL_DESIGN)
+	set -e; for case in moved m6; do \
+	  mkdir -p $(METAL_BAD)_$$case $(BUILD)/signoff; \
+	  awk -f tests/cases/metal_frozen_$$case.awk $(METAL_RESULTS)/6_final.def > $(METAL_BAD)_$$case/6_final.def; \
+	  ! signoff run signoff/gannet_dpd.toml -D variant=metal -D metal_variant=metal_bad_$$case --only frozen -v \
+	    --out $(BUILD)/signoff/metal-frozen-$$case > $(BUILD)/signoff/metal-frozen-$$case.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR) +frozen|^ +(fail|pass) (base_layers|layer/M6)|^figures' $(BUILD)/signoff/metal-frozen-$$case.log; \
+	done
+	grep -q '^ *fail base_layers' $(BUILD)/signoff/metal-frozen-moved.log
+	grep -q '^ *pass layer/M6' $(BUILD)/signoff/metal-frozen-moved.log
+	grep -q '^ *fail layer/M6' $(BUILD)/signoff/metal-frozen-m6.log
+	grep -q '^ *pass base_layers' $(BUILD)/signoff/metal-frozen-m6.log
+	@echo "metal-frozen-bad: the frozen table fails a moved cell and a moved M6 wire, as it must"
