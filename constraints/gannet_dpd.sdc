@@ -49,6 +49,16 @@ if {$::MODE eq "func"} {
   set_clock_uncertainty -setup 28 [get_clocks {clk apb_pclk}]
   set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
 
+  # HOLD MARGIN OF THE FLOW
+  # The flow's margin for the difference between its wires and the sign-off's extraction stands here
+  # as 8 ps more hold uncertainty, and its repairs are given a margin just under zero. With a margin of
+  # zero or more the repair also pads every endpoint that meets hold narrowly, for coupling and
+  # variation that the sign-off's 5% OCV and 8 ps already cover: on t35 that put 1,132 buffers onto the
+  # tiles' outputs at the routed stage alone, and the sign-off then read those paths at 45 ps or more.
+  if {$flow_scan} {
+    set_clock_uncertainty -hold 16 [get_clocks {clk apb_pclk}]
+  }
+
   # GRANT PATHS
   # The arbitration ECO puts its mask on the paths from the tiles' acc_* outputs through the arbiters
   # to the grant registers, about 22 ps on release 1.1's layout (e7). Once the tree stands the flow

@@ -107,9 +107,11 @@ export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 30 -max_s
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 
-# Hold is repaired at both corners to 10 ps over the constraint, for the
-# difference between estimated and extracted wires.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at both corners against the flow's 16 ps of hold
+# uncertainty, 8 ps over the sign-off's for the difference between estimated
+# and extracted wires (see the constraints). A margin just under zero turns
+# off the repair's own padding of narrowly met endpoints.
+export HOLD_SLACK_MARGIN = -0.1
 
 # GLOBAL ROUTE
 # The repair that follows global routing buffered 31,751 nets with 40,410
@@ -129,7 +131,7 @@ export ROUTE_TIMING_ROUNDS   = 3
 # The sign-off's extraction found one path 7.5 ps short where the flow's own
 # left +10.2 ps (out_ready to u_drain.pending, t17): setup is repaired to 15 ps.
 export ROUTE_SETUP_MARGIN    = 15
-export ROUTE_HOLD_MARGIN     = 8
+export ROUTE_HOLD_MARGIN     = -0.1
 
 # ROUTED ECO
 # Nets still over the slew limit on extracted wires get repeaters
