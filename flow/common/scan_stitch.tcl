@@ -146,9 +146,23 @@ proc gated_serpentine { flops band_height downward } {
   return $ordered
 }
 
+# SPARE CELLS
+# The spare islands are made here, after the procs above, which they use, so
+# that their flops are stitched like any other.
+if { [env_var_exists_and_non_empty SPARE_TCL] } {
+  foreach script $::env(SPARE_TCL) {
+    source $script
+  }
+}
+
 # SCAN FLOPS BY DOMAIN
+# A spare flop is stitched at the place of the nearest flop on its clock net,
+# so that it falls into that flop's chain and clock gate run, and adds no
+# step between a gate's subtree and the rest of the tree.
 set domains [dict create]
 set unplaced 0
+set entries {}
+set by_clock [dict create]
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
@@ -156,14 +170,33 @@ foreach inst [$block getInsts] {
   if { ![$inst isPlaced] } {
     incr unplaced
   }
-  set root [clock_root [$inst findITerm CLK]]
   set box [$inst getBBox]
-  dict lappend domains $root [list $inst \
+  set entry [list $inst \
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  lappend entries $entry
+  if { ![string match spare_* [$inst getName]] } {
+    dict lappend by_clock [[$inst findITerm CLK] getNet] $entry
+  }
 }
 if { $unplaced > 0 } {
   utl::error FLW 911 "$unplaced scan flops are not placed; chains are stitched by location"
+}
+
+foreach entry $entries {
+  lassign $entry inst x y
+  set clock_net [[$inst findITerm CLK] getNet]
+  if { [string match spare_* [$inst getName]] && [dict exists $by_clock $clock_net] } {
+    set best -1
+    foreach other [dict get $by_clock $clock_net] {
+      set distance [expr {hypot([lindex $other 1] - $x, [lindex $other 2] - $y)}]
+      if { $best < 0 || $distance < $best } {
+        set best $distance
+        set entry [list $inst {*}[lrange $other 1 2]]
+      }
+    }
+  }
+  dict lappend domains [clock_root [$inst findITerm CLK]] $entry
 }
 
 set chain_spec [dict create]

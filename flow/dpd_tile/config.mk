@@ -71,8 +71,23 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY                 = 0.60
 export TNS_END_PERCENT               = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW_DIR)/spares_release.tcl
 export POST_RESIZE_TCL               = $(COMMON_FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/check_place.tcl
+
+# SPARE CELLS
+# Islands stand on a grid of about 40 um over the rows, 149.85 x 114.75 um:
+# 4 by 3 points, 37.46 by 38.25 um apart, so that no cell is more than half a
+# diagonal (26.9 um) from its point. A point keeps 6 um from the macros'
+# keep-outs and 10 um from the port edge, where the port buffers gather. Each
+# island's flops take the clock leaf of its nearest register, gated or not.
+export SPARE_TCL        = $(COMMON_FLOW_DIR)/spares.tcl
+export SPARE_PITCH      = 40
+export SPARE_CLEARANCE  = 6
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export SPARE_PORT_BAND  = 10
+export SPARE_PORT_EDGES = top
+export SPARE_CLOCK      = nearest
 
 # CLOCK TREE
 # Times here are in ps, as in the platform's libraries. The tree is built of

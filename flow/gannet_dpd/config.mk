@@ -85,9 +85,22 @@ export POST_RESIZE_TCL               = $(COMMON_FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON_FLOW_DIR)/check_place.tcl
 
 # SPARE CELLS
-# One group beside each bank arbiter (instances u_arb_0 to u_arb_7).
-export SPARE_ANCHOR = u_arb_
-export SPARE_GROUPS = 8
+# Islands stand on a grid of about 40 um over the spine, 323.9 x 70.2 um: 8 by
+# 2 points, 40.5 by 35.1 um apart. Points on a bank or its keep-out move above
+# or below the banks, since a point keeps 6 um from every keep-out, which also
+# keeps islands out of the channels between banks, and 10 um from the west and
+# east edges, where the ports are. Their flops are on clk. One group stands
+# beside each bank arbiter (instances u_arb_0 to u_arb_7), one beside the APB
+# registers and one beside the crossing's core side and the pass control.
+export SPARE_TCL        = $(COMMON_FLOW_DIR)/spares.tcl $(TOP_FLOW_DIR)/spares.tcl
+export SPARE_PITCH      = 40
+export SPARE_CLEARANCE  = 6
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export SPARE_PORT_BAND  = 10
+export SPARE_PORT_EDGES = left right
+export SPARE_CLOCK      = clk
+export SPARE_ANCHOR     = u_arb_
+export SPARE_GROUPS     = 8
 
 # CLOCK TREE
 # Times in ps. The bank register files' clock pins go onto the register tree

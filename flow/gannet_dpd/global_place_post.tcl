@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] spares.tcl]
+source $::env(COMMON_FLOW_DIR)/spares_release.tcl
 
 # SPINE REGIONS RELEASED
 # The regions gather each unit's cells during global placement only. The
