@@ -137,6 +137,10 @@ report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_D
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {fanout capacitance slew} \
   >> $::env(REPORTS_DIR)/3_worst_paths.rpt
 
+# SPARE LISTING
+source [file join [file dirname [info script]] spares_listing.tcl]
+write_spare_listing $::env(REPORTS_DIR)/3_spares.tsv
+
 write_def $::env(RESULTS_DIR)/3_place.def
 
 if { [llength $failures] > 0 } {

@@ -32,3 +32,7 @@ report_tns -min -digits 1 >> $figures
 report_clock_skew -digits 1 >> $figures
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $figures
 report_design_area >> $figures
+
+# SPARE LISTING
+source [file join [file dirname [info script]] spares_listing.tcl]
+write_spare_listing $::env(REPORTS_DIR)/6_spares.tsv
