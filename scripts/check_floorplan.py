@@ -30,6 +30,17 @@ PIN_SPACING_UM = 0.48  # ten M5 tracks between tile pins
 BANK_PIN_REACH = 24  # nm, the width of the fakeregfile's pin strip
 CLOCK_OFFSET_UM = 2.0  # clock pin from the middle of its edge
 SCAN_ENABLE_FANOUT = 48  # largest load count of any net in the scan_en tree, as the flow bounds it
+
+# SPARE CELLS
+# Every register has an island within about 30 um, to the mean place of the island's cells. The
+# register island near u_apb_regs rewrites one 32-bit register; families stand for their drives and
+# thresholds, and some may stand in for each other.
+SPARE_REACH_UM = 32.0
+REGISTER_ISLAND_RADIUS_UM = 20.0
+REGISTER_ISLAND = {("AOI21", "OAI21"): 34, ("NAND2", "OR2"): 17, ("INV",): 4, ("BUF",): 2,
+                   ("TIEHI",): 1, ("TIELO",): 1, ("SDFH",): 2}
+APB_CHAIN_SPARES = 2
+SPARE_ISLAND = re.compile(r"^(spare_(?:island_\d+|regs|core|\d+))_")
 MIRROR = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 
 
@@ -498,6 +509,8 @@ def check_chains(failures, level, design, masters, settings):
                 if master and master["pins"].get(term) == "OUTPUT":
                     drivers[net] = (inst, term)
     design["pin_nets"] = pin_nets
+    design["drivers"] = drivers
+    design["chain_of"] = {}
     scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
     plain_flops = {name for name, component in design["components"].items()
                    if component["master"].startswith(("DFFHQN", "DFFHQx", "DFFLQ"))}
@@ -513,6 +526,7 @@ def check_chains(failures, level, design, masters, settings):
         first, _, last = span.partition("-")
         for index in range(int(first), int(last or first) + 1):
             chains[index] = root
+    design["chains"] = chains
     failures.check(len(chains) == SCAN_CHAIN_COUNT[level], "chain count",
                    f"{len(chains)} chains in SCAN_CHAINS, the plan has {SCAN_CHAIN_COUNT[level]}")
     def reach(net, index):
@@ -553,6 +567,7 @@ def check_chains(failures, level, design, masters, settings):
                 problems.append(f"chain {index} meets {flop} twice")
                 break
             visited.add(flop)
+            design["chain_of"][flop] = index
             length += 1
             domain = clock_root(design, masters, drivers, pin_nets.get((flop, "CLK")))
             if domain != root:
@@ -560,8 +575,7 @@ def check_chains(failures, level, design, masters, settings):
             net = pin_nets.get((flop, "QN"))
         lengths[root].append(length)
     failures.check(not problems, "chains traced", f"{problems[:4]}")
-    spares = {name for name in scan_flops if name.startswith("spare_")}
-    missing = len(scan_flops - visited - spares)
+    missing = len(scan_flops - visited)
     failures.check(missing == 0, "chains complete", f"{missing} scan flops on no chain")
     clock_gates = {name for name, component in design["components"].items() if component["master"].startswith("ICG")}
     enable_loads, enable_fanout, pending, seen = set(), 0, [pin_nets.get(("PIN", "scan_en"))], set()
@@ -576,7 +590,7 @@ def check_chains(failures, level, design, masters, settings):
                 enable_loads.add(inst)
             elif inst != "PIN" and design["components"][inst]["master"].startswith(("BUF", "HB", "INV", "CKINV")):
                 pending.append(pin_nets.get((inst, "Y")))
-    unreached = len(scan_flops - enable_loads - spares)
+    unreached = len(scan_flops - enable_loads)
     failures.check(unreached == 0 and enable_fanout <= SCAN_ENABLE_FANOUT, "scan_en tree",
                    f"{unreached} scan flops off the scan_en tree, largest fanout {enable_fanout}")
     # A gate whose test enable is elsewhere stays shut in shift behind flops full of shifted data.
@@ -593,16 +607,18 @@ def check_chains(failures, level, design, masters, settings):
 
 
 def check_spare_clocks(failures, design, masters, drivers):
-    """The ECO's new registers take spare flops, which must clock in every cycle: clk through buffers alone."""
+    """The ECO's new registers take spare flops, which must clock in every cycle: clk through buffers alone,
+    or apb_pclk in the register island."""
     spares = sorted(name for name, component in design["components"].items()
                     if name.startswith("spare_") and component["master"].startswith(("SDF", "DFF")))
     gated = []
     for flop in spares:
         net, reached = design["pin_nets"].get((flop, "CLK")), False
+        port = "apb_pclk" if flop.startswith("spare_regs_") else "clk"
         for _ in range(32):
             if net is None:
                 break
-            if ("PIN", "clk") in design["nets"].get(net, []):
+            if ("PIN", port) in design["nets"].get(net, []):
                 reached = True
                 break
             driver = drivers.get(net)
@@ -612,7 +628,89 @@ def check_spare_clocks(failures, design, masters, drivers):
         if not reached:
             gated.append(flop)
     failures.check(spares and not gated, "spare flop clocks",
-                   f"{len(spares)} spare flops, {len(gated)} not on clk through buffers alone: {gated[:3]}")
+                   f"{len(spares)} spare flops, {len(gated)} not on their port's clock through buffers alone: {gated[:3]}")
+
+
+def family(master):
+    match = re.match(r"([A-Z]+[0-9]*)x", master)
+    return match.group(1) if match else master
+
+
+def centre(design, masters, name):
+    component = design["components"][name]
+    _, x, y, orient = component["placement"]
+    width, height = masters[component["master"]]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / design["dbu"] + width / 2, y / design["dbu"] + height / 2
+
+
+def check_spares(failures, level, design, masters, settings):
+    """Spare flops scanned with D tied low, an island near every register, and at the top the register island."""
+    placed = {name: component for name, component in design["components"].items()
+              if component["placement"] is not None and component["master"] in masters}
+    spares = sorted(name for name in placed if name.startswith("spare_"))
+    spare_flops = [name for name in spares if placed[name]["master"].startswith("SDF")]
+    failures.check(spare_flops, "spare flops", "no spare flops in the layout")
+    unchained = [name for name in spare_flops if name not in design["chain_of"]]
+    failures.check(spare_flops and not unchained, "spare flops in chains",
+                   f"{len(unchained)} of {len(spare_flops)} spare flops on no scan chain: {unchained[:3]}")
+    drivers = design["drivers"]
+    loose = []
+    for name in spare_flops:
+        driver = drivers.get(design["pin_nets"].get((name, "D")))
+        if driver is None or not design["components"][driver[0]]["master"].startswith("TIELO"):
+            loose.append(name)
+    failures.check(spare_flops and not loose, "spare flop D tied low",
+                   f"{len(loose)} of {len(spare_flops)} spare flops with D not on a TIELO: {loose[:3]}")
+
+    islands = defaultdict(list)
+    for name in spares:
+        match = SPARE_ISLAND.match(name)
+        if match:
+            islands[match.group(1)].append(centre(design, masters, name))
+    middles = [(sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+               for places in islands.values()]
+    registers = [name for name in placed if placed[name]["master"].startswith(("SDF", "DFF"))
+                 and not name.startswith("spare_")]
+    worst, worst_name = 0.0, None
+    for name in registers:
+        x, y = centre(design, masters, name)
+        nearest = min((((x - mx) ** 2 + (y - my) ** 2) ** 0.5 for mx, my in middles), default=float("inf"))
+        if nearest > worst:
+            worst, worst_name = nearest, name
+    failures.check(middles and registers and worst <= SPARE_REACH_UM, "spare reach",
+                   f"{len(middles)} islands, largest register-to-island distance {worst:.1f} um ({worst_name}), "
+                   f"limit {SPARE_REACH_UM} um")
+    print(f"spare islands {len(middles)}, largest register-to-island distance {worst:.1f} um ({worst_name})")
+    if level != "gannet_dpd":
+        return
+
+    apb = [centre(design, masters, name) for name in placed if name.startswith("u_apb_regs.")]
+    counts = defaultdict(int)
+    if apb:
+        ax, ay = sum(x for x, _ in apb) / len(apb), sum(y for _, y in apb) / len(apb)
+        for name in spares:
+            x, y = centre(design, masters, name)
+            if ((x - ax) ** 2 + (y - ay) ** 2) ** 0.5 > REGISTER_ISLAND_RADIUS_UM:
+                continue
+            kind = family(placed[name]["master"])
+            if kind == "SDFH" and clock_root(design, masters, drivers,
+                                              design["pin_nets"].get((name, "CLK"))) != "apb_pclk":
+                continue
+            counts[kind] += 1
+    short = [f"{'/'.join(kinds)} {sum(counts[kind] for kind in kinds)} of {need}"
+             for kinds, need in REGISTER_ISLAND.items() if sum(counts[kind] for kind in kinds) < need]
+    failures.check(apb and not short, "register island",
+                   f"spares within {REGISTER_ISLAND_RADIUS_UM} um of u_apb_regs short: {short}" if apb
+                   else "no u_apb_regs cells")
+
+    apb_chains = {index for index, root in design["chains"].items() if root == "apb_pclk"}
+    in_chain = [name for name in spare_flops if design["chain_of"].get(name) in apb_chains
+                and clock_root(design, masters, drivers, design["pin_nets"].get((name, "CLK"))) == "apb_pclk"]
+    failures.check(apb_chains and len(in_chain) >= APB_CHAIN_SPARES, "APB spare flops in chain",
+                   f"{len(in_chain)} apb_pclk spare flops in chain {sorted(apb_chains)}, "
+                   f"the register island has {APB_CHAIN_SPARES}")
 
 
 def check_layers(failures, level, settings):
@@ -657,6 +755,7 @@ def main():
             check_pins(failures, design, rules, "bottom")
             check_top_macros(failures, design, boxes)
         lengths = check_chains(failures, arguments.level, design, masters, settings)
+        check_spares(failures, arguments.level, design, masters, settings)
         print(f"utilization {utilization:.1f}%  chains " +
               "  ".join(f"{root}: {values}" for root, values in lengths.items()))
 
