@@ -51,7 +51,8 @@ $(1)/.from_pdn: flow/$(2)/pdn.tcl flow/common/check_supply.tcl $(wildcard flow/$
 	mkdir -p $(1)
 	rm -f $(1)/2_4_*.odb $(1)/2_floorplan.* $(1)/3_*
 	touch $$@
-$(1)/.from_place: flow/common/scan_stitch.tcl $(wildcard flow/$(2)/spares.tcl flow/$(2)/global_place_post.tcl)
+$(1)/.from_place: flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/spares_release.tcl \
+  $(wildcard flow/$(2)/spares.tcl flow/$(2)/global_place_post.tcl)
 	mkdir -p $(1)
 	rm -f $(1)/3_*
 	touch $$@
@@ -59,7 +60,7 @@ $(1)/.from_resize: flow/common/repair_place.tcl $(wildcard flow/$(2)/repair_plac
 	mkdir -p $(1)
 	rm -f $(1)/3_4_* $(1)/3_5_* $(1)/3_place.*
 	touch $$@
-$(1)/.from_detail: flow/common/check_place.tcl
+$(1)/.from_detail: flow/common/check_place.tcl flow/common/spares_listing.tcl
 	mkdir -p $(1)
 	rm -f $(1)/3_5_* $(1)/3_place.*
 	touch $$@
@@ -138,7 +139,7 @@ $(TILE_RESULTS)/.from_cts: flow/common/cts_memories.tcl flow/common/cts_post.tcl
 	mkdir -p $(TILE_RESULTS)
 	rm -f $(TILE_RESULTS)/4_*
 	touch $@
-$(TILE_RESULTS)/.from_report: flow/common/final_report.tcl
+$(TILE_RESULTS)/.from_report: flow/common/final_report.tcl flow/common/spares_listing.tcl
 	mkdir -p $(TILE_RESULTS)
 	rm -f $(TILE_LOGS)/6_report.log $(TILE_RESULTS)/6_final.*
 	touch $@
@@ -260,7 +261,7 @@ $(TOP_RESULTS)/.from_cts: flow/common/cts_memories.tcl flow/common/cts_post.tcl 
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/4_*
 	touch $@
-$(TOP_RESULTS)/.from_report: flow/common/final_report.tcl
+$(TOP_RESULTS)/.from_report: flow/common/final_report.tcl flow/common/spares_listing.tcl
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_LOGS)/6_report.log $(TOP_RESULTS)/6_final.*
 	touch $@
@@ -346,6 +347,10 @@ BAD_FLOORPLAN_FAILS := utilization keep-outs "pin sides" "pin spacing" "clock at
                        "M6 band" "M6 band blockage" "flops scanned" "chains traced" "chains complete" \
                        "clock gate test enables"
 BAD_ABSTRACT_FAILS  := "abstract M6 tracks" "abstract M6 band" "abstract obstructions" "abstract supply pins"
+# A top whose spare flops are off the chains or have D on a TIEHI, with a register far from every island,
+# a register island short of its mix near u_apb_regs and one apb_pclk spare flop in the APB chain.
+BAD_SPARES_FAILS    := "spare flops in chains" "spare flop D tied low" "spare reach" "register island" \
+                       "APB spare flops in chain"
 
 # The merge check must fail on a log whose block had no LEF, and on a missing log.
 check-merge-bad:
@@ -369,6 +374,10 @@ check-floorplan-bad:
 	  --lef tests/cases/dpd_tile_bad_abstract.lef > $(PNR_BUILD)/bad_banks.txt
 	grep -q "^FAIL bank pins off M5 tracks:.*u_bank_3" $(PNR_BUILD)/bad_banks.txt || { echo "bad bank place passed"; exit 1; }
 	grep -q "^FAIL spare flop clocks:.*spare_3_16_SDFHx1" $(PNR_BUILD)/bad_banks.txt || { echo "gated spare flop passed"; exit 1; }
+	! python3 scripts/check_floorplan.py gannet_dpd tests/cases/gannet_dpd_bad_spares.def > $(PNR_BUILD)/bad_spares.txt
+	for item in $(BAD_SPARES_FAILS); do \
+	  grep -q "^FAIL $$item:" $(PNR_BUILD)/bad_spares.txt || { echo "bad spares passed $$item"; exit 1; }; \
+	done
 	@echo "floorplan check fails on its bad cases as expected"
 
 pnr-clean:
