@@ -106,8 +106,18 @@ proc spare_site { block x y reach } {
   return $best
 }
 
-# One island at (x, y): its TIELO as ${prefix}_tie, then the masters in
-# order as ${prefix}_<index>_<cell>, laid in lines about 6 um long.
+# A TIELO of an island and its net: ${prefix}_tie and ${prefix}_low for the
+# first, with _<count> added for each further one.
+proc spare_tie { block prefix count } {
+  set suffix [expr {$count == 0 ? "" : "_$count"}]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] "${prefix}_tie$suffix"]
+  [$tie findITerm L] connect [odb::dbNet_create $block "${prefix}_low$suffix"]
+  return $tie
+}
+
+# One island at (x, y): the masters in order as ${prefix}_<index>_<cell>, each
+# TIELO ahead of the cells that it ties, laid in lines about 6 um long. A TIELO
+# takes at most SPARE_TIE_LOADS pins.
 proc spare_island { block prefix x y masters clock_net } {
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -118,10 +128,9 @@ proc spare_island { block prefix x y masters clock_net } {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set line_length [expr {round(6.0 * $dbu)}]
 
-  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] "${prefix}_tie"]
-  set low [odb::dbNet_create $block "${prefix}_low"]
-  [$tie findITerm L] connect $low
-  set cells [list $tie]
+  set cells {}
+  set ties 0
+  set loads $::env(SPARE_TIE_LOADS)
 
   set index 0
   foreach master_name $masters {
@@ -142,7 +151,17 @@ proc spare_island { block prefix x y masters clock_net } {
         CLK { $iterm connect $clock_net }
         SE { $iterm connect $scan_enable }
         SI {}
-        default { $iterm connect $low }
+        default {
+          if { $loads == $::env(SPARE_TIE_LOADS) } {
+            set tie [spare_tie $block $prefix $ties]
+            lappend cells $tie
+            set low [[$tie findITerm L] getNet]
+            set loads 0
+            incr ties
+          }
+          $iterm connect $low
+          incr loads
+        }
       }
     }
     lappend cells $inst

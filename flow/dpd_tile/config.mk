@@ -85,6 +85,8 @@ export SPARE_TCL        = $(COMMON_FLOW_DIR)/spares.tcl
 export SPARE_PITCH      = 40
 export SPARE_CLEARANCE  = 6
 export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+# A TIELO ties at most 40 pins, under the placement repair's fanout bound.
+export SPARE_TIE_LOADS  = 40
 export SPARE_PORT_BAND  = 10
 export SPARE_PORT_EDGES = top
 export SPARE_CLOCK      = nearest

@@ -96,6 +96,10 @@ export SPARE_TCL        = $(COMMON_FLOW_DIR)/spares.tcl $(TOP_FLOW_DIR)/spares.t
 export SPARE_PITCH      = 40
 export SPARE_CLEARANCE  = 6
 export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+# A TIELO ties at most 40 pins. Over the placement repair's fanout bound of
+# 48, the repair put the flops' D pins, the only loads free to move, behind a
+# buffer (the arbiter groups of 95 pins and the register island of 145).
+export SPARE_TIE_LOADS  = 40
 export SPARE_PORT_BAND  = 10
 export SPARE_PORT_EDGES = left right
 export SPARE_CLOCK      = clk

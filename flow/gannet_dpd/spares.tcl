@@ -63,7 +63,7 @@ dict for {key members} $groups {
   }
   lassign [spare_centroid $members] x y
   spare_island $block "spare_$count" $x $y $arbiter_masters $clock_net
-  utl::info FLW 1113 "spare group $count beside $key: [llength $arbiter_masters] cells and a tie"
+  utl::info FLW 1113 "spare group $count beside $key: [llength $arbiter_masters] cells and their ties"
   incr count
 }
 
@@ -92,7 +92,7 @@ if { $site eq "" } {
   utl::error FLW 1115 "no free site within 20 um of u_apb_regs for the register island"
 }
 spare_island $block spare_regs {*}$site $register_masters $apb_clock_net
-utl::info FLW 1116 "register island at ([format %.2f [expr {[lindex $site 0] / double($dbu)}]], [format %.2f [expr {[lindex $site 1] / double($dbu)}]]) um, [llength $register_masters] cells and a tie"
+utl::info FLW 1116 "register island at ([format %.2f [expr {[lindex $site 0] / double($dbu)}]], [format %.2f [expr {[lindex $site 1] / double($dbu)}]]) um, [llength $register_masters] cells and their ties"
 
 # CORE ISLAND
 # Between the core side of the crossing (its registers clocked from clk) and
@@ -121,4 +121,4 @@ if { $site eq "" } {
   utl::error FLW 1118 "no free site within 20 um between u_cdc and u_pass_ctrl for the core island"
 }
 spare_island $block spare_core {*}$site $core_masters $clock_net
-utl::info FLW 1119 "core island at ([format %.2f [expr {[lindex $site 0] / double($dbu)}]], [format %.2f [expr {[lindex $site 1] / double($dbu)}]]) um, [llength $core_masters] cells and a tie, [llength $crossing_registers] crossing registers on clk"
+utl::info FLW 1119 "core island at ([format %.2f [expr {[lindex $site 0] / double($dbu)}]], [format %.2f [expr {[lindex $site 1] / double($dbu)}]]) um, [llength $core_masters] cells and their ties, [llength $crossing_registers] crossing registers on clk"
