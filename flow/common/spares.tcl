@@ -1,16 +1,12 @@
 # SPARE CELL ISLANDS
-# Islands of spare gates and scan flops on a grid over the standard-cell rows,
-# made after the first global placement and before the chains are stitched,
-# so that every spare flop joins a chain. Gate inputs and flop D pins take the
-# island's TIELO. With all inputs low every gate's output is defined (NAND,
-# NOR, AOI, OAI and INV high, XOR, BUF, AND and OA low), so no input needs a
-# one and the TIEHI stands unloaded as the island's source of logic high.
-# Gates and ties are dont_touch; flops stay free, because a dont_touch flop
-# stops the clock tree builder. Island cells stay FIXED through the second
-# global placement, which starts again from the centre, and are released
-# for legalization after it (spares_release.tcl).
+# Gate inputs and flop D pins take the island's TIELO. With all inputs low
+# every gate's output is defined (NAND, NOR, AOI, OAI and INV high, XOR, BUF,
+# AND and OA low), so no input needs a one, and the TIEHI stands unloaded as
+# the island's source of logic high. Gates and ties are dont_touch. Flops stay
+# free, because a dont_touch flop stops the clock tree builder. Island cells
+# stay FIXED through the second global placement, which starts again from the
+# centre, and are released for legalization after it.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 proc spare_centre { inst } {
