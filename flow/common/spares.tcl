@@ -112,9 +112,9 @@ proc spare_tie { block prefix count } {
 }
 
 # One island at (x, y): the masters in order as ${prefix}_<index>_<cell>, each
-# TIELO ahead of the cells that it ties, laid in lines about 6 um long. A TIELO
-# takes at most SPARE_TIE_LOADS pins.
-proc spare_island { block prefix x y masters clock_net } {
+# TIELO ahead of the cells that it ties, laid in lines about 6 um long with gap
+# um between cells. A TIELO takes at most SPARE_TIE_LOADS pins.
+proc spare_island { block prefix x y masters clock_net { gap 0 } } {
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set scan_enable [[$block findBTerm scan_en] getNet]
@@ -122,7 +122,9 @@ proc spare_island { block prefix x y masters clock_net } {
     utl::error FLW 1100 "scan_en has no net for the spare flops of $prefix"
   }
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set line_length [expr {round(6.0 * $dbu)}]
+  set space [expr {int(ceil($gap * $dbu / double($site_width))) * $site_width}]
 
   set cells {}
   set ties 0
@@ -177,7 +179,7 @@ proc spare_island { block prefix x y masters clock_net } {
     if { ![[$inst getMaster] isSequential] } {
       $inst setDoNotTouch 1
     }
-    incr offset $width
+    incr offset [expr {$width + $space}]
   }
   return $cells
 }

@@ -100,6 +100,7 @@ export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 # 48, the repair put the flops' D pins, the only loads free to move, behind a
 # buffer (the arbiter groups of 95 pins and the register island of 145).
 export SPARE_TIE_LOADS  = 40
+export SPARE_ROOM       = 0.5
 export SPARE_PORT_BAND  = 10
 export SPARE_PORT_EDGES = left right
 export SPARE_CLOCK      = clk

@@ -70,11 +70,15 @@ dict for {key members} $groups {
 # REGISTER ISLAND
 # Beside the APB registers and the APB side of the crossing: enough to rewrite
 # one 32-bit register, with its two flops on apb_pclk, which puts them in the
-# APB domain's chain.
+# APB domain's chain. A sticky bit with a synchronous reset takes an AOI21, a
+# NAND2 and an OAI21 from flops that have QN alone, so 17 bits take 17 of
+# each, and the decode of the write takes a few NAND2 and inverters more.
+# The cells stand SPARE_ROOM um apart, so that a change in metal alone finds
+# free M1 and M2 tracks to reach each input of a cell on its own.
 set register_masters [concat \
   [lrepeat 17 AOI21x1_ASAP7_75t_L] [lrepeat 17 OAI21x1_ASAP7_75t_L] \
-  [lrepeat 9 NAND2x1_ASAP7_75t_L] [lrepeat 8 OR2x2_ASAP7_75t_L] \
-  [lrepeat 4 INVx1_ASAP7_75t_L] [lrepeat 2 BUFx2_ASAP7_75t_L] \
+  [lrepeat 22 NAND2x1_ASAP7_75t_L] [lrepeat 8 OR2x2_ASAP7_75t_L] \
+  [lrepeat 8 INVx1_ASAP7_75t_L] [lrepeat 2 BUFx2_ASAP7_75t_L] \
   TIEHIx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L]
 
 set apb_cells {}
@@ -91,7 +95,7 @@ set site [spare_site $block $x $y [expr {20.0 * $dbu}]]
 if { $site eq "" } {
   utl::error FLW 1115 "no free site within 20 um of u_apb_regs for the register island"
 }
-spare_island $block spare_regs {*}$site $register_masters $apb_clock_net
+spare_island $block spare_regs {*}$site $register_masters $apb_clock_net $::env(SPARE_ROOM)
 utl::info FLW 1116 "register island at ([format %.2f [expr {[lindex $site 0] / double($dbu)}]], [format %.2f [expr {[lindex $site 1] / double($dbu)}]]) um, [llength $register_masters] cells and their ties"
 
 # CORE ISLAND
@@ -120,5 +124,5 @@ set site [spare_site $block [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [e
 if { $site eq "" } {
   utl::error FLW 1118 "no free site within 20 um between u_cdc and u_pass_ctrl for the core island"
 }
-spare_island $block spare_core {*}$site $core_masters $clock_net
+spare_island $block spare_core {*}$site $core_masters $clock_net $::env(SPARE_ROOM)
 utl::info FLW 1119 "core island at ([format %.2f [expr {[lindex $site 0] / double($dbu)}]], [format %.2f [expr {[lindex $site 1] / double($dbu)}]]) um, [llength $core_masters] cells and their ties, [llength $crossing_registers] crossing registers on clk"
