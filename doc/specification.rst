@@ -294,7 +294,17 @@ Top, release 1.1: 326.052 x 309.69 um (100,975 um2), from the tile's outline, th
 * The eight bank macros stand in the middle of the spine in four facing pairs, with each pair's pipelines and arbiters in the channel between them. Rows keep 2.16 um from the banks' pin sides. A bank whose pins an M5 track crosses moves away from its channel until none does: on the release 1.1 top three unmirrored banks had a track through their pins, which release 1.0's places had missed by chance, and the router left 767 violations there (run t24).
 * The distributor is at the west end of the spine, beside the input pins. The drain and output register are at the east end. The APB registers sit at the mouth of the south channel, which carries the APB and clock wires.
 * Signals route M1 to M7. M7 straps run over the whole die in pairs every 5.4 um and tie the tiles' M6 straps to the spine's grid. At 10.8 um, on the narrower die's 30 M7 pin shapes a rail, a south tile's VSS dropped 2.19% against the top's 2.0% (run t27); at 5.4 um the top reads 1.19% and 1.20% (run t29), and M7 carries 5% of the global route's demand. The spine's M6 strap pairs keep clear of both rows of tile pins, whose landing tracks run across them: their offset in the 5.4 um pitch is the middle of the widest gap that the two rows of pins leave (2.12 um, 2.25 um clear of the pins, on this tile; release 1.0's fitted 1.82 um left 0.62 um). Static drop is shared as 1.0% in the tile and 2.0% in the top.
-* Spare cells: one group of 16 gates and 2 flops beside each bank arbiter, as in release 1.0, for the arbitration ECO and its budget of 300 top cells.
+* Spare cells: one group of 16 gates and 2 flops beside each bank arbiter, as in release 1.0, for the arbitration ECO and its budget of 300 top cells. Release 1.3 adds the islands below.
+
+Spare cells, release 1.3. Both levels carry spare cells so that a functional fix after the masks can be made in the metal layers alone. They are made by the flow after the first global placement and before the chains are stitched (`flow/common/spares.tcl`, `flow/gannet_dpd/spares.tcl`), so every spare flop is in a scan chain from the start, with D tied low. Spare gates take their inputs from their island's TIELO, whose output keeps every gate's output defined, and are dont-touch; the flops stay free for the tree builder. The flow lists every spare with its master, place and, for a flop, its clock net, gate, enable and chain position (`3_spares.tsv` after placement, `6_spares.tsv` in the final report).
+
+* General island: 2 NAND2, 2 NOR2, 2 AOI21, 2 OAI21, an XOR2, 2 inverters, a buffer, 2 scan flops, a TIEHI left free as a source of logic 1, and the TIELO; 16 cells. A fix of one register bit takes two to four gates, so an island serves a small change in the registers around it.
+* Spacing. A metal change cannot resize its spares, so their wires must stay short for x1 drives: every register should have an island within about 30 um. The islands therefore stand on a grid of about 40 um over the standard-cell rows, whose farthest point lies 28 um from a grid point. A grid point inside a macro's keep-out, a channel narrower than 12 um or the 10 um band along the ports moves to the nearest free site within half a pitch. The tile takes 4 by 3 islands (37.5 by 38.3 um apart, 192 cells, 0.7% of its cells), and the top's spine 8 by 2 (40.5 by 35.1 um). The largest distance from a register to an island was 26.2 um in the tile and 27.5 um at the top at placement.
+* Tile flops. About 290 of the tile's 7,621 flops are ungated, and most are port registers on the pin edge. Each island's flops take the clock net of the nearest scan flop, a clock gate's output where that flop is gated, and are stitched where that flop is, so they join its gate's run of the chain and add no hop between clock subtrees. A change that uses one must drive or hold the gate's enable.
+* Top flops are on the `clk` net that no gate controls, or on `apb_pclk` in the register island.
+* Register island, beside `dpd_apb_regs` and the APB side of `dpd_cdc`. Making the 17 STATUS bits sticky with a synchronous reset from flops that have QN alone takes an AOI21, a NAND2 and an OAI21 a bit, and the write decode a few NAND2 and inverters more, so the island holds 17 AOI21, 17 OAI21, 22 NAND2, 8 OR2, 8 inverters, 2 buffers, a TIEHI, 2 scan flops on `apb_pclk` in the APB chain (chain 39) and the TIELO cells that tie them. Its cells stand 0.5 um apart, so that a change in metal alone finds free M1 and M2 tracks to reach each input on its own.
+* Core island, between the core side of `dpd_cdc` and `dpd_pass_ctrl`: a general island with 2 more NAND2 and 2 more inverters, its flops on `clk`, cells 0.5 um apart.
+* Arbiter groups. Each of the eight groups beside the bank arbiters keeps its 16 gates and 2 flops and adds the cells of the arbitration ECO's synthesized mask for one arbiter (an AND4, 4 AOI22, 8 OA21 and 8 XOR2 in their synthesized drives and thresholds), so that the ECO builds its masks from spares.
 
 Timing plan
 -----------
