@@ -40,7 +40,7 @@ $(ECO_SYN)/synth.v: tools/synth.tcl constraints/gannet_dpd.sdc $(ECO_DESIGN) $(E
 eco-synth-run:
 	$(call synthesize,gannet_dpd,$(ECO_SYN),,$(ECO_RTL_FILES))
 
-.PHONY: eco-cone eco-synth eco-synth-run eco-arbiter eco-final eco-equiv eco-count eco-count-bad eco-frozen eco-frozen-bad
+.PHONY: eco-cone eco-synth eco-synth-run eco-arbiter eco-final eco-equiv eco-equiv-spares-bad eco-count eco-count-bad eco-frozen eco-frozen-bad
 
 eco-cone: $(ECO_CONE)
 eco-synth: $(ECO_SYN)/synth.v
@@ -143,6 +143,25 @@ eco-equiv: $(ECO_SYN)/synth.v $(ECO_RESULTS)/6_final.v
 	  > $(ECO_EQ)/ref/ref.log 2>&1 || { cat $(ECO_EQ)/ref/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/job.py --top gannet_dpd --netlist $(ECO_RESULTS)/6_final.v --reference $(ECO_EQ)/ref/ref.v \
 	  --stages $(ECO_SYN)/stages --work $(ECO_EQ) --lib-list $(ECO_SYN)/libs.txt \
-	  --clock clk --clock apb_pclk --constant scan_en=0 --remove-port scan_out --wall $(EQ_WALL) --threads 4
+	  --clock clk --clock apb_pclk --constant scan_en=0 --remove-port scan_out --wall $(EQ_WALL) --threads 4 \
+	  --spare-flops '$(EQ_SPARE_FLOPS)'
 	cd "$$(realpath $(ECO_EQ))" && status=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
 	  { grep -h 'Verdict' eqcheck.out || tail -5 eqcheck.out; } && exit $$status
+
+# The spare flops that the change leaves unused have no partner in the RTL and start free, which left
+# the proof undecided on the first base with chained spares (e12). Held at scan_en = 0 they load the
+# TIELO on D at their first edge, so the job puts their steady QN in their place, after checking that D
+# is on a TIELO and that QN reaches scan inputs alone. The bad cases break each of those two.
+EQ_SPARE_FLOPS ?= spare_\S+
+
+eco-equiv-spares-bad:
+	mkdir -p $(ECO_OUT)/eq_spares
+	set -e; for case in spare_drives_logic:'reaches pins other than SI' spare_d_not_tied:'no TIELO output'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(PYTHON) tools/eqcheck/job.py --top gannet_dpd --netlist tests/cases/eq_spares/$$name.v \
+	      --reference tests/cases/eq_spares/ref.v --work $(ECO_OUT)/eq_spares/$$name --lib-list /dev/null \
+	      --clock clk --spare-flops '$(EQ_SPARE_FLOPS)' > $(ECO_OUT)/eq_spares/$$name.log 2>&1; then \
+	    echo "$$name: the spare flop check passed its bad case"; exit 1; fi; \
+	  grep -q "$$message" $(ECO_OUT)/eq_spares/$$name.log || { cat $(ECO_OUT)/eq_spares/$$name.log; exit 1; }; \
+	  echo "$$name: refused ($$message)"; \
+	done

@@ -97,7 +97,8 @@ metal-equiv: $(METAL_SYN)/synth.v $(METAL_RESULTS)/6_final.v
 	  > $(METAL_EQ)/ref/ref.log 2>&1 || { cat $(METAL_EQ)/ref/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/job.py --top gannet_dpd --netlist $(METAL_RESULTS)/6_final.v --reference $(METAL_EQ)/ref/ref.v \
 	  --stages $(METAL_SYN)/stages --work $(METAL_EQ) --lib-list $(METAL_SYN)/libs.txt \
-	  --clock clk --clock apb_pclk --constant scan_en=0 --remove-port scan_out --wall $(EQ_WALL) --threads 4
+	  --clock clk --clock apb_pclk --constant scan_en=0 --remove-port scan_out --wall $(EQ_WALL) --threads 4 \
+	  --spare-flops '$(EQ_SPARE_FLOPS)'
 	cd "$$(realpath $(METAL_EQ))" && status=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
 	  { grep -h 'Verdict' eqcheck.out || tail -5 eqcheck.out; } && exit $$status
 

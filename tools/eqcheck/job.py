@@ -24,6 +24,56 @@ def strip_ports(text, top, ports):
     return text
 
 
+def settle_spare_flops(text, pattern):
+    """Spare flops hold D on a TIELO net, and their QN reaches only scan inputs. With scan_en held low
+    each loads 0 at its first edge, so its QN is 1 from then on, and the flop stands in as that constant.
+    A matching flop whose D is not on a TIELO output, or whose QN drives anything but SI pins, fails."""
+    instance = re.compile(r"\n(\s*)(SDFH\w+)\s+\\?(" + pattern + r")\s*\((.*?)\);", re.S)
+    tie_lo = set(re.findall(r"TIELO\w*\s+\S+\s*\(\s*\.L\(([^()]*)\)\s*\)", text))
+    settled = []
+
+    def pins(body):
+        return {name: net.strip() for name, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+
+    def replace(match):
+        name, body = match.group(3), match.group(4)
+        connections = pins(body)
+        if connections.get("D") not in tie_lo:
+            sys.exit(f"job.py: spare flop {name} has D on {connections.get('D')}, no TIELO output")
+        settled.append((name, connections.get("QN", "")))
+        return "\n"
+
+    text = instance.sub(replace, text)
+
+    # Loads of every net, through the buffers and inverters of the chain's hold repair.
+    loads = {}
+    for master, body in re.findall(r"\n\s*(\w+)\s+\\?\S+\s*\((.*?)\);", text, re.S):
+        connections = pins(body)
+        for pin, net in connections.items():
+            if pin not in ("Y", "QN", "Q", "H", "L", "GCLK"):
+                loads.setdefault(net, []).append((master, pin, connections.get("Y")))
+
+    def reaches_scan_only(net, depth=0):
+        for master, pin, output in loads.get(net, []):
+            if pin == "SI":
+                continue
+            if depth < 16 and pin == "A" and output and re.match(r"(BUF|INV|HB)", master):
+                if reaches_scan_only(output, depth + 1):
+                    continue
+            return False
+        return True
+
+    assigns = []
+    for name, net in settled:
+        if not net:
+            continue
+        if not reaches_scan_only(net):
+            sys.exit(f"job.py: spare flop {name} drives {net}, which reaches pins other than SI")
+        assigns.append(f"  assign {net} = 1'b1;\n")
+    end = text.rindex("endmodule")
+    return text[:end] + "".join(assigns) + text[end:], len(settled)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stage a netlist beside its RTL reference and write the job file.")
     parser.add_argument("--top", required=True)
@@ -39,6 +89,7 @@ def main():
     parser.add_argument("--ignore-cell", action="append", default=[], help="cells without function, such as taps")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--spare-flops", help="a pattern of unused spare flop instances, settled to their steady QN")
     parser.add_argument("--no-control-rule", action="store_true",
                         help="drop the control rule, for a netlist of several clocks whose registers are free")
     args = parser.parse_args()
@@ -53,7 +104,11 @@ def main():
     shutil.copy(reference, inputs / "ref.v")
     shutil.copy(reference.with_name(reference.name + ".boxes"), inputs / "ref.v.boxes")
     netlist = pathlib.Path(args.netlist).read_text()
-    (inputs / "net.v").write_text(strip_ports(netlist, args.top, args.remove_port))
+    staged = strip_ports(netlist, args.top, args.remove_port)
+    if args.spare_flops:
+        staged, settled = settle_spare_flops(staged, args.spare_flops)
+        print(f"job.py: {settled} spare flops settled to QN = 1")
+    (inputs / "net.v").write_text(staged)
 
     # The hints name the keys that the job needs, such as clock gates standing for enables.
     needed = []
