@@ -86,8 +86,11 @@ dict for {name state} [snapshot] {
     lappend resized $name
     puts $summary "- - $name [lindex $state 0] resized from $master"
   } elseif { [lrange $state 1 2] ne [list $x $y] } {
-    lappend resized $name
-    puts $summary "- - $name $master shifted"
+    # A cell that the sizing only pushed aside goes back to its place and is
+    # locked with the rest, so that the resized cells find rows around it and
+    # the ECO moves no base cell that it does not also resize (e12 moved one).
+    [$block findInst $name] setLocation $x $y
+    puts $summary "- - $name $master put back"
   }
 }
 set touched_nets {}
