@@ -1,9 +1,10 @@
 # HAND-OFF VIEWS
-# The revision is REV (base or eco). The top's views come from its final
+# The revision is REV (base, eco or metal). The top's views come from its final
 # database, and the tile's are the hand-off views that the top was built on.
 HANDOFF_THREADS ?= 4
 HANDOFF_ODB_base ?= $(TOP_WORK)/results/asap7/gannet_dpd/base/6_final.odb
 HANDOFF_ODB_eco  ?= $(TOP_WORK)/results/asap7/gannet_dpd/eco/6_final.odb
+HANDOFF_ODB_metal ?= $(TOP_WORK)/results/asap7/gannet_dpd/metal/6_final.odb
 HANDOFF_ODB     ?= $(HANDOFF_ODB_$(REV))
 HANDOFF_GDS     ?= $(dir $(HANDOFF_ODB))6_final.gds
 HANDOFF_DIR     ?= $(CURDIR)/$(BUILD)/handoff/$(REV)
