@@ -7,7 +7,7 @@ JOBS        ?= 8
 BUILD       := build
 FLOW_HOME   ?= /opt/orfs/flow
 
-.PHONY: lib-corners lib-corners-bad signoff signoff-coverage own-checks picture all ci ci-function ci-flow reset-ports-check model-check cases sim sim-4state-base sim-4state-eco signoff-function signoff-mutants early floorplan-check \
+.PHONY: lib-corners lib-corners-bad signoff signoff-metal signoff-coverage own-checks picture all ci ci-function ci-flow reset-ports-check model-check cases sim sim-4state-base sim-4state-eco signoff-function signoff-mutants early floorplan-check \
         reset-ports-check signoff clean
 
 all: ci
@@ -137,6 +137,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff REV=base || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory lib-corners REV=base || failed="$$failed lib-corners"; \
 	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory signoff-metal || failed="$$failed metal"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # ECO REVISION
@@ -163,6 +164,31 @@ signoff-eco:
 	$(MAKE) --no-print-directory handoff REV=eco || failed="$$failed handoff-eco"; \
 	$(MAKE) --no-print-directory lib-corners REV=eco || failed="$$failed lib-corners-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi
+
+# METAL REVISION
+# The metal-only change on the ECO revision's routed top (make signoff builds that first): the patched
+# RTL and its synthesis, the metal stage, its equivalence and frozen bad cases, the sign-off command on
+# the metal variant, the bench in that revision, scan shift and capture on its netlist, and its views.
+METAL_TOP_NETLIST := $(BUILD)/pnr/gannet_dpd/results/asap7/gannet_dpd/metal/6_final.v
+METAL_TOP_CHAINS  := $(ECO_TOP_CHAINS)
+
+.PHONY: signoff-metal
+signoff-metal:
+	$(MAKE) --no-print-directory metal-rtl metal-synth
+	$(MAKE) --no-print-directory metal-final
+	failed=; \
+	$(MAKE) --no-print-directory metal-equiv || failed="$$failed metal-equiv"; \
+	$(MAKE) --no-print-directory metal-frozen-bad || failed="$$failed metal-frozen-bad"; \
+	signoff run signoff/gannet_dpd.toml -D variant=metal -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/metal-full \
+	  || failed="$$failed gannet_dpd-metal"; \
+	$(MAKE) --no-print-directory sim REV=metal || failed="$$failed sim-metal"; \
+	$(MAKE) --no-print-directory scan-shift-top NETSIM_DIR=$(BUILD)/netsim-metal NETSIM_TOP_NETLIST=$(METAL_TOP_NETLIST) \
+	  NETSIM_TOP_CHAINS=$(METAL_TOP_CHAINS) || failed="$$failed scan-shift-metal"; \
+	$(MAKE) --no-print-directory scan-capture-eco NETSIM_DIR=$(BUILD)/netsim-metal CAPTURE_ECO_NETLIST=$(METAL_TOP_NETLIST) \
+	  CAPTURE_TOP_CHAINS=$(METAL_TOP_CHAINS) || failed="$$failed scan-capture-metal"; \
+	$(MAKE) --no-print-directory handoff REV=metal || failed="$$failed handoff-metal"; \
+	$(MAKE) --no-print-directory lib-corners REV=metal || failed="$$failed lib-corners-metal"; \
+	if [ -n "$$failed" ]; then echo "make signoff-metal: failed:$$failed"; exit 1; fi
 
 TILE_PLACE_NETLIST := build/pnr/dpd_tile/results/asap7/dpd_tile/base/3_place.v
 
