@@ -622,3 +622,80 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - 6,760
      - 60.1%
      - `signoff_clean_01596b9.rst`
+   * - r15
+     - dpd_tile
+     - release 1.2's netlist with 12 spare islands (192 cells) stitched at their leaves; 1,145 hold buffers (scan class 199); sign-off slack and electrical PASS (partial run)
+     - +24.3 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - -
+     - 0
+     - 10,340 (with macros)
+     - 60%
+     - `release13_base.rst`
+   * - t35
+     - gannet_dpd
+     - release 1.2's netlist on r14's views, banks' clock buffers before the repair on the built tree; 4,623 hold buffers, 2,180 at the tile boundary
+     - +30.4 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
+   * - t35 route, margin 0
+     - gannet_dpd
+     - t35 routed again with the routed repair's hold margin at 0: no endpoint missed, 1,025 padded with 1,024 buffers
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
+   * - t36
+     - gannet_dpd
+     - stopped at routing: the tile's views were rebuilt under it by r15; no figures
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release13_base.rst`
+   * - t37
+     - gannet_dpd
+     - spliced netlist (20,333 cells), spares (694 cells), r15's views, hold margin as constraints and no padding; 4,457 hold buffers, 1,599 at the tile boundary; sign-off slack and electrical PASS (partial run)
+     - +28.5 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
+   * - e12
+     - gannet_dpd, ECO revision
+     - routed ECO on t37 from 192 spares; 128 cells of 300; one base cell moved, frozen check FAIL; proof undecided on the unused spare flops
+     - +19.4 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
+   * - e13
+     - gannet_dpd, ECO revision
+     - as e12, pushed-aside base cells put back; 128 cells of 300, frozen PASS, EQUIVALENT
+     - +25.4 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
