@@ -691,6 +691,26 @@ def build_cases():
         arrived[t] += 1
     cases.append(Case("small_pass", [first, record_pass(scene, short)]))
 
+    # short_train: a rebuild and seven replays of a small fluid, sent back to back.
+    # The fifth pass sends tile 2 fewer records than its lists name, so it alone
+    # flags ERR_PARTNER, and the last pass flags nothing.
+    scene = quadrant_scene(18, 2, 0.5 * UNIT)
+    rng = np.random.RandomState(118)
+    passes = [rebuild_pass(scene)]
+    for k in range(1, 8):
+        scene.particles.drift(rng)
+        records = scene.records
+        if k == 4:
+            tile = 2
+            arrivals = [n for n, (_, mask) in enumerate(records) if mask >> tile & 1]
+            cut = set(arrivals[-1:])
+            records = [(p, mask & ~(1 << tile) if n in cut else mask) for n, (p, mask) in enumerate(records)]
+            received = len(arrivals) - len(cut)
+            assert any(j >= received for entry in scene.partners[tile][:received] for j in entry), \
+                "no partner past the records"
+        passes.append(record_pass(scene, records))
+    cases.append(Case("short_train", passes))
+
     # commit_alt: two rebuild passes under configurations A and B. Both passes
     # carry the same beats, so the pass k passes after a commit of B matches
     # pass k of expect_alt whichever pass the commit reached first.
