@@ -26,24 +26,30 @@ sim-4state: $(POPPY_DIR)/files.f
 # BAD CASES OF THE BENCH'S OWN CHECKS
 # Each line of tb/bad/cases.txt gives a fault (a patch on a copy of the revision's RTL, or none), the
 # revision of the RTL and of the bench's rule, whether the probes are built in, a run and a message. The run must
-# fail and print the message.
+# fail and print the message. The metal revision's copy holds only the files that its patch changes, so a
+# fault on it patches one of those.
 BAD_DIR := $(BUILD)/poppy-bad
 
 .PHONY: sim-4state-bad
-sim-4state-bad: $(TB_FILES) $(TB_PROBES) $(TB_MODELS) $(ECO_DESIGN)
+sim-4state-bad: $(TB_FILES) $(TB_PROBES) $(TB_MODELS) $(ECO_DESIGN) $(METAL_DESIGN)
 	@command -v poppy >/dev/null || { echo "poppy not found"; exit 1; }
 	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
 	failed=0; number=0; while read -r fault rtl rule probes run message; do \
 	  number=$$((number + 1)); dir=$(BAD_DIR)/$$number-$$fault; mkdir -p $$dir; \
-	  files="$(RTL_FILES)"; [ $$rtl = eco ] && files="$(ECO_RTL_FILES)"; \
+	  case $$rtl in \
+	    base)  files="$(RTL_FILES)"; source=rtl; moved="s|^rtl/|$$dir/rtl/|";; \
+	    eco)   files="$(ECO_RTL_FILES)"; source=$(ECO_RTL); moved="s|^rtl/|$$dir/rtl/|; s|^$(ECO_RTL)/|$$dir/rtl/|";; \
+	    metal) files="$(METAL_RTL_FILES)"; source=$(METAL_RTL); moved="s|^$(METAL_RTL)/|$$dir/rtl/|";; \
+	    *)     echo "$$fault: no revision $$rtl"; exit 1;; \
+	  esac; \
 	  if [ $$fault != - ]; then \
-	    source=rtl; [ $$rtl = eco ] && source=$(ECO_RTL); \
 	    cp -r $$source $$dir/rtl; \
 	    patch -d $$dir -p1 --forward --batch --fuzz=0 < tb/bad/$$fault.patch > $$dir/patch.log 2>&1 \
 	      || { cat $$dir/patch.log; exit 1; }; \
-	    files=$$(printf '%s\n' $$files | sed "s|^rtl/|$$dir/rtl/|; s|^$(ECO_RTL)/|$$dir/rtl/|"); \
+	    files=$$(printf '%s\n' $$files | sed "$$moved"); \
 	  fi; \
-	  { [ $$rule = eco ] && echo -DDPD_REV_ECO; printf '%s\n' $$files $(TB_MODELS) \
+	  { [ $$rule = eco ] && echo -DDPD_REV_ECO; [ $$rule = metal ] && printf '%s\n' -DDPD_REV_ECO -DDPD_REV_METAL; \
+	    printf '%s\n' $$files $(TB_MODELS) \
 	      $(KIT_MODELS) $(TB_FILES); \
 	    [ $$probes = yes ] && echo $(TB_PROBES); true; } > $$dir/files.f; \
 	  status=0; timeout 300 poppy sim -f $$dir/files.f --top gannet_dpd_tb --threads $(POPPY_THREADS) \
