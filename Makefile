@@ -7,7 +7,7 @@ JOBS        ?= 8
 BUILD       := build
 FLOW_HOME   ?= /opt/orfs/flow
 
-.PHONY: lib-corners lib-corners-bad signoff signoff-coverage own-checks picture all ci ci-function ci-flow reset-ports-check model-check cases sim sim-4state-base sim-4state-eco signoff-function signoff-mutants early floorplan-check \
+.PHONY: lib-corners lib-corners-bad signoff signoff-coverage own-checks picture all ci ci-function ci-flow reset-ports-check model-check cases sim sim-4state-base sim-4state-eco sim-4state-metal signoff-function signoff-mutants early floorplan-check \
         reset-ports-check signoff clean
 
 all: ci
@@ -18,14 +18,14 @@ all: ci
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
-# The four-state runs of both revisions go side by side, on two threads each, and then the bench's
+# The four-state runs of the three revisions go side by side, on two threads each, and then the bench's
 # bad cases.
 ci-function: model-check docs docs-bad lib-corners-bad power-table-bad hold-buffers-bad
-	$(MAKE) --no-print-directory -j 2 --output-sync=target sim-4state-base sim-4state-eco
+	$(MAKE) --no-print-directory -j 3 --output-sync=target sim-4state-base sim-4state-eco sim-4state-metal
 	$(MAKE) --no-print-directory sim-4state-bad
 	$(MAKE) --no-print-directory signoff-function signoff-mutants signoff-coverage
 
-sim-4state-base sim-4state-eco: sim-4state-%:
+sim-4state-base sim-4state-eco sim-4state-metal: sim-4state-%:
 	$(MAKE) --no-print-directory sim-4state REV=$* POPPY_THREADS=2
 
 ci-flow:
