@@ -288,6 +288,78 @@ module dpd_cdc_probes (
 
 endmodule
 
+// STATUS REGISTER, APB SIDE
+// A write to STATUS that meets a snapshot's load in its cycle is counted for the bench, and the flags that
+// the snapshot and the write share are set after that edge in every revision.
+module dpd_apb_regs_probes (
+  input logic        clk,
+  input logic        rst,
+  input logic        psel,
+  input logic        penable,
+  input logic        pwrite,
+  input logic [11:0] paddr,
+  input logic [31:0] pwdata,
+  input logic        status_load,
+  input logic [16:0] status_flags,
+  input logic [16:0] status
+);
+
+  logic [16:0] arrived = '0;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b1 && arrived != '0 && (status & arrived) !== arrived)
+      gannet_dpd_tb.fail($sformatf("STATUS %h lost flags %h that arrived in the cycle of a write that cleared them",
+                                   status, arrived));
+    arrived = '0;
+    if (rst !== 1'b1 && status_load === 1'b1 && psel === 1'b1 && penable === 1'b1 && pwrite === 1'b1 &&
+        paddr[11:2] == 10'h001 && (pwdata[16:0] & status_flags) != '0) begin
+      gannet_dpd_tb.status_same_cycle++;
+      arrived = pwdata[16:0] & status_flags;
+    end
+  end
+
+endmodule
+
+// MEMORY CLOCK GATES
+// A tile memory takes a clock edge exactly when its enable, the reset or scan shift held its gate open
+// before that edge, and none while the engine is idle.
+module dpd_memory_clock_probes (
+  input logic clk,
+  input logic rst,
+  input logic scan_en,
+  input logic ce,
+  input logic gated_clk
+);
+
+  bit armed = 1'b0;
+  bit open_before = 1'b0;
+  bit idle_before = 1'b0;
+  bit clocked = 1'b0;
+
+  always @(posedge gated_clk)
+    clocked = 1'b1;
+
+  // The gate's latch follows its enable while clk is low, so the enable is read at the falling edge.
+  always @(negedge clk) begin
+    if (armed) begin
+      if (clocked != open_before)
+        gannet_dpd_tb.fail($sformatf("%m: memory clock %s at an edge where its gate was %s", clocked ? "ran" : "stopped",
+                                     open_before ? "open" : "closed"));
+      else if (clocked && idle_before)
+        gannet_dpd_tb.fail($sformatf("%m: memory clocked while the engine was idle"));
+      if (clocked)
+        gannet_dpd_tb.memory_edges++;
+      if (open_before)
+        gannet_dpd_tb.memory_open_edges++;
+    end
+    clocked = 1'b0;
+    armed = armed || rst === 1'b1;
+    open_before = ce === 1'b1 || rst === 1'b1 || scan_en === 1'b1;
+    idle_before = gannet_dpd_tb.engine_idle && rst !== 1'b1 && scan_en !== 1'b1;
+  end
+
+endmodule
+
 // REPLAYED ARBITER TRACES
 // The reference model's traces drive eight arbiters of the built revision. Row k of lanes.hex is
 // applied in cycle k, and the grants are compared with row k of grant.hex before the edge that ends it.
@@ -455,4 +527,33 @@ bind dpd_cdc dpd_cdc_probes u_probes (
 
 bind gannet_dpd_tb dpd_arbiter_replay u_arbiter_replay (
   .clk(clk)
+);
+
+bind dpd_apb_regs dpd_apb_regs_probes u_probes (
+  .clk         (clk),
+  .rst         (rst),
+  .psel        (psel),
+  .penable     (penable),
+  .pwrite      (pwrite),
+  .paddr       (paddr),
+  .pwdata      (pwdata),
+  .status_load (status_load),
+  .status_flags(status_flags),
+  .status      (status)
+);
+
+bind dpd_sram_256x128 dpd_memory_clock_probes u_probes (
+  .clk      (clk),
+  .rst      (rst),
+  .scan_en  (scan_en),
+  .ce       (ce),
+  .gated_clk(gated_clk)
+);
+
+bind dpd_sram_256x64 dpd_memory_clock_probes u_probes (
+  .clk      (clk),
+  .rst      (rst),
+  .scan_en  (scan_en),
+  .ce       (ce),
+  .gated_clk(gated_clk)
 );

@@ -25,13 +25,22 @@ module gannet_dpd_tb;
   // on its RTL: the workload's rebuild and replay passes, the full-tile pass, and the one-bank pass of the
   // arbitration run aimed at each bank in turn.
   localparam int TARGET_CYCLES      = 2800;
-`ifdef DPD_REV_ECO
+`ifdef DPD_REV_METAL
+  localparam string REVISION        = "metal";
+  localparam int REBUILD_CYCLES     = 2346;
+  localparam int REPLAY_MIN_CYCLES  = 1917;
+  localparam int REPLAY_MAX_CYCLES  = 1922;
+  localparam int FULL_TILE_CYCLES   = 2154;
+  localparam int BANK_PASS_CYCLES [8] = '{2139, 2141, 2142, 2143, 2144, 2146, 2147, 2148};
+  localparam int TRAIN_CYCLES       = 494;
+`elsif DPD_REV_ECO
   localparam string REVISION        = "eco";
   localparam int REBUILD_CYCLES     = 2346;
   localparam int REPLAY_MIN_CYCLES  = 1917;
   localparam int REPLAY_MAX_CYCLES  = 1922;
   localparam int FULL_TILE_CYCLES   = 2154;
   localparam int BANK_PASS_CYCLES [8] = '{2139, 2141, 2142, 2143, 2144, 2146, 2147, 2148};
+  localparam int TRAIN_CYCLES       = 469;
 `else
   localparam string REVISION        = "base";
   localparam int REBUILD_CYCLES     = 2345;
@@ -39,7 +48,22 @@ module gannet_dpd_tb;
   localparam int REPLAY_MAX_CYCLES  = 1923;
   localparam int FULL_TILE_CYCLES   = 2154;
   localparam int BANK_PASS_CYCLES [8] = '{2139, 2141, 2142, 2143, 2144, 2146, 2147, 2148};
+  localparam int TRAIN_CYCLES       = 469;
 `endif
+
+  // REVISION AND STATUS
+  // The metal revision keeps STATUS sticky and clears it by writing ones. The other two take no write.
+`ifdef DPD_REV_METAL
+  localparam logic [31:0] REVISION_CODE = 32'h21;
+  localparam bit STICKY_STATUS          = 1'b1;
+`elsif DPD_REV_ECO
+  localparam logic [31:0] REVISION_CODE = 32'h20;
+  localparam bit STICKY_STATUS          = 1'b0;
+`else
+  localparam logic [31:0] REVISION_CODE = 32'h10;
+  localparam bit STICKY_STATUS          = 1'b0;
+`endif
+  localparam logic [31:0] STATUS_BITS   = 32'h0001_FFFF;
 
   // RESET TIMING
   localparam int RESET_ACT_EDGES  = 3;        // from the first edge that samples the pin low
@@ -52,6 +76,7 @@ module gannet_dpd_tb;
   localparam logic [11:0] ADDR_COMMIT      = 12'h000;
   localparam logic [11:0] ADDR_STATUS      = 12'h004;
   localparam logic [11:0] ADDR_PASSES      = 12'h008;
+  localparam logic [11:0] ADDR_REVISION    = 12'h00C;
   localparam logic [11:0] ADDR_REPULSION   = 12'h010;
   localparam logic [11:0] ADDR_DISSIPATION = 12'h030;
   localparam logic [11:0] ADDR_SEED        = 12'h034;
@@ -149,6 +174,8 @@ module gannet_dpd_tb;
   bit [31:0] random_state = 32'h1234_5678;
 
   bit finished = 1'b0;
+  logic [31:0] status_or = '0;               // flags of the passes drained since STATUS was last cleared
+  bit engine_idle = 1'b0;                    // no beat offered or outstanding, for two samples in a row
 
   // PROBE RESULTS
   // The project's own runs bind probes into the design, which set these. The sign-off's runs have none.
@@ -156,6 +183,9 @@ module gannet_dpd_tb;
   bit arb_replay_done = 1'b0;
   int arb_counts [2][4];                     // design, replay: total grants, reaction grants, contested cycles, contested total wins
   int arb_longest_wait = 0;                  // presentations of one request up to its grant
+  int status_same_cycle = 0;                 // snapshots loaded in the cycle of a write of their flags to STATUS
+  int memory_edges = 0;                      // memory clock edges, over every tile memory
+  int memory_open_edges = 0;                 // edges at which a memory's clock gate was open
 
   initial
     for (int set = 0; set < 2; set++)
@@ -167,6 +197,8 @@ module gannet_dpd_tb;
     if (finished)
       return;
     finished = 1'b1;
+    if (probes_on)
+      $display("memory clock edges %0d, at %0d edges with the gate open", memory_edges, memory_open_edges);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -702,6 +734,7 @@ module gannet_dpd_tb;
   bit random_stalls = 1'b0;
   int pace_gap = 0;                          // idle cycles after every beat when not stalling at random
   bit out_hold = 1'b0;
+  int hold_entry = -1;                       // out_ready stays low on this plan entry's last beat
   int gap_left = 0;
   int out_gap_left = 0;
   bit offer_follows = 1'b0;                  // the offered beat went up at its predecessor's transfer
@@ -770,6 +803,8 @@ module gannet_dpd_tb;
     end
     else
       out_ready = !out_hold;
+    if (out_entry == hold_entry && out_valid === 1'b1 && out_last === 1'b1)
+      out_ready = 1'b0;
   end
 
   // Long gaps let replay catch up with the record front, so that pairs wait for records still to come.
@@ -805,6 +840,7 @@ module gannet_dpd_tb;
   logic [256:0] mismatch_got [2];
   logic [256:0] mismatch_expected [2];
   int           out_offer_cycle = 0;
+  int           idle_samples = 0;
 
   always @(negedge clk) begin
     bit out_fire;
@@ -848,6 +884,10 @@ module gannet_dpd_tb;
       take_input();
     if (out_fire)
       take_output();
+
+    idle_samples = (core_checks && core_reset_phase == 0 && !in_valid && drive_entry == plan_count &&
+                    out_entry == plan_count) ? idle_samples + 1 : 0;
+    engine_idle = idle_samples >= 2;
 
     if ((in_valid || out_entry < drive_entry) && !in_fire && !out_fire) begin
       idle_cycles++;
@@ -989,6 +1029,7 @@ module gannet_dpd_tb;
         fail($sformatf("%s: out_last on beat %0d of %0d", plan_text(out_entry), out_beat - 1, count));
       plan_match[out_entry] = choice_ok[0] ? 0 : (choice_ok[1] ? 1 : -3);
       plan_last_cycle[out_entry] = cycle;
+      status_or |= plan_status(out_entry);
       passes_drained++;
       out_entry++;
       out_beat = 0;
@@ -1058,6 +1099,7 @@ module gannet_dpd_tb;
         apb_window = 1'b1;
         apb_checks = 1'b1;
         shadow_defaults();
+        status_or = '0;
       end
       if (apb_window && apb_release >= 0 && apb_cycle >= apb_release + RESET_ACT_EDGES) begin
         apb_window = 1'b0;
@@ -1103,6 +1145,8 @@ module gannet_dpd_tb;
       shadow[address[5:2]] = data & register_mask(address[5:2]);
     if (write && error === 1'b0 && address[11:2] == 0 && data[0])
       commits_written++;
+    if (write && error === 1'b0 && address[11:2] == ADDR_STATUS[11:2])
+      status_or &= ~data;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit error_wanted = 1'b0);
@@ -1165,8 +1209,19 @@ module gannet_dpd_tb;
     repeat (4) @(negedge apb_pclk);
   endtask
 
-  // Waits for PASSES to count the drained passes, then compares STATUS.
+  // Waits for PASSES to count the drained passes, then compares STATUS. In the metal revision STATUS also
+  // holds the flags of the earlier passes that no write has cleared.
   task automatic check_status(input logic [31:0] wanted, input string where);
+    logic [31:0] value;
+    if (STICKY_STATUS)
+      wanted |= status_or;
+    wait_passes(where);
+    apb_read(ADDR_STATUS, value);
+    if (value !== wanted)
+      fail($sformatf("%s: STATUS reads %h, expected %h", where, value, wanted));
+  endtask
+
+  task automatic wait_passes(input string where);
     logic [31:0] value;
     int tries;
     repeat (6) @(negedge apb_pclk);
@@ -1177,9 +1232,6 @@ module gannet_dpd_tb;
     end while (value !== 32'(passes_drained % 65536) && tries < 40);
     if (value !== 32'(passes_drained % 65536))
       fail($sformatf("%s: PASSES reads %0d, %0d passes drained since the core reset", where, value, passes_drained));
-    apb_read(ADDR_STATUS, value);
-    if (value !== wanted)
-      fail($sformatf("%s: STATUS reads %h, expected %h", where, value, wanted));
   endtask
 
   // RESETS
@@ -1285,6 +1337,8 @@ module gannet_dpd_tb;
     run_case("one_slot", 1'b1, first);
     clean_start();
     test_short_lists();
+    clean_start();
+    test_list_b2b();
   endtask
 
   task automatic test_short_lists();
@@ -1383,6 +1437,53 @@ module gannet_dpd_tb;
     entry = plan_pass(workload, 0);
     wait_drained();
     check_status(pass_status[case_pass(workload, 0)], plan_text(entry));
+    test_reset_after_drain();
+  endtask
+
+  // The first edge that samples rst_n low is the second after the edge that takes a pass's last output beat, so
+  // that pass's snapshot is still on its way when the reset acts and may be lost. STATUS and PASSES then hold
+  // the snapshot of that pass or of the one before it, from the first access after the reset until the first
+  // drain after it, which delivers PASSES = 1.
+  task automatic test_reset_after_drain();
+    int partner, entry, count;
+    logic [31:0] previous, flags, passes_value, status_value;
+
+    load_case("err_partner", partner);
+    apply_config(partner, 1'b0, 1'b1);
+    restart_steps(partner);
+    entry = plan_pass(partner, 0);
+    wait_drained();
+    check_status(pass_status[case_pass(partner, 0)], plan_text(entry));
+    count = passes_drained;
+    apb_read(ADDR_STATUS, previous);
+    flags = STICKY_STATUS ? previous | pass_status[case_pass(partner, 1)] : pass_status[case_pass(partner, 1)];
+    if (flags == previous)
+      fatal("err_partner: the two passes flag alike");
+
+    entry = plan_pass(partner, 1);
+    wait (plan_last_cycle[entry] >= 0);
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    wait (core_reset_phase == 0);
+    apb_read(ADDR_PASSES, passes_value);
+    apb_read(ADDR_STATUS, status_value);
+    if (passes_value === 32'(count) && status_value === previous)
+      $display("core reset after the last beat: the pass's snapshot was lost");
+    else if (passes_value === 32'(count + 1) && status_value === flags)
+      $display("core reset after the last beat: the pass's snapshot was delivered");
+    else
+      fail($sformatf("after a core reset two cycles after the last beat: PASSES %0d and STATUS %h, expected %0d and %h or %0d and %h",
+                     passes_value, status_value, count, previous, count + 1, flags));
+    repeat (20) @(negedge apb_pclk);
+    apb_expect(ADDR_PASSES, passes_value);
+    apb_expect(ADDR_STATUS, status_value);
+    status_or = status_value;
+
+    entry = plan_pass(partner, 0);
+    wait_drained();
+    check_status(pass_status[case_pass(partner, 0)], plan_text(entry));
   endtask
 
   // An APB reset lands with a commit of configuration B pending. The core keeps A or takes B, never the defaults.
@@ -1444,6 +1545,7 @@ module gannet_dpd_tb;
     apb_expect(ADDR_COMMIT, 32'h0);
     apb_expect(ADDR_STATUS, 32'h0);
     apb_expect(ADDR_PASSES, 32'h0);
+    apb_expect(ADDR_REVISION, REVISION_CODE);
   endtask
 
   task automatic recommit_and_check(input int index);
@@ -1561,14 +1663,20 @@ module gannet_dpd_tb;
     check_registers();
     apb_expect(ADDR_REPULSION | 12'h3, shadow[FIRST_CONFIG]);
 
+    // revision
+    apb_expect(ADDR_REVISION, REVISION_CODE);
+    apb_expect(ADDR_REVISION | 12'h3, REVISION_CODE);
+    apb_write(ADDR_REVISION, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_REVISION, ~REVISION_CODE, 1'b1);
+    apb_expect(ADDR_REVISION, REVISION_CODE);
+
     // unmapped and read-only
-    unmapped(12'h00C);
     unmapped(12'h03C);
     unmapped(12'h040);
     unmapped(12'h3FC);
     unmapped(12'h800);
     unmapped(12'hFFC);
-    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, !STICKY_STATUS);
     apb_write(ADDR_PASSES, 32'hFFFF_FFFF, 1'b1);
     apb_expect(ADDR_STATUS, 32'h0);
     apb_expect(ADDR_PASSES, 32'h0);
@@ -1654,6 +1762,204 @@ module gannet_dpd_tb;
       $display("%s: %0d cycles, first input %0d, drain %0d, last %0d", plan_text(e), pass_cycles(e), plan_first_cycle[e], plan_drain_cycle[e], plan_last_cycle[e]);
   endtask
 
+  // STATUS WRITES
+  // In the base and ECO revisions a write to STATUS gives pslverr and changes nothing. In the metal revision it
+  // clears each flag written as 1 and sets none. A flag stays set when it arrives in the cycle of a write that
+  // clears it.
+  task automatic test_status();
+    int partner, nolists, records, entry;
+    logic [31:0] flags, sticky;
+
+    load_case("err_partner", partner);
+    load_case("err_nolists", nolists);
+    load_case("err_records", records);
+    void'(plan_pass(partner, 0));
+    entry = plan_pass(partner, 1);
+    wait_drained();
+    flags = pass_status[case_pass(partner, 1)];
+    check_status(flags, plan_text(entry));
+
+    // writes that set nothing, then a clear
+    status_write(32'h0);
+    status_write(STATUS_BITS & ~flags);
+    status_write(32'hFFFE_0000);
+    apb_expect(ADDR_STATUS, flags);
+    apb_expect(ADDR_PASSES, 32'd2);
+    status_write(flags);
+    apb_expect(ADDR_STATUS, STICKY_STATUS ? 32'h0 : flags);
+    apb_expect(ADDR_PASSES, 32'd2);
+
+    // a pass that flags nothing leaves the flags of the one before it in the metal revision
+    status_write(STATUS_BITS);
+    restart_steps(partner);
+    void'(plan_pass(partner, 0));
+    entry = plan_pass(partner, 1);
+    wait_drained();
+    check_status(flags, plan_text(entry));
+    restart_steps(partner);
+    entry = plan_pass(partner, 0);
+    wait_drained();
+    check_status(STICKY_STATUS ? flags : 32'h0, plan_text(entry));
+
+    // flags of two passes, cleared a few at a time
+    core_reset(6);
+    entry = plan_pass(nolists, 0);
+    wait_drained();
+    sticky = STICKY_STATUS ? flags | pass_status[case_pass(nolists, 0)] : pass_status[case_pass(nolists, 0)];
+    check_status(sticky, plan_text(entry));
+    status_write(32'h0000_0600);
+    if (STICKY_STATUS)
+      sticky &= ~32'h0000_0600;
+    apb_expect(ADDR_STATUS, sticky);
+    status_write(32'h0000_4001);
+    if (STICKY_STATUS)
+      sticky &= ~32'h0000_4001;
+    apb_expect(ADDR_STATUS, sticky);
+    apb_expect(ADDR_PASSES, 32'd1);
+    status_write(STATUS_BITS);
+
+    test_status_same_cycle(case_pass(records, 0));
+    status_write(STATUS_BITS);
+    test_short_train();
+  endtask
+
+  task automatic status_write(input logic [31:0] data);
+    apb_write(ADDR_STATUS, data, !STICKY_STATUS);
+  endtask
+
+  // Starts the next access at the falling APB edge before APB edge edge_index, so that its setup phase is
+  // sampled at that edge and its access phase at the next. Edge k is the rising edge after apb_cycle reaches k.
+  task automatic apb_setup_at(input int edge_index);
+    if (!($realtime == apb_free_time && apb_cycle == edge_index - 1))
+      do
+        @(negedge apb_pclk);
+      while (apb_cycle < edge_index - 1);
+    if (apb_cycle != edge_index - 1)
+      fatal($sformatf("APB edge %0d wanted for an access, edge %0d already passed", edge_index, apb_cycle));
+    apb_free_time = $realtime;
+  endtask
+
+  // One pass whose last output beat is held and then taken in the core cycle after an APB edge of a fixed phase
+  // (the clocks' pattern repeats every three APB cycles), so the snapshot reaches the APB side at the same edge
+  // every time. From poll_from edges after that release edge, reads of PASSES back to back give the offset of
+  // the first read that sees the pass (setup phase), or from write_at a write of the pass's flags to STATUS has
+  // its access phase at that offset.
+  task automatic status_trial(input int pass, input int poll_from, input int write_at, output int seen_at);
+    int entry, release_edge, offset;
+    logic [31:0] value, passes_before;
+
+    restart_steps(pass_case[pass]);
+    apb_read(ADDR_PASSES, passes_before);
+    entry = plan_add(pass, pass, 1'b0);
+    hold_entry = entry;
+    wait (out_entry == entry && out_beat == pass_out_count[pass] - 1);
+    repeat (4) @(negedge clk);
+    if (out_valid !== 1'b1 || out_last !== 1'b1)
+      fatal({plan_text(entry), ": last output beat not held"});
+    do
+      @(posedge apb_pclk);
+    while (apb_cycle % 3 != 0);
+    release_edge = apb_cycle;
+    #(1.0);
+    hold_entry = -1;
+
+    seen_at = -1;
+    if (poll_from > 0) begin
+      offset = poll_from;
+      do begin
+        apb_setup_at(release_edge + offset);
+        apb_read(ADDR_PASSES, value);
+        if (value !== passes_before && offset == poll_from)
+          fatal($sformatf("%s: PASSES changed before the first read at APB edge %0d after the last beat", plan_text(entry), offset));
+        if (value !== passes_before)
+          seen_at = offset;
+        offset += 2;
+      end while (seen_at < 0 && offset < 40);
+      if (seen_at < 0)
+        fatal($sformatf("%s: no snapshot within 40 APB cycles of the last beat", plan_text(entry)));
+    end
+    if (write_at > 0) begin
+      apb_setup_at(release_edge + write_at - 1);
+      status_write(pass_status[pass]);
+    end
+    wait_drained();
+    wait_passes(plan_text(entry));
+  endtask
+
+  // Two polls, on odd and on even edges, place the snapshot's load at one APB edge L after the release. The
+  // clearing write then lands one cycle before, in and one cycle after the load: the flag survives the first
+  // two and is cleared by the third. With the probes built in, the second write must be the one that met the
+  // load in its cycle.
+  task automatic test_status_same_cycle(input int pass);
+    int odd_seen, even_seen, load_edge, same_before, ignored;
+    logic [31:0] flags, value;
+
+    flags = pass_status[pass];
+    if (flags == 32'h0)
+      fatal({pass_label[pass], " flags nothing"});
+    status_trial(pass, 1, 0, odd_seen);
+    status_trial(pass, 2, 0, even_seen);
+    if (odd_seen - even_seen != 1 && even_seen - odd_seen != 1)
+      fatal($sformatf("snapshot seen by the read at APB edge %0d on odd edges and %0d on even ones, not one apart",
+                      odd_seen, even_seen));
+    load_edge = (odd_seen < even_seen ? odd_seen : even_seen) - 1;
+    $display("status snapshot loaded at APB edge %0d after the edge that released the last beat", load_edge);
+
+    for (int shift = -1; shift <= 1; shift++) begin
+      status_write(STATUS_BITS);
+      apb_expect(ADDR_STATUS, STICKY_STATUS ? 32'h0 : flags);
+      same_before = status_same_cycle;
+      status_trial(pass, 0, load_edge + shift, ignored);
+      apb_read(ADDR_STATUS, value);
+      if (STICKY_STATUS && shift <= 0 && value !== flags)
+        fail($sformatf("STATUS reads %h after a clear %s the snapshot's load, expected %h", value,
+                       shift == 0 ? "in the cycle of" : "one cycle before", flags));
+      if (STICKY_STATUS && shift > 0 && value !== 32'h0)
+        fail($sformatf("STATUS reads %h after a clear one cycle after the snapshot's load, expected 0", value));
+      if (!STICKY_STATUS && value !== flags)
+        fail($sformatf("STATUS reads %h after a write that it refused, expected %h", value, flags));
+      if (probes_on && status_same_cycle - same_before != (shift == 0 ? 1 : 0))
+        fail($sformatf("the write %0d cycles from the snapshot's load met %0d loads in its cycle", shift,
+                       status_same_cycle - same_before));
+    end
+  endtask
+
+  // Eight short passes back to back, of which the fifth alone flags ERR_PARTNER. The metal revision delivers
+  // every pass's snapshot, so STATUS holds the flags of all eight. The others may replace a waiting snapshot
+  // with the next, and STATUS shows the last pass's flags. PASSES counts all eight in every revision. Each
+  // pass drains within one crossing handshake of the one before, so in the metal revision a drain waits for
+  // the last snapshot to enter the crossing, and the train's length is a figure of each revision.
+  task automatic test_short_train();
+    int index, first, closest, train;
+    logic [31:0] flags;
+
+    load_case("short_train", index);
+    restart_steps(index);
+    status_write(STATUS_BITS);
+    first = plan_count;
+    flags = '0;
+    for (int p = 0; p < case_passes[index]; p++) begin
+      void'(plan_pass(index, p));
+      flags |= pass_status[case_pass(index, p)];
+    end
+    if (flags == 32'h0 || pass_status[case_pass(index, 0)] != 32'h0 ||
+        pass_status[case_pass(index, case_passes[index] - 1)] != 32'h0)
+      fatal("short_train: the train must flag in a pass between its first and last");
+    wait_drained();
+    closest = 0;
+    for (int e = first + 1; e < plan_count; e++) begin
+      $display("%s: last beat %0d cycles after the pass before", plan_text(e), plan_last_cycle[e] - plan_last_cycle[e - 1]);
+      if (e == first + 1 || plan_last_cycle[e] - plan_last_cycle[e - 1] < closest)
+        closest = plan_last_cycle[e] - plan_last_cycle[e - 1];
+    end
+    train = plan_last_cycle[plan_count - 1] - plan_first_cycle[first] + 1;
+    $display("FIGURE train_drain_spacing %0d", closest);
+    $display("FIGURE train_cycles %0d", train);
+    if (train != TRAIN_CYCLES)
+      fail($sformatf("short_train: eight passes took %0d cycles, expected %0d", train, TRAIN_CYCLES));
+    check_status(STICKY_STATUS ? flags : 32'h0, plan_text(plan_count - 1));
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1679,6 +1985,8 @@ module gannet_dpd_tb;
       "apb_access":     test_apb_access();
       "small_pass":     test_small_pass();
       "arb":            test_arb();
+      "status":         test_status();
+      "short_train":    test_short_train();
       default:          fatal({"unknown test ", test_name});
     endcase
 
