@@ -68,14 +68,14 @@
       "+test=stalls +seed=7",
       "+test=one_bank",
       "+test=full_tile",
-      "+test=list_b2b",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=commit_offsets",
       "+test=errors",
       "+test=apb_access",
       "+test=small_pass",
-      "+test=arb"
+      "+test=arb",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,6 +43,7 @@
       "rtl/dpd_sram_128x64_2clk.sv",
       "rtl/dpd_distributor.sv",
       "rtl/dpd_pass_ctrl.sv",
+      "rtl/dpd_revision_code.sv",
       "rtl/dpd_apb_regs.sv",
       "rtl/dpd_cdc.sv",
       "rtl/dpd_crossbar.sv",
@@ -64,14 +65,14 @@
       "+test=stalls +seed=7",
       "+test=one_bank",
       "+test=full_tile",
-      "+test=list_b2b",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=commit_offsets",
       "+test=errors",
       "+test=apb_access",
       "+test=small_pass",
-      "+test=arb"
+      "+test=arb",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

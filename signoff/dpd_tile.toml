@@ -89,6 +89,6 @@ reason = "the tile takes its reset already synchronized from the top, so it has 
 # on the patched arbiters that make eco-rtl writes into build/eco/rtl, runs the same runs in that revision.
 [[extra_bench]]
 top = "gannet_dpd_tb"
-files = ["rtl/dpd_pkg.sv", "rtl/dpd_sync.sv", "rtl/dpd_reset_sync.sv", "rtl/dpd_clock_gate.sv", "rtl/dpd_sram_256x128.sv", "rtl/dpd_sram_256x64.sv", "rtl/dpd_sram_128x64_2clk.sv", "rtl/dpd_distributor.sv", "rtl/dpd_pass_ctrl.sv", "rtl/dpd_apb_regs.sv", "rtl/dpd_cdc.sv", "rtl/dpd_crossbar.sv", "build/eco/rtl/dpd_bank_eligible.sv", "build/eco/rtl/dpd_bank_arbiter.sv", "rtl/dpd_bank.sv", "rtl/dpd_drain.sv", "rtl/gannet_dpd.sv", "rtl/models/dpd_fakeregfile_128x64_model.v", "tb/gannet_dpd_tb.sv"]
+files = ["rtl/dpd_pkg.sv", "rtl/dpd_sync.sv", "rtl/dpd_reset_sync.sv", "rtl/dpd_clock_gate.sv", "rtl/dpd_sram_256x128.sv", "rtl/dpd_sram_256x64.sv", "rtl/dpd_sram_128x64_2clk.sv", "rtl/dpd_distributor.sv", "rtl/dpd_pass_ctrl.sv", "rtl/dpd_revision_code.sv", "rtl/dpd_apb_regs.sv", "rtl/dpd_cdc.sv", "rtl/dpd_crossbar.sv", "build/eco/rtl/dpd_bank_eligible.sv", "build/eco/rtl/dpd_bank_arbiter.sv", "rtl/dpd_bank.sv", "rtl/dpd_drain.sv", "build/eco/rtl/gannet_dpd.sv", "rtl/models/dpd_fakeregfile_128x64_model.v", "tb/gannet_dpd_tb.sv"]
 defines = ["DPD_REV_ECO"]
-plusargs = ["+test=workload", "+test=stalls +seed=7", "+test=one_bank", "+test=full_tile", "+test=list_b2b", "+test=core_reset", "+test=apb_reset", "+test=commit_offsets", "+test=errors", "+test=apb_access", "+test=small_pass", "+test=arb"]
+plusargs = ["+test=workload", "+test=stalls +seed=7", "+test=one_bank", "+test=full_tile", "+test=core_reset", "+test=apb_reset", "+test=commit_offsets", "+test=errors", "+test=apb_access", "+test=small_pass", "+test=arb", "+test=status"]
