@@ -711,6 +711,16 @@ def build_cases():
         passes.append(record_pass(scene, records))
     cases.append(Case("short_train", passes))
 
+    # late_pairs: tile 0 holds 256 records, and only record 253 has a partner.
+    # Every count word but the last is zero, so the walk has nothing in hand
+    # when word 21 arrives, with every count word read.
+    rng = np.random.RandomState(19)
+    particles = cluster_particles(rng, model.TILE_RECORDS, (2000, 2000, 2000), 500)
+    records = [(k, 1) for k in range(model.TILE_RECORDS)]
+    partners = [[[] for _ in range(model.TILE_RECORDS)] for _ in range(model.TILES)]
+    partners[0][253] = [254]
+    cases.append(Case("late_pairs", [rebuild_pass(Scene(particles, records, partners))]))
+
     # commit_alt: two rebuild passes under configurations A and B. Both passes
     # carry the same beats, so the pass k passes after a commit of B matches
     # pass k of expect_alt whichever pass the commit reached first.
