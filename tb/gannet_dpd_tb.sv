@@ -1339,6 +1339,8 @@ module gannet_dpd_tb;
     test_short_lists();
     clean_start();
     test_list_b2b();
+    clean_start();
+    run_case("late_pairs", 1'b1, first);
   endtask
 
   task automatic test_short_lists();
