@@ -17,11 +17,18 @@ if { $held_layer eq "NULL" || [$held_layer getType] ne "ROUTING" } {
 set held_level [$held_layer getRoutingLevel]
 set changed_nets {}
 set used_spares {}
+set pins_before [dict create]
 
+proc pin_names { net } {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+
+# A net's pins are noted at its first touch, before it changes.
 proc touch { net } {
-  global changed_nets
+  global changed_nets pins_before
   if { $net ne "NULL" && [$net getName] ni $changed_nets } {
     lappend changed_nets [$net getName]
+    dict set pins_before [$net getName] [pin_names $net]
   }
 }
 
@@ -84,8 +91,8 @@ proc rewire { inst pin net } {
   touch [$iterm getNet]
   $iterm disconnect
   if { $net ne "NULL" } {
-    $iterm connect $net
     touch $net
+    $iterm connect $net
   }
 }
 
@@ -136,11 +143,15 @@ foreach name $changed_nets {
 
 # CHANGED NETS
 # A changed net loses all its wires, so one that reaches the held layers
-# would change them. The stage stops on such a net.
+# would change them. Such a net that only gained loads keeps its wires
+# instead, and a branch from its old pin nearest to the new loads that no
+# earlier round found crowded (its tap) reaches them (5_7_metal_taps.txt:
+# net, tap pin, new pins). The stage stops on any other such net.
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set listing [open $::env(REPORTS_DIR)/metal_change.rpt w]
-puts $listing "# nets changed: name, pins, old wire length (um), old top layer"
+set taps {}
+puts $listing "# nets changed: name, pins, old wire length (um), old top layer, and tap pin where the wires stay"
 foreach name [lsort $changed_nets] {
   set net [$block findNet $name]
   if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
@@ -161,12 +172,42 @@ foreach name [lsort $changed_nets] {
       set top [expr {max($top, $level)}]
     }
   }
-  if { $top >= $held_level } {
-    utl::error FLW 916 "changed net $name has wires on M$top, at or above $::env(METAL_HELD_LAYER), which is held"
-  }
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  puts $listing [format "net %s %d %.2f %s" $name $pins [expr {$length / double($dbu)}] [expr {$top ? "M$top" : "-"}]]
-  if { $wire ne "NULL" } {
+  set old [dict get $pins_before $name]
+  set added [lmap pin [pin_names $net] { expr {$pin in $old ? [continue] : $pin} }]
+  set tap "-"
+  if { $top >= $held_level } {
+    if { [llength $old] == 0 || [llength $added] == 0 || [llength [lmap pin $old { expr {$pin in [pin_names $net] ? [continue] : $pin} }]] > 0 } {
+      utl::error FLW 916 "changed net $name has wires on M$top, at or above $::env(METAL_HELD_LAYER), which is held, and does not only gain loads"
+    }
+    set x 0
+    set y 0
+    foreach pin $added {
+      lassign [centre [$block findInst [lindex $pin 0]]] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+    }
+    set middle [list [expr {$x / [llength $added]}] [expr {$y / [llength $added]}]]
+    set best -1
+    set crowded [lmap entry $shut_in { lindex $entry end }]
+    foreach pin $old {
+      if { [join $pin /] in $crowded } {
+        continue
+      }
+      set d [distance $middle [centre [$block findInst [lindex $pin 0]]]]
+      if { $best < 0 || $d < $best } {
+        set best $d
+        set tap $pin
+      }
+    }
+    if { $tap eq "-" } {
+      utl::error FLW 916 "changed net $name has wires on the held layers, and every old pin is shut in"
+    }
+    lappend taps [concat $name [join $tap /] [lmap pin $added { join $pin / }]]
+  }
+  puts $listing [format "net %s %d %.2f %s %s" $name $pins [expr {$length / double($dbu)}] [expr {$top ? "M$top" : "-"}] \
+    [join $tap /]]
+  if { $wire ne "NULL" && $tap eq "-" } {
     odb::dbWire_destroy $wire
   }
 }
@@ -195,8 +236,14 @@ foreach inst $used_spares {
 }
 close $listing
 
+set tapped [lmap tap $taps { lindex $tap 0 }]
 set stream [open $::env(RESULTS_DIR)/5_7_metal_nets.txt w]
-puts $stream [join [lsort $changed_nets] "\n"]
+puts $stream [join [lmap name [lsort $changed_nets] { expr {$name in $tapped ? [continue] : $name} }] "\n"]
+close $stream
+set stream [open $::env(RESULTS_DIR)/5_7_metal_taps.txt w]
+foreach tap $taps {
+  puts $stream $tap
+}
 close $stream
 write_def $::env(RESULTS_DIR)/5_7_metal_edit.def
-utl::info FLW 919 "edits done: [llength $used_spares] spares used, [llength $changed_nets] nets to route"
+utl::info FLW 919 "edits done: [llength $used_spares] spares used, [expr {[llength $changed_nets] - [llength $taps]}] nets to route, [llength $taps] tapped"

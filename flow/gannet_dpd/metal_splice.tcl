@@ -49,17 +49,38 @@ set stream [open $::env(RESULTS_DIR)/5_7_metal_nets.txt r]
 set changed [split [string trim [read $stream]] "\n"]
 close $stream
 
-# Names as the DEF writes them, with brackets escaped.
+# The DEF writes names as the database has them: a port's bus bit plain,
+# an instance's bracket escaped.
 set wanted [dict create]
 foreach name $changed {
-  dict set wanted [string map {[ \\[ ] \\]} $name] 1
+  dict set wanted $name 1
 }
+
+# Each tapped net gains the wires of its branch.
+set branches [dict create]
+set tapped {}
+set stream [open $::env(RESULTS_DIR)/5_7_metal_taps.txt r]
+while { [gets $stream line] >= 0 } {
+  set name [lindex $line 0]
+  set branch "${name}_tap"
+  if { ![dict exists $routed $branch] } {
+    utl::error FLW 941 "branch ${name}_tap is not in the routed DEF"
+  }
+  set text [dict get $routed $branch]
+  if { ![regexp {\+ ROUTED (.*?)\s*;\s*$} $text -> wires] } {
+    utl::error FLW 941 "branch ${name}_tap has no wires in the routed DEF"
+  }
+  dict set branches $name [list [statement_pins $text] $wires]
+  lappend tapped $name
+}
+close $stream
 foreach name [dict keys $wanted] {
   if { ![dict exists $routed $name] } {
     utl::error FLW 941 "changed net $name is not in the routed DEF"
   }
 }
 set routed [dict filter $routed script {name text} { dict exists $wanted $name }]
+set extended 0
 
 # SPLICE
 set input [open $edited r]
@@ -87,6 +108,18 @@ while { [gets $input line] >= 0 } {
       }
       puts -nonewline $output [dict get $routed $name]
       incr replaced
+    } elseif { [dict exists $branches $name] } {
+      lassign [dict get $branches $name] pins wires
+      foreach pin [regexp -all -inline {\([^)]*\)} $pins] {
+        if { [string first $pin $text] < 0 } {
+          utl::error FLW 942 "branch of net $name has pin $pin, which the net lacks"
+        }
+      }
+      if { ![regexp {^(.*\+ ROUTED .*?)\s*;\s*$} $text -> head] } {
+        utl::error FLW 942 "tapped net $name has no wires in the edited DEF"
+      }
+      puts $output "$head\n    NEW $wires ;"
+      incr extended
     } else {
       puts -nonewline $output $text
     }
@@ -95,8 +128,8 @@ while { [gets $input line] >= 0 } {
 }
 close $input
 close $output
-if { $replaced != [dict size $routed] } {
-  utl::error FLW 943 "spliced $replaced of [dict size $routed] routed nets"
+if { $replaced != [dict size $routed] || $extended != [dict size $branches] } {
+  utl::error FLW 943 "spliced $replaced of [dict size $routed] routed nets and $extended of [dict size $branches] branches"
 }
 
 # THE SPLICED LAYOUT
@@ -141,7 +174,11 @@ foreach name [lsort $changed] {
   set parts [lmap {layer length} [lsort -stride 2 -index 0 $layers] { format "%s %.2f" $layer [expr {$length / double($dbu)}] }]
   puts $listing [format "routed %s %.2f %s" $name [expr {$sum / double($dbu)}] [join $parts ", "]]
 }
+foreach name $tapped {
+  set pins [regexp -all -inline {\([^)]*\)} [lindex [dict get $branches $name] 0]]
+  puts $listing "tapped $name: a branch from [lindex $pins 0] to [join [lrange $pins 1 end]]"
+}
 close $listing
 
 write_db $::env(RESULTS_DIR)/5_route.odb
-utl::info FLW 949 "spliced [dict size $routed] routed nets, [format %.1f [expr {$total / double($dbu)}]] um of wire, none on the held layers"
+utl::info FLW 949 "spliced [dict size $routed] routed nets, [format %.1f [expr {$total / double($dbu)}]] um of wire, none on the held layers, and [llength $tapped] branches"
