@@ -294,9 +294,8 @@ proc simulate { registers forced width } {
 }
 
 # Nets of a domain that carry a function, true (0) or inverted (1), with
-# their cones within the allowed inputs and no wire on the held layers.
-proc carriers { domain target allowed { connect 1 } } {
-  global held_level
+# their cones within the allowed inputs.
+proc carriers { domain target allowed } {
   lassign $domain values nets
   set mask $::eco_mask
   set inputs [dict create]
@@ -313,7 +312,7 @@ proc carriers { domain target allowed { connect 1 } } {
     } else {
       continue
     }
-    if { $connect && ([top_level $net] >= $held_level || [$net isSpecial]) } {
+    if { [$net isSpecial] } {
       continue
     }
     set within 1
@@ -330,8 +329,10 @@ proc carriers { domain target allowed { connect 1 } } {
 }
 
 # The carrier of a function in the wanted polarity that runs nearest to a
-# point; "" where none does.
+# point, below the held layers where one does, since a net with wires on
+# them is tapped; "" where none does.
 proc nearest_carrier { found inverted place } {
+  global held_level
   set best ""
   set best_distance 0
   foreach item $found {
@@ -340,6 +341,9 @@ proc nearest_carrier { found inverted place } {
       continue
     }
     set d [reach $net $place]
+    if { [top_level $net] >= $held_level } {
+      set d [expr {$d + (1 << 40)}]
+    }
     if { $best eq "" || $d < $best_distance } {
       set best $net
       set best_distance $d
@@ -588,7 +592,7 @@ set load_inputs [concat $test $presetn $reset_state [lmap role {request_n acknow
 set found [carriers $apb $load_n_target $load_inputs]
 set load_n [nearest_carrier $found 0 $status_place]
 if { $load_n eq "" } {
-  utl::error FLW 925 "no net carries the inverse of the status load below the held layers"
+  utl::error FLW 925 "no net carries the inverse of the status load "
 }
 prove $load_n [dict merge $reset_roles $load_roles] "~($status_load & ~$apb_reset)" "status load, inverted"
 
@@ -596,7 +600,7 @@ set reset_n_target [expr "~$apb_reset & \$mask"]
 set found [carriers $apb $reset_n_target [list $test $presetn $reset_state]]
 set reset_n [nearest_carrier $found 0 $status_place]
 if { $reset_n eq "" } {
-  utl::error FLW 925 "no net carries the inverse of the APB reset below the held layers"
+  utl::error FLW 925 "no net carries the inverse of the APB reset "
 }
 prove $reset_n $reset_roles "~$apb_reset" "APB reset, inverted"
 
@@ -615,7 +619,7 @@ foreach inst $status {
   set data_copy [nearest_carrier [carriers $apb [value $data] [list $data]] 0 $place]
   foreach {net what} [list $state_n "status\[$bit\], inverted" $flag_n "flag $bit, inverted" $data_copy "pwdata\[$bit\]"] {
     if { $net eq "" } {
-      utl::error FLW 925 "no net carries $what below the held layers"
+      utl::error FLW 925 "no net carries $what "
     }
   }
   set kept [gate $island_regs AOI21x1 $place "u_apb_regs.status_kept_$bit" \
@@ -808,7 +812,7 @@ dict for {bank nets} $bank_states {
   set roles [dict create w [list [list [lindex $nets 0] 0]] v1 [list [list [lindex $nets 1] 0]] \
     v2 [list [list [lindex $nets 2] 0]]]
   set members {}
-  foreach item [carriers $core [dict get $bank_empty $bank] $nets 0] {
+  foreach item [carriers $core [dict get $bank_empty $bank] $nets] {
     lassign $item net inverted
     if { [eco_driver $net] ne "NULL" && $net ni $nets } {
       prove $net $roles [expr {$inverted ? {~($in(w) & $in(v1) & $in(v2))} : {$in(w) & $in(v1) & $in(v2)}}] \
