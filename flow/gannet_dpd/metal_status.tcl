@@ -294,7 +294,8 @@ proc simulate { registers forced width } {
 }
 
 # Nets of a domain that carry a function, true (0) or inverted (1), with
-# their cones within the allowed inputs.
+# their cones within the allowed inputs. A port's own net is left out, so
+# that a port meets no new logic but through its buffer.
 proc carriers { domain target allowed } {
   lassign $domain values nets
   set mask $::eco_mask
@@ -312,7 +313,7 @@ proc carriers { domain target allowed } {
     } else {
       continue
     }
-    if { [$net isSpecial] } {
+    if { [$net isSpecial] || [llength [$net getBTerms]] > 0 } {
       continue
     }
     set within 1
