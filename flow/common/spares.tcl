@@ -184,12 +184,24 @@ proc spare_island { block prefix x y masters clock_net { gap 0 } } {
   return $cells
 }
 
-# The clock net of the scan flop nearest to (x, y), the spare flops' leaf.
+# The clock net of the scan flop nearest to (x, y), the spare flops' leaf. A
+# leaf behind a gate that synthesis inferred is passed over: the sign-off's
+# equivalence check left the next state of the 12 spare flops on such leaves
+# undecided (r15), and decided those on clk and behind the RTL's own gates.
 proc spare_nearest_clock { block x y } {
   set best "NULL"
   set best_distance 0
   foreach inst [$block getInsts] {
     if { ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    set gate "NULL"
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        set gate [$iterm getInst]
+      }
+    }
+    if { $gate ne "NULL" && ![string match *u_icg* [$gate getName]] } {
       continue
     }
     lassign [spare_centre $inst] fx fy
