@@ -20,7 +20,10 @@ ci:
 
 # The four-state runs of the three revisions go side by side, on two threads each, and then the bench's
 # bad cases.
-ci-function: model-check docs docs-bad lib-corners-bad power-table-bad hold-buffers-bad
+# The patched copies are made first: the ECO's and the metal revision's runs would otherwise both write
+# build/eco at once.
+ci-function: model-check docs docs-bad lib-corners-bad power-table-bad hold-buffers-bad eco-equiv-spares-bad
+	$(MAKE) --no-print-directory eco-rtl metal-rtl
 	$(MAKE) --no-print-directory -j 3 --output-sync=target sim-4state-base sim-4state-eco sim-4state-metal
 	$(MAKE) --no-print-directory sim-4state-bad
 	$(MAKE) --no-print-directory signoff-function signoff-mutants signoff-coverage
