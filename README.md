@@ -20,6 +20,24 @@ memories run on clock gates opened by their enables, and synthesis gates the til
 the top's netlist is release 1.1's. Release 1.1 is commit c525818 and release 1.0 is commit 628e831
 (see Release below). The ECO revision of the bank arbitration is described below.
 
+**Release 1.3 is in progress and not signed off.** It adds a read-only REVISION register (0x10 in the
+base, 0x20 in the ECO revision, 0x21 in the metal revision), spare cells in both levels, and a third
+revision, `gannet_dpd-metal`, made on the ECO revision's routed top by rewiring spare cells alone, in
+which STATUS is sticky and write-one-to-clear (the interface's Registers section). What stands so far
+(`runs/release13_base.rst`):
+
+- The top's netlist is release 1.2's with the register file's changed cones spliced in (63 cells out,
+  136 in), proved equal to the new RTL (`make equiv-top`).
+- Spare islands: 192 cells in the tile (r15), 694 at the top (t37), every spare flop in a chain.
+- The arbitration ECO replayed on t37 builds its masks from spares: 128 cells of 300 (e11: 274), frozen
+  and equivalence checks passing (e13).
+- The top's tile-boundary hold buffers were traced to two causes in the flow and fixed (1,957 to 1,599;
+  those paths' hold slack at FF from 49 ps or more down to 13 ps or more).
+- Partial sign-offs (slack and electrical): tile r15 +24.3 / +7.2 ps, top t37 +28.5 / +10.8 ps, ECO
+  e13 +25.4 / +10.8 ps. The whole sign-off, power included, has not been run on these layouts.
+- The metal stage routes only the changed nets below M6 and passes the frozen and slack checks on a
+  copy of the new base, but fails the electrical check (34 pins over the slew or capacitance limit).
+
 ![The release 1.2 tile routed, run r14](runs/dpd_tile_routed.png)
 
 ## Targets and results
@@ -224,11 +242,24 @@ REVISION to 0x20, and the metal revision's patch (`eco/dpd_status_sticky.patch`,
   107, a record memory's enable stuck at 1 in its clock gate, which only clocks the memory in every
   cycle. No legal input sequence shows any of them at a port; `tb/README.rst` gives the argument for 5
   and 29. The bars pass.
-- Surviving mutants at the tile (clean 01596b9): 27 of 30 and 15 of 20 caught, above the bars (release
-  1.1: 29 of 30 and 16 of 20). Survivors 9 and 107 are the new memory clock gates' enables stuck at 1,
-  which only cost power; a test that sees them would need a power or clock-activity check, and the
-  bench is locked for this release. Left from before: 18 and 101, not yet traced, and 98, 100 and 103,
-  argued in `tb/README.rst` to change nothing at a port but not proved.
+- Surviving mutants at the tile (clean 01596b9): 27 of 30 and 15 of 20 caught, above the bars. With
+  release 1.3's bench (sign-off mutant check on the RTL, not yet in a whole run): 28 of 30 and 16 of 20
+  at the tile, 28 of 30 and 19 of 20 at the top. Tile 101 is caught by the `late_pairs` case. Tile 18
+  and 98 are argued equivalent in `tb/README.rst`, and 100, 103 and top 5 and 29 stay argued, not
+  proved. The memory clock gates' enables stuck at 1 (tile 9 and 107, top 107) change only clock
+  activity: no port shows them, so the sign-off's benches cannot catch them, and our own runs catch
+  them with probes that count each memory's clock edges against its enabled cycles.
+- Release 1.3's metal revision fails the electrical check on its first layout: the new STATUS gates
+  in the register island load the flags' nets from `u_cdc.status_hold`, about 100 um away on the
+  crossing's core side, and 32 pins are over the slew limit at SS (worst 589 ps) and two buffers over
+  their capacitance limit. The island's place or the edit's choice of net must change.
+- The tile's spare flops pass over leaves behind the gates that synthesis infers, since the sign-off's
+  equivalence check left spare flops there undecided (r15); they sit on `clk` or behind the RTL's gates.
+- The spliced top's own proof (`make equiv-top`) and the ECO revision's run with the control rule off,
+  and unused spare flops are taken at their steady value after a structural check; the sign-off's
+  `equiv` and `rtl` checks stay binding.
+- t37's macro hold class rose by 435 buffers against t34, and its worst setup fell from +66.3 ps to
+  +28.5 ps; neither is traced yet.
 - With the tile's memories clocked only when enabled, their models no longer put X on the read data
   after an idle cycle, so a read of stale data would no longer show as X in simulation.
 - The top's own power levers are left: the bank register files' port clock gates (about 31 mW from
@@ -239,9 +270,8 @@ REVISION to 0x20, and the metal revision's patch (`eco/dpd_status_sticky.patch`,
 - The tile's flow reads its output ports about 27 ps worse than the sign-off (the budget's reference
   register at its early arrival). The correction and the downsizing that it would allow are recorded in
   `runs/release12_power.rst` and not applied.
-- Hold buffers: the top's tile-boundary class (1,957 in t34) sat on t29 on paths with far more hold
-  slack than the repair's margin, and the flow still repairs the particle input's hold 20 ps beyond its budget,
-  for the flat timing's later reference edge; the sign-off's constraints are unchanged.
+- Hold buffers: the flow still repairs the particle input's hold 20 ps beyond its budget, for the flat
+  timing's later reference edge; the sign-off's constraints are unchanged.
 - The drc deck runs on a sample of windows (205 of the top's 1,023 in the clean run of 01596b9). The supply vias are counted by
   definition at both levels by an own check (`make grid-vias`), which the memory pin end vias of r6 failed.
 - The scan capture check compares a netlist with itself (loaded through the chains against preset), so it
