@@ -291,7 +291,7 @@ Top, release 1.1: 326.052 x 309.69 um (100,975 um2), from the tile's outline, th
 * Width: 2 x 152.01 um of tiles, an 11.664 um channel between the two tiles of a row and 5.184 um to the west and east edges. Height: the south row at the first y at or above 2.7 um where an M6 track of the top crosses the middle of its pins (2.7 um on this tile), the tile, the spine, the north row at the first y at or above the spine's top edge where an M6 track crosses the middle of its mirrored pins (52 nm above it on this tile), the tile, and 2.7 um; 309.548 um, rounded up to whole rows in the core. Release 1.0 placed the south row at a fixed 2.686 um, fitted to a tile 134.46 um tall; on a tile 119.07 um tall it would have left the track 12 nm from the pins' outer end, where the router reached no pin (run t1). The router reached every pin while the track lay 28 to 56 nm from that end, and none otherwise.
 * Two rows of two tiles. The south row is R0 with its ports facing north, the north row is MX with its ports facing south, and the spine between the rows is 70.2 um tall. A spine of 45.36 um overflowed global routing by up to 356% (run t5), since the eight lane buses, the record broadcast and the drain all run along it; its horizontal demand does not shrink with the tile, so the spine keeps its height, and its global route shows whether it overflows.
 * The side pins (particle input west, force output east, scan and test pins beside them) spread over the spine and the two tile bands beside it. The band's depth is read from the tile's abstract (the top of its highest M6 blockage).
-* The eight bank macros stand in the middle of the spine in four facing pairs, with each pair's pipelines and arbiters in the channel between them. Rows keep 2.16 um from the banks' pin sides. A bank whose pins an M5 track crosses moves away from its channel until none does: on the release 1.1 top three unmirrored banks had a track through their pins, which release 1.0's places had missed by chance, and the router left 767 violations there (run t24).
+* The eight bank macros stand in the middle of the spine in four facing pairs, with each pair's pipelines and arbiters in the channel between them. Rows keep 2.16 um from the banks' pin sides. A bank whose pins an M5 track crosses moves away from its channel until none does: on the release 1.1 top three unmirrored banks had a track through their pins, which release 1.0's places had missed by chance, and the router left 767 violations there (run t24). Since release 1.3 the strip must also lie clear of the tracks' 24 nm wires, midway between two of them: on t38 a track's wire lapped 10 nm over the pins of banks 6 and 7 and the router left 28 violations there, which t37 on the same places had not.
 * The distributor is at the west end of the spine, beside the input pins. The drain and output register are at the east end. The APB registers sit at the mouth of the south channel, which carries the APB and clock wires.
 * Signals route M1 to M7. M7 straps run over the whole die in pairs every 5.4 um and tie the tiles' M6 straps to the spine's grid. At 10.8 um, on the narrower die's 30 M7 pin shapes a rail, a south tile's VSS dropped 2.19% against the top's 2.0% (run t27); at 5.4 um the top reads 1.19% and 1.20% (run t29), and M7 carries 5% of the global route's demand. The spine's M6 strap pairs keep clear of both rows of tile pins, whose landing tracks run across them: their offset in the 5.4 um pitch is the middle of the widest gap that the two rows of pins leave (2.12 um, 2.25 um clear of the pins, on this tile; release 1.0's fitted 1.82 um left 0.62 um). Static drop is shared as 1.0% in the tile and 2.0% in the top.
 * Spare cells: one group of 16 gates and 2 flops beside each bank arbiter, as in release 1.0, for the arbitration ECO and its budget of 300 top cells. Release 1.3 adds the islands below.

@@ -40,6 +40,7 @@ REGISTER_ISLAND_RADIUS_UM = 20.0
 REGISTER_ISLAND = {("AOI21", "OAI21"): 34, ("NAND2",): 18, ("NAND2", "OR2"): 26, ("INV",): 8, ("BUF",): 2,
                    ("TIEHI",): 1, ("TIELO",): 1, ("SDFH",): 2}
 APB_CHAIN_SPARES = 2
+M5_HALF_WIDTH_UM = 0.012  # half of M5's 24 nm width in the kit's technology LEF
 SPARE_ISLAND = re.compile(r"^(spare_(?:island_\d+|regs|core|\d+))_")
 MIRROR = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 
@@ -405,17 +406,19 @@ def check_top_macros(failures, design, boxes):
     failures.check(not wrong, "bank pairs face", f"each pair MY then R0: {wrong}")
 
     # The router took pins up on an M5 track that runs through a bank's pin strip and left hundreds of
-    # violations there (t24), so no M5 track may cross the strip on the bank's channel side.
+    # violations there (t24), and a track whose wire lapped 10 nm over the strip left 28 (t38), so no M5
+    # track's wire may overlap the strip on the bank's channel side.
     offset, count, step = design["tracks"].get(("M5", "X"), (0, 0, 0))
+    half = round(M5_HALF_WIDTH_UM * dbu)
     crossed = []
     for name, box in sorted(box_item for box_item in boxes.items() if box_item[1][0] == "fakeregfile_128x64"):
         x0, x1 = box[2][0], box[2][2]
         low, high = (x1 - BANK_PIN_REACH, x1) if box[1] == "MY" else (x0, x0 + BANK_PIN_REACH)
-        first = offset + max(0, -(-(low - offset) // step)) * step if step else None
-        if first is not None and first <= high:
+        first = offset + ((low - half - offset) // step + 1) * step if step else None
+        if first is not None and first < high + half:
             crossed.append(f"{name} at x {first / dbu:.3f}")
     failures.check(count > 0 and not crossed, "bank pins off M5 tracks",
-                   f"{len(crossed)} banks with an M5 track through their pins: {crossed}" if crossed
+                   f"{len(crossed)} banks with an M5 track's wire over their pins: {crossed}" if crossed
                    else "no M5 tracks in the DEF")
 
 

@@ -77,9 +77,14 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
 # pitch; three unmirrored banks of the release 1.1 top, run t24), the router
 # took them up on that one column beside the ends of the bank's supply
 # stripes and left 420 and 767 violations there; the banks whose pins no
-# track crosses routed clean. Such a bank moves away from its channel until
-# no M5 track crosses its pins.
-set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+# track crosses routed clean. A track just beside the strip still laps over
+# it: banks 6 and 7 of t38, with a track's wire 10 nm over their pins, kept
+# 28 violations at those pins that no round of repair removed (t37, the same
+# floorplan, had routed clean). Each bank therefore moves away from its
+# channel until its strip lies between two tracks' wires, overlapping none.
+set m5_layer [[ord::get_db_tech] findLayer M5]
+set m5_grid [$block findTrackGrid $m5_layer]
+set m5_half [expr {[$m5_layer getWidth] / 2}]
 lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_pin [lindex [[lindex [[$bank_master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
@@ -96,16 +101,16 @@ foreach name $banks {
     } else {
       set low_end [expr {[$box xMin] + $shift}]
     }
-    set track [expr {$m5_origin + int(ceil(double($low_end - $m5_origin) / $m5_step)) * $m5_step}]
-    if { $track > $low_end + $pin_reach } {
+    set track [expr {$m5_origin + int(floor(double($low_end - $m5_half - $m5_origin) / $m5_step) + 1) * $m5_step}]
+    if { $track >= $low_end + $pin_reach + $m5_half } {
       break
     }
-    incr shift 4
+    incr shift 2
   }
   if { $shift > 0 } {
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {[$box xMin] + $direction * $shift}] [$box yMin]
-    utl::info FLW 936 "$name moved $shift nm [expr {$mirrored ? "west" : "east"}], off the M5 track through its pins"
+    utl::info FLW 936 "$name moved $shift nm [expr {$mirrored ? "west" : "east"}], its pins clear of the M5 tracks' wires"
   }
 }
 
