@@ -302,7 +302,7 @@ Spare cells, release 1.3. Both levels carry spare cells so that a functional fix
 * Spacing. A metal change cannot resize its spares, so their wires must stay short for x1 drives: every register should have an island within about 30 um. The islands therefore stand on a grid of about 40 um over the standard-cell rows, whose farthest point lies 28 um from a grid point. A grid point inside a macro's keep-out, a channel narrower than 12 um or the 10 um band along the ports moves to the nearest free site within half a pitch. The tile takes 4 by 3 islands (37.5 by 38.3 um apart, 192 cells, 0.7% of its cells), and the top's spine 8 by 2 (40.5 by 35.1 um). The largest distance from a register to an island was 26.2 um in the tile and 27.5 um at the top at placement.
 * Tile flops. About 290 of the tile's 7,621 flops are ungated, and most are port registers on the pin edge. Each island's flops take the clock net of the nearest scan flop that is on `clk` or behind one of the RTL's own clock gates, a gate's output where that flop is gated, and are stitched where that flop is, so they join its gate's run of the chain and add no hop between clock subtrees. A change that uses one must drive or hold the gate's enable. Leaves behind the gates that synthesis infers are passed over, because the sign-off's equivalence check left a spare flop's next state there undecided (r15).
 * Top flops are on the `clk` net that no gate controls, or on `apb_pclk` in the register island.
-* Register island, beside `dpd_apb_regs` and the APB side of `dpd_cdc`. Making the 17 STATUS bits sticky with a synchronous reset from flops that have QN alone takes an AOI21, a NAND2 and an OAI21 a bit, and the write decode a few NAND2 and inverters more, so the island holds 17 AOI21, 17 OAI21, 22 NAND2, 8 OR2, 8 inverters, 2 buffers, a TIEHI, 2 scan flops on `apb_pclk` in the APB chain (chain 39) and the TIELO cells that tie them. Its cells stand 0.5 um apart, so that a change in metal alone finds free M1 and M2 tracks to reach each input on its own.
+* Register island, beside `dpd_apb_regs` and the APB side of `dpd_cdc`. Making the 17 STATUS bits sticky with a synchronous reset from flops that have QN alone, with the new logic built beside each bit's old next state so that no far data net gains a load, takes an AOI21, two NAND2 and an OAI21 a bit, and the write decode a few NAND2 and inverters more, so the island holds 17 AOI21, 17 OAI21, 40 NAND2, 8 OR2, 8 inverters, 2 buffers, a TIEHI, 2 scan flops on `apb_pclk` in the APB chain (chain 39) and the TIELO cells that tie them. Its cells stand 0.5 um apart, so that a change in metal alone finds free M1 and M2 tracks to reach each input on its own.
 * Core island, between the core side of `dpd_cdc` and `dpd_pass_ctrl`: a general island with 2 more NAND2 and 2 more inverters, its flops on `clk`, cells 0.5 um apart.
 * Arbiter groups. Each of the eight groups beside the bank arbiters keeps its 16 gates and 2 flops and adds the cells of the arbitration ECO's synthesized mask for one arbiter (an AND4, 4 AOI22, 8 OA21 and 8 XOR2 in their synthesized drives and thresholds), so that the ECO builds its masks from spares.
 

@@ -37,7 +37,7 @@ SCAN_ENABLE_FANOUT = 48  # largest load count of any net in the scan_en tree, as
 # thresholds, and some may stand in for each other.
 SPARE_REACH_UM = 32.0
 REGISTER_ISLAND_RADIUS_UM = 20.0
-REGISTER_ISLAND = {("AOI21", "OAI21"): 34, ("NAND2",): 18, ("NAND2", "OR2"): 26, ("INV",): 8, ("BUF",): 2,
+REGISTER_ISLAND = {("AOI21", "OAI21"): 34, ("NAND2",): 38, ("NAND2", "OR2"): 46, ("INV",): 8, ("BUF",): 2,
                    ("TIEHI",): 1, ("TIELO",): 1, ("SDFH",): 2}
 APB_CHAIN_SPARES = 2
 M5_HALF_WIDTH_UM = 0.012  # half of M5's 24 nm width in the kit's technology LEF

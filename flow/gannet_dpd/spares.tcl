@@ -70,14 +70,17 @@ dict for {key members} $groups {
 # REGISTER ISLAND
 # Beside the APB registers and the APB side of the crossing: enough to rewrite
 # one 32-bit register, with its two flops on apb_pclk, which puts them in the
-# APB domain's chain. A sticky bit with a synchronous reset takes an AOI21, a
-# NAND2 and an OAI21 from flops that have QN alone, so 17 bits take 17 of
-# each, and the decode of the write takes a few NAND2 and inverters more.
+# APB domain's chain. A sticky bit with a synchronous reset, built beside the
+# register's old next state so that the change adds no load to the data that
+# reaches the register from afar, takes an AOI21, two NAND2 and an OAI21 from
+# flops that have QN alone: 17 bits take 17, 34 and 17, and the decode of the
+# write a few NAND2 and inverters more. The first layout, which loaded the
+# crossing's far data nets instead, broke 34 slew and load limits.
 # The cells stand SPARE_ROOM um apart, so that a change in metal alone finds
 # free M1 and M2 tracks to reach each input of a cell on its own.
 set register_masters [concat \
   [lrepeat 17 AOI21x1_ASAP7_75t_L] [lrepeat 17 OAI21x1_ASAP7_75t_L] \
-  [lrepeat 22 NAND2x1_ASAP7_75t_L] [lrepeat 8 OR2x2_ASAP7_75t_L] \
+  [lrepeat 40 NAND2x1_ASAP7_75t_L] [lrepeat 8 OR2x2_ASAP7_75t_L] \
   [lrepeat 8 INVx1_ASAP7_75t_L] [lrepeat 2 BUFx2_ASAP7_75t_L] \
   TIEHIx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L]
 
