@@ -135,5 +135,33 @@ Equivalence                 EQUIVALENT  see below   EQUIVALENT
   scan inputs alone; it fails on a netlist that breaks either (`make eco-equiv-spares-bad`). e12 and
   e13 are then EQUIVALENT to the patched RTL.
 
-Not run yet on these layouts: the whole sign-off (power, drop, DRC, LVS, the bench, mutants, equiv and
-rtl among its checks), scan shift and capture, and the own checks.
+Second base: r16, t38, t39 and e14
+----------------------------------
+
+* r16: the tile's whole sign-off on r15 had stopped with `equiv` in error: the next state of the 12
+  spare flops on leaves behind gates that synthesis inferred was left undecided, while the 12 on
+  leaves behind the RTL's own gates were decided. The tile's spare flops now pass over inferred gates.
+  The whole sign-off of r16 (`signoff run`, without `--record`) passed 28 checks and failed only
+  `record`, since the bench's two new figures (`bench_train_cycles`, `bench_train_drain_spacing`) are
+  not yet in `runs/signoff.csv`, which `--record` in `make signoff` writes. Figures: 31.51 mW at TT
+  (goal 32.5), setup +22.8 ps and hold +9.7 ps, utilization 60.2%, drop 0.33%, clock slew 36.1 ps,
+  mutants 28 of 30 and 16 of 20, and `equiv` and `rtl` passing.
+* t38, the top on r16's views, left 28 routing violations (cut spacing, end-of-line and one short on
+  V4 and M5) on the pin columns of banks 6 and 7, which no round of the routing repair removed, so its
+  extraction stopped on the shorts. An M5 track's wire lapped 10 nm over each of those pin strips; the
+  floorplan rule had kept only the tracks' centre lines off the pins. Freeing the nets of every pin
+  within 1 to 6 um of the violations made every round worse (33 to 68 violations) and was taken back.
+  The banks now stand with their pin strips midway between two tracks' wires (moves of 14 to 34 nm
+  away from their channels), and the floorplan check fails a bank whose strip a wire overlaps.
+* t39: the router left 6 violations, and two repair rounds cleared them. Sign-off (partial): setup
+  +21.8 ps, hold +10.3 ps. Hold buffers 4,475: tile boundary 1,316 (t34: 1,957), macros 2,463 (t34:
+  1,718), particle inputs 440, scan shift 138, others 118.
+* e14 on t39: 56 cells added, resized or moved (43 added, 13 resized, 3 moved, a cell both resized
+  and moved counted once), 192 spares used,
+  EQUIVALENT, and the sign-off's frozen, slack (+21.6 / +10.1 ps) and electrical checks passing.
+
+.. image:: release13_t39_top.png
+   :width: 480
+
+Not run yet on these layouts: the whole sign-off of the top and ECO revision, scan shift and capture,
+and the own checks.

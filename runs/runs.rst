@@ -699,3 +699,47 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `release13_base.rst`
+   * - r16
+     - dpd_tile
+     - as r15 with spare flops off the leaves of inferred gates; whole sign-off: 28 checks pass, `record` fails on the bench's two new figures only; 31.51 mW
+     - +22.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - -
+     - 0
+     - 6,791
+     - 60.2%
+     - `release13_base.rst`
+   * - t38
+     - gannet_dpd
+     - on r16's views; 28 routing violations at the pin columns of banks 6 and 7, which an M5 track's wire lapped by 10 nm; extraction stopped
+     - -
+     - -
+     - -
+     - -
+     - 28
+     - -
+     - -
+     - `release13_base.rst`
+   * - t39
+     - gannet_dpd
+     - banks' pin strips midway between M5 tracks' wires; 4,475 hold buffers, 1,316 at the tile boundary; sign-off slack and electrical PASS (partial run)
+     - +21.8 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
+   * - e14
+     - gannet_dpd, ECO revision
+     - routed ECO on t39; 56 cells of 300, 192 spares, EQUIVALENT; sign-off frozen, slack and electrical PASS (partial run)
+     - +21.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
