@@ -28,15 +28,17 @@ which STATUS is sticky and write-one-to-clear (the interface's Registers section
 
 - The top's netlist is release 1.2's with the register file's changed cones spliced in (63 cells out,
   136 in), proved equal to the new RTL (`make equiv-top`).
-- Spare islands: 192 cells in the tile (r15), 694 at the top (t37), every spare flop in a chain.
-- The arbitration ECO replayed on t37 builds its masks from spares: 128 cells of 300 (e11: 274), frozen
-  and equivalence checks passing (e13).
-- The top's tile-boundary hold buffers were traced to two causes in the flow and fixed (1,957 to 1,599;
-  those paths' hold slack at FF from 49 ps or more down to 13 ps or more).
-- Partial sign-offs (slack and electrical): tile r15 +24.3 / +7.2 ps, top t37 +28.5 / +10.8 ps, ECO
-  e13 +25.4 / +10.8 ps. The whole sign-off, power included, has not been run on these layouts.
-- The metal stage routes only the changed nets below M6 and passes the frozen and slack checks on a
-  copy of the new base, but fails the electrical check (34 pins over the slew or capacitance limit).
+- Spare islands: 192 cells in the tile (r16) and 694 at the top (t39), every spare flop in a scan chain.
+- The arbitration ECO replayed on the new base builds its masks from spares: 56 cells of 300 on t39
+  (e14; release 1.2's e11: 274), equivalent to the patched RTL, frozen check passing.
+- The top's tile-boundary hold buffers were traced to two causes in the flow and fixed (t34: 1,957;
+  t39: 1,316).
+- The tile's whole sign-off on r16 passed every check but `record`, which waits for the bench's two
+  new figures that `make signoff` records: 31.51 mW (goal 32.5), setup +22.8 ps, hold +9.7 ps.
+- Partial sign-offs (slack and electrical) of the top t39 (+21.8 / +10.3 ps) and the ECO revision e14
+  (+21.6 / +10.1 ps, frozen passing).
+- The metal stage routes only the changed nets below M6 and passed the frozen and slack checks on a
+  copy of an earlier base, but failed the electrical check (34 pins over the slew or load limit).
 
 ![The release 1.2 tile routed, run r14](runs/dpd_tile_routed.png)
 
@@ -252,7 +254,8 @@ REVISION to 0x20, and the metal revision's patch (`eco/dpd_status_sticky.patch`,
 - Release 1.3's metal revision fails the electrical check on its first layout: the new STATUS gates
   in the register island load the flags' nets from `u_cdc.status_hold`, about 100 um away on the
   crossing's core side, and 32 pins are over the slew limit at SS (worst 589 ps) and two buffers over
-  their capacitance limit. The island's place or the edit's choice of net must change.
+  their capacitance limit. The register island now holds 40 NAND2 so that each bit can be built beside
+  its register's old next state, adding no load to those nets; that layout and edit are not yet run.
 - The tile's spare flops pass over leaves behind the gates that synthesis infers, since the sign-off's
   equivalence check left spare flops there undecided (r15); they sit on `clk` or behind the RTL's gates.
 - The spliced top's own proof (`make equiv-top`) and the ECO revision's run with the control rule off,
