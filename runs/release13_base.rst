@@ -156,6 +156,13 @@ Second base: r16, t38, t39 and e14
 * t39: the router left 6 violations, and two repair rounds cleared them. Sign-off (partial): setup
   +21.8 ps, hold +10.3 ps. Hold buffers 4,475: tile boundary 1,316 (t34: 1,957), macros 2,463 (t34:
   1,718), particle inputs 440, scan shift 138, others 118.
+* The whole sign-off of t39 (without `--record`, on r16's report) passed 28 checks, `equiv`, `rtl`,
+  `crossings`, `bench`, `mutants` (28 of 30 and 19 of 20), `power` (218.56 mW, goal 225.0) and `ir`
+  (0.88%) among them. It failed `levels`, because r16's report says FAIL for its `record` item alone,
+  and `record`, whose figures are still release 1.2's: the two new bench figures are missing, and setup
+  (+21.8 ps against +66.3), cell area (4,546 against 4,690 um2), wire length and excepted endpoints
+  moved beyond their tolerances. `make signoff` records the figures with `--record`; the fall of the
+  top's setup margin is not yet traced.
 * e14 on t39: 56 cells added, resized or moved (43 added, 13 resized, 3 moved, a cell both resized
   and moved counted once), 192 spares used,
   EQUIVALENT, and the sign-off's frozen, slack (+21.6 / +10.1 ps) and electrical checks passing.
@@ -163,5 +170,5 @@ Second base: r16, t38, t39 and e14
 .. image:: release13_t39_top.png
    :width: 480
 
-Not run yet on these layouts: the whole sign-off of the top and ECO revision, scan shift and capture,
-and the own checks.
+Not run yet on these layouts: scan shift and capture and the own checks. The ECO revision's whole
+sign-off is below when it has run.

@@ -743,3 +743,14 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `release13_base.rst`
+   * - t39 whole sign-off
+     - gannet_dpd
+     - `signoff run` without `--record` on t39: 28 checks pass (218.56 mW, drop 0.88%, mutants 28 of 30 and 19 of 20); `levels` and `record` fail on figures not yet recorded
+     - +21.8 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - -
+     - 0
+     - 4,546
+     - -
+     - `release13_base.rst`

@@ -35,8 +35,9 @@ which STATUS is sticky and write-one-to-clear (the interface's Registers section
   t39: 1,316).
 - The tile's whole sign-off on r16 passed every check but `record`, which waits for the bench's two
   new figures that `make signoff` records: 31.51 mW (goal 32.5), setup +22.8 ps, hold +9.7 ps.
-- Partial sign-offs (slack and electrical) of the top t39 (+21.8 / +10.3 ps) and the ECO revision e14
-  (+21.6 / +10.1 ps, frozen passing).
+- The top's whole sign-off on t39 passed every check but `levels` and `record`, which wait for the
+  figures that `make signoff` records: 218.56 mW (goal 225.0), setup +21.8 ps, hold +10.3 ps, drop
+  0.88%. The ECO revision e14 passed the partial sign-off (slack +21.6 / +10.1 ps, electrical, frozen).
 - The metal stage routes only the changed nets below M6 and passed the frozen and slack checks on a
   copy of an earlier base, but failed the electrical check (34 pins over the slew or load limit).
 
