@@ -79,19 +79,27 @@ proc reach { net place } {
 }
 
 # SPARES
-# Free cells of an island by type, nearest to a point first. A spare is free
-# while its output drives nothing.
-proc spare { island type place } {
-  set best "NULL"
-  set best_distance 0
+# Free cells of an island by type. A spare is free while its output drives
+# nothing.
+proc free_spares { island type } {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![regexp "^${island}_\[0-9\]+_${type}\$" [$inst getName]] || ![usable $inst] } {
       continue
     }
     set output [$inst getFirstOutput]
-    if { $output eq "NULL" || [$output getNet] ne "NULL" } {
-      continue
+    if { $output ne "NULL" && [$output getNet] eq "NULL" } {
+      lappend found $inst
     }
+  }
+  return $found
+}
+
+# The free cell of a type nearest to a point, taken.
+proc spare { island type place } {
+  set best "NULL"
+  set best_distance 0
+  foreach inst [free_spares $island $type] {
     set d [distance $place [centre $inst]]
     if { $best eq "NULL" || $d < $best_distance } {
       set best $inst
@@ -105,15 +113,28 @@ proc spare { island type place } {
   return $best
 }
 
-# One spare gate: its inputs by pin, its output on a new net.
-proc gate { island type place name inputs } {
-  set inst [spare $island $type $place]
+# A taken spare's inputs by pin, and its output on a new net.
+proc connect { inst name inputs } {
   dict for {pin net} $inputs {
     rewire $inst $pin $net
   }
   set net [new_net $name]
   rewire $inst [[[$inst getFirstOutput] getMTerm] getName] $net
   return $net
+}
+
+# One spare gate: its inputs by pin, its output on a new net.
+proc gate { island type place name inputs } {
+  return [connect [spare $island $type $place] $name $inputs]
+}
+
+# A buffer from an island: a BUFx2, or once those are taken an OR2x2 with
+# both inputs on the source, which drives as strongly.
+proc buffer { island place name source } {
+  if { [llength [free_spares $island BUFx2]] > 0 } {
+    return [gate $island BUFx2 $place $name [dict create A $source]]
+  }
+  return [gate $island OR2x2 $place $name [dict create A $source B $source]]
 }
 
 # CONES WITH CUTS
@@ -258,6 +279,20 @@ proc prove { net roles expected what } {
   utl::info FLW 925 "$what: [$net getName] proved over [dict size $roles] inputs"
 }
 
+# A net against a list of expressions, any of which serves.
+proc prove_any { net roles expressions what } {
+  set result [cone_values $net $roles $what]
+  set mask [dict get $result mask]
+  array set in [dict remove $result value mask]
+  foreach expected $expressions {
+    if { [dict get $result value] == [expr "($expected) & \$mask"] } {
+      utl::info FLW 925 "$what: [$net getName] proved over [dict size $roles] inputs"
+      return
+    }
+  }
+  utl::error FLW 926 "$what: [$net getName] is none of [llength $expressions] intended functions"
+}
+
 # SIMULATION OF A DOMAIN
 # The cones of the given registers' next states, with the forced words on
 # their sources and random words on the others. Returns the values and the
@@ -329,28 +364,157 @@ proc carriers { domain target allowed } {
   return $found
 }
 
+# TAPS
+# A net takes new loads while its driver's resistance times its load stays
+# within tap_budget (ps). The load is its pins' capacitance, its wire's from
+# the routed length, and each new pin with its branch from the nearest old
+# cell. The SS Liberty gives a driver's resistance as its slew per fF, and
+# its slew at no load is at most about 75 ps for inputs up to the 320 ps
+# limit, so the budget leaves 45 ps of that limit to the wires' resistance.
+set wire_capacitance 0.17
+set tap_budget 200.0
+set tap_added [dict create]
+
+proc lib_pins { master pin } {
+  return [get_lib_pins -quiet [string map {\[ \\[ \] \\]} "*/$master/$pin"]]
+}
+
+# The largest value of a Liberty pin property over the loaded corners.
+proc pin_property { master pin property } {
+  set most ""
+  foreach lib_pin [lib_pins $master $pin] {
+    set value [get_property $lib_pin $property]
+    if { $most eq "" || $value > $most } {
+      set most $value
+    }
+  }
+  return $most
+}
+
+proc pin_capacitance { iterm } {
+  set value [pin_property [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] capacitance]
+  if { $value eq "" } {
+    utl::error FLW 930 "no Liberty capacitance for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $value
+}
+
+# The input capacitance of a pin of an island's cell type.
+proc type_capacitance { island type pin } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp "^${island}_\[0-9\]+_${type}\$" [$inst getName]] } {
+      return [pin_capacitance [$inst findITerm $pin]]
+    }
+  }
+  utl::error FLW 930 "island $island has no $type"
+}
+
+proc drive_resistance { net } {
+  set driver [eco_driver $net]
+  if { $driver eq "NULL" } {
+    return ""
+  }
+  return [pin_property [[[$driver getInst] getMaster] getName] [[$driver getMTerm] getName] drive_resistance]
+}
+
+# Routed wire length in um.
+proc wire_length { net } {
+  global dbu
+  set length 0
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return 0.0
+  }
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while { [$iterator next $shape] } {
+    if { ![$shape isVia] } {
+      set length [expr {$length + max([$shape getDX], [$shape getDY])}]
+    }
+  }
+  return [expr {$length / double($dbu)}]
+}
+
+proc net_load { net } {
+  global wire_capacitance tap_added
+  set load [expr {[wire_length $net] * $wire_capacitance}]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set load [expr {$load + [pin_capacitance $iterm]}]
+    }
+  }
+  if { [dict exists $tap_added [$net getId]] } {
+    set load [expr {$load + [dict get $tap_added [$net getId]]}]
+  }
+  return $load
+}
+
 # The carrier of a function in the wanted polarity that runs nearest to a
-# point, below the held layers where one does, since a net with wires on
-# them is tapped; "" where none does.
-proc nearest_carrier { found inverted place } {
-  global held_level
+# point and takes the new load (fF, at that point) within the budget, below
+# the held layers where one does, since a net with wires on them is tapped;
+# "" where none does. The load is booked on the net. tap_least holds the
+# least estimate (ps) and its net, for the message where none does.
+proc tap { found inverted place added } {
+  global held_level tap_budget wire_capacitance tap_added dbu tap_least
   set best ""
   set best_distance 0
+  set tap_least "none"
   foreach item $found {
     lassign $item net polarity
-    if { $polarity != $inverted } {
+    set resistance [drive_resistance $net]
+    if { $polarity != $inverted || $resistance eq "" } {
       continue
     }
     set d [reach $net $place]
+    set load [expr {$added + $d / double($dbu) * $wire_capacitance}]
+    set estimate [expr {$resistance * ([net_load $net] + $load)}]
+    if { $tap_least eq "none" || $estimate < [lindex $tap_least 0] } {
+      set tap_least [list [format %.0f $estimate] [$net getName] [format "R %.1f, C %.1f fF, branch %.1f um" $resistance [expr {[net_load $net] + $load}] [expr {$d / double($dbu)}]]]
+    }
+    if { $estimate > $tap_budget } {
+      continue
+    }
     if { [top_level $net] >= $held_level } {
       set d [expr {$d + (1 << 40)}]
     }
     if { $best eq "" || $d < $best_distance } {
       set best $net
       set best_distance $d
+      set best_load $load
     }
   }
+  if { $best ne "" } {
+    set booked [expr {[dict exists $tap_added [$best getId]] ? [dict get $tap_added [$best getId]] : 0.0}]
+    dict set tap_added [$best getId] [expr {$booked + $best_load}]
+  }
   return $best
+}
+
+# The true function for a group of new loads at a point: a carrier that
+# takes them, else a buffer fed from a true carrier, else an inverter fed
+# from an inverted one, buffered where it is too weak for the group.
+proc drive { island found place added name } {
+  global tap_budget
+  set net [tap $found 0 $place $added]
+  if { $net ne "" } {
+    return $net
+  }
+  set source [tap $found 0 $place [type_capacitance $island BUFx2 A]]
+  if { $source ne "" } {
+    return [buffer $island $place $name $source]
+  }
+  set source [tap $found 1 $place [type_capacitance $island INVx1 A]]
+  if { $source eq "" } {
+    return ""
+  }
+  set inverter [spare $island INVx1 $place]
+  set net [connect $inverter "${name}_inverse" [dict create A $source]]
+  set resistance [pin_property [[$inverter getMaster] getName] Y drive_resistance]
+  if { $resistance * $added > $tap_budget } {
+    set net [buffer $island $place $name $net]
+  }
+  return $net
 }
 
 # Sets of a given size among parts whose OR is the target, fewest inverted.
@@ -583,51 +747,86 @@ if { $parts eq "" } {
   utl::error FLW 925 "no four write decode nets make a write to STATUS"
 }
 set write_status_n [build_or $island_regs $status_place u_apb_regs.write_status_n $parts]
-set write_status [gate $island_regs INVx1 $status_place u_apb_regs.write_status [dict create A $write_status_n]]
+
+# The island's middle and the wire that a group of its cells spans: half
+# the perimeter of the island.
+set island_cells [lmap inst [$block getInsts] { expr {[string match "${island_regs}_*" [$inst getName]] ? $inst : [continue]} }]
+set box [[lindex $island_cells 0] getBBox]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+foreach inst $island_cells {
+  set box [$inst getBBox]
+  set left [expr {min($left, [$box xMin])}]
+  set bottom [expr {min($bottom, [$box yMin])}]
+  set right [expr {max($right, [$box xMax])}]
+  set top [expr {max($top, [$box yMax])}]
+}
+set island_place [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+set island_wire [expr {($right - $left + $top - $bottom) / double($dbu) * $wire_capacitance}]
+
+# The write goes to an AOI21 of every bit: the inverter alone is too weak
+# for 17 of them, so a buffer follows it where the budget asks.
+set group [expr {17 * [type_capacitance $island_regs AOI21x1 A1] + $island_wire}]
+set inverter [spare $island_regs INVx1 $island_place]
+set write_status [connect $inverter u_apb_regs.write_status [dict create A $write_status_n]]
+if { [pin_property [[$inverter getMaster] getName] Y drive_resistance] * $group > $tap_budget } {
+  set write_status [buffer $island_regs $island_place u_apb_regs.write_status_strong $write_status]
+}
 prove $write_status [dict merge $bus_roles [dict create reset_state [list [list $reset_state 0]]] $address_roles] \
   "$write & $word_status" "write to STATUS"
 
-# The inverse of the load with no reset, and the inverse of the reset.
-set load_n_target [expr "~($status_load & ~$apb_reset) & \$mask"]
-set load_inputs [concat $test $presetn $reset_state [lmap role {request_n acknowledge_n armed_n} { lindex [dict get $load_roles $role] 0 0 }]]
-set found [carriers $apb $load_n_target $load_inputs]
-set load_n [nearest_carrier $found 0 $status_place]
-if { $load_n eq "" } {
-  utl::error FLW 925 "no net carries the inverse of the status load "
+# The load, alone or with no reset, and the inverse of the reset, each to a
+# NAND2 of every bit.
+set group [expr {17 * [type_capacitance $island_regs NAND2x1 A] + $island_wire}]
+set load_target [expr "$status_load & \$mask"]
+set load_reset_target [expr "$status_load & ~$apb_reset & \$mask"]
+set load_inputs [lmap role {request_n acknowledge_n armed_n} { lindex [dict get $load_roles $role] 0 0 }]
+set found [concat [carriers $apb $load_target $load_inputs] \
+  [carriers $apb $load_reset_target [concat $test $presetn $reset_state $load_inputs]]]
+set load [drive $island_regs $found $island_place $group u_apb_regs.status_load]
+if { $load eq "" } {
+  utl::error FLW 925 "no net carries the status load within the tap budget"
 }
-prove $load_n [dict merge $reset_roles $load_roles] "~($status_load & ~$apb_reset)" "status load, inverted"
+# Either function serves, since the old next state is low in reset.
+prove_any $load [dict merge $reset_roles $load_roles] [list $status_load "$status_load & ~$apb_reset"] "status load"
 
 set reset_n_target [expr "~$apb_reset & \$mask"]
 set found [carriers $apb $reset_n_target [list $test $presetn $reset_state]]
-set reset_n [nearest_carrier $found 0 $status_place]
+set reset_n [drive $island_regs $found $island_place $group u_apb_regs.status_reset_n]
 if { $reset_n eq "" } {
-  utl::error FLW 925 "no net carries the inverse of the APB reset "
+  utl::error FLW 925 "no net carries the inverse of the APB reset within the tap budget"
 }
 prove $reset_n $reset_roles "~$apb_reset" "APB reset, inverted"
 
 # STICKY BITS
-# kept = AOI21(write_status, pwdata, QN) = status & ~clear
+# The base's next state is old = ~reset & (load ? flag : status), so
+# load & old = load & ~reset & flag, and the new one is
+# ~reset & kept | load & old, kept = status & ~clear:
+# kept = AOI21(write_status, pwdata, QN)
 # held_n = NAND2(kept, ~reset)
-# next = OAI21(~(load & ~reset), flag_n, held_n)
-#      = ~reset & (status & ~clear | load & flag)
+# loaded_n = NAND2(load, old)
+# next = OAI21(held_n, held_n, loaded_n)
+# No flag net gains a load, and old's driver sits beside its register.
 set bit 0
 foreach inst $status {
   set hold [register [bit_name u_cdc.status_hold [expr {16 + $bit}]]]
   set data [port_net "apb_pwdata\[$bit\]"]
-  set place [centre $inst]
-  set state_n [nearest_carrier [carriers $apb [value [state_net $inst]] [list [state_net $inst]]] 0 $place]
-  set flag_n [nearest_carrier [carriers $apb [value [state_net $hold]] [list [state_net $hold]]] 0 $place]
-  set data_copy [nearest_carrier [carriers $apb [value $data] [list $data]] 0 $place]
-  foreach {net what} [list $state_n "status\[$bit\], inverted" $flag_n "flag $bit, inverted" $data_copy "pwdata\[$bit\]"] {
-    if { $net eq "" } {
-      utl::error FLW 925 "no net carries $what "
-    }
+  set old [[$inst findITerm D] getNet]
+  set kept_gate [spare $island_regs AOI21x1 [centre $inst]]
+  set place [centre $kept_gate]
+  set state_n [tap [carriers $apb [value [state_net $inst]] [list [state_net $inst]]] 0 $place \
+    [pin_capacitance [$kept_gate findITerm B]]]
+  if { $state_n eq "" } {
+    utl::error FLW 925 "no net carries status\[$bit\], inverted, within the tap budget (least: $tap_least)"
   }
-  set kept [gate $island_regs AOI21x1 $place "u_apb_regs.status_kept_$bit" \
-    [dict create A1 $write_status A2 $data_copy B $state_n]]
+  set data_copy [tap [carriers $apb [value $data] [list $data]] 0 $place [pin_capacitance [$kept_gate findITerm A2]]]
+  if { $data_copy eq "" } {
+    utl::error FLW 925 "no net carries pwdata\[$bit\] within the tap budget (least: $tap_least)"
+  }
+  set kept [connect $kept_gate "u_apb_regs.status_kept_$bit" [dict create A1 $write_status A2 $data_copy B $state_n]]
   set held_n [gate $island_regs NAND2x1 $place "u_apb_regs.status_held_n_$bit" [dict create A $kept B $reset_n]]
+  set loaded_n [gate $island_regs NAND2x1 $place "u_apb_regs.status_loaded_n_$bit" [dict create A $load B $old]]
   set next [gate $island_regs OAI21x1 $place "u_apb_regs.status_next_$bit" \
-    [dict create A1 $load_n A2 $flag_n B $held_n]]
+    [dict create A1 $held_n A2 $held_n B $loaded_n]]
   rewire $inst D $next
 
   set roles [dict merge $reset_roles $load_roles [dict create state_n [list [list [state_net $inst] 0]] \
@@ -637,6 +836,7 @@ foreach inst $status {
     "status\[$bit\] next state"
   incr bit
 }
+utl::info FLW 925 "status: write from [$write_status getName], load from [$load getName], reset from [$reset_n getName]"
 
 # ERROR
 # A write to STATUS in the setup phase no longer errs:
@@ -659,11 +859,9 @@ prove $error_next $error_roles \
 # HELD DRAIN (CORE DOMAIN)
 # lower = ctl_start & &ctl_done & &bank_empty, bank_empty[b] = ~(win_valid |
 # valid_1 | valid_2), becomes lower & ~status_waiting. Every copy of lower,
-# true or inverted, lies behind a root net through buffers and inverters.
-# The new NAND2 reads the true copy nearest a root; the loads on the way to
-# it move to the new net, or to the NAND2's output where the way is
-# inverted, and so do the loads of every other root, so that every copy
-# further on carries the new function.
+# true or inverted, lies behind a root net through buffers and inverters, so
+# gating an input of each root's driver changes every copy and no copy's
+# net, some of which run on the held layers.
 set start_register [register {^u_pass_ctrl\.ctl_start(\$|$)}]
 set waiting_register [register {^u_cdc\.status_waiting(\$|$)}]
 set lower_roles [dict create start_n [list [list [state_net $start_register] 0]]]
@@ -771,19 +969,13 @@ proc is_repeater { inst } {
   regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] "" type
   return [regexp {^(BUF|INV|HB)} $type]
 }
-set parent [dict create]
 set reached [dict create]
-set true_copies [dict create]
 foreach root $roots {
-  dict set parent [$root getId] ""
   dict set reached [$root getId] $root
   set front [list $root]
   while { [llength $front] > 0 } {
     set net [lindex $front 0]
     set front [lrange $front 1 end]
-    if { ![dict exists $true_copies $root] && [dict get $polarity [$net getId]] } {
-      dict set true_copies $root $net
-    }
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] || ![is_repeater [$iterm getInst]] } {
         continue
@@ -793,7 +985,6 @@ foreach root $roots {
         if { [$out isOutputSignal] && $next ne "NULL" && [dict exists $polarity [$next getId]]
              && ![dict exists $reached [$next getId]] } {
           dict set reached [$next getId] $next
-          dict set parent [$next getId] $iterm
           lappend front $next
         }
       }
@@ -838,137 +1029,72 @@ dict for {bank nets} $bank_states {
   }
 }
 
-# The true copy that the NAND2 reads: of the roots' first true copies, the
-# one that runs nearest to the core island.
+# Each root as the base has it.
+foreach root $roots {
+  prove $root $proof_roles [expr {[dict get $polarity [$root getId]] ? $lower_expression : "~($lower_expression)"}] \
+    "lower at its root"
+}
+
+# The edit: at each root's driver, one input is ANDed with ~status_waiting
+# by a NAND2 and an inverter from the core island, so that the root and
+# every copy behind it carry the held lower and no copy's net changes. The
+# input is one that the patterns show lowers the root's lower with it, below
+# the held layers since its net changes, and nearest the island.
 set island_cells [lmap inst [$block getInsts] { expr {[string match "${island_core}_*" [$inst getName]] ? $inst : [continue]} }]
 if { [llength $island_cells] == 0 } {
   utl::error FLW 924 "no island $island_core"
 }
 set core_place [centre [lindex $island_cells 0]]
-set chosen ""
-foreach root $roots {
-  if { ![dict exists $true_copies $root] } {
-    continue
-  }
-  set copy [dict get $true_copies $root]
-  if { $chosen eq "" || [reach $copy $core_place] < [reach $chosen $core_place] } {
-    set chosen $copy
-    set chosen_root $root
-  }
-}
-if { $chosen eq "" } {
-  utl::error FLW 927 "lower: no root has a true copy"
-}
-prove $chosen $proof_roles $lower_expression "lower"
-
-# Loads to move: on the chosen way, those of each net but the next cell on
-# the way; at every other root, all of its loads.
-set way {}
-set net $chosen
-while { 1 } {
-  set way [linsert $way 0 $net]
-  set iterm [dict get $parent [$net getId]]
-  if { $iterm eq "" } {
-    break
-  }
-  set net [$iterm getNet]
-}
-set moves {}
-foreach net $way {
-  set next [lindex $way [expr {[lsearch $way $net] + 1}]]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ($next eq "" || [dict get $parent [$next getId]] ne $iterm) } {
-      lappend moves [list $iterm [dict get $polarity [$net getId]]]
-    }
-  }
-}
-foreach root $roots {
-  if { $root eq $chosen_root } {
-    continue
-  }
-  foreach iterm [$root getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend moves [list $iterm [dict get $polarity [$root getId]]]
-    }
-  }
-}
-
-# The registers behind the moved loads, with each next state as the base
-# has it over lower and its other inputs: lower cut at all its copies.
-set affected [dict create]
-set stack [lmap move $moves { lindex $move 0 }]
-set visited [dict create]
-while { [llength $stack] > 0 } {
-  set iterm [lindex $stack end]
-  set stack [lrange $stack 0 end-1]
-  set inst [$iterm getInst]
-  if { [dict exists $visited [$inst getId]] } {
-    continue
-  }
-  if { [[$inst getMaster] isSequential] } {
-    if { [[$iterm getMTerm] getName] ne "D" } {
-      utl::error FLW 927 "lower reaches [$inst getName] at [[$iterm getMTerm] getName], where only a D pin was expected"
-    }
-    dict set affected [$inst getId] $inst
-    continue
-  }
-  if { ![eco_is_logic $inst] } {
-    utl::error FLW 927 "lower reaches [$inst getName], which is no register or gate"
-  }
-  dict set visited [$inst getId] 1
-  foreach out [$inst getITerms] {
-    if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
-      foreach load [[$out getNet] getITerms] {
-        if { [$load isInputSignal] } {
-          lappend stack $load
-        }
-      }
-      if { [llength [[$out getNet] getBTerms]] > 0 } {
-        utl::error FLW 927 "lower reaches port [[lindex [[$out getNet] getBTerms] 0] getName]"
-      }
-    }
-  }
-}
-set copy_members [lmap copy $copies { list $copy [expr {1 - [dict get $polarity [$copy getId]]}] }]
-set copy_cuts [dict create]
-foreach copy $copies {
-  dict set copy_cuts [$copy getId] 1
-}
-set base_next [dict create]
-dict for {id inst} $affected {
-  set net [[$inst findITerm D] getNet]
-  lassign [cut_cone $net $copy_cuts] cells sources
-  set roles [dict create lower $copy_members]
-  foreach source $sources {
-    if { ![dict exists $polarity [$source getId]] && [tie_value $source] eq "" } {
-      dict set roles "n[$source getId]" [list [list $source 0]]
-    }
-  }
-  dict set base_next $id [list $roles [dict get [cone_values $net $roles "base: [$inst getName] next state"] value]]
-}
-
-# The edit: NAND2 and inverter from the core island.
 set waiting_n [state_net $waiting_register]
-set lower_new_n [gate $island_core NAND2x1 $core_place u_pass_ctrl.lower_held_n [dict create A $chosen B $waiting_n]]
-set lower_new [gate $island_core INVx1 $core_place u_pass_ctrl.lower_held [dict create A $lower_new_n]]
-foreach move $moves {
-  lassign $move iterm true
-  rewire [$iterm getInst] [[$iterm getMTerm] getName] [expr {$true ? $lower_new : $lower_new_n}]
-}
-prove $lower_new [dict create lower [list [list $chosen 0]] waiting_n [list [list $waiting_n 0]]] \
-  {$in(lower) & $in(waiting_n)} "lower & ~status_waiting"
 
-# Each affected next state, now over the new net, must be the base's with
-# lower replaced by it.
-dict for {id inst} $affected {
-  lassign [dict get $base_next $id] roles want
-  dict set roles lower [list [list $lower_new 0] [list $lower_new_n 1]]
-  set have [dict get [cone_values [[$inst findITerm D] getNet] $roles "[$inst getName] next state"] value]
-  if { $have != $want } {
-    utl::error FLW 926 "[$inst getName]: the next state over the held lower differs from the base's over lower"
+# A cell's output with one input ANDed with a word.
+proc gated_value { inst gated word } {
+  set mask $::eco_mask
+  lassign [eco_master_function [$inst getMaster]] output expression
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set in($pin) [expr {[$iterm getNet] eq "NULL" ? 0 : [core_value [$iterm getNet]]}]
+    if { $pin eq $gated } {
+      set in($pin) [expr {$in($pin) & $word}]
+    }
   }
+  return [expr "($expression) & \$mask"]
 }
-utl::info FLW 925 "lower: [llength $copies] copies, [llength $roots] roots, [llength $moves] loads moved, [dict size $affected] next states proved over the held lower"
+
+set word [eco_random_word]
+set index 0
+foreach root $roots {
+  set driver [[eco_driver $root] getInst]
+  set true [dict get $polarity [$root getId]]
+  set want [expr {$true ? [core_value $root] & $word : ~(~[core_value $root] & $word) & $mask}]
+  set input ""
+  foreach iterm [$driver getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [top_level $net] >= $held_level
+         || [gated_value $driver [[$iterm getMTerm] getName] $word] != $want } {
+      continue
+    }
+    if { $input eq "" || [reach $net $core_place] < [reach [$input getNet] $core_place] } {
+      set input $iterm
+    }
+  }
+  if { $input eq "" } {
+    utl::error FLW 927 "lower: no input of [$driver getName], below $::env(METAL_HELD_LAYER), gates its root [$root getName]"
+  }
+  set term [$input getNet]
+  set term_held_n [gate $island_core NAND2x1 $core_place u_pass_ctrl.lower_held_n_$index [dict create A $term B $waiting_n]]
+  set term_held [gate $island_core INVx1 $core_place u_pass_ctrl.lower_held_$index [dict create A $term_held_n]]
+  rewire $driver [[$input getMTerm] getName] $term_held
+  set roles [dict merge $proof_roles [dict create waiting_n [list [list $waiting_n 0]]]]
+  set held "($lower_expression) & \$in(waiting_n)"
+  prove $root $roles [expr {$true ? $held : "~($held)"}] "lower & ~status_waiting at its root"
+  utl::info FLW 925 "lower: [$term getName] at [$driver getName]/[[$input getMTerm] getName] gated"
+  incr index
+}
+utl::info FLW 925 "lower: [llength $copies] copies behind [llength $roots] roots, each root gated at its driver"
 
 # REVISION
 # Stepping 2, metal revision 1: bit 0 goes from its low tie to its high tie.
