@@ -132,15 +132,6 @@ if { [llength $changed_nets] == 0 } {
   utl::error FLW 915 "the change touched no net"
 }
 
-# A shut-in pin of a cell that is no spare leaves no choice.
-foreach name $changed_nets {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if { [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] in $shut_in } {
-      utl::error FLW 917 "held wires shut in [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of changed net $name"
-    }
-  }
-}
-
 # CHANGED NETS
 # A changed net loses all its wires, so one that reaches the held layers
 # would change them. Such a net that only gained loads keeps its wires
@@ -170,6 +161,15 @@ foreach name [lsort $changed_nets] {
         set length [expr {$length + max([$shape getDX], [$shape getDY])}]
       }
       set top [expr {max($top, $level)}]
+    }
+  }
+  # A shut-in pin of a cell that is no spare leaves no choice on a net routed
+  # again; a tapped net's branch passes over it.
+  if { $top < $held_level } {
+    foreach iterm [$net getITerms] {
+      if { [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] in $shut_in } {
+        utl::error FLW 917 "held wires shut in [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of changed net $name"
+      }
     }
   }
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
