@@ -450,6 +450,23 @@ proc net_load { net } {
   return $load
 }
 
+# A net with a pin that the held wires shut in, found by an earlier round,
+# cannot be routed again (2); one with a pin that they crowd is taken only
+# where no other serves (1).
+proc shut_in_net { net } {
+  global shut_in
+  set worst 0
+  foreach entry $shut_in {
+    set pin [lindex $entry end]
+    foreach iterm [$net getITerms] {
+      if { "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" eq $pin } {
+        set worst [expr {max($worst, [llength $entry] == 1 ? 2 : 1)}]
+      }
+    }
+  }
+  return $worst
+}
+
 # The carrier of a function in the wanted polarity that runs nearest to a
 # point and takes the new load (fF, at that point) within the budget, below
 # the held layers where one does, since a net with wires on them is tapped;
@@ -463,7 +480,8 @@ proc tap { found inverted place added } {
   foreach item $found {
     lassign $item net polarity
     set resistance [drive_resistance $net]
-    if { $polarity != $inverted || $resistance eq "" } {
+    set shut [expr {[top_level $net] < $held_level ? [shut_in_net $net] : 0}]
+    if { $polarity != $inverted || $resistance eq "" || $shut == 2 } {
       continue
     }
     set d [reach $net $place]
@@ -478,6 +496,7 @@ proc tap { found inverted place added } {
     if { [top_level $net] >= $held_level } {
       set d [expr {$d + (1 << 40)}]
     }
+    set d [expr {$d + $shut * (1 << 41)}]
     if { $best eq "" || $d < $best_distance } {
       set best $net
       set best_distance $d
@@ -555,7 +574,7 @@ proc cover { domain target allowed place extra } {
       if { $part == 0 || ($part & ~$target & $mask) != 0 } {
         continue
       }
-      if { [$net getWire] ne "NULL" && ([top_level $net] >= $held_level || [$net isSpecial]) } {
+      if { [$net getWire] ne "NULL" && ([top_level $net] >= $held_level || [$net isSpecial] || [shut_in_net $net] == 2) } {
         continue
       }
       set d [reach $net $place]
@@ -1074,7 +1093,7 @@ foreach root $roots {
   foreach iterm [$driver getITerms] {
     set net [$iterm getNet]
     if { ![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [top_level $net] >= $held_level
-         || [gated_value $driver [[$iterm getMTerm] getName] $word] != $want } {
+         || [shut_in_net $net] == 2 || [gated_value $driver [[$iterm getMTerm] getName] $word] != $want } {
       continue
     }
     if { $input eq "" || [reach $net $core_place] < [reach [$input getNet] $core_place] } {
