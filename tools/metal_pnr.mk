@@ -46,7 +46,7 @@ metal_run = $(call pnr_flow,gannet_dpd,$(ECO_WORK),$(TOP_NETLIST),$(TOP_SDC)) FL
   tail -5 $(METAL_LOGS)/$(2).log; exit 1; }
 
 # Rounds of edits and routing, each leaving out the spares whose pins the held wires shut in.
-METAL_ROUNDS   ?= 4
+METAL_ROUNDS   ?= 8
 # Calls of the detailed router within a round, while the violations fall.
 METAL_ROUTE_CALLS ?= 4
 METAL_SHUT_IN  := $(METAL_RESULTS)/5_8_metal_shut_in.txt
