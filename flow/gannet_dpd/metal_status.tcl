@@ -368,9 +368,10 @@ proc carriers { domain target allowed } {
 # A net takes new loads while its driver's resistance times its load stays
 # within tap_budget (ps). The load is its pins' capacitance, its wire's from
 # the routed length, and each new pin with its branch from the nearest old
-# cell. The SS Liberty gives a driver's resistance as its slew per fF, and
-# its slew at no load is at most about 75 ps for inputs up to the 320 ps
-# limit, so the budget leaves 45 ps of that limit to the wires' resistance.
+# cell. The SS Liberty gives a driver's resistance as its slew per fF (11.6
+# for an LVT INVx1), and an LVT INVx1 at its least load with a 320 ps input
+# slews in 64 ps, so the budget leaves about 55 ps of the 320 ps limit to
+# the wires' resistance.
 set wire_capacitance 0.17
 set tap_budget 200.0
 set tap_added [dict create]
