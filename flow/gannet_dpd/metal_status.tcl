@@ -529,10 +529,10 @@ proc drive { island found place added name } {
     return ""
   }
   set inverter [spare $island INVx1 $place]
-  set net [connect $inverter "${name}_inverse" [dict create A $source]]
+  set net [connect $inverter $name [dict create A $source]]
   set resistance [pin_property [[$inverter getMaster] getName] Y drive_resistance]
   if { $resistance * $added > $tap_budget } {
-    set net [buffer $island $place $name $net]
+    set net [buffer $island $place "${name}_strong" $net]
   }
   return $net
 }
