@@ -754,3 +754,36 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - 4,546
      - -
      - `release13_base.rst`
+   * - m0
+     - gannet_dpd, metal revision
+     - metal-only change on a copy of t37's ECO revision; frozen and slack PASS, electrical FAIL (34 pins over slew or load limits)
+     - +28.4 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `release13_metal.rst`
+   * - t40, e15
+     - gannet_dpd, both revisions
+     - as t39 and e14 with the register island of 40 NAND2; e15 52 cells of 300 (built as a copy for m1, not signed off)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `release13_metal.rst`
+   * - m1
+     - gannet_dpd, metal revision
+     - metal-only change on e15, each bit beside its register's old next state; 82 spares, 152 nets; frozen, slack and electrical PASS (partial run), EQUIVALENT
+     - +32.7 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `release13_metal.rst`

@@ -38,8 +38,10 @@ which STATUS is sticky and write-one-to-clear (the interface's Registers section
 - The top's whole sign-off on t39 passed every check but `levels` and `record`, which wait for the
   figures that `make signoff` records: 218.56 mW (goal 225.0), setup +21.8 ps, hold +10.3 ps, drop
   0.88%. The ECO revision e14 passed the partial sign-off (slack +21.6 / +10.1 ps, electrical, frozen).
-- The metal stage routes only the changed nets below M6 and passed the frozen and slack checks on a
-  copy of an earlier base, but failed the electrical check (34 pins over the slew or load limit).
+- The metal revision (m1, on a copy of the current flow's base and ECO revision, t40 and e15) uses 82
+  spares and no new cell, routes 152 nets again below M6, and passes the sign-off's frozen, slack
+  (+32.7 / +5.6 ps) and electrical checks and the equivalence proof against its RTL
+  (`runs/release13_metal.rst`). Its whole sign-off has not been run.
 
 ![The release 1.2 tile routed, run r14](runs/dpd_tile_routed.png)
 
@@ -252,11 +254,10 @@ REVISION to 0x20, and the metal revision's patch (`eco/dpd_status_sticky.patch`,
   proved. The memory clock gates' enables stuck at 1 (tile 9 and 107, top 107) change only clock
   activity: no port shows them, so the sign-off's benches cannot catch them, and our own runs catch
   them with probes that count each memory's clock edges against its enabled cycles.
-- Release 1.3's metal revision fails the electrical check on its first layout: the new STATUS gates
-  in the register island load the flags' nets from `u_cdc.status_hold`, about 100 um away on the
-  crossing's core side, and 32 pins are over the slew limit at SS (worst 589 ps) and two buffers over
-  their capacitance limit. The register island now holds 40 NAND2 so that each bit can be built beside
-  its register's old next state, adding no load to those nets; that layout and edit are not yet run.
+- The metal revision's first layout (m0) failed the electrical check: its new gates loaded the flags'
+  nets from `u_cdc.status_hold`, about 100 um away. m1 builds each bit beside its register's old next
+  state instead and passes; its tap budget of 200 ps (driver resistance times load) is an estimate
+  fitted on that one layout.
 - The tile's spare flops pass over leaves behind the gates that synthesis infers, since the sign-off's
   equivalence check left spare flops there undecided (r15); they sit on `clk` or behind the RTL's gates.
 - The spliced top's own proof (`make equiv-top`) and the ECO revision's run with the control rule off,
