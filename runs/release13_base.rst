@@ -170,5 +170,9 @@ Second base: r16, t38, t39 and e14
 .. image:: release13_t39_top.png
    :width: 480
 
-Not run yet on these layouts: scan shift and capture and the own checks. The ECO revision's whole
-sign-off is below when it has run.
+* The whole sign-off of e14 (without `--record`) passed 29 checks, `frozen` (51 cells added, 13
+  resized, 3 moved, 683 nets rerouted), `equiv`, `rtl`, `mutants` (28 of 30 and 19 of 20) and `power`
+  (218.57 mW) among them, with setup +21.6 ps and hold +10.1 ps, and failed `levels` and `record` for
+  the same unrecorded figures as t39.
+
+Not run yet on these layouts: scan shift and capture and the own checks.

@@ -787,3 +787,14 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `release13_metal.rst`
+   * - e14 whole sign-off
+     - gannet_dpd, ECO revision
+     - `signoff run` without `--record` on e14: 29 checks pass (218.57 mW, frozen with 51 cells added, mutants 28 of 30 and 19 of 20); `levels` and `record` fail on figures not yet recorded
+     - +21.6 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - -
+     - 0
+     - 4,554
+     - -
+     - `release13_base.rst`

@@ -37,7 +37,8 @@ which STATUS is sticky and write-one-to-clear (the interface's Registers section
   new figures that `make signoff` records: 31.51 mW (goal 32.5), setup +22.8 ps, hold +9.7 ps.
 - The top's whole sign-off on t39 passed every check but `levels` and `record`, which wait for the
   figures that `make signoff` records: 218.56 mW (goal 225.0), setup +21.8 ps, hold +10.3 ps, drop
-  0.88%. The ECO revision e14 passed the partial sign-off (slack +21.6 / +10.1 ps, electrical, frozen).
+  0.88%. The ECO revision's whole sign-off on e14 likewise passed 29 checks, frozen and equivalence
+  among them, and failed only `levels` and `record`: 218.57 mW, setup +21.6 ps, hold +10.1 ps.
 - The metal revision (m1, on a copy of the current flow's base and ECO revision, t40 and e15) uses 82
   spares and no new cell, routes 152 nets again below M6, and passes the sign-off's frozen, slack
   (+32.7 / +5.6 ps) and electrical checks and the equivalence proof against its RTL
