@@ -20,10 +20,10 @@ ci:
 
 # The four-state runs of the three revisions go side by side, on two threads each, and then the bench's
 # bad cases.
-# The patched copies are made first: the ECO's and the metal revision's runs would otherwise both write
-# build/eco at once.
+# The patched copies and the memory models are made first: the ECO's and the metal revision's runs would
+# otherwise both write build/eco at once, and all three would write the same model file at once.
 ci-function: model-check docs docs-bad lib-corners-bad power-table-bad hold-buffers-bad eco-equiv-spares-bad
-	$(MAKE) --no-print-directory eco-rtl metal-rtl
+	$(MAKE) --no-print-directory eco-rtl metal-rtl sim-models
 	$(MAKE) --no-print-directory -j 3 --output-sync=target sim-4state-base sim-4state-eco sim-4state-metal
 	$(MAKE) --no-print-directory sim-4state-bad
 	$(MAKE) --no-print-directory signoff-function signoff-mutants signoff-coverage
@@ -100,8 +100,12 @@ REV_DEFINES := $(if $(filter eco,$(REV)),DPD_REV_ECO)$(if $(filter metal,$(REV))
 
 $(SIM_DIR)/models/%.v: $(KIT_VERILOG)/%.v
 	mkdir -p $(@D)
-	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $< > $@
-	grep -q '<= wd_in;' $@
+	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $< > $@.part
+	grep -q '<= wd_in;' $@.part
+	mv $@.part $@
+
+.PHONY: sim-models
+sim-models: $(SIM_DIR)/models/fakeram_256x128.v $(SIM_DIR)/models/fakeram_256x64.v
 
 include scripts/netlist_checks.mk
 include tools/netlist_x.mk
