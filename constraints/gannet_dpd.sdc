@@ -58,6 +58,15 @@ if {$::MODE eq "func"} {
   if {$flow_scan} {
     set_clock_uncertainty -hold 16 [get_clocks {clk apb_pclk}]
   }
+  # Every input on clk is repaired for hold 30 ps beyond its budget in the flow (core_in_hold below).
+  # Timed flat across the hierarchy, the tiles' registers join the mean clock arrival and move the
+  # reference edge of these budgets 40 to 80 ps earlier than with the tiles as timing views. With
+  # the repair's own padding off, t40 missed hold flat on scan_en and scan_in paths into the spine (up
+  # to 20.9 ps in capture at SS, where the sign-off read at least +18.5 ps); t41, with the margin on
+  # the scan inputs alone, on out_ready (6.4 ps at FF); and t42, with out_ready's as well, on the
+  # particle input at 20 ps (3.0 ps at FF) and on rst_n into the core reset's first stage in the test
+  # modes (17.8 ps at FF). The sign-off's modes keep the budgets as written.
+  set core_in_hold [expr {$flow_scan ? -30 : 0}]
 
   # GRANT PATHS
   # The arbitration ECO puts its mask on the paths from the tiles' acc_* outputs through the arbiters
@@ -89,7 +98,7 @@ if {$::MODE eq "func"} {
     set static_change [expr {0.25 * $clk_period}]
     set_input_delay {*}[at_mean_arrival clk] -max $static_change [get_ports {scan_en test_mode}]
     set_input_delay {*}[at_mean_arrival clk] -min $static_change [get_ports test_mode]
-    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -min $core_in_hold [get_ports scan_en]
     # A tile's scan_en arc holds the tile's own enable tree, which the tile times at the shift clock only.
     # At the core period it missed by 377 ps (run t24), and repair would go into a path that no mode
     # times at that period: the capture mode times it at 10 ns.
@@ -103,7 +112,7 @@ if {$::MODE eq "func"} {
   # shift mode's, at 10 ns, so no part of the core period is taken outside.
   if {$flow_scan} {
     set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports $core_scan_in]
-    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $core_scan_in]
+    set_input_delay {*}[at_mean_arrival clk] -min $core_in_hold [get_ports $core_scan_in]
     set_input_delay {*}[at_mean_arrival apb_pclk] -max 0 [get_ports "scan_in\[$apb_chain\]"]
     set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 [get_ports "scan_in\[$apb_chain\]"]
   } else {
@@ -116,15 +125,9 @@ if {$::MODE eq "func"} {
   # PARTICLE INPUT
   set particle_in [get_ports {in_valid in_data[*] in_mask[*] in_list in_last}]
   set_input_delay {*}$outside -max 375 $particle_in
-  # The flow repairs the particle input's hold 20 ps beyond its budget. Timed flat across the hierarchy,
-  # the tiles' registers join the mean clock arrival and move the reference edge later than with the
-  # tiles as timing views, and 20 of these inputs to the distributor missed hold there by up to 1.3 ps
-  # at FF (t28), where the flow and the sign-off read at least +12 ps.
-  if {$flow_scan} {
-    set_input_delay {*}$outside -min -20 $particle_in
-  } else {
-    set_input_delay {*}$outside -min 0 $particle_in
-  }
+  # Its flat hold margin was first 20 ps in the flow: 20 of these inputs to the distributor had missed
+  # hold flat by up to 1.3 ps at FF (t28), where the flow and the sign-off read at least +12 ps.
+  set_input_delay {*}$outside -min $core_in_hold $particle_in
   set_output_delay {*}$outside -max 375 [get_ports in_ready]
   set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
@@ -133,7 +136,7 @@ if {$::MODE eq "func"} {
   set_output_delay {*}$outside -max 469 $force_out
   set_output_delay {*}$outside -min 0 $force_out
   set_input_delay {*}$outside -max 469 [get_ports out_ready]
-  set_input_delay {*}$outside -min 0 [get_ports out_ready]
+  set_input_delay {*}$outside -min $core_in_hold [get_ports out_ready]
 
   # APB
   set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
@@ -164,7 +167,7 @@ if {$::MODE eq "func"} {
   # functional mode has no hold relation for them.
   if {$flow_scan} {
     set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports rst_n]
-    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival clk] -min $core_in_hold [get_ports rst_n]
     set_input_delay {*}[at_mean_arrival apb_pclk] -max 0 [get_ports apb_presetn]
     set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 [get_ports apb_presetn]
   } else {
