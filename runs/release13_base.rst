@@ -176,3 +176,58 @@ Second base: r16, t38, t39 and e14
   the same unrecorded figures as t39.
 
 Not run yet on these layouts: scan shift and capture and the own checks.
+
+Clean run of 008b4ed and the flat hold margin: t40 to t43, e16, m2
+-------------------------------------------------------------------
+
+`make signoff` from a fresh clone of 008b4ed (`signoff_clean_008b4ed.rst`) rebuilt r16, t40 (the
+flow of t39 with the register island of 40 NAND2), e15 and m1 byte for byte (their DEFs compared with
+the copies made in the project's checkout), and the sign-off command passed on all four. The own flat
+timing check (`make own-checks`) failed on t40: hold in the shift mode at FF (-5.0 ps) and in capture at
+SS (-20.9 ps) and FF (-16.4 ps), 21 endpoints, all on paths from the top's clk inputs `scan_en` and
+`scan_in[32..38]` into the spine's registers, where the top's sign-off read at least +18.5 ps. Timed
+flat, the tiles' registers join the mean clock arrival, so the budgets' reference edge is a register
+40 to 80 ps earlier than the one that the top's own analysis takes (a bank's clock pin at 213.8 ps at
+FF, against 265.7 ps for the capturing register). Release 1.2's flow padded every hold repair and so
+kept margin there; release 1.3 turned that padding off (t35) and moved the flow's margin into 8 ps
+more hold uncertainty, which covers extraction but not this shift.
+
+=====  ====================================================  =====================================
+Run    Flow margin on the clk inputs' hold (beyond budget)   Flat timing, worst hold (`make flat-timing`)
+=====  ====================================================  =====================================
+t40    particle input 20 ps, others 0                        -20.9 ps capture SS, scan_en into SE
+t41    scan_en and core scan inputs 30 ps as well            -6.4 ps func FF, out_ready into the drain
+t42    out_ready 30 ps as well                               -17.8 ps capture FF, rst_n into the core
+                                                             reset's first stage; -3.0 ps func FF,
+                                                             in_data into the distributor
+t43    every clk input 30 ps (bbcac1b)                       +6.5 ps capture FF; setup +15.1 ps
+=====  ====================================================  =====================================
+
+Each of t41 and t42 moved the placement enough that another input, whose repair had left it margin
+before, lost it; t43 gives every input on clk the same margin. Sign-off on t43 (partial: slack,
+electrical, clocks): setup +33.4 ps, hold +10.0 ps, capture worst setup +793.8 ps, clock slew 26.6 ps
+at TT. Hold buffers by class (`make hold-buffers`):
+
+==================  ======  ======  ======
+Class               t34     t40     t43
+==================  ======  ======  ======
+Particle inputs     283     482     689
+Scan shift          143     90      73
+Tile boundary       1,957   1,333   1,932
+Macros              1,718   1,849   2,872
+Others and mixed    408     124     63
+Total               4,509   3,878   5,629
+==================  ======  ======  ======
+
+The macro class moves by about 1,000 buffers between runs that differ only in input margins (t40:
+1,849, t41: 2,917, t43: 2,872), and the tile-boundary class by 600; the cause is not traced.
+
+On t43 the ECO replay (e16) took 113 cells of 300 (44 added, 69 resized, 22 moved, a cell both resized and moved counted once; 192 spares
+used) and is EQUIVALENT to the patched RTL; sign-off (partial: frozen, slack, electrical) passed with
+setup +18.6 ps and hold +10.0 ps (e15: +32.5 ps and +5.6 ps). e16's worst setup path runs from
+`u_crossbar.force_held[307]` to `u_bank_0.force_1[55]` through five slew repeaters of the base; none of
+its cells is in the ECO's cell listing, and the stage rerouted 836 nets, so its wires are the likely
+change; that was not read net by net. The metal stage (m2) used 82 spares, added no cell and
+routed 152 nets on M2 to M5 with no violation, and is EQUIVALENT to the metal RTL; sign-off (partial:
+frozen, slack, electrical) passed with no cell added, removed, resized or moved, 152 nets rerouted,
+setup +18.5 ps and hold +10.0 ps.

@@ -49,3 +49,15 @@ Not run on m1: the whole sign-off (DRC, LVS, the bench, mutants, power), `make m
 bench and scan runs on its netlist, and the hand-off views. The setup margin of the gated `lower` path
 alone was not read; the worst setup of the layout (+32.7 ps) covers it. The 200 ps budget is an
 estimate fitted on this one layout.
+
+Whole sign-off of m1 (clean run of 008b4ed)
+-------------------------------------------
+
+The clean run of 008b4ed (`signoff_clean_008b4ed.rst`) rebuilt m1 byte for byte and ran everything
+listed above as not run: SIGNOFF PASS for `gannet_dpd-metal` with 30 checks (frozen: no cell added,
+removed, resized or moved, 152 nets rerouted; setup +32.7 ps, hold +5.6 ps; 218.11 mW; mutants 28 of 30
+and 19 of 20), `make metal-frozen-bad`, `make metal-equiv` (EQUIVALENT), the bench in the metal revision
+(every run; the status train 494 cycles), scan shift through 40 chains and scan capture with 0
+mismatches on its netlist, and its hand-off views with every arc in corner order. On t43 (bbcac1b) the
+same stage made m2: 82 spares, 152 nets, no violation, EQUIVALENT, and frozen, slack (+18.5 / +10.0 ps)
+and electrical passing in a partial run.

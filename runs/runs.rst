@@ -798,3 +798,58 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - 4,554
      - -
      - `release13_base.rst`
+   * - clean 008b4ed
+     - both levels, all three revisions
+     - `make signoff` from a fresh clone of 008b4ed: SIGNOFF PASS for r16 (28 checks), t40 (29), e15 (30) and m1 (30); the own flat timing check failed on t40 (hold -20.9 ps in capture at SS), so `make signoff` failed
+     - +29.9 (t40, sign-off)
+     - 0
+     - +5.6 (t40, sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `signoff_clean_008b4ed.rst`
+   * - t41
+     - gannet_dpd
+     - flow with 30 ps hold margin on scan_en and the core scan inputs; flat timing failed (-6.4 ps func FF, out_ready)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
+   * - t42
+     - gannet_dpd
+     - as t41 with out_ready's margin; flat timing failed (-17.8 ps capture FF, rst_n; -3.0 ps func FF, in_data)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
+   * - t43
+     - gannet_dpd
+     - every clk input 30 ps (bbcac1b): flat timing passes (+15.1 / +6.5 ps); sign-off partial slack, electrical, clocks PASS; 5,629 hold buffers
+     - +33.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
+   * - e16, m2
+     - gannet_dpd, ECO and metal revisions
+     - on t43: e16 113 cells of 300, EQUIVALENT, frozen/slack/electrical PASS (+18.6 / +10.0 ps); m2 82 spares, 152 nets, EQUIVALENT, frozen/slack/electrical PASS (+18.5 / +10.0 ps, 0 cells changed)
+     - +18.6 (e16, sign-off)
+     - 0
+     - +10.0 (e16, sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `release13_base.rst`
