@@ -1,16 +1,16 @@
 Gannet-DPD integration
 ======================
 
-`gannet_dpd` is a hard block of 326.052 x 309.69 um in ASAP7 (releases 1.1 and 1.2; release 1.0 was 370.548 x 344.7 um). It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
+`gannet_dpd` is a hard block of 326.052 x 309.69 um in ASAP7 (releases 1.1 to 1.3; release 1.0 was 370.548 x 344.7 um). It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
 
-Figures carry their run. The base revision's layouts of release 1.2 are t34 for the top and r14 for the tile, and the ECO revision's top is e11, made from t34 (`runs/release12_power.rst`). Release 1.2 (01596b9) was signed off by `make signoff` from a fresh clone of that commit, which rebuilt r14, t34 and e11. It keeps release 1.1's outlines, pins, grid and the top's netlist, and lowers the workload power: the tile's memories run on clock gates and synthesis gates the tile's enable registers. Release 1.1's layouts were t29, r11 and e7 (c525818), and release 1.0's t23, r7 and e1 (face716). Figures of earlier runs describe earlier layouts and are marked so.
+Figures carry their run. Release 1.2 (01596b9) is the signed-off release; its layouts are r14 for the tile, t34 for the top and e11 for the ECO revision (`runs/release12_power.rst`). Release 1.3 is in progress and not signed off. Its layouts r16 (tile), t40 (base), e15 (ECO revision, made from t40) and m1 (metal revision, made from e15) were built by `make signoff` from a fresh clone of 008b4ed, which gave SIGNOFF PASS for all four configurations and failed the project's flat timing check (`runs/signoff_clean_008b4ed.rst`); the figures of this document that name them are from that run. Release 1.3 keeps release 1.2's outlines, pins, grid, tile and the top's netlist but for the register file's changed cones, and adds the REVISION register, spare cells in both levels and the metal revision. Release 1.1's layouts were t29, r11 and e7 (c525818), and release 1.0's t23, r7 and e1 (face716). Figures of earlier runs describe earlier layouts and are marked so.
 
-The block draws 218.7 mW at TT on the sustained workload with its four tiles (t34, of which 31.53 mW each tile, r14; release 1.1: 264.3 mW). The figure holds the memories' fixed power that the limits give and is an estimate on the memories' paths, whose views are typical only.
+The block draws 218.09 mW at TT on the sustained workload with its four tiles in the base revision (t40, of which 31.51 mW each tile, r16), 218.11 mW in the ECO revision and 218.11 mW in the metal revision (release 1.2: 218.7 mW). The figure holds the memories' fixed power that the limits give and is an estimate on the memories' paths, whose views are typical only.
 
 Hand-off views
 --------------
 
-`make handoff REV=base` and `make handoff REV=eco` build one folder for each revision, `build/handoff/base/` and `build/handoff/eco/`. The top's views are written from the final database of that revision. The tile's views are copied from the set that the top was built on, and the target refuses them if any is newer than the top's database.
+`make handoff REV=base`, `make handoff REV=eco` and `make handoff REV=metal` build one folder for each revision, `build/handoff/base/`, `build/handoff/eco/` and `build/handoff/metal/`. The top's views are written from the final database of that revision. The tile's views are copied from the set that the top was built on, and the target refuses them if any is newer than the top's database.
 
 ======================================  ==================================================================
 View                                    Contents
@@ -38,8 +38,9 @@ The target writes `MANIFEST.tsv` last, and fails instead if a view is missing, e
 ========  ==================================================
 Revision  Manifest
 ========  ==================================================
-base      `build/handoff/base/MANIFEST.tsv` (t23 and r7, `make handoff REV=base`)
-eco       `build/handoff/eco/MANIFEST.tsv` (e1 and r7, `make handoff REV=eco`)
+base      `build/handoff/base/MANIFEST.tsv` (t40 and r16, `make handoff REV=base`)
+eco       `build/handoff/eco/MANIFEST.tsv` (e15 and r16, `make handoff REV=eco`)
+metal     `build/handoff/metal/MANIFEST.tsv` (m1 and r16, `make handoff REV=metal`)
 ========  ==================================================
 
 Outline and pins
@@ -85,10 +86,11 @@ The static drop is shared as 1.0% in the tile and 2.0% in the top, and the top's
 =======================================  ==============================  ==========
 Figure                                   Value                           Run
 =======================================  ==============================  ==========
-Static drop, top with tiles, VDD / VSS   0.87% / 0.88% (at most 2.0%)    t34
-Static drop, tile alone, VDD / VSS       0.31% / 0.30% (at most 1.0%)    r14
-Drop the accelerator may add above M7    1.82% (VDD), 1.82% (VSS)        t34 and r14, against 3%
-Both levels together, VDD / VSS          1.18% / 1.18% (at most 3%)      t34 and r14
+Static drop, top with tiles, VDD / VSS   0.90% / 0.88% (at most 2.0%)    t40
+Static drop, tile alone, VDD / VSS       0.33% / 0.30% (at most 1.0%)    r16
+Drop the accelerator may add above M7    1.77% (VDD), 1.82% (VSS)        t40 and r16, against 3%
+Both levels together, VDD / VSS          1.23% / 1.18% (at most 3%)      t40 and r16
+Release 1.2, both levels, VDD / VSS      1.18% / 1.18%                   t34 and r14
 Release 1.1, both levels, VDD / VSS      1.72% / 1.73%                   t29 and r11
 Release 1.0, both levels, VDD / VSS      2.33% / 2.71%                   t23 and r7
 =======================================  ==============================  ==========
@@ -167,7 +169,7 @@ bits 32 to 38    clk       spine, core domain       655 or 656 each  t20
 bit 39           apb_pclk  APB domain               741              t20
 ===============  ========  =======================  ===============  ===
 
-The longest chain has 953 flops, so a load takes 953 shift cycles at 10 ns. In shift, `scan_en` and `test_mode` are high, and both resets bypass their synchronizers and act as synchronous inputs of their domains. Clock gates take `scan_en` as their test enable. The flops of the reset synchronizers and of the two-flop synchronizers are not scanned. The ECO's eight new flops join the spine's chains, so in the ECO revision (e1) chains 34 and 36 hold 660 flops each, four more than in the base, and the other chains keep their lengths (655 or 656, and 741 on `apb_pclk`).
+In release 1.3 the spare flops join the chains, each in its register group's run with D tied low: a tile's chains hold 955 or 956 flops, the spine's core chains 662 or 663 and the APB chain 743 (r16, t40, from the scan shift run of the clean run of 008b4ed); the ECO revision's arbiter flops take spare flops in their chain places, so e15 and m1 keep t40's lengths. The longest chain of release 1.2 has 953 flops, so a load takes 953 shift cycles at 10 ns (956 in release 1.3). In shift, `scan_en` and `test_mode` are high, and both resets bypass their synchronizers and act as synchronous inputs of their domains. Clock gates take `scan_en` as their test enable. The flops of the reset synchronizers and of the two-flop synchronizers are not scanned. The ECO's eight new flops join the spine's chains, so in the ECO revision (e1) chains 34 and 36 hold 660 flops each, four more than in the base, and the other chains keep their lengths (655 or 656, and 741 on `apb_pclk`).
 
 Resets
 ------
@@ -183,36 +185,45 @@ The full behaviour around resets is in the *Gannet-DPD interface*, sections "Res
 Revisions
 ---------
 
-Two revisions are handed off. They have the same outline, pins, supply straps, clocks, constraints and tiles, and differ in the bank arbitration of the top.
+From release 1.3 three revisions are handed off (release 1.2 hands off base and eco). They have the same outline, pins, supply straps, clocks, constraints and tiles. The ECO revision changes the bank arbitration of the top; the metal revision, made on the ECO revision's layout in metal alone, changes STATUS as well. REVISION (0x00C, read-only) tells them apart: bits 7:4 are the stepping and bits 3:0 the metal revision (*Gannet-DPD interface*, "Registers").
 
-========  ==========================================================================
-Revision  Bank arbitration
-========  ==========================================================================
-base      Round robin over every requesting lane, the lane after the last winner
-          first
-eco       When an i-force total and a reaction compete for a bank, the total wins
-          unless a total won that bank in the previous cycle. Requests of one kind
-          share the bank by the base's round robin.
-========  ==========================================================================
+========  ========  ================================================  ===========================================
+Revision  REVISION  Bank arbitration                                  STATUS
+========  ========  ================================================  ===========================================
+base      0x10      Round robin over every requesting lane, the       The last pass's flags, read-only; a write
+                    lane after the last winner first                  gets `apb_pslverr`
+eco       0x20      When an i-force total and a reaction compete for  As base
+                    a bank, the total wins unless a total won that
+                    bank in the previous cycle. Requests of one kind
+                    share the bank by the base's round robin.
+metal     0x21      As eco                                            Every drained pass's flags ORed in; writing
+                                                                      one clears a bit, a flag that arrives in the
+                                                                      cycle of the clearing write stays set; no
+                                                                      `apb_pslverr`; the next drain waits while a
+                                                                      status snapshot waits
+========  ========  ================================================  ===========================================
 
-The ECO is a change of the routed base layout: a mask in front of each of the eight round-robin arbiters, and a flop for each arbiter that holds whether a total won it in the last cycle. Every bank adds its updates with a wrapping sum, so the order in which they reach a slot changes no total. The two revisions are therefore to return the same output beats for the same input, and can differ only in the cycles that a pass takes. No register tells the revisions apart, so the manifests do.
+The ECO is a change of the routed base layout: a mask in front of each of the eight round-robin arbiters, and a flop for each arbiter that holds whether a total won it in the last cycle. Every bank adds its updates with a wrapping sum, so the order in which they reach a slot changes no total. The revisions therefore return the same output beats for the same input, and can differ only in the cycles that a pass takes and, in the metal revision, in the STATUS that software reads between passes. Software reads REVISION to know which rule and which STATUS it drives. The metal revision adds, removes, moves and resizes no cell, keeps every shape on M6 and above, and leaves the tiles untouched, so its abstract, pins and supply are the ECO revision's.
 
-=============================================  ==========================  ==============
-Figure                                         base / eco                  Run
-=============================================  ==========================  ==============
-Longest pass of the workload run (cycles)      2,345 / 2,346               clean 01596b9
-Bench runs against the reference model         pass / pass                 clean 01596b9
-Top cells added, removed or moved by the ECO   - / 274 of 300              e11
-Setup and hold slack at the sign-off (ps)      +66.3, +8.9 / +34.7, +8.9   t34 / e11
-=============================================  ==========================  ==============
+=============================================  ===================================  ==============
+Figure                                         base / eco / metal                   Run
+=============================================  ===================================  ==============
+Longest pass of the workload run (cycles)      2,345 / 2,346 / 2,346                clean 008b4ed
+Bench runs against the reference model         pass / pass / pass                   clean 008b4ed
+Top cells added, removed or moved              - / 52 of 300 / 0 (82 spares)        e15, m1
+Setup and hold slack at the sign-off (ps)      +29.9, +5.6 / +32.5, +5.6 / +32.7,   t40 / e15 / m1
+                                               +5.6
+=============================================  ===================================  ==============
 
 Open items
 ----------
 
-- The ECO revision's worst setup at SS is +34.7 ps (e11; release 1.1's e7 kept +15.8 ps), against
-  +66.3 ps in the base (t34). Any change of the accelerator's clock uncertainty or port loads reaches the
-  ECO revision first.
-- The top's hold is +8.9 ps and the tile's +7.3 ps at FF (t34, r14).
+- Release 1.3 is not signed off: the clean run of 008b4ed failed the project's flat timing check (hold
+  in shift and capture, up to 20.9 ps at SS on the top's clk inputs). The flow's margin for it is in
+  bbcac1b, and its layouts (t43, e16, m2) are not yet through a clean run.
+- The ECO revision's worst setup at SS is +32.5 ps (e15), the base's +29.9 ps (t40), on the drain's
+  `out_ready` input. Any change of the accelerator's clock uncertainty or port loads reaches these first.
+- The top's hold is +5.6 ps and the tile's +9.7 ps at FF (t40, r16).
 - The bank register files and the tiles' RAMs are the kit's placeholder macros with typical-only timing
   views, and every figure on their paths is an estimate.
 - The static drop was measured with an ideal supply at every M7 pin shape; the accelerator's grid must keep
