@@ -107,6 +107,8 @@ apb_pclk  10 ns      South edge           `dpd_apb_regs` and the CDC's APB side
 
 The two clocks are asynchronous and are timed with 28 ps setup and 8 ps hold uncertainty. Their trees are inside the block. Every arc of the views counts from the clock pin, and the views give the insertion delay (the clock-tree paths) for the accelerator's tree to balance against.
 
+In the metal revision `apb_pclk` must run while passes run, since each drain waits for the status crossing.
+
 Port budgets count from the mean clock arrival at the block's port registers. At the sign-off of t20 that arrival was 421 ps (SS), 312 ps (TT) and 251 ps (FF) on `clk`, and 204, 153 and 125 ps on `apb_pclk`, with every port register within 36.4 ps of its mean. In t23 the arrival on `clk` was 368 ps (SS), 270 ps (TT) and 216 ps (FF), with every port register within 13.3 ps of its mean at SS, and 181, 133 and 107 ps on `apb_pclk`.
 
 Modes and constraints
@@ -197,8 +199,8 @@ eco       0x20      When an i-force total and a reaction compete for  As base
                     bank in the previous cycle. Requests of one kind
                     share the bank by the base's round robin.
 metal     0x21      As eco                                            Every drained pass's flags ORed in; writing
-                                                                      one clears a bit, a flag that arrives in the
-                                                                      cycle of the clearing write stays set; no
+                                                                      one clears a bit, a flag delivered in the
+                                                                      write's access phase stays set; no
                                                                       `apb_pslverr`; the next drain waits while a
                                                                       status snapshot waits
 ========  ========  ================================================  ===========================================

@@ -6,9 +6,9 @@ This note gives what is seen at the ports and registers of `gannet_dpd`, fully e
 Ports
 -----
 
-=================  =====  ========  ======================================================================
+=================  =====  ========  =========================================================================
 Port               Dir    Clock     Meaning
-=================  =====  ========  ======================================================================
+=================  =====  ========  =========================================================================
 clk                in     -         Core clock, 0.9375 ns
 rst_n              in     async     Core reset, active low
 in_valid           in     clk       An input beat is offered
@@ -30,12 +30,12 @@ apb_paddr[11:0]    in     apb_pclk  Byte address, bits 1:0 ignored
 apb_pwdata[31:0]   in     apb_pclk  Write data
 apb_prdata[31:0]   out    apb_pclk  Read data, valid in the access phase
 apb_pready         out    apb_pclk  1 when the access completes
-apb_pslverr        out    apb_pclk  1 with pready for an unmapped or read-only address
+apb_pslverr        out    apb_pclk  1 with pready for an unmapped address or a write to a read-only register
 scan_en            in     -         Scan shift enable, 0 in functional mode
 test_mode          in     -         Test mode, 0 in functional mode
 scan_in[39:0]      in     clk       Scan chain inputs (tile t chain c on bit 8t+c, spine 32 to 38, APB 39)
 scan_out[39:0]     out    clk       Scan chain outputs
-=================  =====  ========  ======================================================================
+=================  =====  ========  =========================================================================
 
 A transfer on a valid/ready port takes place at a rising edge of `clk` at which valid and ready are both high. Once the source raises valid it holds valid and the beat unchanged until the transfer. `in_ready` and `out_valid` come from registers, gated by the core reset.
 
@@ -104,7 +104,7 @@ Metal     0x21      As in ECO           Sticky: the flags of every drained pass 
                                         flag, clears each bit written as 1 and gives no `apb_pslverr`.
 ========  ========  ==================  ===================================================================
 
-In the metal revision a flag that arrives in the cycle of a clearing write is set after that write, so no pass's flag is lost to a clear. Every drained pass then delivers its own snapshot: the engine does not start the next pass's drain while the last pass's snapshot still waits to enter the crossing, which can delay back-to-back short passes by up to about 60 core cycles each. In the base and ECO revisions a snapshot that waits is replaced by a newer one, so when two drains end within one crossing handshake (about 60 core cycles) STATUS shows only the later pass's flags, while PASSES counts both.
+A read returns the value that the register holds in its setup phase. In the metal revision a flag that the core delivers in the access phase of a clearing write stays set, and one delivered earlier is cleared by it. In that revision every drained pass also delivers its own snapshot: the engine does not start the next pass's drain while the last pass's snapshot still waits to enter the crossing, which can delay back-to-back short passes by up to about 60 core cycles each. In the base and ECO revisions a snapshot that waits is replaced by a newer one, so when two drains end within one crossing handshake (about 60 core cycles) STATUS shows only the later pass's flags, while PASSES counts both.
 
 Timing at the ports
 -------------------
@@ -125,9 +125,9 @@ Resets
 ------
 
 * `rst_n` is asserted asynchronously and synchronized in both directions. The core reset acts three rising edges after `rst_n` is first sampled low, and ends three edges after `rst_n` is first sampled high. No transfer on the particle input or force output completes from the edge at which the reset acts until the reset has ended (and, for the input, until the sweep of 128 cycles is over).
-* `apb_presetn` is treated the same way on `apb_pclk`. `apb_pready` is low from the edge at which the APB reset acts until it ends.
+* `apb_presetn` is treated the same way on `apb_pclk`. `apb_pready` is low from the edge at which the APB reset acts until it ends. A snapshot from a drain that ends before an APB reset ends can be lost. Every later one arrives.
 * A status snapshot that has not reached the APB domain when the core reset acts can be lost, and one that still waits to enter the crossing always is. STATUS and PASSES then keep their values until the first drain after the reset, which delivers PASSES = 1.
-* A beat taken before the core reset acts is lost with the pass that it belonged to. The host starts again with a new pass, with a list phase for every tile, since a core reset invalidates the stored lists.
+* A beat taken before the core reset acts is lost with the pass that it belonged to. When a core reset acts, the source may withdraw the beat that it offers and withdraws the rest of that pass. A beat offered after the sweep is the first beat of a new pass. The host gives that pass a list phase for every tile, since a core reset invalidates the stored lists.
 
 Arbitration revisions
 ---------------------
@@ -169,8 +169,10 @@ Core reset and the arbiters                         The order restarts at lane 0
 List beats back to back to one tile                 All are stored. The second waits a cycle at the input.
 Commit written during a pass                        It takes effect at the start of the next pass that begins after the core
                                                     sees the request, never between the config beats of one pass. A commit
-                                                    written within a few cycles of a pass start may apply to that pass or to
-                                                    the next one; which of the two is free.
+                                                    whose write to COMMIT completes at least two core cycles before the
+                                                    first input beat of a pass is taken applies to that pass, one whose
+                                                    write completes after that beat applies to the next pass, and one in
+                                                    between may apply to either.
 Second commit while one is pending                  Ignored. COMMIT reads 1 until the first completes.
 APB reset while a commit is pending                 The core's configuration is either unchanged or the committed one, never
                                                     the defaults or a mixture. Which of the two is free.
@@ -183,8 +185,7 @@ APB reset in mid-traffic                            The current and later passes
                                                     defaults. The core's configuration is unchanged.
 Access in the first cycle after a reset ends        Taken normally: `in_ready` rises when the sweep is over, and
                                                     `apb_pready` in the first access phase after the APB reset ends.
-More than 256 records for one tile                  The tile stores the first 256 and flags ERR_RECORDS. Pairs with the
-                                                    dropped records are dropped and flag ERR_PARTNER.
+More than 256 records for one tile                  The tile stores the first 256 and flags ERR_RECORDS.
 More than 1,024 record beats in a pass              Beats past 1,024 are taken and dropped, and STATUS bit 16 is set. The
                                                     drain sends 256 beats.
 A partner beyond the tile's received records        The pair is dropped and flags ERR_PARTNER, once the end of the record

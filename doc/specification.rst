@@ -48,7 +48,7 @@ Output beat (256 bits): beat k carries slots 4k to 4k+3. Slot 4k+q occupies bits
 
 List memory of a tile (256 words of 64 bits):
 
-* Words 0 to 21 hold the 5-bit partner counts of the 256 local records, twelve to a word. The count of record i is in word i div 12, bits 5(i mod 12)+4 to 5(i mod 12). Bits 63:60 are unused.
+* Words 0 to 21 hold the 5-bit partner counts of the 256 local records, twelve to a word. The count of record i is in word i div 12, bits 5(i mod 12)+4 to 5(i mod 12). Bits 63:60 of words 0 to 20 and bits 63:20 of word 21 are unused.
 * Words 22 to 255 hold the partner indices (8-bit local record numbers), eight to a word, in order of i. Partner k of the whole list (counting from 0 over all records in order of i) is in word 22 + k div 8, bits 8(k mod 8)+7 to 8(k mod 8).
 * The memory holds up to 1,872 partners against the average 1,536 of the target pass. A list phase must write at least words 0 to 21. Partners that would lie past word 255 are dropped and flagged.
 
@@ -213,8 +213,8 @@ At the end of every drain the core sends a status snapshot to the APB side by a 
 
 Revisions and STATUS (release 1.3). REVISION (0x00C) is read-only: bits 7:4 give the stepping and bits 3:0 the metal revision. Each bit is taken from its own TIEHI and TIELO pair in `dpd_revision_code`, beside `dpd_apb_regs`, so that a change of wiring alone can flip any bit. The base revision reads 0x10, the ECO revision 0x20 (the ECO rewires bits 4 and 5) and the metal revision 0x21. The revisions differ in STATUS as follows:
 
-* Base and ECO. STATUS holds the last delivered snapshot's flags and is read-only. The waiting snapshot is the newest one, so when two drains end within one handshake (back-to-back passes of a few records end their drains 40 to 45 cycles apart) the earlier pass's flags are never shown.
-* Metal. STATUS is sticky: each delivered snapshot's flags are ORed in, and a write clears each bit written as 1 without `apb_pslverr`. The next state of a bit is its value with the write's clear applied, ORed with the arriving flag, so a flag that arrives in the cycle of a clearing write stays set. The pass controller starts no drain while a snapshot waits, so no snapshot is ever replaced. This costs a back-to-back short pass at most one handshake, and a pass of the workload nothing, since its drain starts about 2,000 cycles after the last one ended. Accumulating the waiting flags instead would have needed 17 more flops in the core domain; the held drain needs one AND term on the drain start.
+* Base and ECO. STATUS holds the last delivered snapshot's flags and is read-only. The waiting snapshot is the newest one, so when two drains end within one handshake the earlier pass's flags are never shown. Back-to-back passes of a few records can end their drains less than one handshake apart.
+* Metal. STATUS is sticky: each delivered snapshot's flags are ORed in, and a write clears each bit written as 1 without `apb_pslverr`. The next state of a bit is its value with the write's clear applied, ORed with the arriving flag. A read returns the value that the register holds in its setup phase, and a write clears in its access phase. A flag that the core delivers in the access phase of a clearing write therefore stays set, and one delivered earlier is cleared by it. The pass controller starts no drain while a snapshot waits, so no snapshot is ever replaced. This costs a back-to-back short pass at most one handshake, and a pass of the workload nothing, since its drain starts about 2,000 cycles after the last one ended. Accumulating the waiting flags instead would have needed 17 more flops in the core domain; the held drain needs one AND term on the drain start.
 
 A core reset clears the waiting snapshot and the handshake's core side. A snapshot that has not reached the APB side by then is lost, and STATUS and PASSES keep their values until the first drain after the reset.
 
@@ -249,6 +249,8 @@ ERR_NO_LISTS     A pass replays a tile that has no stored lists                 
 ERR_LIST         List words past word 255, or partners that would lie past it           Those words or pairs are dropped
 Record overflow  More than 1,024 record beats in a pass                                 Later beats are accepted and dropped
 ===============  =====================================================================  =================================
+
+A pair that meets the causes of both ERR_LIST and ERR_PARTNER flags both.
 
 Units
 -----
@@ -335,7 +337,7 @@ Replay pass, typical skin / every pair inside the cutoff          about 1,580 / 
 Rebuild pass, plus 428 list beats                                 about 2,010 / 2,230
 ================================================================  ===============
 
-The target is 2,800 cycles for every pass, rebuild passes included, measured from the first input beat to the last output beat.
+The target is 2,800 cycles for a pass, rebuild passes included, measured from the first input beat to the last output beat, for lists that name no partner arriving more than 60 records after the record that lists it, in the tile's arrival order. A pair waits for both its records, so a partner that arrives after the record that lists it holds the tile's replay until it arrives. Passes with partners up to 60 records later took at most 2,476 cycles, and listing each pair with its later record meets the target. A pass of 1,024 records and 6,120 listed pairs in which each tile's first record lists one of the tile's last records took 3,353 to 3,360 cycles, and the same pairs listed with their later record took 2,432 to 2,467.
 
 The target is met by the workload run of the testbench, whose longest pass, from its first input beat to its last output beat, is the rebuild pass: 2,345 cycles (`make sim`, at the commit that closes the input after `in_last` until the drain starts). Its replay passes take 1,917 to 1,923 cycles. The pass with one tile at its full list capacity takes 2,154 cycles.
 
@@ -352,7 +354,7 @@ gannet_dpd own  -                           19,824  -
 
 Those counts are at lane queues of 32 entries, where the two queues held about 4,700 flops a tile. The queues now hold 16 entries (2 x 16 entries of 74 bits, 2,368 flops), which the pass time allows, and synthesis at that depth gives 42,435 cells a tile (7,621 flops, 14.9% SLVT) and 22,204 of the top's own (5,345 flops, 2.6% SLVT), about 4 x 42,400 + 22,200 = 191,900 cells in all (`make synth-tile synth-top`, run p12 in the runs table).
 
-The M6 band runs from y = 89.14 um to the tile's north edge, 45.3 um of the 134.46 um height, and leaves 707 of the tile's 2,101 M6 tracks (33.7%) to the top.
+The M6 band (see Floorplan above) leaves 616 of the tile's 1,826 M6 tracks (33.7%) to the top.
 
 Power
 -----
