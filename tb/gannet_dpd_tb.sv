@@ -1243,13 +1243,14 @@ module gannet_dpd_tb;
     wait (core_reset_phase == 0);
   endtask
 
-  // Returns where the next access has its setup phase at the edge the reset ends, and its access phase in the cycle after.
+  // Returns where the next access has its setup phase in the last cycle in which the reset acts, and its access
+  // phase in the first cycle with apb_pready high.
   task automatic apb_reset(input int low_cycles);
     @(negedge apb_pclk);
     apb_presetn = 1'b0;
     repeat (low_cycles) @(negedge apb_pclk);
     apb_presetn = 1'b1;
-    repeat (RESET_ACT_EDGES) @(negedge apb_pclk);
+    repeat (RESET_ACT_EDGES - 1) @(negedge apb_pclk);
     apb_free_time = $realtime;
   endtask
 
