@@ -1541,8 +1541,10 @@ module gannet_dpd_tb;
     recommit_and_check(index);
   endtask
 
-  // The first access after an APB reset is a write, so that a lost access shows when the register is read back.
+  // The first access after an APB reset reads a register with a nonzero default, so that a lost read shows, and
+  // the second is a write, so that a lost write shows when the register is read back.
   task automatic check_defaults();
+    apb_expect(ADDR_REVISION, REVISION_CODE);
     apb_write(ADDR_SEED, 32'h00AB_CDEF);
     check_registers();
     apb_expect(ADDR_COMMIT, 32'h0);
