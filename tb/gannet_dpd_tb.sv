@@ -1114,6 +1114,7 @@ module gannet_dpd_tb;
 
   // APB ACCESSES
   real apb_free_time = -1.0;                 // an access may start at once at this time
+  logic setup_pready = 1'b0;                 // apb_pready in the last access's setup phase
   int commits_written = 0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -1125,6 +1126,8 @@ module gannet_dpd_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? data : 32'h0;
+    #(APB_SAMPLE_NS);
+    setup_pready = apb_pready;
     @(negedge apb_pclk);
     apb_penable = 1'b1;
     #(APB_SAMPLE_NS);
@@ -1713,6 +1716,30 @@ module gannet_dpd_tb;
     wait_drained();
     check_status(plan_status(entry), plan_text(entry));
     check_registers();
+
+    test_apb_reset_read();
+  endtask
+
+  // After an APB reset of one to six edges, a read with its setup phase in the last cycle in which the reset acts
+  // returns the register's value after the reset. REPULSION_0 is written away from its default before each reset.
+  task automatic test_apb_reset_read();
+    logic [11:0] address;
+    logic [31:0] value, wanted;
+    for (int low = 1; low <= 6; low++)
+      for (int k = 0; k < 2; k++) begin
+        address = (k == 0) ? ADDR_REVISION : ADDR_REPULSION;
+        wanted = (k == 0) ? REVISION_CODE : register_default(FIRST_CONFIG);
+        apb_write(ADDR_REPULSION, 32'h1234_5678);
+        apb_reset(low);
+        apb_read(address, value);
+        if (setup_pready !== 1'b0)
+          fatal($sformatf("read after an APB reset of %0d edge%s: apb_pready %b in its setup phase, not placed in the reset",
+                          low, low == 1 ? "" : "s", setup_pready));
+        if (value !== wanted)
+          fail($sformatf("first read after an APB reset of %0d edge%s: 0x%03h gave %h, expected %h", low,
+                         low == 1 ? "" : "s", address, value, wanted));
+      end
+    check_registers();
   endtask
 
   task automatic unmapped(input logic [11:0] address);
@@ -1988,6 +2015,7 @@ module gannet_dpd_tb;
       "commit_offsets": test_commit_offsets();
       "errors":         test_errors();
       "apb_access":     test_apb_access();
+      "apb_reset_read": test_apb_reset_read();
       "small_pass":     test_small_pass();
       "arb":            test_arb();
       "status":         test_status();
