@@ -822,6 +822,7 @@ module gannet_dpd_tb;
   // Samples a quarter period before each rising edge, when every input and registered output is settled.
   int core_reset_phase = 0;                  // 0 idle, 1 from the first low sample to in_ready high
   int core_reset_edges = 0;
+  int core_low_samples = 0;                  // samples of the last core reset with rst_n low
   int core_release = -1;
   bit core_window = 1'b0;                    // the core reset acts: no transfer may complete
   bit core_checks = 1'b0;
@@ -904,6 +905,7 @@ module gannet_dpd_tb;
       if (rst_n === 1'b0) begin
         core_reset_phase = 1;
         core_reset_edges = 0;
+        core_low_samples = 1;
         core_release = -1;
         // In test mode the pin resets the logic at the next edge, past the synchronizer.
         core_act_edges = (test_mode === 1'b1) ? 1 : RESET_ACT_EDGES;
@@ -914,8 +916,10 @@ module gannet_dpd_tb;
     core_reset_edges++;
     if (rst_n === 1'b1 && core_release < 0)
       core_release = cycle;
-    else if (rst_n !== 1'b1)
+    else if (rst_n !== 1'b1) begin
       core_release = -1;
+      core_low_samples++;
+    end
 
     if (core_reset_edges == core_act_edges) begin
       core_window = 1'b1;
@@ -1294,6 +1298,16 @@ module gannet_dpd_tb;
       check_status(pass_status[case_pass(index, case_passes[index] - 1)], plan_text(plan_count - 1));
   endtask
 
+  // Takes a case already loaded in this run, or loads it.
+  task automatic use_case(input string name, output int index);
+    for (int c = 0; c < case_count; c++)
+      if (case_name[c] == name) begin
+        index = c;
+        return;
+      end
+    load_case(name, index);
+  endtask
+
   // Pass 0 is the rebuild and the others replay its lists. Their lengths are the specification's figures.
   task automatic test_workload();
     int first, longest;
@@ -1444,6 +1458,36 @@ module gannet_dpd_tb;
     wait_drained();
     check_status(pass_status[case_pass(workload, 0)], plan_text(entry));
     test_reset_after_drain();
+    test_reset_one_edge();
+  endtask
+
+  // A core reset whose pin is low at exactly one rising edge, about 1,000 cycles into the workload's rebuild, when
+  // the lanes hold requests. The engine must return to idle as after a longer reset, and the next pass, with a
+  // list phase for every tile, must match the model.
+  task automatic test_reset_one_edge();
+    int workload, partner, entry, first;
+    use_case("workload", workload);
+    use_case("err_partner", partner);
+    apply_config(workload, 1'b0, 1'b1);
+    settle_commit();
+    entry = plan_pass(workload, 0);
+    wait (plan_first_cycle[entry] >= 0 && cycle >= plan_first_cycle[entry] + 1000);
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(0.6 * period_ns);
+    rst_n = 1'b1;
+    wait (core_window);
+    first = plan_pass(partner, 0);
+    wait (core_reset_phase == 0);
+    if (core_low_samples != 1)
+      fatal($sformatf("one-edge core reset: rst_n was low at %0d samples", core_low_samples));
+    if (plan_first_cycle[first] != core_reset_end)
+      fail($sformatf("first beat after the one-edge core reset taken in cycle %0d, in_ready rose in cycle %0d",
+                     plan_first_cycle[first], core_reset_end));
+    wait_drained();
+    check_status(pass_status[case_pass(partner, 0)], plan_text(first));
   endtask
 
   // The first edge that samples rst_n low is the second after the edge that takes a pass's last output beat, so
@@ -2011,6 +2055,7 @@ module gannet_dpd_tb;
       "full_tile":      test_full_tile();
       "list_b2b":       test_list_b2b();
       "core_reset":     test_core_reset();
+      "core_reset_one_edge": test_reset_one_edge();
       "apb_reset":      test_apb_reset();
       "commit_offsets": test_commit_offsets();
       "errors":         test_errors();
