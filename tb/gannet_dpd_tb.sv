@@ -69,6 +69,7 @@ module gannet_dpd_tb;
   localparam int RESET_ACT_EDGES  = 3;        // from the first edge that samples the pin low
   localparam int SWEEP_MIN_CYCLES = 120;      // release to in_ready high, around the 128-cycle sweep
   localparam int SWEEP_MAX_CYCLES = 170;
+  localparam int HELD_CYCLES      = 3000;     // seven short passes drain within this while the APB reset is held
 
   // APB
   localparam real APB_HALF_NS   = 5.0;
@@ -1586,6 +1587,44 @@ module gannet_dpd_tb;
     wait_drained();
     $display("APB reset at a pass start: the pass ran on configuration %s", plan_match[either] == 0 ? "A" : "B");
     recommit_and_check(index);
+
+    test_apb_reset_held();
+  endtask
+
+  // The lists are stored, and then the seven replays of short_train are sent back to back while the APB reset is
+  // held low. Every one must drain before the reset is released. Flags that arrive during the reset are lost, so
+  // STATUS is cleared after the release and checked on one more pass.
+  task automatic test_apb_reset_held();
+    int index, first, start;
+    use_case("short_train", index);
+    restart_steps(index);
+    first = plan_pass(index, 0);
+    wait_drained();
+    check_status(pass_status[case_pass(index, 0)], plan_text(first));
+
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    wait (apb_window);
+    first = plan_count;
+    for (int p = 1; p < case_passes[index]; p++)
+      void'(plan_pass(index, p));
+    start = cycle;
+    wait (out_entry == plan_count || cycle >= start + HELD_CYCLES);
+    if (out_entry != plan_count)
+      fail($sformatf("%0d of %0d passes drained within %0d cycles while the APB reset was held", out_entry - first,
+                     plan_count - first, HELD_CYCLES));
+    else
+      $display("%0d passes drained in %0d cycles while the APB reset was held", plan_count - first, cycle - start);
+
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    wait_drained();
+    repeat (20) @(negedge apb_pclk);
+    status_write(STATUS_BITS);
+    restart_steps(index);
+    first = plan_pass(index, 0);
+    wait_drained();
+    check_status(pass_status[case_pass(index, 0)], plan_text(first));
   endtask
 
   // The first access after an APB reset reads a register with a nonzero default, so that a lost read shows, and
@@ -2057,6 +2096,7 @@ module gannet_dpd_tb;
       "core_reset":     test_core_reset();
       "core_reset_one_edge": test_reset_one_edge();
       "apb_reset":      test_apb_reset();
+      "apb_reset_held": test_apb_reset_held();
       "commit_offsets": test_commit_offsets();
       "errors":         test_errors();
       "apb_access":     test_apb_access();
