@@ -727,6 +727,12 @@ def build_cases():
     scene = quadrant_scene(13, 32, 0.6 * UNIT)
     beats = rebuild_pass(scene)
     cases.append(Case("commit_alt", [beats, beats], COMMIT_A.register_writes(), COMMIT_B.register_writes()))
+
+    # commit_reset: two rebuild passes of eight records, under the defaults and
+    # under configuration B, for commits that meet a reset of either domain.
+    scene = quadrant_scene(20, 2, 0.5 * UNIT)
+    beats = rebuild_pass(scene)
+    cases.append(Case("commit_reset", [beats, beats], [], COMMIT_B.register_writes()))
     return cases
 
 

@@ -824,6 +824,7 @@ module gannet_dpd_tb;
   int core_reset_phase = 0;                  // 0 idle, 1 from the first low sample to in_ready high
   int core_reset_edges = 0;
   int core_low_samples = 0;                  // samples of the last core reset with rst_n low
+  real core_act_time = 0.0;                  // sample at which the last core reset was first seen to act
   int core_release = -1;
   bit core_window = 1'b0;                    // the core reset acts: no transfer may complete
   bit core_checks = 1'b0;
@@ -924,6 +925,7 @@ module gannet_dpd_tb;
 
     if (core_reset_edges == core_act_edges) begin
       core_window = 1'b1;
+      core_act_time = $realtime;
       core_checks = 1'b1;
       passes_drained = 0;
       abort_request = 1'b1;
@@ -1690,6 +1692,74 @@ module gannet_dpd_tb;
       check_status(plan_status(after), plan_text(after));
     end
     $display("%0d of 17 passes took the commit at their own start", taken_b);
+
+    test_commit_core_reset();
+  endtask
+
+  // COMMIT is written with configuration B in the registers, a pass is offered, and the core reset falls 4 to 28
+  // cycles after the offer and stays low for 2 to 6 edges. COMMIT is read back to back from the offer, starting on
+  // either APB phase, until a read has begun one APB cycle after the reset acted. Where a read that began after the
+  // reset acted shows the commit pending, the first pass after the reset must run on B. Where none does, the
+  // commit may have been done before the reset, and the defaults are allowed as well.
+  task automatic test_commit_core_reset();
+    int index, entry, low, lost;
+    bit seen, pending;
+    string offsets, reads;
+    real setup_time;
+    logic [31:0] value;
+
+    use_case("commit_reset", index);
+    require_commit_pair(index);
+    apply_config(index, 1'b1, 1'b0);
+    lost = 0;
+    offsets = "";
+    for (int offset = 4; offset <= 28; offset++) begin
+      low = 2 + offset % 5;
+      apb_write(ADDR_COMMIT, 32'h1);
+      settle_commit();
+      entry = plan_pass(index, 0);
+      wait (drive_entry == entry && in_valid);
+      seen = 1'b0;
+      pending = 1'b0;
+      reads = "";
+      fork
+        begin
+          repeat (offset) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (low) @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (1 + offset % 2) @(negedge apb_pclk);
+          apb_free_time = $realtime;
+          do begin
+            setup_time = $realtime;
+            apb_read(ADDR_COMMIT, value);
+            if (core_window && setup_time >= core_act_time) begin
+              if (!seen)
+                reads = {reads, " |"};
+              seen = 1'b1;
+              pending |= value === 32'h1;
+            end
+            reads = {reads, $sformatf(" %0d", value)};
+          end while (!seen || setup_time < core_act_time + 2.0 * APB_HALF_NS);
+        end
+      join
+      wait (core_window);
+      entry = plan_add(case_pass(index, 1), case_pass(index, 0), 1'b1, case_pass(index, 0), 1'b0);
+      wait (core_reset_phase == 0);
+      wait_drained();
+      $display("core reset %0d cycles after the offer, %0d edges low: COMMIT reads%s, next pass on %s",
+               offset, low, reads, plan_match[entry] == 0 ? "B" : "the defaults");
+      if (pending && plan_match[entry] == 1) begin
+        lost++;
+        offsets = {offsets, $sformatf(" %0d/%0d", offset, low)};
+      end
+      apb_expect(ADDR_COMMIT, 32'h0);
+    end
+    if (lost > 0)
+      fail($sformatf("%0d of 25 core resets lost a commit that COMMIT showed pending after the reset acted (offset/edges:%s)",
+                     lost, offsets));
   endtask
 
   task automatic test_errors();
@@ -2098,6 +2168,7 @@ module gannet_dpd_tb;
       "apb_reset":      test_apb_reset();
       "apb_reset_held": test_apb_reset_held();
       "commit_offsets": test_commit_offsets();
+      "commit_core_reset": test_commit_core_reset();
       "errors":         test_errors();
       "apb_access":     test_apb_access();
       "apb_reset_read": test_apb_reset_read();
