@@ -1591,6 +1591,7 @@ module gannet_dpd_tb;
     recommit_and_check(index);
 
     test_apb_reset_held();
+    test_commit_apb_reset();
   endtask
 
   // The lists are stored, and then the seven replays of short_train are sent back to back while the APB reset is
@@ -1627,6 +1628,52 @@ module gannet_dpd_tb;
     first = plan_pass(index, 0);
     wait_drained();
     check_status(pass_status[case_pass(index, 0)], plan_text(first));
+  endtask
+
+  // B is committed and a pass offered, which takes it. An APB reset low at one edge acts 7, 9 or 11 ns after the
+  // offer, and COMMIT is written with its access phase the first after the reset or one cycle later, while the
+  // registers hold their defaults. The next pass must run on the defaults.
+  task automatic test_commit_apb_reset();
+    int index, first, entry;
+    real low_time, offered;
+    use_case("commit_reset", index);
+    require_commit_pair(index);
+    for (int trial = 0; trial < 6; trial++) begin
+      apply_config(index, 1'b1, 1'b0);
+      apb_write(ADDR_COMMIT, 32'h1);
+      apb_expect(ADDR_COMMIT, 32'h1);
+      settle_commit();
+
+      @(negedge apb_pclk);
+      low_time = $realtime;
+      apb_presetn = 1'b0;
+      fork
+        begin
+          #(5.0 * APB_HALF_NS - (7.0 + 2.0 * (trial % 3)) - period_ns);
+          first = plan_add(case_pass(index, 0), case_pass(index, 0), 1'b1);
+          wait (drive_entry == first && in_valid);
+          offered = offer_time;
+        end
+        begin
+          @(negedge apb_pclk);
+          apb_presetn = 1'b1;
+          repeat (RESET_ACT_EDGES - 1 + trial / 3) @(negedge apb_pclk);
+          apb_free_time = $realtime;
+        end
+      join
+      apb_write(ADDR_COMMIT, 32'h1);
+      settle_commit();
+      entry = plan_add(case_pass(index, 1), case_pass(index, 0), 1'b0, case_pass(index, 1), 1'b1);
+      wait_drained();
+      $display("APB reset acting %.1f ns after the offer, COMMIT written %s: next pass on %s",
+               low_time + 5.0 * APB_HALF_NS - offered, trial / 3 == 0 ? "first" : "one cycle later",
+               plan_match[entry] == 0 ? "the defaults" : "B");
+      if (plan_match[entry] == 1)
+        fail($sformatf("COMMIT written %s after an APB reset that met a commit take: the next pass ran on the configuration committed before the reset",
+                       trial / 3 == 0 ? "in the first access" : "one cycle after the first access"));
+      apb_expect(ADDR_COMMIT, 32'h0);
+      check_registers();
+    end
   endtask
 
   // The first access after an APB reset reads a register with a nonzero default, so that a lost read shows, and
@@ -2167,6 +2214,7 @@ module gannet_dpd_tb;
       "core_reset_one_edge": test_reset_one_edge();
       "apb_reset":      test_apb_reset();
       "apb_reset_held": test_apb_reset_held();
+      "commit_apb_reset": test_commit_apb_reset();
       "commit_offsets": test_commit_offsets();
       "commit_core_reset": test_commit_core_reset();
       "errors":         test_errors();
