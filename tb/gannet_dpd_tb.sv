@@ -1600,6 +1600,7 @@ module gannet_dpd_tb;
   task automatic test_apb_reset_held();
     int index, first, start;
     use_case("short_train", index);
+    apply_config(index, 1'b0, 1'b0);
     restart_steps(index);
     first = plan_pass(index, 0);
     wait_drained();
