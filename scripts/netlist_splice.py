@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import random
@@ -594,7 +595,7 @@ def family(master):
     return re.sub(r"x\d+\w*$", "", master.split("_ASAP7")[0])
 
 
-def pair_state(frozen_graph, new_graph):
+def pair_state(frozen_graph, new_graph, added_patterns=None):
     tables = []
     for graph in (frozen_graph, new_graph):
         table = {}
@@ -608,17 +609,25 @@ def pair_state(frozen_graph, new_graph):
         tables.append(table)
     frozen_state, new_state = tables
     missing = sorted(set(new_state) - set(frozen_state))
-    if missing:
-        raise SpliceError(f"registers of the new netlist not in the frozen one: {', '.join(missing[:8])}")
+    added = [key for key in missing if any(fnmatch.fnmatchcase(key.lstrip("\\"), pattern)
+                                           for pattern in added_patterns or ())]
+    unlisted = [key for key in missing if key not in added]
+    if unlisted:
+        raise SpliceError(f"registers of the new netlist not in the frozen one: {', '.join(unlisted[:8])}")
+    for pattern in added_patterns or ():
+        if not any(fnmatch.fnmatchcase(key.lstrip("\\"), pattern) for key in added):
+            raise SpliceError(f"--add-register {pattern}: no register that the new netlist adds")
     gone = sorted(set(frozen_state) - set(new_state))
     if gone:
         raise SpliceError(f"registers of the frozen netlist not in the new one: {', '.join(gone[:8])}")
     for key, name in new_state.items():
+        if key in added:
+            continue
         frozen_master = frozen_graph.netlist.cells[frozen_state[key]].master
         new_master = new_graph.netlist.cells[name].master
         if family(frozen_master) != family(new_master):
             raise SpliceError(f"{key}: {frozen_master} in the frozen netlist, {new_master} in the new one")
-    return frozen_state
+    return {key: new_state[key] for key in added}
 
 
 # SPLICE
@@ -660,10 +669,21 @@ class Splice:
         self.added_cells.append(cell)
         self.frozen.cells[cell.name] = cell
 
-    def run(self, changed):
+    def run(self, changed, added):
         frozen, new = self.frozen, self.new
         frozen_graph, new_graph = self.frozen_graph, self.new_graph
         masters = self.masters
+
+        # An added register comes in with new output nets. Its inputs are changed pins, which the
+        # cones below connect.
+        added_copies = {}
+        for key, name in sorted(added.items()):
+            cell = new.cells[name]
+            outputs = new_graph.output_pins[name]
+            pins = {pin: [self.new_net(bit) for bit in bits] if pin in outputs else list(bits)
+                    for pin, bits in cell.pins.items()}
+            added_copies[key] = Cell(cell.master, self.fresh(name), pins)
+            self.add(added_copies[key])
 
         leaf_net = {}
         for bit in frozen_graph.driver:
@@ -752,6 +772,9 @@ class Splice:
                         cell.pins[pin] = [port if bit == source else bit for bit in bits]
                 continue
             instance, pin, position = re.match(r"^cell:(.+)/(\w+)\[(\d+)\]$", key).groups()
+            if instance in added_copies:
+                replace_bit(added_copies[instance], pin, int(position), source)
+                continue
             replace_bit(frozen.cells[frozen_state[instance]], pin, int(position), source)
 
     def signature(self, cell):
@@ -839,6 +862,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--counts", required=True, help="counts.tsv of the spliced netlist")
     parser.add_argument("--prefix", default="splice_")
+    parser.add_argument("--add-register", action="append", default=[], metavar="PATTERN",
+                        help="registers that the new netlist may add, by instance name")
     parser.add_argument("--keep-old", action="append", default=[],
                         help="a changed pin that keeps its frozen cone, to make a bad splice")
     args = parser.parse_args()
@@ -869,16 +894,22 @@ def main():
 
         frozen_graph = Graph(frozen, masters)
         new_graph = Graph(new, masters)
-        pair_state(frozen_graph, new_graph)
+        added_registers = pair_state(frozen_graph, new_graph, args.add_register)
         functions = functions_of(masters, (frozen, new))
 
         # CHANGED PINS
-        # A pin changed where its patterns differ or where its new cone reads a leaf that the frozen
-        # netlist lacks (the revision code's ties).
+        # A pin changed where its patterns differ, where its new cone reads a leaf that the frozen
+        # netlist lacks (the revision code's ties, an added register) or where it belongs to an added
+        # register.
         frozen_sinks = frozen_graph.sinks()
         new_sinks = new_graph.sinks()
-        if set(frozen_sinks) != set(new_sinks):
-            odd = sorted(set(frozen_sinks) ^ set(new_sinks))
+
+        def added_pin(key):
+            match = re.match(r"^cell:(.+)/\w+\[\d+\]$", key)
+            return match is not None and match.group(1) in added_registers
+
+        odd = sorted((set(frozen_sinks) ^ set(new_sinks)) - {key for key in new_sinks if added_pin(key)})
+        if odd:
             raise SpliceError(f"the netlists read different pins: {', '.join(odd[:8])}")
         frozen_values = simulate(frozen_graph, functions)
         new_values = simulate(new_graph, functions)
@@ -888,9 +919,9 @@ def main():
             _, leaves = new_graph.cone([new_sinks[key]])
             unmatched = sorted(leaf for leaf in leaves if leaf not in frozen_leaves and not leaf.startswith("const:"))
             for leaf in unmatched:
-                if not leaf.startswith("tie:"):
+                if not leaf.startswith("tie:") and not added_pin(leaf):
                     raise SpliceError(f"{key}: the new cone reads {leaf}, which the frozen netlist lacks")
-            if unmatched or frozen_values[key] != new_values[key]:
+            if unmatched or key not in frozen_sinks or frozen_values[key] != new_values[key]:
                 changed.append(key)
         for key in args.keep_old:
             if key not in changed:
@@ -898,10 +929,9 @@ def main():
         cut = [key for key in changed if key not in args.keep_old]
 
         # SPLICE
-        old_cells, _ = frozen_graph.cone([frozen_sinks[key] for key in cut])
-        frozen_total = len(frozen.cells)
+        old_cells, _ = frozen_graph.cone([frozen_sinks[key] for key in cut if key in frozen_sinks])
         work = Splice(frozen, frozen_graph, new, new_graph, args.prefix)
-        work.run(cut)
+        work.run(cut, added_registers)
         removed = work.sweep(old_cells)
         added_cells = [cell for cell in work.added_cells if cell.name in frozen.cells]
         for cell in added_cells:
@@ -928,7 +958,8 @@ def main():
         original = read_netlist(args.frozen, texts[args.frozen])
         rewired = sorted(name for name, cell in original.cells.items() if name in spliced.cells
                          and (spliced.cells[name].master, spliced.cells[name].pins) != (cell.master, cell.pins))
-        expected_rewired = sorted({frozen_state_name(frozen_graph, key) for key in cut if key.startswith("cell:")})
+        expected_rewired = sorted({frozen_state_name(frozen_graph, key) for key in cut
+                                   if key.startswith("cell:") and not added_pin(key)})
         if rewired != expected_rewired:
             raise SpliceError(f"frozen cells changed beyond the changed pins: "
                               f"{', '.join(bare(name) for name in sorted(set(rewired) ^ set(expected_rewired))[:8])}")
@@ -941,6 +972,9 @@ def main():
     Path(args.counts).write_text(f"{header}\n{row}\n")
 
     added = Counter(cell.master for cell in added_cells if cell.master != "assign")
+    print(f"registers added: {len(added_registers)}")
+    for key in sorted(added_registers):
+        print(f"  {bare(key)}")
     print(f"pins re-coned: {len(cut)}")
     for key in changed:
         print(f"  {key}{'  kept old (bad case)' if key in args.keep_old else ''}")
