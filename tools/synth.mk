@@ -73,15 +73,28 @@ $(TOP_WHOLE)/synth.v: tools/synth.tcl constraints/gannet_dpd.sdc design.json $(T
 # frozen run's reports of timing and cell usage stay in its own folder, since they don't hold for the splice.
 register_sources = sed -E 's/\$$_[A-Z0-9_]+_\t/\t/' $(1)
 
+# Registers that the RTL added since release 1.2, which the splice brings in whole: the commit handshake's
+# state around resets, and the synchronizers that carry the APB side's acknowledge and the APB reset
+# into the core.
+TOP_ADDED_REGISTERS := u_cdc.commit_armed u_cdc.commit_queued u_cdc.commit_retake \
+                       u_cdc.u_commit_echo_sync.stage1 u_cdc.u_commit_echo_sync.stage2 \
+                       u_cdc.u_apb_rst_sync.stage1 u_cdc.u_apb_rst_sync.stage2
+empty :=
+space := $(empty) $(empty)
+added_rows = '^($(subst $(space),|,$(subst .,\.,$(strip $(TOP_ADDED_REGISTERS)))))\t'
+
 $(TOP_SYN)/synth.v: $(TOP_FROZEN)/synth.v $(TOP_WHOLE)/synth.v scripts/netlist_splice.py
 	rm -rf $(@D) && mkdir -p $(@D)
 	cmp -s $(TOP_FROZEN)/libs.txt $(TOP_WHOLE)/libs.txt || { echo "synth-top: the two runs read different libraries"; exit 1; }
-	cmp -s <($(call register_sources,$(TOP_FROZEN)/registers.tsv)) <($(call register_sources,$(TOP_WHOLE)/registers.tsv)) || \
-	  { echo "synth-top: the register records of the two runs differ"; exit 1; }
+	cmp -s <($(call register_sources,$(TOP_FROZEN)/registers.tsv)) \
+	  <($(call register_sources,$(TOP_WHOLE)/registers.tsv) | grep -v -P $(added_rows)) || \
+	  { echo "synth-top: the register records of the two runs differ beyond the added registers"; exit 1; }
+	test $$(grep -c -P $(added_rows) $(TOP_WHOLE)/registers.tsv) = $(words $(TOP_ADDED_REGISTERS))
 	$(PYTHON) scripts/netlist_splice.py --frozen $(TOP_FROZEN)/synth.v --frozen-counts $(TOP_FROZEN)/counts.tsv \
 	  --new $(TOP_WHOLE)/synth.v --lib-list $(TOP_FROZEN)/libs.txt --output $@.part --counts $(@D)/counts.tsv \
-	  > $(@D)/splice.txt || { cat $(@D)/splice.txt; exit 1; }
-	cp $(TOP_FROZEN)/libs.txt $(TOP_FROZEN)/registers.tsv $(@D)/
+	  $(addprefix --add-register ,$(TOP_ADDED_REGISTERS)) > $(@D)/splice.txt || { cat $(@D)/splice.txt; exit 1; }
+	cp $(TOP_FROZEN)/libs.txt $(@D)/
+	{ cat $(TOP_FROZEN)/registers.tsv; grep -P $(added_rows) $(TOP_WHOLE)/registers.tsv; } > $(@D)/registers.tsv
 	cat $(@D)/splice.txt $(@D)/counts.tsv
 	mv $@.part $@
 
@@ -99,13 +112,14 @@ synth-top-frozen-bad: $(TOP_FROZEN)/synth.v
 	grep -q "not release 1.2's" $(TOP_FROZEN_BAD)/check.log && test -f $(TOP_FROZEN_BAD)/synth.v.rejected
 	@echo "synth-top-frozen-bad: the frozen check refused a netlist with one cell changed, as it must"
 
-# The splice must fail on an unread line, a register that the frozen netlist lacks and a leaf that it
-# does not drive, and pass a small change of one cone.
+# The splice must fail on an unread line, a register that the frozen netlist lacks and no list names (twice),
+# a leaf that it does not drive and a listed register that the new netlist does not add, and pass a small
+# change of one cone and a listed added register.
 SPLICE_CASES := tests/cases/netlist_splice
 SPLICE_BAD   := $(SYN_BUILD)/splice_cases
 splice_case = $(PYTHON) scripts/netlist_splice.py --frozen $(SPLICE_CASES)/frozen.v \
   --frozen-counts $(SPLICE_CASES)/frozen_counts.tsv --new $(SPLICE_CASES)/new_$(1).v --lib-list $(SPLICE_BAD)/libs.txt \
-  --output $(SPLICE_BAD)/$(1).v --counts $(SPLICE_BAD)/$(1).tsv > $(SPLICE_BAD)/$(1).log 2>&1
+  --output $(SPLICE_BAD)/$(or $(3),$(1)).v --counts $(SPLICE_BAD)/$(or $(3),$(1)).tsv $(2) > $(SPLICE_BAD)/$(or $(3),$(1)).log 2>&1
 
 splice-bad:
 	rm -rf $(SPLICE_BAD) && mkdir -p $(SPLICE_BAD)
@@ -118,9 +132,17 @@ splice-bad:
 	    { cat $(SPLICE_BAD)/$$name.log; echo "splice-bad: the $$name case failed for another reason"; exit 1; }; \
 	  test ! -e $(SPLICE_BAD)/$$name.v; \
 	done
+	if $(call splice_case,extra_register,--add-register other,named_elsewhere); then \
+	  echo "splice-bad: an added register that the list does not name passed"; exit 1; fi
+	grep -q "^FAIL netlist splice: registers of the new netlist not in the frozen one" $(SPLICE_BAD)/named_elsewhere.log
+	if $(call splice_case,extra_register,--add-register third --add-register fourth,listed_absent); then \
+	  echo "splice-bad: a listed register that the new netlist lacks passed"; exit 1; fi
+	grep -q "^FAIL netlist splice: --add-register fourth: no register that the new netlist adds" $(SPLICE_BAD)/listed_absent.log
 	$(call splice_case,good) || { cat $(SPLICE_BAD)/good.log; exit 1; }
 	grep -q '^pins re-coned: 1$$' $(SPLICE_BAD)/good.log && grep -q '^  OR2x2_ASAP7_75t_R 1$$' $(SPLICE_BAD)/good.log
-	@echo "splice-bad: the splice failed its three bad cases and passed the good one, as it must"
+	$(call splice_case,extra_register,--add-register third,added_register) || { cat $(SPLICE_BAD)/added_register.log; exit 1; }
+	grep -q '^registers added: 1$$' $(SPLICE_BAD)/added_register.log && grep -q '^cells spliced: 6$$' $(SPLICE_BAD)/added_register.log
+	@echo "splice-bad: the splice failed its five bad cases and passed the good one and a listed added register, as it must"
 
 # EQUIVALENCE
 # The checker refuses paths through symbolic links (build/ is one) and inputs in its own folder, so it
