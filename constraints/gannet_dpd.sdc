@@ -176,9 +176,9 @@ if {$::MODE eq "func"} {
   }
 
   # CLOCK CROSSINGS
-  # From apb_pclk to clk cross the commit request and the commit holding registers. The core copies the
-  # holding registers only after the request has passed its two-flop synchronizer, so the data must
-  # settle within one core period. The clocks are asynchronous, so no hold check applies.
+  # From apb_pclk to clk cross the commit request, the APB reset's register and the commit holding
+  # registers. The core copies the holding registers only after the request has passed its two-flop
+  # synchronizer, so the data must settle within one core period. The clocks are asynchronous, so no hold check applies.
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 
@@ -236,9 +236,9 @@ if {$::MODE eq "shift"} {
   set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
   # CLOCK CROSSINGS
-  # From apb_pclk to clk cross the commit request and the commit holding registers. The core copies the
-  # holding registers only after the request has passed its two-flop synchronizer, so the data must
-  # settle within one core period. The clocks are asynchronous, so no hold check applies.
+  # From apb_pclk to clk cross the commit request, the APB reset's register and the commit holding
+  # registers. The core copies the holding registers only after the request has passed its two-flop
+  # synchronizer, so the data must settle within one core period. The clocks are asynchronous, so no hold check applies.
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 
@@ -305,9 +305,9 @@ if {$::MODE eq "capture"} {
   set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
   # CLOCK CROSSINGS
-  # From apb_pclk to clk cross the commit request and the commit holding registers. The core copies the
-  # holding registers only after the request has passed its two-flop synchronizer, so the data must
-  # settle within one core period. The clocks are asynchronous, so no hold check applies.
+  # From apb_pclk to clk cross the commit request, the APB reset's register and the commit holding
+  # registers. The core copies the holding registers only after the request has passed its two-flop
+  # synchronizer, so the data must settle within one core period. The clocks are asynchronous, so no hold check applies.
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 

@@ -180,6 +180,7 @@ Resets
 
 * During a core reset `in_ready` and `out_valid` are low, and they stay low after it until the sweep of the banks is over (128 cycles). A beat taken before the reset acts is lost with its pass. The stored lists are invalidated, and the core uses its default configuration until the next commit. A commit that is still pending is taken by the next pass, and the APB registers are unchanged.
 * During an APB reset `apb_pready` is low. The APB registers return to their defaults, and the core's configuration is unchanged.
+* At power-on both resets must act, with both clocks running. The core's side of the commit handshake takes its first value from the APB reset.
 * The ports close on the synchronizer's registered output, before the clock edge that resets the logic behind them, so no path runs from a reset pin to an output port in either mode.
 
 The full behaviour around resets is in the *Gannet-DPD interface*, sections "Resets" and "Contention and ordering".

@@ -125,6 +125,7 @@ Resets
 ------
 
 * `rst_n` is asserted asynchronously and synchronized in both directions. The core reset acts three rising edges after `rst_n` is first sampled low, and ends three edges after `rst_n` is first sampled high. No transfer on the particle input or force output completes from the edge at which the reset acts until the reset has ended (and, for the input, until the sweep of 128 cycles is over).
+* Both resets must act at power-on, with both clocks running. After that either may act alone, and a reset whose pin is low at a single edge acts like a longer one.
 * `apb_presetn` is treated the same way on `apb_pclk`. `apb_pready` is low from the edge at which the APB reset acts until it ends. A snapshot from a drain that ends before an APB reset ends can be lost. Every later one arrives.
 * A status snapshot that has not reached the APB domain when the core reset acts can be lost, and one that still waits to enter the crossing always is. STATUS and PASSES then keep their values until the first drain after the reset, which delivers PASSES = 1.
 * A beat taken before the core reset acts is lost with the pass that it belonged to. When a core reset acts, the source may withdraw the beat that it offers and withdraws the rest of that pass. A beat offered after the sweep is the first beat of a new pass. The host gives that pass a list phase for every tile, since a core reset invalidates the stored lists.
@@ -177,7 +178,8 @@ Second commit while one is pending                  Ignored. COMMIT reads 1 unti
 APB reset while a commit is pending                 The core's configuration is either unchanged or the committed one, never
                                                     the defaults or a mixture. Which of the two is free.
 Core reset while a commit is pending                The core restores its defaults, then takes the pending commit at the
-                                                    start of the next pass.
+                                                    start of the next pass. A core reset that acts within three core
+                                                    cycles after COMMIT falls to 0 can take that commit once more.
 Core reset in mid-traffic                           Beats taken before the reset acts are lost. The engine returns to idle,
                                                     clears the banks and the stored lists, and uses the default
                                                     configuration until the next commit. APB registers are unchanged.

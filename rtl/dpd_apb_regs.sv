@@ -143,15 +143,34 @@ module dpd_apb_regs (
     endcase
   end
 
+  // A setup phase in the last cycle of an APB reset completes in the first cycle after it, so it reads
+  // the value that its register holds once the reset is over.
+  logic [31:0] reset_value;
+
+  always_comb begin
+    reset_value = '0;
+    case (word)
+      WORD_REVISION:    reset_value = {24'd0, revision};
+      WORD_DISSIPATION: reset_value = {SIGMA_DEFAULT, GAMMA_DEFAULT};
+      WORD_SEED:        reset_value = {8'd0, SEED_DEFAULT};
+      WORD_STEP_BASE:   reset_value = {8'd0, STEP_DEFAULT};
+      default: begin
+        if (word >= WORD_REPULSION && word < WORD_REPULSION + 10'd8) begin
+          reset_value = {REPULSION_DEFAULT, REPULSION_DEFAULT};
+        end
+      end
+    endcase
+  end
+
   assign setup = psel & ~penable;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (setup) begin
+      prdata  <= rst ? reset_value : read_value;
+      error_q <= ~mapped | (pwrite & read_only);
+    end else if (rst) begin
       prdata  <= '0;
       error_q <= 1'b0;
-    end else if (setup) begin
-      prdata  <= read_value;
-      error_q <= ~mapped | (pwrite & read_only);
     end
   end
 

@@ -3,6 +3,7 @@ module dpd_cdc (
   // APB SIDE
   input  logic         apb_clk,
   input  logic         apb_rst,
+  input  logic         apb_rst_reg,      // the APB reset synchronizer's register, for the core side
   input  logic         commit_write,
   input  logic [335:0] config_value,
   output logic         commit_pending,
@@ -31,21 +32,34 @@ module dpd_cdc (
   logic apb_status_ack;
 
   // COMMIT, APB SIDE
-  // The holding registers have no reset and load only while request and acknowledge are both low,
-  // so an APB reset during a commit can never hand the core a changed or default configuration.
+  // The holding registers have no reset and load only while no commit is pending, so an APB reset
+  // during a commit can never hand the core a changed or default configuration.
+  // After an APB reset the acknowledge counts only once it has been seen low, since the core may still
+  // hold it for a commit taken before the reset. A commit written before then waits in commit_queued
+  // and raises the request once the acknowledge is low.
   logic [335:0] commit_hold;
   logic         commit_accept;
+  logic         commit_armed;
+  logic         commit_queued;
+  logic         commit_ack_seen;
 
-  assign commit_pending = apb_commit_req | apb_commit_ack;
-  assign commit_accept  = commit_write & ~commit_pending;
+  assign commit_ack_seen = apb_commit_ack & commit_armed;
+  assign commit_pending  = apb_commit_req | commit_queued | commit_ack_seen;
+  assign commit_accept   = commit_write & ~commit_pending;
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
       apb_commit_req <= 1'b0;
-    end else if (commit_accept) begin
-      apb_commit_req <= 1'b1;
-    end else if (apb_commit_ack) begin
-      apb_commit_req <= 1'b0;
+      commit_queued  <= 1'b0;
+      commit_armed   <= 1'b0;
+    end else begin
+      commit_armed  <= commit_armed | ~apb_commit_ack;
+      commit_queued <= (commit_accept | commit_queued) & ~commit_armed;
+      if ((commit_accept | commit_queued) & commit_armed) begin
+        apb_commit_req <= 1'b1;
+      end else if (commit_ack_seen) begin
+        apb_commit_req <= 1'b0;
+      end
     end
   end
 
@@ -62,24 +76,53 @@ module dpd_cdc (
   );
 
   // COMMIT, CORE SIDE
-  // A core reset drops the acknowledge, so a request that is still high is taken again by the next pass.
+  // A core reset keeps the acknowledge of a taken commit and has the next pass take that commit again
+  // while the handshake is open or the APB side still sees the acknowledge, since COMMIT then still reads
+  // 1. The APB reset, carried over by its own synchronizer, ends such a commit and gives both registers
+  // their first value.
+  logic core_apb_rst;
+  logic core_ack_echo;
+  logic commit_retake;
+
   dpd_sync u_commit_req_sync (
     .clk(clk),
     .d  (apb_commit_req),
     .q  (core_commit_req)
   );
 
+  dpd_sync u_commit_echo_sync (
+    .clk(clk),
+    .d  (apb_commit_ack),
+    .q  (core_ack_echo)
+  );
+
+  dpd_sync u_apb_rst_sync (
+    .clk(clk),
+    .d  (apb_rst_reg),
+    .q  (core_apb_rst)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_apb_rst) begin
+      commit_retake <= 1'b0;
+    end else if (rst) begin
+      commit_retake <= commit_retake | core_commit_ack | core_ack_echo;
+    end else if (commit_take) begin
+      commit_retake <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      core_commit_ack <= 1'b0;
-    end else if (commit_take) begin
+      core_commit_ack <= core_commit_ack & ~core_apb_rst;
+    end else if (commit_take & core_commit_req) begin
       core_commit_ack <= 1'b1;
-    end else if (~core_commit_req) begin
+    end else if (~core_commit_req & ~commit_retake) begin
       core_commit_ack <= 1'b0;
     end
   end
 
-  assign commit_request = core_commit_req & ~core_commit_ack;
+  assign commit_request = core_commit_req & ~core_commit_ack | commit_retake;
   assign commit_config  = commit_hold;
 
   // STATUS, CORE SIDE
@@ -117,8 +160,9 @@ module dpd_cdc (
   );
 
   // STATUS, APB SIDE
-  // After an APB reset a request is only acknowledged, not loaded, until it has been seen low, so a
-  // snapshot delivered before the reset does not reappear.
+  // The APB side acknowledges a request while its reset acts, so drains go on, but loads nothing until
+  // it has seen the request low after the reset, so a snapshot delivered before the reset does not
+  // reappear.
   logic status_armed;
 
   dpd_sync u_status_req_sync (
@@ -128,12 +172,14 @@ module dpd_cdc (
   );
 
   always_ff @(posedge apb_clk) begin
+    apb_status_ack <= apb_status_req;
+  end
+
+  always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
-      apb_status_ack <= 1'b0;
-      status_armed   <= 1'b0;
+      status_armed <= 1'b0;
     end else begin
-      apb_status_ack <= apb_status_req;
-      status_armed   <= status_armed | ~apb_status_req;
+      status_armed <= status_armed | ~apb_status_req;
     end
   end
 

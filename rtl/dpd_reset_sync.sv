@@ -4,6 +4,7 @@ module dpd_reset_sync (
   input  logic rst_n_in,     // asynchronous, active low
   input  logic test_mode,
   output logic rst,          // synchronous, active high
+  output logic rst_early,    // one cycle ahead of rst, for logic that registers its reset again
   output logic rst_port      // registered, never bypassed: closes the domain's ports
 );
 
@@ -26,7 +27,8 @@ module dpd_reset_sync (
   (* keep *) logic bypass;
 
   assign bypass = test_mode & ~rst_n_in;
-  assign rst    = bypass | (~test_mode & rst_q);
+  assign rst       = bypass | (~test_mode & rst_q);
+  assign rst_early = bypass | (~test_mode & ~stage2_n);
 
   // The ports close on the registered reset alone, which equals rst in functional mode, so that
   // in scan shift no path runs from the reset pin through the bypass to an output port.

@@ -46,6 +46,7 @@ module gannet_dpd #(
 
   // RESETS
   logic rst;
+  logic tile_rst;
   logic apb_rst;
   logic port_rst;
   logic apb_port_rst;
@@ -55,6 +56,7 @@ module gannet_dpd #(
     .rst_n_in (rst_n),
     .test_mode(test_mode),
     .rst      (rst),
+    .rst_early(tile_rst),
     .rst_port (port_rst)
   );
 
@@ -63,6 +65,7 @@ module gannet_dpd #(
     .rst_n_in (apb_presetn),
     .test_mode(test_mode),
     .rst      (apb_rst),
+    .rst_early(),
     .rst_port (apb_port_rst)
   );
 
@@ -104,7 +107,9 @@ module gannet_dpd #(
   );
 
   // TILES
-  // Each tile registers its reset at its port like every other input.
+  // Each tile registers its reset at its port like every other input, so it takes the reset one cycle
+  // ahead of the top's. Both levels then reset in the same cycles, and no lane request from before a
+  // reset meets an arbiter that is already out of it.
   logic                tile_rst_n;
   logic [LANES-1:0]    lane_valid;
   logic [LANES-1:0]    lane_total;
@@ -115,7 +120,7 @@ module gannet_dpd #(
   logic [3:0]          ctl_done;
   logic [15:0]         ctl_error;
 
-  assign tile_rst_n = ~rst;
+  assign tile_rst_n = ~tile_rst;
 
   dpd_tile u_tile_0 (
     .clk      (clk),
@@ -560,6 +565,7 @@ module gannet_dpd #(
   dpd_cdc u_cdc (
     .apb_clk          (apb_pclk),
     .apb_rst          (apb_rst),
+    .apb_rst_reg      (apb_port_rst),
     .commit_write     (commit_write),
     .config_value     (config_value),
     .commit_pending   (commit_pending),

@@ -79,16 +79,16 @@ reason = "registers are 32-bit words on word addresses; the interface ignores th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.apb_commit_req", "u_cdc.apb_status_ack", "u_cdc.core_commit_ack", "u_cdc.core_status_req"]
+from = ["u_cdc.apb_commit_req", "u_cdc.apb_status_ack", "u_cdc.core_commit_ack", "u_cdc.core_status_req", "u_cdc.u_commit_ack_sync.stage2", "u_apb_reset.rst_q"]
 modes = ["func", "capture"]
-reason = "the four levels of the commit and status four-phase handshakes, each through a dpd_sync of two stages"
+reason = "the four levels of the commit and status four-phase handshakes, and back into the core the APB side's copy of the commit acknowledge and the APB reset's register, each through a dpd_sync of two stages"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.commit_hold"]
 to = ["u_distributor.dissipation", "u_distributor.repulsion", "u_distributor.seed", "u_distributor.step"]
 modes = ["func", "capture"]
-reason = "the commit holding registers change only while request and acknowledge are both low, and the core copies them only on the synchronized request"
+reason = "the commit holding registers change only while no commit is pending at the APB side, and the core copies them only on the synchronized request, or after a core reset on the commit whose acknowledge it still holds"
 
 [[crossing]]
 scheme = "qualified"
