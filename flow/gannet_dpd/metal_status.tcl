@@ -704,7 +704,7 @@ foreach inst $status {
 set error_roles [dict merge $reset_roles $bus_roles $address_roles [dict create state_n [list [list [state_net $error_register] 0]]]]
 set error_base [[$error_register findITerm D] getNet]
 prove $error_base $error_roles \
-  "~$apb_reset & (($setup & (~$mapped | (\$in(pwrite) & $low_words & (\$in(a3) | \$in(a2))))) | (~$setup & ~\$in(state_n)))" \
+  "($setup & (~$mapped | (\$in(pwrite) & $low_words & (\$in(a3) | \$in(a2))))) | (~$setup & ~$apb_reset & ~\$in(state_n))" \
   "base: error_q next state"
 
 # The APB domain's cones, with every pattern of the bus and address inputs
@@ -873,7 +873,7 @@ set error_next_n [gate $island_regs NAND2x1 $error_place u_apb_regs.error_next_n
 set error_next [gate $island_regs INVx1 $error_place u_apb_regs.error_next [dict create A $error_next_n]]
 rewire $error_register D $error_next
 prove $error_next $error_roles \
-  "~$apb_reset & (($setup & (~$mapped | (\$in(pwrite) & $low_words & \$in(a3)))) | (~$setup & ~\$in(state_n)))" \
+  "($setup & (~$mapped | (\$in(pwrite) & $low_words & \$in(a3)))) | (~$setup & ~$apb_reset & ~\$in(state_n))" \
   "error_q next state"
 
 # HELD DRAIN (CORE DOMAIN)
@@ -1159,8 +1159,8 @@ if { [info exists ::env(METAL_SKIP_REVISION)] && $::env(METAL_SKIP_REVISION) } {
   utl::info FLW 929 "REVISION bit 0: [llength $loads] loads moved from [$low getName] to [$high getName]"
 
   # The next prdata[0] on the APB patterns: high in the setup phase of a
-  # read of REVISION out of reset, where the base has it low, and as in the
-  # base elsewhere.
+  # read of REVISION, in the APB reset or out of it, where the base has it
+  # low, and as in the base elsewhere.
   set ::eco_width $apb_width
   set ::eco_mask [expr {(1 << $apb_width) - 1}]
   set mask $::eco_mask
@@ -1177,7 +1177,7 @@ if { [info exists ::env(METAL_SKIP_REVISION)] && $::env(METAL_SKIP_REVISION) } {
     }
   }
   set read_new [dict get [eco_simulate $cells $values] [$read_next getId]]
-  set select [expr "$setup & $low_words & \$in(a3) & \$in(a2) & ~$apb_reset & \$mask"]
+  set select [expr "$setup & $low_words & \$in(a3) & \$in(a2) & \$mask"]
   if { $select == 0 || ($read_base & $select) != 0 || $read_new != (($read_base & ~$select) | $select) } {
     utl::error FLW 926 "REVISION: prdata\[0\] does not read bit 0 high, or its other reads changed"
   }
