@@ -76,6 +76,97 @@ proc stronger_master { name } {
   return $next$suffix
 }
 
+# ROUTER VIOLATIONS
+# Nets named in a router report lose their wires and are routed again, three times at most. Where a
+# violation touches a macro, the nets on that macro's pins within a micron of it go too, so the router
+# can reach the pin from another side.
+proc violation_nets { report } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach {whole name} [regexp -all -inline {net:(\S+)} $text] {
+    if { $name ni {VDD VSS} && $name ni $names } {
+      lappend names $name
+    }
+  }
+  set number {([-0-9.]+)}
+  foreach {whole sources x0 y0 x1 y1} [regexp -all -inline \
+      "srcs:(\[^\n\]*)\n\\s*bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
+    foreach {source inst_name} [regexp -all -inline {inst:(\S+)} $sources] {
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" || ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      set reach $dbu
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $names } {
+          continue
+        }
+        set box [$iterm getBBox]
+        if { [$box xMax] >= $x0 * $dbu - $reach && [$box xMin] <= $x1 * $dbu + $reach
+             && [$box yMax] >= $y0 * $dbu - $reach && [$box yMin] <= $y1 * $dbu + $reach } {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+proc reroute_violations { report } {
+  set block [ord::get_db_block]
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    set names [violation_nets $report]
+    if { [llength $names] == 0 } {
+      break
+    }
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  }
+  set stream [open $report r]
+  set left [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $left
+}
+
+# The flow's detailed route can end with a few violations at a macro pin: t44 kept three on M4 at a
+# bank's read-data pin beside the end of its supply stripe. Those nets are routed again first.
+if { ![file readable $::env(ECO_ROUTE_DRC)] } {
+  utl::error FLW 973 "router report $::env(ECO_ROUTE_DRC) missing"
+}
+set route_left [llength [violation_nets $::env(ECO_ROUTE_DRC)]]
+if { $route_left > 0 } {
+  remove_fillers
+  global_route -start_incremental
+  foreach name [violation_nets $::env(ECO_ROUTE_DRC)] {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set drc_report $report_dir/5_4_eco_drc_route.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set left [reroute_violations $drc_report]
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  utl::info FLW 963 "the route's $route_left nets with violations routed again: router violations left: $left"
+} else {
+  utl::info FLW 963 "the route left no violation"
+}
+
 # EXTRACTION
 extract_wires $::env(RESULTS_DIR)/5_4_eco_before.spef
 set_max_transition $target [current_design]
@@ -222,32 +313,7 @@ for { set round 1 } { $round <= 3 && [llength $violators] > 0 } { incr round } {
   detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
-  # Nets named in the router's violations lose their wires and are routed again.
-  for { set pass 1 } { $pass <= 3 } { incr pass } {
-    set stream [open $drc_report r]
-    set text [read $stream]
-    close $stream
-    set names {}
-    foreach {whole name} [regexp -all -inline {net:(\S+)} $text] {
-      if { $name ni {VDD VSS} && $name ni $names } {
-        lappend names $name
-      }
-    }
-    if { [llength $names] == 0 } {
-      break
-    }
-    foreach name $names {
-      set wire [[$block findNet $name] getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-    }
-    detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  }
-  set stream [open $drc_report r]
-  set left [regexp -all -line {^violation type:} [read $stream]]
-  close $stream
+  set left [reroute_violations $drc_report]
   utl::info FLW 963 "round $round: router violations left: $left"
 
   filler_placement $::env(FILL_CELLS)
