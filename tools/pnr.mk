@@ -289,10 +289,11 @@ top-route: top-grt
 # the flow's 5_route.odb, so the final report and GDS are made from it.
 TOP_ECO := $(TOP_RESULTS)/5_4_eco.odb
 
-$(TOP_ECO): $(TOP_RESULTS)/5_3_fillcell.odb flow/gannet_dpd/eco_slew.tcl flow/gannet_dpd/config.mk
+$(TOP_ECO): $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROUTE_DRC) flow/gannet_dpd/eco_slew.tcl flow/gannet_dpd/config.mk
 	rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_*
 	$(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb > /dev/null
+	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb \
+	  ECO_ROUTE_DRC=$(TOP_ROUTE_DRC) > /dev/null
 	grep -q 'FLW-0967' $(TOP_LOGS)/5_4_eco.log || { tail -20 $(TOP_LOGS)/5_4_eco.log; exit 1; }
 	test -s $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
@@ -309,7 +310,7 @@ TOP_ECO_BAD := $(TOP_WORK)/eco_guard_bad
 top-eco-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
 	rm -rf $(TOP_ECO_BAD) $(TOP_RESULTS)/5_4_eco_guard_bad.odb && mkdir -p $(TOP_ECO_BAD)
 	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_guard_bad \
+	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_guard_bad ECO_ROUTE_DRC=$(TOP_ROUTE_DRC) \
 	  ECO_SLEW_TARGET=200 ECO_MAX_DISPLACEMENT=0.2 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_guard_bad.odb \
 	  REPORTS_DIR=$(TOP_ECO_BAD) > $(TOP_ECO_BAD)/make.log 2>&1
 	grep -E 'FLW-09(60|68|69)' $(TOP_LOGS)/5_4_eco_guard_bad.log
@@ -324,7 +325,7 @@ TOP_ECO_SLACK_BAD := $(TOP_WORK)/eco_slack_guard_bad
 top-eco-slack-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
 	rm -rf $(TOP_ECO_SLACK_BAD) $(TOP_RESULTS)/5_4_eco_slack_guard_bad.odb && mkdir -p $(TOP_ECO_SLACK_BAD)
 	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slack_guard_bad \
+	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slack_guard_bad ECO_ROUTE_DRC=$(TOP_ROUTE_DRC) \
 	  ECO_SLEW_TARGET=110 ECO_MAX_DISPLACEMENT=1000 ECO_REPEATER_CELL=HB4xp67_ASAP7_75t_R \
 	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_slack_guard_bad.odb \
 	  REPORTS_DIR=$(TOP_ECO_SLACK_BAD) > $(TOP_ECO_SLACK_BAD)/make.log 2>&1
