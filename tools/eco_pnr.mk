@@ -78,7 +78,7 @@ $(ECO_STAGE): $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(ECO_BASE_CHAINS) $(ECO_CONE) $(E
 	ECO_INPUT=5_5_eco_arbiter.odb ECO_OUTPUT=5_6_eco_slew.odb \
 	  $(call pnr_flow,gannet_dpd,$(ECO_WORK),$(TOP_NETLIST),$(TOP_SDC)) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew \
-	  ECO_REPEATER_CELL=$(ECO_REPEATER_CELL) > /dev/null
+	  ECO_REPEATER_CELL=$(ECO_REPEATER_CELL) ECO_ROUTE_DRC=$(ECO_REPORTS)/5_5_eco_arbiter_drc.rpt > /dev/null
 	grep -q 'FLW-0967' $(ECO_LOGS)/5_6_eco_slew.log || { tail -20 $(ECO_LOGS)/5_6_eco_slew.log; exit 1; }
 	grep -E 'FLW-09(6[0-9]|7[0-2])' $(ECO_LOGS)/5_6_eco_slew.log
 	cp $(ECO_RESULTS)/5_6_eco_slew.odb $(ECO_RESULTS)/5_route.odb
