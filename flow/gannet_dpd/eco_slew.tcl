@@ -169,6 +169,22 @@ if { $route_left > 0 } {
 
 # EXTRACTION
 extract_wires $::env(RESULTS_DIR)/5_4_eco_before.spef
+# A bad case names a count of pins instead of a slew, so that it does not rest on one layout's slews:
+# the target is then the slew of the next pin below that count.
+if { [info exists ::env(ECO_SLEW_PINS)] } {
+  set_max_transition 0 [current_design]
+  report_check_types -max_slew -violators > $report_dir/5_4_eco_slew_all.rpt
+  set stream [open $report_dir/5_4_eco_slew_all.rpt r]
+  set text [read $stream]
+  close $stream
+  set slews [lsort -real -decreasing [lmap {whole slew} \
+    [regexp -all -line -inline {^\S+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $text] { set slew }]]
+  if { [llength $slews] <= $::env(ECO_SLEW_PINS) } {
+    utl::error FLW 974 "[llength $slews] pins with slew, not more than the $::env(ECO_SLEW_PINS) asked for"
+  }
+  set target [lindex $slews $::env(ECO_SLEW_PINS)]
+  utl::info FLW 974 "target for the $::env(ECO_SLEW_PINS) pins of most slew: [format %.1f $target] ps"
+}
 set_max_transition $target [current_design]
 set violators [slew_violators $report_dir/5_4_eco_slew_before.rpt]
 utl::info FLW 960 "pins over [expr {$target}] ps of slew on extracted wires: [llength $violators]"
