@@ -302,8 +302,9 @@ $(TOP_ECO): $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROUTE_DRC) flow/gannet_dpd/eco
 top-eco: top-route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO)
 
-# The guard's bad case: a 200 ps target puts repeaters on many routed nets, and a 0.2 um bound on
-# their moves in legalization must stop the stage (FLW-0969) before it routes. Its reports and
+# The guard's bad case: repeaters on the nets of the 500 pins with the most slew, whatever their slew
+# on this layout (a fixed 200 ps target found no pin on t45), and a 0.2 um bound on their moves in
+# legalization must stop the stage (FLW-0969) before it routes. Its reports and
 # database go to a folder of their own, and the routed database stays as it was.
 TOP_ECO_BAD := $(TOP_WORK)/eco_guard_bad
 
@@ -311,25 +312,26 @@ top-eco-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
 	rm -rf $(TOP_ECO_BAD) $(TOP_RESULTS)/5_4_eco_guard_bad.odb && mkdir -p $(TOP_ECO_BAD)
 	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_guard_bad ECO_ROUTE_DRC=$(TOP_ROUTE_DRC) \
-	  ECO_SLEW_TARGET=200 ECO_MAX_DISPLACEMENT=0.2 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_guard_bad.odb \
+	  ECO_SLEW_PINS=500 ECO_MAX_DISPLACEMENT=0.2 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_guard_bad.odb \
 	  REPORTS_DIR=$(TOP_ECO_BAD) > $(TOP_ECO_BAD)/make.log 2>&1
-	grep -E 'FLW-09(60|68|69)' $(TOP_LOGS)/5_4_eco_guard_bad.log
+	grep -E 'FLW-09(60|68|69|74)' $(TOP_LOGS)/5_4_eco_guard_bad.log
 	grep -q 'FLW-0969' $(TOP_LOGS)/5_4_eco_guard_bad.log
 	test ! -e $(TOP_RESULTS)/5_4_eco_guard_bad.odb
 
-# The slack guard's bad case: a 110 ps target puts repeaters on the 458 pins with the most slew, and with a delay cell
-# as the repeater and no bound on their moves, the first round must lose setup slack below zero and
-# the guard must stop the stage (FLW-0972) before it writes a database.
+# The slack guard's bad case: repeaters on the nets of the 500 pins with the most slew, and with a delay
+# cell as the repeater and no bound on their moves, the first round must lose setup slack below zero and
+# the guard must stop the stage (FLW-0972) before it writes a database. A fixed 110 ps target took 458
+# pins on t34 and 14,849 on t40, where the stage's routing stopped before the guard was reached.
 TOP_ECO_SLACK_BAD := $(TOP_WORK)/eco_slack_guard_bad
 
 top-eco-slack-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
 	rm -rf $(TOP_ECO_SLACK_BAD) $(TOP_RESULTS)/5_4_eco_slack_guard_bad.odb && mkdir -p $(TOP_ECO_SLACK_BAD)
 	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slack_guard_bad ECO_ROUTE_DRC=$(TOP_ROUTE_DRC) \
-	  ECO_SLEW_TARGET=110 ECO_MAX_DISPLACEMENT=1000 ECO_REPEATER_CELL=HB4xp67_ASAP7_75t_R \
+	  ECO_SLEW_PINS=500 ECO_MAX_DISPLACEMENT=1000 ECO_REPEATER_CELL=HB4xp67_ASAP7_75t_R \
 	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_slack_guard_bad.odb \
 	  REPORTS_DIR=$(TOP_ECO_SLACK_BAD) > $(TOP_ECO_SLACK_BAD)/make.log 2>&1
-	grep -E 'FLW-09(60|62|70|71|72)' $(TOP_LOGS)/5_4_eco_slack_guard_bad.log
+	grep -E 'FLW-09(60|62|70|71|72|74)' $(TOP_LOGS)/5_4_eco_slack_guard_bad.log
 	grep -q 'FLW-0972' $(TOP_LOGS)/5_4_eco_slack_guard_bad.log
 	test ! -e $(TOP_RESULTS)/5_4_eco_slack_guard_bad.odb
 
