@@ -270,6 +270,24 @@ module dpd_tile_input_probes (
 
 endmodule
 
+// PASS CONTROL PORT OF A TILE
+// ctl_done is low in the cycle after every cycle in which the tile's registered reset is high.
+module dpd_tile_probes (
+  input logic clk,
+  input logic rst,
+  input logic ctl_done
+);
+
+  bit reset_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_before && ctl_done !== 1'b0)
+      gannet_dpd_tb.fail($sformatf("%m: ctl_done %b in the cycle after a tile reset cycle, expected 0", ctl_done));
+    reset_before = rst === 1'b1;
+  end
+
+endmodule
+
 // STATUS SNAPSHOT, APB SIDE
 // The APB side loads a snapshot in the first APB cycle in which it sees the request, and once only.
 module dpd_cdc_probes (
@@ -517,6 +535,12 @@ bind dpd_tile_input dpd_tile_input_probes u_probes (
   .cfg_sigma    (cfg_sigma),
   .cfg_seed     (cfg_seed),
   .cfg_step     (cfg_step)
+);
+
+bind dpd_tile dpd_tile_probes u_probes (
+  .clk     (clk),
+  .rst     (rst),
+  .ctl_done(ctl_done)
 );
 
 bind dpd_cdc dpd_cdc_probes u_probes (
