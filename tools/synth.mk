@@ -194,7 +194,8 @@ equiv-top-bad: $(TOP_SYN)/synth.v
 	rm -rf $(TOP_EQ_BAD) && mkdir -p $(TOP_EQ_BAD)
 	$(PYTHON) scripts/netlist_splice.py --frozen $(TOP_FROZEN)/synth.v --frozen-counts $(TOP_FROZEN)/counts.tsv \
 	  --new $(TOP_WHOLE)/synth.v --lib-list $(TOP_FROZEN)/libs.txt --output $(TOP_EQ_BAD)/synth.v \
-	  --counts $(TOP_EQ_BAD)/counts.tsv $$(cat tests/cases/netlist_splice/keep_old.args) > $(TOP_EQ_BAD)/splice.txt \
+	  --counts $(TOP_EQ_BAD)/counts.tsv $(addprefix --add-register ,$(TOP_ADDED_REGISTERS)) \
+	  $$(cat tests/cases/netlist_splice/keep_old.args) > $(TOP_EQ_BAD)/splice.txt \
 	  || { cat $(TOP_EQ_BAD)/splice.txt; exit 1; }
 	grep -q 'error_q/D.0.  kept old' $(TOP_EQ_BAD)/splice.txt
 	$(call top_equivalence,$(TOP_EQ_BAD)/synth.v,$(EQ_BUILD)/gannet_dpd/bad) && \
