@@ -212,7 +212,7 @@ The core takes a request that it has not acknowledged only at the start of a pas
 Resets meet the handshake in three places.
 
 * After an APB reset the APB side counts the acknowledge only once it has seen it low, since the core may still hold it for a commit taken just before the reset. A commit written before then waits and raises the request once the acknowledge is low.
-* A core reset keeps the acknowledge of a taken commit, and the next pass takes that commit again, as long as the handshake is open or the APB side still sees the acknowledge. The core watches the APB side's copy of the acknowledge through a synchronizer of its own, so a commit that COMMIT still shows pending when the reset acts is never lost. A core reset that acts within three core cycles after COMMIT falls to 0 can take the last commit once more, and if COMMIT is written again before the next pass starts, that pass and the one after it both take the new commit.
+* A core reset keeps the acknowledge of a taken commit, and the next pass takes that commit again, as long as the handshake is open or the APB side still sees the acknowledge. The core watches the APB side's copy of the acknowledge through a synchronizer of its own, so a commit that COMMIT still shows pending when the reset acts is taken by the next pass. A core reset that acts within three core cycles after COMMIT falls to 0 can take the last commit once more, and if COMMIT is written again before the next pass starts, that pass and the one after it can both take the new commit.
 * The APB reset reaches the core's side through another synchronizer and ends such a commit. It also gives the core's side of the handshake its first value, so both resets must act at power-on.
 
 At the end of every drain the core sends a status snapshot to the APB side by a second four-phase handshake: the error flags of each tile, the record overflow flag of the distributor, and the count of finished passes. A handshake takes about 60 core cycles (two synchronizer stages each way on either clock). A snapshot that comes while a handshake runs waits in `dpd_cdc` for the next one. While the APB reset acts, the APB side still acknowledges each snapshot, so drains go on, but it loads none until it has seen the request low after the reset.
@@ -236,7 +236,7 @@ Resets. `rst_n` (core) and `apb_presetn` (APB) are active low and may be asserte
 
 * A core reset alone returns the core and the tiles to idle, invalidates the stored lists, restores the default configuration in the core until the next commit, and sweeps all banks to zero (128 cycles) before `in_ready` rises. `in_ready` and `out_valid` are low from the cycle in which the reset acts until the sweep is over. APB registers keep their values, and a commit request that is still pending is taken by the next pass.
 * An APB reset alone restores the APB register defaults, clears the commit request and the status, and never changes the core's configuration. `apb_pready` is low while the APB reset acts. A read whose setup phase falls in the last cycle of the reset returns the value that the register holds after it.
-* Each tile registers its reset at its port like any other input, so the tiles take the core reset from the synchronizer's second stage, one cycle ahead of the top's logic. Both levels then reset in the same cycles, and a reset whose pin is low at a single edge returns the engine to idle like a longer one.
+* Each tile registers its reset at its port like any other input, so in the functional mode the tiles take the core reset from the synchronizer's second stage, one cycle ahead of the top's logic. Both levels then reset in the same cycles, and a reset whose pin is low at a single edge returns the engine to idle like a longer one.
 
 Functional flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one. The commit holding registers and the APB side's status acknowledge have none. The synchronizers' first stages are unscanned. Every clock-gate enable is forced on while its domain is in reset, so the synchronous reset reaches the flops behind a gate.
 

@@ -853,3 +853,47 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `release13_base.rst`
+   * - t44
+     - gannet_dpd
+     - the reset and crossing mends (636b6f4), spliced netlist of 20,377 cells: flow setup +40.5, hold +3.4 (SS) / +3.6 (FF); flat timing +15.1 / +9.6 ps; sign-off partial slack, electrical, clocks, crossings PASS; whole sign-off FAIL on routing (3 violations at u_bank_1's rdata_out[2])
+     - +40.5
+     - 0
+     - +3.6
+     - -
+     - 3
+     - -
+     - -
+     - `resets_t45.rst`
+   * - e17, m3
+     - gannet_dpd, ECO and metal revisions
+     - on t44: e17 80 cells of 300, EQUIVALENT; m3 made in two rounds, EQUIVALENT, frozen bad cases fail as they must; superseded by e18 and m4 when t44 failed routing
+     - +10.8 (e17)
+     - 0
+     - +3.6 (e17)
+     - -
+     - -
+     - -
+     - -
+     - `resets_t45.rst`
+   * - t45
+     - gannet_dpd
+     - t44 with the routed slew stage rerouting the route's violating nets and their macro-pin neighbours (10 nets, 0 violations left): SIGNOFF PASS, 29 checks, 218.74 mW; flat timing +15.1 / +9.6 ps; 3,782 hold buffers
+     - +40.8 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - -
+     - 0
+     - -
+     - 26.3%
+     - `resets_t45.rst`
+   * - e18, m4
+     - gannet_dpd, ECO and metal revisions
+     - on t45: e18 79 cells of 300, EQUIVALENT, SIGNOFF PASS, 30 checks, 218.76 mW; m4 81 spares, 150 nets, EQUIVALENT, SIGNOFF PASS, 30 checks, 218.76 mW
+     - +36.9 (e18, sign-off)
+     - 0
+     - +11.3 (e18, sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `resets_t45.rst`
