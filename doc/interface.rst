@@ -126,7 +126,7 @@ Resets
 
 * `rst_n` is asserted asynchronously and synchronized in both directions. The core reset acts three rising edges after `rst_n` is first sampled low, and ends three edges after `rst_n` is first sampled high. No transfer on the particle input or force output completes from the edge at which the reset acts until the reset has ended (and, for the input, until the sweep of 128 cycles is over).
 * Both resets must act at power-on, with both clocks running. After that either may act alone, and a reset whose pin is low at a single edge acts like a longer one.
-* `apb_presetn` is treated the same way on `apb_pclk`. `apb_pready` is low from the edge at which the APB reset acts until it ends. A snapshot from a drain that ends before an APB reset ends can be lost. Every later one arrives.
+* `apb_presetn` is treated the same way on `apb_pclk`. `apb_pready` is low from the edge at which the APB reset acts until it ends. An access whose setup phase falls before the last cycle of the reset completes in the first cycle after it with `apb_pslverr` 0: a write is taken and a read returns 0. A snapshot from a drain that ends before an APB reset ends can be lost. Every later one arrives.
 * A status snapshot that has not reached the APB domain when the core reset acts can be lost, and one that still waits to enter the crossing always is. STATUS and PASSES then keep their values until the first drain after the reset, which delivers PASSES = 1.
 * A beat taken before the core reset acts is lost with the pass that it belonged to. When a core reset acts, the source may withdraw the beat that it offers and withdraws the rest of that pass. A beat offered after the sweep is the first beat of a new pass. The host gives that pass a list phase for every tile, since a core reset invalidates the stored lists.
 
