@@ -595,6 +595,12 @@ def family(master):
     return re.sub(r"x\d+\w*$", "", master.split("_ASAP7")[0])
 
 
+# A listed name covers the register and every bit of a vector register.
+def listed(key, pattern):
+    name = key.lstrip("\\")
+    return fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(re.sub(r"\[\d+\]$", "", name), pattern)
+
+
 def pair_state(frozen_graph, new_graph, added_patterns=None):
     tables = []
     for graph in (frozen_graph, new_graph):
@@ -609,13 +615,12 @@ def pair_state(frozen_graph, new_graph, added_patterns=None):
         tables.append(table)
     frozen_state, new_state = tables
     missing = sorted(set(new_state) - set(frozen_state))
-    added = [key for key in missing if any(fnmatch.fnmatchcase(key.lstrip("\\"), pattern)
-                                           for pattern in added_patterns or ())]
+    added = [key for key in missing if any(listed(key, pattern) for pattern in added_patterns or ())]
     unlisted = [key for key in missing if key not in added]
     if unlisted:
         raise SpliceError(f"registers of the new netlist not in the frozen one: {', '.join(unlisted[:8])}")
     for pattern in added_patterns or ():
-        if not any(fnmatch.fnmatchcase(key.lstrip("\\"), pattern) for key in added):
+        if not any(listed(key, pattern) for key in added):
             raise SpliceError(f"--add-register {pattern}: no register that the new netlist adds")
     gone = sorted(set(frozen_state) - set(new_state))
     if gone:
