@@ -74,14 +74,16 @@ $(TOP_WHOLE)/synth.v: tools/synth.tcl constraints/gannet_dpd.sdc design.json $(T
 register_sources = sed -E 's/\$$_[A-Z0-9_]+_\t/\t/' $(1)
 
 # Registers that the RTL added since release 1.2, which the splice brings in whole: the commit handshake's
-# state around resets, and the synchronizers that carry the APB side's acknowledge and the APB reset
-# into the core.
+# state around resets, the synchronizers that carry the APB side's acknowledge and the APB reset into the
+# core, and the step base that a retaken commit restarts from. A name covers every bit of a vector.
 TOP_ADDED_REGISTERS := u_cdc.commit_armed u_cdc.commit_queued u_cdc.commit_retake \
                        u_cdc.u_commit_echo_sync.stage1 u_cdc.u_commit_echo_sync.stage2 \
-                       u_cdc.u_apb_rst_sync.stage1 u_cdc.u_apb_rst_sync.stage2
+                       u_cdc.u_apb_rst_sync.stage1 u_cdc.u_apb_rst_sync.stage2 \
+                       u_cdc.commit_settle u_cdc.rst_last u_distributor.step_base
 empty :=
 space := $(empty) $(empty)
-added_rows = '^($(subst $(space),|,$(subst .,\.,$(strip $(TOP_ADDED_REGISTERS)))))\t'
+added_rows = '^($(subst $(space),|,$(subst .,\.,$(strip $(TOP_ADDED_REGISTERS)))))(\[[0-9]+\])?\t'
+added_row = '^$(subst .,\.,$(1))(\[[0-9]+\])?\t'
 
 $(TOP_SYN)/synth.v: $(TOP_FROZEN)/synth.v $(TOP_WHOLE)/synth.v scripts/netlist_splice.py
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -89,7 +91,8 @@ $(TOP_SYN)/synth.v: $(TOP_FROZEN)/synth.v $(TOP_WHOLE)/synth.v scripts/netlist_s
 	cmp -s <($(call register_sources,$(TOP_FROZEN)/registers.tsv)) \
 	  <($(call register_sources,$(TOP_WHOLE)/registers.tsv) | grep -v -P $(added_rows)) || \
 	  { echo "synth-top: the register records of the two runs differ beyond the added registers"; exit 1; }
-	test $$(grep -c -P $(added_rows) $(TOP_WHOLE)/registers.tsv) = $(words $(TOP_ADDED_REGISTERS))
+	$(foreach name,$(TOP_ADDED_REGISTERS),grep -q -P $(call added_row,$(name)) $(TOP_WHOLE)/registers.tsv || \
+	  { echo "synth-top: the added register $(name) is not in the new run's record"; exit 1; };)
 	$(PYTHON) scripts/netlist_splice.py --frozen $(TOP_FROZEN)/synth.v --frozen-counts $(TOP_FROZEN)/counts.tsv \
 	  --new $(TOP_WHOLE)/synth.v --lib-list $(TOP_FROZEN)/libs.txt --output $@.part --counts $(@D)/counts.tsv \
 	  $(addprefix --add-register ,$(TOP_ADDED_REGISTERS)) > $(@D)/splice.txt || { cat $(@D)/splice.txt; exit 1; }
