@@ -16,6 +16,8 @@ module dpd_cdc (
   input  logic         rst,
   output logic         commit_request,
   input  logic         commit_take,
+  output logic         commit_repeat,    // the take restarts the kept commit: no copy of commit_config
+  output logic         commit_keep,      // the configuration registers keep their values through rst
   output logic [335:0] commit_config,
   input  logic         status_send,
   input  logic [16:0]  status_flags,
@@ -35,13 +37,16 @@ module dpd_cdc (
   // The holding registers have no reset and load only while no commit is pending, so an APB reset
   // during a commit can never hand the core a changed or default configuration.
   // After an APB reset the acknowledge counts only once it has been seen low, since the core may still
-  // hold it for a commit taken before the reset. A commit written before then waits in commit_queued
-  // and raises the request once the acknowledge is low.
+  // hold it for a commit taken before the reset. The core can also raise it for up to three core cycles
+  // after the request falls, and such an acknowledge may still be in the synchronizer when the reset
+  // ends, so only a value sampled one APB cycle after the reset arms the APB side. A commit written
+  // before then waits in commit_queued and raises the request once the APB side is armed.
   logic [335:0] commit_hold;
   logic         commit_accept;
   logic         commit_armed;
   logic         commit_queued;
   logic         commit_ack_seen;
+  logic [1:0]   commit_settle;
 
   assign commit_ack_seen = apb_commit_ack & commit_armed;
   assign commit_pending  = apb_commit_req | commit_queued | commit_ack_seen;
@@ -52,8 +57,10 @@ module dpd_cdc (
       apb_commit_req <= 1'b0;
       commit_queued  <= 1'b0;
       commit_armed   <= 1'b0;
+      commit_settle  <= 2'b00;
     end else begin
-      commit_armed  <= commit_armed | ~apb_commit_ack;
+      commit_settle <= {commit_settle[0], 1'b1};
+      commit_armed  <= commit_armed | (commit_settle[1] & ~apb_commit_ack);
       commit_queued <= (commit_accept | commit_queued) & ~commit_armed;
       if ((commit_accept | commit_queued) & commit_armed) begin
         apb_commit_req <= 1'b1;
@@ -76,13 +83,19 @@ module dpd_cdc (
   );
 
   // COMMIT, CORE SIDE
-  // A core reset keeps the acknowledge of a taken commit and has the next pass take that commit again
-  // while the handshake is open or the APB side still sees the acknowledge, since COMMIT then still reads
-  // 1. The APB reset, carried over by its own synchronizer, ends such a commit and gives both registers
-  // their first value.
+  // A core reset that meets a commit's handshake keeps that commit: the configuration registers keep it
+  // through the reset, and the next pass takes it again from its step base. The core decides in the
+  // first cycle of the reset, while its acknowledge is high or the APB side still sees it, since COMMIT
+  // then still reads 1. The acknowledge stays high until that pass, so no new commit loads the holding
+  // registers before it; where the acknowledge had already fallen, the retake reads only the core's own
+  // registers. The APB reset, carried over by its own synchronizer, ends such a commit and gives the
+  // registers their first value.
   logic core_apb_rst;
   logic core_ack_echo;
   logic commit_retake;
+  logic commit_fresh;
+  logic retake_set;
+  logic rst_last;
 
   dpd_sync u_commit_req_sync (
     .clk(clk),
@@ -103,10 +116,16 @@ module dpd_cdc (
   );
 
   always_ff @(posedge clk) begin
+    rst_last <= rst;
+  end
+
+  assign retake_set = rst & ~rst_last & (core_commit_ack | core_ack_echo);
+
+  always_ff @(posedge clk) begin
     if (core_apb_rst) begin
       commit_retake <= 1'b0;
     end else if (rst) begin
-      commit_retake <= commit_retake | core_commit_ack | core_ack_echo;
+      commit_retake <= commit_retake | retake_set;
     end else if (commit_take) begin
       commit_retake <= 1'b0;
     end
@@ -122,7 +141,10 @@ module dpd_cdc (
     end
   end
 
-  assign commit_request = core_commit_req & ~core_commit_ack | commit_retake;
+  assign commit_fresh   = core_commit_req & ~core_commit_ack;
+  assign commit_request = commit_fresh | commit_retake;
+  assign commit_repeat  = ~commit_fresh;
+  assign commit_keep    = (commit_retake | retake_set) & ~core_apb_rst;
   assign commit_config  = commit_hold;
 
   // STATUS, CORE SIDE

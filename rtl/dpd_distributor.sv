@@ -27,6 +27,8 @@ module dpd_distributor (
   // COMMIT
   input  logic         commit_request,
   output logic         commit_take,
+  input  logic         commit_repeat,  // restart the kept commit from its step base
+  input  logic         commit_keep,    // keep the configuration through the reset
   input  logic [335:0] commit_config   // {step base, seed, sigma, gamma, repulsion[15:0]}
 );
 
@@ -95,6 +97,7 @@ module dpd_distributor (
   logic [31:0]  dissipation;   // {sigma, gamma}
   logic [23:0]  seed;
   logic [23:0]  step;
+  logic [23:0]  step_base;     // of the last commit copied
 
   // PASS SEQUENCE
   typedef enum logic [2:0] {
@@ -164,15 +167,21 @@ module dpd_distributor (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      repulsion   <= {16{REPULSION_DEFAULT}};
-      dissipation <= {SIGMA_DEFAULT, GAMMA_DEFAULT};
-      seed        <= SEED_DEFAULT;
-      step        <= STEP_DEFAULT;
+      if (~commit_keep) begin
+        repulsion   <= {16{REPULSION_DEFAULT}};
+        dissipation <= {SIGMA_DEFAULT, GAMMA_DEFAULT};
+        seed        <= SEED_DEFAULT;
+        step        <= STEP_DEFAULT;
+        step_base   <= STEP_DEFAULT;
+      end
+    end else if (commit_take & commit_repeat) begin
+      step <= step_base;
     end else if (commit_take) begin
       repulsion   <= commit_config[255:0];
       dissipation <= commit_config[287:256];
       seed        <= commit_config[311:288];
       step        <= commit_config[335:312];
+      step_base   <= commit_config[335:312];
     end else if (state == CONFIG_2) begin
       step <= step + 24'd1;
     end

@@ -81,6 +81,8 @@ module gannet_dpd #(
   logic         pass_overflow;
   logic         commit_request;
   logic         commit_take;
+  logic         commit_repeat;
+  logic         commit_keep;
   logic [335:0] commit_config;
 
   dpd_distributor u_distributor (
@@ -103,6 +105,8 @@ module gannet_dpd #(
     .pass_overflow (pass_overflow),
     .commit_request(commit_request),
     .commit_take   (commit_take),
+    .commit_repeat (commit_repeat),
+    .commit_keep   (commit_keep),
     .commit_config (commit_config)
   );
 
@@ -576,6 +580,8 @@ module gannet_dpd #(
     .rst              (rst),
     .commit_request   (commit_request),
     .commit_take      (commit_take),
+    .commit_repeat    (commit_repeat),
+    .commit_keep      (commit_keep),
     .commit_config    (commit_config),
     .status_send      (status_send),
     .status_flags     (status_flags),

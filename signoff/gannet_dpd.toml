@@ -86,9 +86,9 @@ reason = "the four levels of the commit and status four-phase handshakes, and ba
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.commit_hold"]
-to = ["u_distributor.dissipation", "u_distributor.repulsion", "u_distributor.seed", "u_distributor.step"]
+to = ["u_distributor.dissipation", "u_distributor.repulsion", "u_distributor.seed", "u_distributor.step", "u_distributor.step_base"]
 modes = ["func", "capture"]
-reason = "the commit holding registers change only while no commit is pending at the APB side, and the core copies them only on the synchronized request, or after a core reset on the commit whose acknowledge it still holds"
+reason = "the commit holding registers change only while no commit is pending at the APB side, and the core copies them only on the synchronized request that it has not yet acknowledged; a commit retaken after a core reset restarts from the core's own registers and reads no holding register"
 
 [[crossing]]
 scheme = "qualified"
