@@ -75,11 +75,12 @@ register_sources = sed -E 's/\$$_[A-Z0-9_]+_\t/\t/' $(1)
 
 # Registers that the RTL added since release 1.2, which the splice brings in whole: the commit handshake's
 # state around resets, the synchronizers that carry the APB side's acknowledge and the APB reset into the
-# core, and the step base that a retaken commit restarts from. A name covers every bit of a vector.
+# core, the step base that a retaken commit restarts from, and the flag that has the next pass load the
+# defaults after a core reset. A name covers every bit of a vector.
 TOP_ADDED_REGISTERS := u_cdc.commit_armed u_cdc.commit_queued u_cdc.commit_retake \
                        u_cdc.u_commit_echo_sync.stage1 u_cdc.u_commit_echo_sync.stage2 \
                        u_cdc.u_apb_rst_sync.stage1 u_cdc.u_apb_rst_sync.stage2 \
-                       u_cdc.commit_settle u_cdc.rst_last u_distributor.step_base
+                       u_cdc.commit_settle u_cdc.rst_last u_distributor.step_base u_distributor.defaults_due
 empty :=
 space := $(empty) $(empty)
 added_rows = '^($(subst $(space),|,$(subst .,\.,$(strip $(TOP_ADDED_REGISTERS)))))(\[[0-9]+\])?\t'
