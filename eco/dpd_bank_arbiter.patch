@@ -73,7 +73,7 @@
        for (int k = l + 1; k < LANES; k++) begin
 --- a/rtl/gannet_dpd.sv
 +++ b/rtl/gannet_dpd.sv
-@@ -536,11 +536,11 @@
+@@ -534,11 +534,11 @@
    logic [15:0]  apb_status_passes;
  
    // REVISION

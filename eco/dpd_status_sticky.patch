@@ -1,6 +1,6 @@
 --- a/rtl/gannet_dpd.sv
 +++ b/rtl/gannet_dpd.sv
-@@ -506,6 +506,7 @@
+@@ -504,6 +504,7 @@
  
    // PASS CONTROL
    logic        status_send;
@@ -8,7 +8,7 @@
    logic [16:0] status_flags;
    logic [15:0] status_passes;
  
-@@ -522,6 +523,7 @@
+@@ -520,6 +521,7 @@
      .bank_empty   (bank_empty),
      .drain_start  (drain_start),
      .drain_done   (drain_done),
@@ -16,7 +16,7 @@
      .status_send  (status_send),
      .status_flags (status_flags),
      .status_passes(status_passes)
-@@ -536,11 +538,11 @@
+@@ -534,11 +536,11 @@
    logic [15:0]  apb_status_passes;
  
    // REVISION
@@ -30,7 +30,7 @@
    ) u_revision (
      .code(revision)
    );
-@@ -585,7 +587,8 @@
+@@ -582,7 +584,8 @@
      .commit_config    (commit_config),
      .status_send      (status_send),
      .status_flags     (status_flags),
@@ -89,7 +89,7 @@
          read_only  = 1'b1;
 --- a/rtl/dpd_cdc.sv
 +++ b/rtl/dpd_cdc.sv
-@@ -21,7 +21,8 @@
+@@ -20,7 +20,8 @@
    output logic [335:0] commit_config,
    input  logic         status_send,
    input  logic [16:0]  status_flags,
@@ -99,7 +99,7 @@
  );
  
    logic apb_commit_req;
-@@ -148,8 +149,8 @@
+@@ -146,8 +147,8 @@
    assign commit_config  = commit_hold;
  
    // STATUS, CORE SIDE

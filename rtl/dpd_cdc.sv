@@ -17,7 +17,6 @@ module dpd_cdc (
   output logic         commit_request,
   input  logic         commit_take,
   output logic         commit_repeat,    // the take restarts the kept commit: no copy of commit_config
-  output logic         commit_keep,      // the configuration registers keep their values through rst
   output logic [335:0] commit_config,
   input  logic         status_send,
   input  logic [16:0]  status_flags,
@@ -83,13 +82,13 @@ module dpd_cdc (
   );
 
   // COMMIT, CORE SIDE
-  // A core reset that meets a commit's handshake keeps that commit: the configuration registers keep it
-  // through the reset, and the next pass takes it again from its step base. The core decides in the
+  // A core reset that meets a commit's handshake keeps that commit: the configuration registers still
+  // hold it after the reset, and the next pass takes it again from its step base. The core decides in the
   // first cycle of the reset, while its acknowledge is high or the APB side still sees it, since COMMIT
   // then still reads 1. The acknowledge stays high until that pass, so no new commit loads the holding
   // registers before it; where the acknowledge had already fallen, the retake reads only the core's own
   // registers. The APB reset, carried over by its own synchronizer, ends such a commit and gives the
-  // registers their first value.
+  // retake and the acknowledge their first value.
   logic core_apb_rst;
   logic core_ack_echo;
   logic commit_retake;
@@ -144,7 +143,6 @@ module dpd_cdc (
   assign commit_fresh   = core_commit_req & ~core_commit_ack;
   assign commit_request = commit_fresh | commit_retake;
   assign commit_repeat  = ~commit_fresh;
-  assign commit_keep    = (commit_retake | retake_set) & ~core_apb_rst;
   assign commit_config  = commit_hold;
 
   // STATUS, CORE SIDE

@@ -28,7 +28,6 @@ module dpd_distributor (
   input  logic         commit_request,
   output logic         commit_take,
   input  logic         commit_repeat,  // restart the kept commit from its step base
-  input  logic         commit_keep,    // keep the configuration through the reset
   input  logic [335:0] commit_config   // {step base, seed, sigma, gamma, repulsion[15:0]}
 );
 
@@ -165,25 +164,37 @@ module dpd_distributor (
   assign pass_last_beat = last_beat;
   assign pass_overflow  = overflow;
 
+  // The configuration registers have no reset, so that a commit that a core reset meets survives it. A
+  // core reset marks the defaults due instead, and the next pass loads them at its start unless it takes
+  // a commit.
+  logic defaults_due;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      if (~commit_keep) begin
+      defaults_due <= 1'b1;
+    end else if (start) begin
+      defaults_due <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      if (commit_take & commit_repeat) begin
+        step <= step_base;
+      end else if (commit_take) begin
+        repulsion   <= commit_config[255:0];
+        dissipation <= commit_config[287:256];
+        seed        <= commit_config[311:288];
+        step        <= commit_config[335:312];
+        step_base   <= commit_config[335:312];
+      end else if (start & defaults_due) begin
         repulsion   <= {16{REPULSION_DEFAULT}};
         dissipation <= {SIGMA_DEFAULT, GAMMA_DEFAULT};
         seed        <= SEED_DEFAULT;
         step        <= STEP_DEFAULT;
-        step_base   <= STEP_DEFAULT;
+      end else if (state == CONFIG_2) begin
+        step <= step + 24'd1;
       end
-    end else if (commit_take & commit_repeat) begin
-      step <= step_base;
-    end else if (commit_take) begin
-      repulsion   <= commit_config[255:0];
-      dissipation <= commit_config[287:256];
-      seed        <= commit_config[311:288];
-      step        <= commit_config[335:312];
-      step_base   <= commit_config[335:312];
-    end else if (state == CONFIG_2) begin
-      step <= step + 24'd1;
     end
   end
 

@@ -82,7 +82,6 @@ module gannet_dpd #(
   logic         commit_request;
   logic         commit_take;
   logic         commit_repeat;
-  logic         commit_keep;
   logic [335:0] commit_config;
 
   dpd_distributor u_distributor (
@@ -106,7 +105,6 @@ module gannet_dpd #(
     .commit_request(commit_request),
     .commit_take   (commit_take),
     .commit_repeat (commit_repeat),
-    .commit_keep   (commit_keep),
     .commit_config (commit_config)
   );
 
@@ -581,7 +579,6 @@ module gannet_dpd #(
     .commit_request   (commit_request),
     .commit_take      (commit_take),
     .commit_repeat    (commit_repeat),
-    .commit_keep      (commit_keep),
     .commit_config    (commit_config),
     .status_send      (status_send),
     .status_flags     (status_flags),
