@@ -10,7 +10,7 @@ module gannet_dpd_tb;
   localparam int MAX_OUT     = 4096;
   localparam int MAX_PASSES  = 64;
   localparam int MAX_APB     = 256;
-  localparam int MAX_PLAN    = 128;
+  localparam int MAX_PLAN    = 256;
   localparam int MAX_ERRORS  = 8;
   localparam int HANG_CYCLES = 8000;          // cycles with work outstanding and no transfer
   localparam int STALL_FROM  = 8;             // input stalls are counted after this beat of a pass
@@ -687,6 +687,7 @@ module gannet_dpd_tb;
   bit plan_choice_alt [MAX_PLAN][2];
   int plan_match [MAX_PLAN];                 // choice matched, -1 open, -2 lost to a core reset, -3 none
   int plan_first_cycle [MAX_PLAN];
+  real plan_first_time [MAX_PLAN];           // clk edge that took the first beat
   int plan_drain_cycle [MAX_PLAN];           // first output beat
   int plan_last_cycle [MAX_PLAN];
 
@@ -707,6 +708,7 @@ module gannet_dpd_tb;
       fatal("plan entry with expectations of another length");
     plan_match[entry] = -1;
     plan_first_cycle[entry] = -1;
+    plan_first_time[entry] = -1.0;
     plan_drain_cycle[entry] = -1;
     plan_last_cycle[entry] = -1;
     plan_count = entry + 1;
@@ -954,6 +956,7 @@ module gannet_dpd_tb;
     count = pass_beat_count[plan_beats[drive_entry]];
     if (drive_beat == 0) begin
       plan_first_cycle[drive_entry] = cycle;
+      plan_first_time[drive_entry] = $realtime + period_ns / 2.0 - sample_ns;
       entry_stalls = 0;
       entry_steady = !random_stalls;
     end
@@ -1592,6 +1595,7 @@ module gannet_dpd_tb;
 
     test_apb_reset_held();
     test_commit_apb_reset();
+    test_commit_apb_reset_second();
   endtask
 
   // The lists are stored, and then the seven replays of short_train are sent back to back while the APB reset is
@@ -1677,6 +1681,89 @@ module gannet_dpd_tb;
     end
   endtask
 
+  // B is committed and a pass offered, which takes it. An APB reset low at one edge acts up to 9 ns before the pass's
+  // first beat is taken, so that the core's acknowledge of the take crosses while the APB side is reset. COMMIT is
+  // written with its setup phase in the first cycle after the reset ends, while the registers hold their defaults,
+  // and read back to back until the next pass has taken its first beat. Every read that begins before that beat
+  // must give 1, and the pass must run on the defaults.
+  task automatic test_commit_apb_reset_second();
+    int index, first, entry, lost;
+    real low_time, taken_time, next_time, setup_time, delay;
+    bit all_set;
+    string reads, delays;
+    logic [31:0] value;
+
+    use_case("commit_reset", index);
+    require_commit_pair(index);
+    lost = 0;
+    delays = "";
+    for (int trial = 0; trial < 9; trial++) begin
+      apply_config(index, 1'b1, 1'b0);
+      apb_write(ADDR_COMMIT, 32'h1);
+      apb_expect(ADDR_COMMIT, 32'h1);
+      settle_commit();
+
+      // one-edge APB reset, then the take
+      @(negedge apb_pclk);
+      low_time = $realtime;
+      apb_presetn = 1'b0;
+      fork
+        begin
+          #(5.0 * APB_HALF_NS + (0.5 + trial) - period_ns);
+          first = plan_add(case_pass(index, 0), case_pass(index, 0), 1'b1);
+          wait (plan_first_cycle[first] >= 0);
+          taken_time = plan_first_time[first];
+        end
+        begin
+          @(negedge apb_pclk);
+          apb_presetn = 1'b1;
+          repeat (RESET_ACT_EDGES) @(negedge apb_pclk);
+          apb_free_time = $realtime;
+        end
+      join
+      delay = taken_time - (low_time + 5.0 * APB_HALF_NS);
+      if ($realtime != apb_free_time)
+        fatal("commit_apb_reset_second: the pass took its first beat after the APB reset had ended");
+
+      // write, then reads up to the next pass's first beat
+      apb_write(ADDR_COMMIT, 32'h1);
+      all_set = 1'b1;
+      reads = "";
+      next_time = -1.0;
+      fork
+        begin
+          repeat (8) @(negedge apb_pclk);
+          entry = plan_add(case_pass(index, 1), case_pass(index, 0), 1'b0, case_pass(index, 1), 1'b1);
+          wait (plan_first_cycle[entry] >= 0);
+          next_time = plan_first_time[entry];
+        end
+        begin
+          apb_free_time = $realtime;
+          forever begin
+            setup_time = $realtime;
+            apb_read(ADDR_COMMIT, value);
+            if (next_time >= 0.0 && setup_time >= next_time)
+              break;
+            reads = {reads, $sformatf(" %0d", value)};
+            all_set &= value === 32'h1;
+          end
+        end
+      join
+      wait_drained();
+      $display("first beat %.1f ns after the APB reset acted: COMMIT reads%s, next pass on %s", delay, reads,
+               plan_match[entry] == 0 ? "the defaults" : "B");
+      if (!all_set || plan_match[entry] != 0) begin
+        lost++;
+        delays = {delays, $sformatf(" %.1f", delay)};
+      end
+      apb_expect(ADDR_COMMIT, 32'h0);
+      check_registers();
+    end
+    if (lost > 0)
+      fail($sformatf("COMMIT written in the second cycle after a one-edge APB reset was lost in %0d of 9 trials (first beat taken, ns after the reset acted:%s)",
+                     lost, delays));
+  endtask
+
   // The first access after an APB reset reads a register with a nonzero default, so that a lost read shows, and
   // the second is a write, so that a lost write shows when the register is read back.
   task automatic check_defaults();
@@ -1742,6 +1829,7 @@ module gannet_dpd_tb;
     $display("%0d of 17 passes took the commit at their own start", taken_b);
 
     test_commit_core_reset();
+    test_commit_core_reset_rewrite();
   endtask
 
   // COMMIT is written with configuration B in the registers, a pass is offered, and the core reset falls 4 to 28
@@ -1808,6 +1896,108 @@ module gannet_dpd_tb;
     if (lost > 0)
       fail($sformatf("%0d of 25 core resets lost a commit that COMMIT showed pending after the reset acted (offset/edges:%s)",
                      lost, offsets));
+  endtask
+
+  function automatic string rewrite_result(input int first, input int second);
+    if (plan_match[second] < 0)
+      return "neither";
+    if (plan_match[first] == 0)
+      return plan_match[second] == 0 ? "C2 one step on" : "C2 again at the same step";
+    return plan_match[second] == 0 ? "C2" : "C1 one step on";
+  endfunction
+
+  // The defaults are committed as C1 and a pass offered, which takes them. The core reset falls 22 to 84 cycles
+  // after the offer and stays low for 1 to 3 edges, while COMMIT is read back to back. After the reset B is written
+  // as C2 and COMMIT written 1, completing 0 to 2 cycles before the first beat of the next pass A is taken, and a
+  // pass B follows. C2 must apply to exactly one of them: if A takes it, B runs at B's STEP_BASE + 1, and if B takes
+  // it, A runs on C1 or on the defaults, which give the same output here. Where COMMIT read 1 just before the write,
+  // the write may be ignored, and B may also run on C1 one step on.
+  task automatic test_commit_core_reset_rewrite();
+    int index, entry, first, second, fall, low, lead, twice, trials;
+    bit seen, pending;
+    real setup_time, commit_time, gap;
+    string reads, cases;
+    logic [31:0] value;
+
+    use_case("commit_reset", index);
+    require_commit_pair(index);
+    twice = 0;
+    trials = 0;
+    cases = "";
+    for (fall = 22; fall <= 84; fall += 2) begin
+      low = 1 + (trials / 3) % 3;
+      lead = trials % 3;
+      trials++;
+
+      // C1 taken by a pass, then the core reset
+      apply_config(index, 1'b0, 1'b0);
+      apb_write(ADDR_COMMIT, 32'h1);
+      settle_commit();
+      entry = plan_pass(index, 0);
+      wait (drive_entry == entry && in_valid);
+      seen = 1'b0;
+      reads = "";
+      fork
+        begin
+          repeat (fall) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (low) @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          @(negedge apb_pclk);
+          apb_free_time = $realtime;
+          do begin
+            setup_time = $realtime;
+            apb_read(ADDR_COMMIT, value);
+            if (core_window && setup_time >= core_act_time) begin
+              if (!seen)
+                reads = {reads, " |"};
+              seen = 1'b1;
+            end
+            reads = {reads, $sformatf(" %0d", value)};
+          end while (!seen || setup_time < core_act_time + 2.0 * APB_HALF_NS);
+        end
+      join
+      wait (core_reset_phase == 0);
+
+      // C2 committed just ahead of pass A
+      apply_config(index, 1'b1, 1'b0);
+      apb_read(ADDR_COMMIT, value);
+      pending = value !== 32'h0;
+      @(negedge apb_pclk);
+      apb_free_time = $realtime;
+      commit_time = $realtime + 3.0 * APB_HALF_NS;
+      fork
+        apb_write(ADDR_COMMIT, 32'h1);
+        begin
+          #(3.0 * APB_HALF_NS + (0.5 * lead - 0.5) * period_ns);
+          first = plan_add(case_pass(index, 0), case_pass(index, 0), 1'b1, case_pass(index, 0), 1'b0);
+          wait (plan_first_cycle[first] >= 0);
+          gap = (plan_first_time[first] - commit_time) / period_ns;
+        end
+      join
+      wait_drained();
+
+      // pass B, on what A left
+      if (plan_match[first] == 0)
+        second = plan_add(case_pass(index, 1), case_pass(index, 1), 1'b1, case_pass(index, 0), 1'b1);
+      else if (pending)
+        second = plan_add(case_pass(index, 1), case_pass(index, 0), 1'b1, case_pass(index, 1), 1'b0);
+      else
+        second = plan_add(case_pass(index, 1), case_pass(index, 0), 1'b1);
+      wait_drained();
+      $display("core reset %0d cycles after the offer, %0d edges low: COMMIT reads%s, %0d before the write, which ended %.1f cycles before A's first beat: A on %s, B on %s",
+               fall, low, reads, pending, gap, plan_match[first] == 0 ? "C2" : "C1", rewrite_result(first, second));
+      if (plan_match[first] == 0 && plan_match[second] == 1) begin
+        twice++;
+        cases = {cases, $sformatf(" %0d/%0d", fall, low)};
+      end
+      apb_expect(ADDR_COMMIT, 32'h0);
+    end
+    if (twice > 0)
+      fail($sformatf("%0d of %0d commits written after a core reset that met a commit's handshake were taken by two passes at one step (fall/edges:%s)",
+                     twice, trials, cases));
   endtask
 
   task automatic test_errors();
@@ -2216,8 +2406,10 @@ module gannet_dpd_tb;
       "apb_reset":      test_apb_reset();
       "apb_reset_held": test_apb_reset_held();
       "commit_apb_reset": test_commit_apb_reset();
+      "commit_apb_reset_second": test_commit_apb_reset_second();
       "commit_offsets": test_commit_offsets();
       "commit_core_reset": test_commit_core_reset();
+      "commit_core_reset_rewrite": test_commit_core_reset_rewrite();
       "errors":         test_errors();
       "apb_access":     test_apb_access();
       "apb_reset_read": test_apb_reset_read();
