@@ -166,6 +166,16 @@ export ECO_SLACK_TOLERANCE  = 1
 # repaired to zero on the release 1.1 base (t25), it left 0.0 ps, and the
 # routed slew stage's repeaters then took 2.2 ps and its guard stopped it.
 export ECO_SETUP_MARGIN     = 10
+# Flat timing of t47 (own check, both levels with the tiles' extracted wires) missed where the tiles'
+# registers move the mean clock arrival of the port budgets: out_valid's setup at SS by 1.7 ps, on the
+# core reset's closing of the port through two RVT buffers, and the capture mode's hold at FF by 0.03
+# ps, on scan_en through an SLVT buffer into 17 SE pins of the distributor. The two buffers go to SLVT
+# and the one to RVT, and the scan_en port buffer to RVT, which adds hold on every scan_en path; the
+# capture mode's setup on them is over 800 ps.
+export ECO_FLAT_SWAPS = rebuffer2496:BUFx2_ASAP7_75t_R:BUFx2_ASAP7_75t_SL \
+                        load_slew14718:BUFx3_ASAP7_75t_R:BUFx3_ASAP7_75t_SL \
+                        rebuffer5523:BUFx4_ASAP7_75t_SL:BUFx4_ASAP7_75t_R \
+                        input716:BUFx12f_ASAP7_75t_SL:BUFx12f_ASAP7_75t_R
 
 # FINAL REPORT AND GDS
 # The tile's GDS is merged in; the register files have no layout of their own.

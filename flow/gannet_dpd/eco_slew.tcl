@@ -354,6 +354,37 @@ for { set round 1 } { $round <= 3 && [llength $violators] > 0 } { incr round } {
   set hold_before [expr {min($hold_before, $hold_after)}]
 }
 
+# FLAT TIMING SWAPS
+# Timed flat across both levels, the base missed by a few ps on paths that the block-level timing
+# meets (see ECO_FLAT_SWAPS in the flow's configuration). Each named cell takes another threshold
+# voltage of the same master, which keeps its footprint, pins and wires. A named cell that is missing or
+# of another master stops the stage. Later variants start from the swapped base.
+if { $::env(FLOW_VARIANT) eq "base" && [info exists ::env(ECO_FLAT_SWAPS)] } {
+  foreach swap $::env(ECO_FLAT_SWAPS) {
+    lassign [split $swap :] name from to
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 981 "flat timing swap: no instance $name"
+    }
+    set master [[$inst getMaster] getName]
+    if { $master ne $from } {
+      utl::error FLW 982 "flat timing swap: $name is $master, not $from"
+    }
+    set new_master [[ord::get_db] findMaster $to]
+    if { $new_master eq "NULL" } {
+      utl::error FLW 983 "flat timing swap: no master $to"
+    }
+    $inst swapMaster $new_master
+    utl::info FLW 984 "flat timing swap: $name from $from to $to"
+  }
+  extract_wires $::env(RESULTS_DIR)/5_4_eco_swaps.spef
+  lassign [worst_slacks] setup_after hold_after
+  utl::info FLW 985 "after the swaps: worst setup slack [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps"
+  if { $setup_after < 0 || $hold_after < 0 } {
+    utl::error FLW 986 "the swaps left a negative worst slack"
+  }
+}
+
 # RESULT
 utl::info FLW 967 "pins over [expr {$target}] ps of slew after the ECO: [llength $violators]"
 if { [llength $violators] > 0 } {
