@@ -72,7 +72,7 @@ TOP_RESTARTS := $(addprefix $(TOP_RESULTS)/.from_,floorplan pdn place resize det
 
 .PHONY: pnr-check-tools tile-floorplan tile-place tile-abstract tile-pnr-ci tile-place-netlist \
         tile-cts tile-grt tile-route tile-final tile-views \
-        top-floorplan top-place top-cts top-grt top-route top-eco top-eco-guard-bad top-eco-slack-guard-bad top-final check-floorplan-bad check-merge-bad pnr-clean
+        top-floorplan top-place top-cts top-grt top-route top-eco top-eco-guard-bad top-eco-slack-guard-bad top-eco-swap-bad top-final check-floorplan-bad check-merge-bad pnr-clean
 
 pnr-check-tools:
 	@test -n "$(PNR_EXE)" -a -x "$(PNR_EXE)" || { echo "laypnr not found"; exit 1; }
@@ -334,6 +334,21 @@ top-eco-slack-guard-bad: $(TOP_RESULTS)/5_3_fillcell.odb
 	grep -E 'FLW-09(60|62|70|71|72|74)' $(TOP_LOGS)/5_4_eco_slack_guard_bad.log
 	grep -q 'FLW-0972' $(TOP_LOGS)/5_4_eco_slack_guard_bad.log
 	test ! -e $(TOP_RESULTS)/5_4_eco_slack_guard_bad.odb
+
+# The flat timing swaps' bad case: a named cell given with a master that it does not have must stop the
+# stage (FLW-0982) before it writes a database.
+TOP_ECO_SWAP_BAD := $(TOP_WORK)/eco_swap_bad
+
+top-eco-swap-bad: $(TOP_RESULTS)/5_3_fillcell.odb
+	rm -rf $(TOP_ECO_SWAP_BAD) $(TOP_RESULTS)/5_4_eco_swap_bad.odb && mkdir -p $(TOP_ECO_SWAP_BAD)
+	! $(call pnr_flow,gannet_dpd,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/gannet_dpd/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_bad ECO_ROUTE_DRC=$(TOP_ROUTE_DRC) \
+	  ECO_FLAT_SWAPS="rebuffer2496:BUFx4_ASAP7_75t_R:BUFx4_ASAP7_75t_SL" \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_swap_bad.odb \
+	  REPORTS_DIR=$(TOP_ECO_SWAP_BAD) > $(TOP_ECO_SWAP_BAD)/make.log 2>&1
+	grep -E 'FLW-098[1-6]' $(TOP_LOGS)/5_4_eco_swap_bad.log
+	grep -q 'FLW-0982' $(TOP_LOGS)/5_4_eco_swap_bad.log
+	test ! -e $(TOP_RESULTS)/5_4_eco_swap_bad.odb
 
 # Final report, the GDS merged with the tile's and the DEF and GDS that the sign-off reads.
 top-final: top-eco
