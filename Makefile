@@ -137,7 +137,7 @@ signoff:
 	signoff run signoff/gannet_dpd.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/top-full || failed="$$failed gannet_dpd"; \
 	$(MAKE) --no-print-directory sim || failed="$$failed sim"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory top-eco-slack-guard-bad || failed="$$failed slack-guard-bad"; \
+	$(MAKE) --no-print-directory top-eco-slack-guard-bad top-eco-swap-bad || failed="$$failed eco-guard-bad"; \
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory scan-capture-tile scan-capture-top || failed="$$failed scan-capture"; \
 	$(MAKE) --no-print-directory netlist-x-tile netlist-x-top || failed="$$failed netlist-x"; \
