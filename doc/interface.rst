@@ -177,9 +177,10 @@ Commit written during a pass                        It takes effect at the start
 Second commit while one is pending                  Ignored. COMMIT reads 1 until the first completes.
 APB reset while a commit is pending                 The core's configuration is either unchanged or the committed one, never
                                                     the defaults or a mixture. Which of the two is free.
-Core reset while a commit is pending                The core restores its defaults, then takes the pending commit at the
-                                                    start of the next pass. A core reset that acts within three core
-                                                    cycles after COMMIT falls to 0 can take that commit once more.
+Core reset while a commit is pending                The next pass takes the pending commit, from its step base. A core
+                                                    reset that acts within three core cycles after COMMIT falls to 0 can
+                                                    also keep that commit for the next pass. A commit written after it
+                                                    applies once, to the first pass that starts after the core sees it.
 Core reset in mid-traffic                           Beats taken before the reset acts are lost. The engine returns to idle,
                                                     clears the banks and the stored lists, and uses the default
                                                     configuration until the next commit. APB registers are unchanged.

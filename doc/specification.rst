@@ -207,13 +207,13 @@ Configuration, commit and status
 
 `dpd_apb_regs` holds the configuration registers, the step base and the status in the `apb_pclk` domain. Software writes the registers and then writes COMMIT. The APB side copies the registers into commit holding registers and raises the commit request. The holding registers are not reset by the APB reset, and they change only while no commit is pending at the APB side.
 
-The core takes a request that it has not acknowledged only at the start of a pass, before the config beats. It copies the holding registers into its own configuration, loads the step counter from the step base, and acknowledges. A commit therefore applies from the next pass and never between the config beats of one. The APB side lowers the request when it sees the acknowledge, and the core lowers the acknowledge when it sees the request low.
+The core takes a request that it has not acknowledged only at the start of a pass, before the config beats. It copies the holding registers into its own configuration, keeps the step base beside it, loads the step counter from it, and acknowledges. A commit therefore applies from the next pass and never between the config beats of one. The APB side lowers the request when it sees the acknowledge, and the core lowers the acknowledge when it sees the request low.
 
 Resets meet the handshake in three places.
 
-* After an APB reset the APB side counts the acknowledge only once it has seen it low, since the core may still hold it for a commit taken just before the reset. A commit written before then waits and raises the request once the acknowledge is low.
-* A core reset keeps the acknowledge of a taken commit, and the next pass takes that commit again, as long as the handshake is open or the APB side still sees the acknowledge. The core watches the APB side's copy of the acknowledge through a synchronizer of its own, so a commit that COMMIT still shows pending when the reset acts is taken by the next pass. A core reset that acts within three core cycles after COMMIT falls to 0 can take the last commit once more, and if COMMIT is written again before the next pass starts, that pass and the one after it can both take the new commit.
-* The APB reset reaches the core's side through another synchronizer and ends such a commit. It also gives the core's side of the handshake its first value, so both resets must act at power-on.
+* After an APB reset the APB side counts the acknowledge only once a sample of it taken at least one APB cycle after the reset is low. The core may still hold the acknowledge for a commit taken before the reset, and it can raise it until it sees the request low, up to three core cycles after the reset clears the request, so such an acknowledge can still be in the synchronizer when a short reset ends. Three core cycles are well inside one APB cycle at the specified clocks. A commit written before the APB side is armed waits and then raises the request.
+* A core reset that meets a commit's handshake keeps that commit. The core's configuration registers have no reset: a core reset marks the defaults due, and the next pass loads them at its start unless it takes a commit. In the first cycle of the reset the core reads its acknowledge and, through a synchronizer of its own, the APB side's copy of it. If either is high, COMMIT may still read 1, and the next pass takes that commit again: the configuration registers still hold it, and the step counter restarts from the kept step base. This retake reads no holding register. If the acknowledge was still high, the core holds it until that pass, so COMMIT reads 1 until then and no new commit can load the holding registers. If it had already fallen, COMMIT has fallen or falls within three core cycles of the reset, and a new commit may follow: a pass that starts after the core sees its request takes it, and an earlier one takes the kept commit. The core copies the holding registers only on a synchronized request that it has not acknowledged, so every commit is copied once.
+* The APB reset reaches the core's side through another synchronizer and ends such a commit, so the next pass loads the defaults. It also gives the core's side of the handshake its first value, so both resets must act at power-on.
 
 At the end of every drain the core sends a status snapshot to the APB side by a second four-phase handshake: the error flags of each tile, the record overflow flag of the distributor, and the count of finished passes. A handshake takes about 60 core cycles (two synchronizer stages each way on either clock). A snapshot that comes while a handshake runs waits in `dpd_cdc` for the next one. While the APB reset acts, the APB side still acknowledges each snapshot, so drains go on, but it loads none until it has seen the request low after the reset.
 
@@ -234,11 +234,11 @@ Clocks
 
 Resets. `rst_n` (core) and `apb_presetn` (APB) are active low and may be asserted at any time. Each passes through `dpd_reset_sync`, which synchronizes both its assertion and its release and drives the domain's synchronous reset from a register. That same register closes the domain's ports, so a port closes before the clock edge that resets the logic behind it. A reset acts three rising edges of its clock after its pin is first sampled low, and releases three edges after the pin is first sampled high.
 
-* A core reset alone returns the core and the tiles to idle, invalidates the stored lists, restores the default configuration in the core until the next commit, and sweeps all banks to zero (128 cycles) before `in_ready` rises. `in_ready` and `out_valid` are low from the cycle in which the reset acts until the sweep is over. APB registers keep their values, and a commit request that is still pending is taken by the next pass.
+* A core reset alone returns the core and the tiles to idle, invalidates the stored lists, restores the default configuration in the core until the next commit (unless the reset meets a commit's handshake, above), and sweeps all banks to zero (128 cycles) before `in_ready` rises. `in_ready` and `out_valid` are low from the cycle in which the reset acts until the sweep is over. APB registers keep their values, and a commit request that is still pending is taken by the next pass.
 * An APB reset alone restores the APB register defaults, clears the commit request and the status, and never changes the core's configuration. `apb_pready` is low while the APB reset acts. A read whose setup phase falls in the last cycle of the reset returns the value that the register holds after it.
 * Each tile registers its reset at its port like any other input, so in the functional mode the tiles take the core reset from the synchronizer's second stage, one cycle ahead of the top's logic. Both levels then reset in the same cycles, and a reset whose pin is low at a single edge returns the engine to idle like a longer one.
 
-Functional flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one. The commit holding registers and the APB side's status acknowledge have none. The synchronizers' first stages are unscanned. Every clock-gate enable is forced on while its domain is in reset, so the synchronous reset reaches the flops behind a gate.
+Functional flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one. The commit holding registers, the core's configuration registers and the APB side's status acknowledge have none. The synchronizers' first stages are unscanned. Every clock-gate enable is forced on while its domain is in reset, so the synchronous reset reaches the flops behind a gate.
 
 Test. Full scan, both domains, no chain mixes clocks. Eight chains per tile, seven chains for the spine's core-domain flops and one for the APB domain (`scan_in[39:0]`, `scan_out[39:0]`; tile t chain c on bit 8t+c, spine on bits 32 to 38, APB on bit 39). In the `shift` mode every clock runs at 10 ns with `scan_en` = 1 and `test_mode` = 1. Clock gates take `scan_en` as their test enable, and `test_mode` bypasses the reset synchronizers for the logic. The ports (`in_ready`, `out_valid`, `apb_pready`, `apb_pslverr`) are closed by the synchronizers' registered output in both modes, so no path runs from a reset pin to an output port in scan shift. Clock gates sit on each pair pipeline, each bank pipeline, the drain and each tile memory, and synthesis adds one for every set of 8 or more tile register bits that share an enable (release 1.2). At the top, `scan_in`, `scan_en` and `test_mode` stand on the west edge and `scan_out` on the east edge, beside the spine: from the south edge their nets crossed a tile's height with no row for a buffer (run t15).
 
