@@ -3,9 +3,9 @@ Gannet-DPD integration
 
 `gannet_dpd` is a hard block of 326.052 x 309.69 um in ASAP7 (releases 1.1 to 1.3; release 1.0 was 370.548 x 344.7 um). It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
 
-Figures carry their run. Release 1.2 (01596b9) is the signed-off release; its layouts are r14 for the tile, t34 for the top and e11 for the ECO revision (`runs/release12_power.rst`). Release 1.3 is in progress and not signed off. Its layouts are r16 (tile), t45 (base), e18 (ECO revision, made from t45) and m4 (metal revision, made from e18), laid out after the mends of resets and the clock crossing; the sign-off command gave SIGNOFF PASS for all four configurations and the project's own checks passed, all run in the project's checkout, not yet from a fresh clone (`runs/resets_t45.rst`). The figures of this document that name them are from those runs. Release 1.3 keeps release 1.2's outlines, pins, grid, tile and the top's netlist but for the changed cones of the register file, the commit crossing and the tiles' reset and seven added registers, and adds the REVISION register, spare cells in both levels and the metal revision. Release 1.1's layouts were t29, r11 and e7 (c525818), and release 1.0's t23, r7 and e1 (face716). Figures of earlier runs describe earlier layouts and are marked so.
+Figures carry their run. Release 1.2 (01596b9) is the signed-off release; its layouts are r14 for the tile, t34 for the top and e11 for the ECO revision (`runs/release12_power.rst`). Release 1.3 is in progress and not signed off. Its layouts are r16 (tile), t48 (base), e20 (ECO revision, made from t48) and m6 (metal revision, made from e20), laid out after the mends of resets and the clock crossing; the sign-off command gave SIGNOFF PASS for all four configurations and the project's own checks passed, all run in the project's checkout, not yet from a fresh clone (`runs/commit_crossing_t48.rst`). The figures of this document that name them are from those runs. Release 1.3 keeps release 1.2's outlines, pins, grid, tile and the top's netlist but for the changed cones of the register file, the commit crossing, the distributor's configuration and the tiles' reset and 35 added registers, and adds the REVISION register, spare cells in both levels and the metal revision. Release 1.1's layouts were t29, r11 and e7 (c525818), and release 1.0's t23, r7 and e1 (face716). Figures of earlier runs describe earlier layouts and are marked so.
 
-The block draws 218.74 mW at TT on the sustained workload with its four tiles in the base revision (t45, of which 31.51 mW each tile, r16), 218.76 mW in the ECO revision (e18) and 218.76 mW in the metal revision (m4) (release 1.2: 218.7 mW). The figure holds the memories' fixed power that the limits give and is an estimate on the memories' paths, whose views are typical only.
+The block draws 219.03 mW at TT on the sustained workload with its four tiles in the base revision (t48, of which 31.51 mW each tile, r16), 219.04 mW in the ECO revision (e20) and 219.04 mW in the metal revision (m6) (release 1.2: 218.7 mW). The figure holds the memories' fixed power that the limits give and is an estimate on the memories' paths, whose views are typical only.
 
 Hand-off views
 --------------
@@ -38,9 +38,9 @@ The target writes `MANIFEST.tsv` last, and fails instead if a view is missing, e
 ========  ==================================================
 Revision  Manifest
 ========  ==================================================
-base      `build/handoff/base/MANIFEST.tsv` (t45 and r16, `make handoff REV=base`)
-eco       `build/handoff/eco/MANIFEST.tsv` (e18 and r16, `make handoff REV=eco`)
-metal     `build/handoff/metal/MANIFEST.tsv` (m4 and r16, `make handoff REV=metal`)
+base      `build/handoff/base/MANIFEST.tsv` (t48 and r16, `make handoff REV=base`)
+eco       `build/handoff/eco/MANIFEST.tsv` (e20 and r16, `make handoff REV=eco`)
+metal     `build/handoff/metal/MANIFEST.tsv` (m6 and r16, `make handoff REV=metal`)
 ========  ==================================================
 
 Outline and pins
@@ -86,10 +86,10 @@ The static drop is shared as 1.0% in the tile and 2.0% in the top, and the top's
 =======================================  ==============================  ==========
 Figure                                   Value                           Run
 =======================================  ==============================  ==========
-Static drop, top with tiles, VDD / VSS   0.87% / 0.88% (at most 2.0%)    t45
+Static drop, top with tiles, VDD / VSS   0.87% / 0.88% (at most 2.0%)    t48
 Static drop, tile alone, VDD / VSS       0.33% / 0.30% (at most 1.0%)    r16
-Drop the accelerator may add above M7    1.80% (VDD), 1.82% (VSS)        t45 and r16, against 3%
-Both levels together, VDD / VSS          1.20% / 1.18% (at most 3%)      t45 and r16
+Drop the accelerator may add above M7    1.80% (VDD), 1.82% (VSS)        t48 and r16, against 3%
+Both levels together, VDD / VSS          1.20% / 1.18% (at most 3%)      t48 and r16
 Release 1.2, both levels, VDD / VSS      1.18% / 1.18%                   t34 and r14
 Release 1.1, both levels, VDD / VSS      1.72% / 1.73%                   t29 and r11
 Release 1.0, both levels, VDD / VSS      2.33% / 2.71%                   t23 and r7
@@ -171,14 +171,14 @@ bits 32 to 38    clk       spine, core domain       655 or 656 each  t20
 bit 39           apb_pclk  APB domain               741              t20
 ===============  ========  =======================  ===============  ===
 
-In release 1.3 the spare flops join the chains, each in its register group's run with D tied low: a tile's chains hold 955 or 956 flops, the spine's core chains 663 and the APB chain 745 (r16, t45, from their scan shift runs); the ECO revision's arbiter flops take spare flops in their chain places, so e18 and m4 keep t45's lengths. The longest chain of release 1.2 has 953 flops, so a load takes 953 shift cycles at 10 ns (956 in release 1.3). In shift, `scan_en` and `test_mode` are high, and both resets bypass their synchronizers and act as synchronous inputs of their domains. Clock gates take `scan_en` as their test enable. The first stages of the reset synchronizers and of the two-flop synchronizers are not scanned. The ECO's eight new flops join the spine's chains, so in the ECO revision (e1) chains 34 and 36 hold 660 flops each, four more than in the base, and the other chains keep their lengths (655 or 656, and 741 on `apb_pclk`).
+In release 1.3 the spare flops join the chains, each in its register group's run with D tied low: a tile's chains hold 955 or 956 flops, the spine's core chains 666 or 667 and the APB chain 747 (r16, t48, from their scan shift runs); the ECO revision's arbiter flops take spare flops in their chain places, so e20 and m6 keep t48's lengths. The longest chain of release 1.2 has 953 flops, so a load takes 953 shift cycles at 10 ns (956 in release 1.3). In shift, `scan_en` and `test_mode` are high, and both resets bypass their synchronizers and act as synchronous inputs of their domains. Clock gates take `scan_en` as their test enable. The first stages of the reset synchronizers and of the two-flop synchronizers are not scanned. The ECO's eight new flops join the spine's chains, so in the ECO revision (e1) chains 34 and 36 hold 660 flops each, four more than in the base, and the other chains keep their lengths (655 or 656, and 741 on `apb_pclk`).
 
 Resets
 ------
 
 `rst_n` resets the core and the tiles, and `apb_presetn` the APB registers. Both are active low and may be asserted at any time. Each is synchronized in assertion and release by registers on its own clock, so a reset is seen only when its pin is low at a rising edge. A reset acts three rising edges after its pin is first sampled low and ends three edges after the pin is first sampled high.
 
-* During a core reset `in_ready` and `out_valid` are low, and they stay low after it until the sweep of the banks is over (128 cycles). A beat taken before the reset acts is lost with its pass. The stored lists are invalidated, and the core uses its default configuration until the next commit. A commit that is still pending is taken by the next pass, and the APB registers are unchanged.
+* During a core reset `in_ready` and `out_valid` are low, and they stay low after it until the sweep of the banks is over (128 cycles). A beat taken before the reset acts is lost with its pass. The stored lists are invalidated, and the core uses its default configuration until the next commit. A commit that COMMIT still shows pending when the reset acts is taken by the next pass, from its step base, and the APB registers are unchanged.
 * During an APB reset `apb_pready` is low. The APB registers return to their defaults, and the core's configuration is unchanged.
 * At power-on both resets must act, with both clocks running. The core's side of the commit handshake takes its first value from the APB reset.
 * The ports close on the synchronizer's registered output, before the clock edge that resets the logic behind them, so no path runs from a reset pin to an output port in either mode.
@@ -211,22 +211,22 @@ The ECO is a change of the routed base layout: a mask in front of each of the ei
 =============================================  ===================================  ==============
 Figure                                         base / eco / metal                   Run
 =============================================  ===================================  ==============
-Longest pass of the workload run (cycles)      2,345 / 2,346 / 2,346                t45 / e18 / m4
-Bench runs against the reference model         pass / pass / pass                   t45 / e18 / m4
-Top cells added, removed or moved              - / 79 of 300 / 0 (81 spares)        e18, m4
-Setup and hold slack at the sign-off (ps)      +40.8, +11.4 / +36.9, +11.3 /        t45 / e18 / m4
-                                               +36.9, +11.5
+Longest pass of the workload run (cycles)      2,345 / 2,346 / 2,346                t48 / e20 / m6
+Bench runs against the reference model         pass / pass / pass                   t48 / e20 / m6
+Top cells added, removed or moved              - / 122 of 300 / 0 (81 spares)       e20, m6
+Setup and hold slack at the sign-off (ps)      +26.2, +8.2 / +18.2, +8.4 /          t48 / e20 / m6
+                                               +18.0, +8.4
 =============================================  ===================================  ==============
 
 Open items
 ----------
 
-- Release 1.3 is not signed off: its layouts (r16, t45, e18, m4) pass the sign-off command and the own
+- Release 1.3 is not signed off: its layouts (r16, t48, e20, m6) pass the sign-off command and the own
   checks in the project's checkout, and have not yet been through a clean run from a fresh clone.
-- The ECO revision's worst setup at SS is +36.9 ps (e18, from a tile's `acc_slot` output into the
-  crossbar's lane grant), the base's +40.8 ps (t45, from an arbiter's winner register to a bank's read
-  address). Any change of the accelerator's clock uncertainty or port loads reaches these first.
-- The top's hold is +11.4 ps and the tile's +9.7 ps at FF (t45, r16).
+- The ECO revision's worst setup at SS is +18.2 ps (e20, from the drain's `issue_half` register to bank 7's read address), the base's +26.2 ps (t48, from
+  bank 5's read data into the drain's output beat register). Any change of the accelerator's clock
+  uncertainty or port loads reaches these first.
+- The top's hold is +8.2 ps and the tile's +9.7 ps at FF (t48, r16), and +1.2 ps in flat timing across both levels (t48, capture mode).
 - The bank register files and the tiles' RAMs are the kit's placeholder macros with typical-only timing
   views, and every figure on their paths is an estimate.
 - The static drop was measured with an ideal supply at every M7 pin shape; the accelerator's grid must keep

@@ -897,3 +897,69 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `resets_t45.rst`
+   * - t46
+     - gannet_dpd
+     - the commit crossing's first version (c4f82bb), configuration kept through a core reset by a gated reset; laid out, then left unused when the four-state bench showed the configuration unknown after power-on
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `commit_crossing_t48.rst`
+   * - t47
+     - gannet_dpd
+     - the commit crossing mends (c4f82bb, ef91c6f), spliced netlist of 20,523 cells: flow setup +26.0, hold +0.1; whole sign-off passed all checks but levels (tile run older than the RTL); flat timing FAIL, setup -1.7 ps (out_valid, SS), hold -0.03 ps (capture, FF)
+     - +26.2 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - -
+     - 0
+     - -
+     - 26.9%
+     - `commit_crossing_t48.rst`
+   * - e19, m5
+     - gannet_dpd, ECO and metal revisions
+     - on t47: e19 118 cells of 300, EQUIVALENT; m5 81 spares, 150 nets, EQUIVALENT; superseded by e20 and m6 when t47 failed flat timing
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `commit_crossing_t48.rst`
+   * - r16
+     - dpd_tile
+     - signed off again, unchanged, for the top's levels check: SIGNOFF PASS, 28 checks, 31.51 mW
+     - +22.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - -
+     - 0
+     - -
+     - 60.2%
+     - `commit_crossing_t48.rst`
+   * - t48
+     - gannet_dpd
+     - t47 with four buffers swapped to the other threshold voltage in the routed ECO stage: SIGNOFF PASS, 29 checks, 219.03 mW; flat timing +15.1 / +1.2 ps; 4,805 hold buffers
+     - +26.2 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - -
+     - 0
+     - -
+     - 26.9%
+     - `commit_crossing_t48.rst`
+   * - e20, m6
+     - gannet_dpd, ECO and metal revisions
+     - on t48: e20 122 cells of 300, EQUIVALENT, SIGNOFF PASS, 30 checks, 219.04 mW; m6 81 spares, 150 nets, EQUIVALENT, SIGNOFF PASS, 30 checks, 219.04 mW
+     - +18.2 (e20, sign-off)
+     - 0
+     - +8.4 (e20, sign-off)
+     - -
+     - 0
+     - -
+     - -
+     - `commit_crossing_t48.rst`

@@ -9,28 +9,29 @@ configuration runs at 100 MHz, asynchronous. The block holds 20 macros: three in
 register files in the top's spine. The specification is in `doc/specification.rst` and the ports and
 registers in `doc/interface.rst`.
 
-![The release 1.3 metal revision routed, with the four tiles around the spine and its eight bank macros (run m4)](runs/release13_m4_top.png)
+![The release 1.3 metal revision routed, with the four tiles around the spine and its eight bank macros (run m6)](runs/release13_m6_top.png)
 
 **Status: release 1.2 (commit 01596b9) is the signed-off release; release 1.3 is not yet signed off.**
-Release 1.3's RTL now carries the mends of five defects around resets and the clock crossing (636b6f4),
-and every revision of the top was laid out again on it: t45 (base), e18 (ECO revision, made from t45)
-and m4 (metal revision, made from e18), on the tile r16, whose RTL and layout are unchanged. The
-sign-off command, run on each in the project's checkout with the lock compared and an empty pending
-list, gave `SIGNOFF PASS` for `dpd_tile` (r16, 28 checks), `gannet_dpd` (t45, 29 checks),
-`gannet_dpd-eco` (e18, 30 checks) and `gannet_dpd-metal` (m4, 30 checks), and the
-project's own checks passed on them: flat timing in all three modes (setup +15.1 ps, hold +9.6 ps), the
-bench in the three revisions in both simulators, scan shift and capture, the netlist X check, the
-hand-off views with their corner check, the ECO's count and equivalence, the metal revision's
-equivalence and frozen bad cases, and both bad cases of the routed slew stage's guards
-(`runs/resets_t45.rst`). The earlier candidate's clean run (008b4ed, `runs/signoff_clean_008b4ed.rst`)
-failed flat timing; a clean `make signoff` from a fresh clone of the current commit has not been run and
-is the step that makes release 1.3. Release 1.2 lowered the workload power at TT by 26.6% in the tile
-and by 17.3% in the engine (`runs/release12_power.rst`); release 1.1 is commit c525818 and release 1.0
-is commit 628e831 (see Release below).
+Release 1.3's RTL carries the mends of five defects around resets and the clock crossing (636b6f4) and
+of two more in the commit crossing (c4f82bb, ef91c6f), and every revision of the top was laid out again
+on it: t48 (base), e20 (ECO revision, made from t48) and m6 (metal revision, made from e20), on the tile
+r16, whose RTL and layout are unchanged. The sign-off command, run on each in the project's checkout
+with the lock compared and an empty pending list, gave `SIGNOFF PASS` for `dpd_tile` (r16, 28 checks),
+`gannet_dpd` (t48, 29 checks), `gannet_dpd-eco` (e20, 30 checks) and `gannet_dpd-metal` (m6,
+30 checks), and the project's own checks passed on them: flat timing in all three modes (setup
++15.1 ps, hold +1.2 ps), the bench in the three revisions in both simulators, scan shift and capture,
+the netlist X check, the hand-off views with their corner check, the ECO's count and equivalence, the
+metal revision's equivalence and frozen bad cases, and the bad cases of the routed ECO stage's guards
+(`runs/commit_crossing_t48.rst`). The earlier candidate's clean run (008b4ed,
+`runs/signoff_clean_008b4ed.rst`) failed flat timing; a clean `make signoff` from a fresh clone of the
+current commit has not been run and is the step that makes release 1.3. Release 1.2 lowered the
+workload power at TT by 26.6% in the tile and by 17.3% in the engine (`runs/release12_power.rst`);
+release 1.1 is commit c525818 and release 1.0 is commit 628e831 (see Release below).
 
 Release 1.3 makes both levels ready for changes in metal alone and takes one through sign-off
-(`runs/release13_base.rst`, `runs/release13_metal.rst`, `runs/resets_t45.rst`); the figures below are
-from the sign-off runs of r16, t45, e18 and m4 in the project's checkout:
+(`runs/release13_base.rst`, `runs/release13_metal.rst`, `runs/resets_t45.rst`,
+`runs/commit_crossing_t48.rst`); the figures below are from the sign-off runs of r16, t48, e20 and m6 in
+the project's checkout:
 
 - A read-only REVISION register at 0x00C: 0x10 in the base, 0x20 in the ECO revision, 0x21 in the metal
   revision, each bit a TIEHI/TIELO pair that a metal change rewires (the interface's Registers section).
@@ -38,17 +39,18 @@ from the sign-off runs of r16, t45, e18 and m4 in the project's checkout:
   register island beside the register file and a core island, every spare flop in a scan chain with its
   D tied low (the specification's Floorplan section).
 - The top's netlist is release 1.2's with the changed cones of the register file, the commit crossing
-  and the tiles' reset spliced in, and the seven registers that the reset changes add (986 cells out,
-  1,103 in, 20,377 cells), proved equal to the new RTL (`make equiv-top`). The tile's RTL and netlist are
+  and the tiles' reset and the distributor's configuration spliced in, and the 35 registers that the
+  reset and commit changes add (998 cells out, 1,261 in, 20,523 cells), proved equal to the new RTL
+  (`make equiv-top`). The tile's RTL and netlist are
   release 1.2's.
-- The arbitration ECO, replayed on the new base, builds its masks from spares: 79 cells of 300 (e18;
+- The arbitration ECO, replayed on the new base, builds its masks from spares: 122 cells of 300 (e20;
   release 1.2's e11: 274).
 - The third revision, `gannet_dpd-metal`, made on the ECO revision's routed top by rewiring 81 spare
   cells: STATUS is sticky and write-one-to-clear, and the next drain waits while a status snapshot
   waits. No cell is added, removed, moved or resized, fill is kept, M6 and above keep every shape,
-  150 nets are routed again below M6, and the tiles are untouched (sign-off `frozen`, m4).
+  150 nets are routed again below M6, and the tiles are untouched (sign-off `frozen`, m6).
 - Workload power at TT: the tile 31.51 mW (goal 32.5 mW; release 1.2: 31.53), the top with its four
-  tiles 218.74 mW in the base, 218.76 mW in the ECO revision and 218.76 mW in the metal revision
+  tiles 219.03 mW in the base, 219.04 mW in the ECO revision and 219.04 mW in the metal revision
   (goal 225.0 mW; release 1.2: 218.7).
 
 ![The release 1.3 tile routed, run r16](runs/release13_r16_tile.png)
@@ -57,20 +59,20 @@ from the sign-off runs of r16, t45, e18 and m4 in the project's checkout:
 
 Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 5% OCV, and power at TT
 on the bench's sustained workload. Runs are listed in `runs/runs.rst`; each figure names its run. The
-release 1.3 candidate's figures are from the sign-off command and the own checks run on r16, t45, e18
-and m4 in the project's checkout (`runs/resets_t45.rst`), not from a clean run. "Clean 01596b9" is
+release 1.3 candidate's figures are from the sign-off command and the own checks run on r16, t48, e20
+and m6 in the project's checkout (`runs/commit_crossing_t48.rst`), not from a clean run. "Clean 01596b9" is
 release 1.2's `make signoff` from a fresh clone, on r14, t34 and e11. The derivation of the
 outlines is in the specification's Floorplan section and the runs that led to them in
 `runs/release11_area.rst`.
 
-| Target | Limit | Release 1.3 candidate (r16, t45) | Release 1.2 (clean 01596b9) |
+| Target | Limit | Release 1.3 candidate (r16, t48) | Release 1.2 (clean 01596b9) |
 |---|---|---|---|
 | Workload power at TT, tile | at most 32.5 mW (1.2: 38.6) | 31.51 mW (r16) | 31.53 mW (r14) |
-| Workload power at TT, top with its four tiles | at most 225.0 mW (1.2: 237.8) | 218.74 mW (t45) | 218.7 mW (t34) |
+| Workload power at TT, top with its four tiles | at most 225.0 mW (1.2: 237.8) | 219.03 mW (t48) | 218.7 mW (t34) |
 | Power of 32 engines | - | 7.00 W | 7.00 W |
 | Tile die | at most 18,400 um2 | 152.01 x 116.91 um, 17,771 um2 (r16) | the same (r14) |
 | Tile utilization, cells and macros over the core | at least 60% | 60.2% (6,791 um2 of cells, 3,511 um2 of macros) | 60.1% (6,760 um2 of cells) |
-| Top die | at most 104,000 um2 | 326.052 x 309.69 um, 100,975 um2 (t45) | the same (t34) |
+| Top die | at most 104,000 um2 | 326.052 x 309.69 um, 100,975 um2 (t48) | the same (t34) |
 | Pass time, 1,024 records and 6,144 pairs | at most 2,800 cycles | 2,345 cycles | 2,345 cycles |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared | SIGNOFF PASS, 28 checks, lock compared |
 | Tile setup / hold, routed, sign-off | at least 0 | +22.8 ps / +9.7 ps | +22.5 ps / +7.3 ps |
@@ -79,29 +81,32 @@ outlines is in the specification's Floorplan section and the runs that led to th
 | Tile static drop, VDD / VSS | at most 1.0% | 0.33% / 0.30% | 0.31% / 0.30% |
 | Tile hold buffers | - | 1,315 | 1,211 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock compared | SIGNOFF PASS, 29 checks, lock compared |
-| Top setup / hold, routed, sign-off | at least 0 | +40.8 ps / +11.4 ps | +66.3 ps / +8.9 ps |
-| Top capture mode, worst setup | at least 0 | +802 ps | +788 ps |
-| Top clock slew at TT | at most 60 ps | 28.4 ps | 27.1 ps |
+| Top setup / hold, routed, sign-off | at least 0 | +26.2 ps / +8.2 ps | +66.3 ps / +8.9 ps |
+| Top capture mode, worst setup | at least 0 | +806 ps | +788 ps |
+| Top clock slew at TT | at most 60 ps | 28.9 ps | 27.1 ps |
 | Top static drop, VDD / VSS | at most 2.0% | 0.87% / 0.88% | 0.87% / 0.88% |
 | Drop of both levels together, VDD / VSS | at most 3% | 1.20% / 1.18% | 1.18% / 1.18% |
-| Top hold buffers | - | 3,782 | 4,509 |
-| Flat timing across both levels, three modes, SS and FF (`make own-checks`) | at least 0 | setup +15.1 ps, hold +9.6 ps (t45) | setup +17.0 ps, hold +7.3 ps |
+| Top hold buffers | - | 4,805 | 4,509 |
+| Flat timing across both levels, three modes, SS and FF (`make own-checks`) | at least 0 | setup +15.1 ps, hold +1.2 ps (t48) | setup +17.0 ps, hold +7.3 ps |
 | Scan shift through every chain of the final netlists | all pass | tile 8 of 8, top 40 of 40, three revisions | tile 8 of 8, top 40 of 40 |
 | Scan capture, one capture edge from a loaded state | no mismatch | 0 mismatches at both levels, three revisions | 0 mismatches at both levels, both revisions |
 | No control output unknown after reset, final netlists | all known | tile and top pass | tile and top pass |
 | Timing views ordered slow > typical > fast (`make lib-corners`) | all in order | tile 330 and top 670 arcs, three revisions | tile 330 and top 670 arcs, both revisions |
-| Tile cells / top's own cells | at most 54,000 / 30,000 | 37,726 / 20,377 (synthesis; the top's with the spliced cones and the added registers) | 37,726 / 20,260 |
+| Tile cells / top's own cells | at most 54,000 / 30,000 | 37,726 / 20,523 (synthesis; the top's with the spliced cones and the added registers) | 37,726 / 20,260 |
 | Macros | 20 | 20 (4 x 3 in the tiles, 8 in the spine) | 20 |
-| SLVT share of cells, both levels | at most 35% | 16.0% | 16.6% |
-| Utilization of the top's spine rows | 10 to 60% | 26.3% | 26.1% |
-| Mutants caught by the bench, top | at least 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| SLVT share of cells, both levels | at most 35% | 16.1% | 16.6% |
+| Utilization of the top's spine rows | 10 to 60% | 26.9% | 26.1% |
+| Mutants caught by the bench, top | at least 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 19 of 20 |
 | Mutants caught by the bench, tile | the same bars | 28 of 30, 16 of 20 | 27 of 30, 15 of 20 |
 | Line and branch coverage | 90% | passes at both levels | passes at both levels |
 
-The top's worst setup at the sign-off rose from +29.9 ps (t40, the drain's `out_ready` input into
-`u_drain.skid_count[1]`) to +40.8 ps (t45, from `u_arb_0.win_lane[0]` to bank 0's read address), and
-its hold buffers fell from 3,878 to 3,782. t45 differs from t40 in the flow's hold margin on the clk
-inputs (bbcac1b) and in the reset and crossing logic; which of the two moved the paths was not traced.
+The top's worst setup at the sign-off is +26.2 ps (t48, from bank 5's read data into
+`u_drain.out_beat[122]`) and its worst hold +8.2 ps at FF (from `u_drain.read_word[4]` to bank 1's write
+address). t45 gave +40.8 ps and +11.4 ps, with 3,782 hold buffers against t48's 4,805; t48 differs in the
+commit crossing's logic and the distributor's configuration load, and which of them moved the paths
+was not traced. Flat timing across both levels missed on t47, the same layout before the routed ECO's
+threshold swaps, by 1.7 ps of setup on `out_valid` and 0.03 ps of hold on a `scan_en` branch; t48
+swaps four buffers (`ECO_FLAT_SWAPS` in the flow's configuration) and meets it with +15.1 ps and +1.2 ps.
 
 The cell count is above the requirements' early estimate because each tile needs its two pair
 pipelines (PIPES_PER_TILE = 2) for its three macros and the pass time: one pipeline is about 13,000 cells
@@ -117,27 +122,27 @@ force compete for a bank, the total wins unless a total won that bank in the pre
 revisions ship. The base keeps the frozen round robin; the ECO revision is the patch
 `eco/dpd_bank_arbiter.patch` with the mask module `eco/dpd_bank_eligible.sv`, which make applies to a
 copy of `rtl/` (`make eco-rtl`, `REV=eco` for the bench). Its layout is a scripted stage on the base's
-routed top (`make eco-final`; release 1.3's run e18 on t45, `runs/resets_t45.rst`, and e15 on t40, `runs/release13_base.rst`; release 1.2's e11 on t34, `runs/release12_power.rst`; release 1.1's e7 on t29, `runs/release11_area.rst`; release 1.0's e1 on t23, `runs/eco_e1.rst`), with no tile run: the mask from
+routed top (`make eco-final`; release 1.3's run e20 on t48, `runs/commit_crossing_t48.rst`, e18 on t45, `runs/resets_t45.rst`, and e15 on t40, `runs/release13_base.rst`; release 1.2's e11 on t34, `runs/release12_power.rst`; release 1.1's e7 on t29, `runs/release11_area.rst`; release 1.0's e1 on t23, `runs/eco_e1.rst`), with no tile run: the mask from
 synthesis of the patched arbiter, built from the spare group beside each arbiter (since release 1.3 of the mask's own cell types and counts) and new cells, each
 bank's new register on a spare flop of its arbiter's clock leaf (the stage stops if that flop does not reach
 `clk` through buffers alone), stitched into a chain, then the routed
 slew stage for the new loads. The specification's Arbitration section gives both rules, their bounds
 and their reset, and `doc/design_review.rst` the review of the ECO's plan (E-1 to E-8).
 
-| Figure | Base (t45) | ECO (e18) | Metal (m4) | Release 1.2's ECO (e11) |
+| Figure | Base (t48) | ECO (e20) | Metal (m6) | Release 1.2's ECO (e11) |
 |---|---|---|---|---|
 | REVISION | 0x10 | 0x20 | 0x21 | - |
 | Longest pass of the sustained workload | 2,345 cycles | 2,346 cycles (at most 2,800) | 2,346 cycles | 2,346 cycles |
-| Top cells added, removed, resized or moved | - | 79 of 300 | 0 cells; 81 spares rewired, 150 nets routed again below M6 | 274 |
-| Equivalence | base netlist to the RTL: sign-off `equiv` and `rtl` pass, `make equiv-top` EQUIVALENT | ECO netlist to the patched RTL: EQUIVALENT (`make eco-equiv`), sign-off `equiv` passes | metal netlist to its patched RTL: EQUIVALENT (`make metal-equiv`), sign-off `equiv` passes | as e18 |
-| Setup and hold at sign-off | +40.8 ps, +11.4 ps | +36.9 ps, +11.3 ps | +36.9 ps, +11.5 ps | +34.7 ps, +8.9 ps |
-| Workload power at TT, with the tiles | 218.74 mW | 218.76 mW | 218.76 mW | 218.7 mW |
-| Clock slew at TT, sign-off | 28.4 ps | 29.1 ps | 29.1 ps | 27.1 ps |
+| Top cells added, removed, resized or moved | - | 122 of 300 | 0 cells; 81 spares rewired, 150 nets routed again below M6 | 274 |
+| Equivalence | base netlist to the RTL: sign-off `equiv` and `rtl` pass, `make equiv-top` EQUIVALENT | ECO netlist to the patched RTL: EQUIVALENT (`make eco-equiv`), sign-off `equiv` passes | metal netlist to its patched RTL: EQUIVALENT (`make metal-equiv`), sign-off `equiv` passes | as e20 |
+| Setup and hold at sign-off | +26.2 ps, +8.2 ps | +18.2 ps, +8.4 ps | +18.0 ps, +8.4 ps | +34.7 ps, +8.9 ps |
+| Workload power at TT, with the tiles | 219.03 mW | 219.04 mW | 219.04 mW | 218.7 mW |
+| Clock slew at TT, sign-off | 28.9 ps | 28.9 ps | 28.9 ps | 27.1 ps |
 | Static IR drop, VDD / VSS | 0.87%, 0.88% | 0.87%, 0.88% | 0.87%, 0.88% | 0.87%, 0.88% |
 | Sign-off | SIGNOFF PASS, 29 checks, lock compared (`gannet_dpd-base`) | SIGNOFF PASS, 30 checks, lock compared (`gannet_dpd-eco`) | SIGNOFF PASS, 30 checks, lock compared (`gannet_dpd-metal`) | SIGNOFF PASS, 30 checks |
 
-All figures of the first three columns are from the sign-off runs and own checks of t45, e18 and m4 in
-the project's checkout (`runs/resets_t45.rst`). The base's netlist keeps
+All figures of the first three columns are from the sign-off runs and own checks of t48, e20 and m6 in
+the project's checkout (`runs/commit_crossing_t48.rst`). The base's netlist keeps
 release 1.2's arbiters, and the request-to-grant paths keep at least 35 ps on the base for the mask
 (63.7 ps on t37, `runs/release13_base.rst`). The ECO stage takes each grant from its winner register's
 D net, builds each mask from the spare group beside its arbiter, and puts each bank's new register on a
@@ -167,8 +172,9 @@ built beside its register's old next state; the changed nets routed on M2 to M5 
 that holds every other wire; the routes spliced into the ECO revision's DEF; extraction and GDS as the
 flow's `metal` variant. A net whose wires reach M6 or M7 and only gains loads keeps its wires and gets a
 branch below M6. The stage repeats up to eight rounds while held wires shut in a spare's pin, leaving
-that spare out (six rounds on m1, two on m4). `runs/release13_metal.rst` records m0, which failed the
-electrical check on long flag nets, and m1, and `runs/resets_t45.rst` m4.
+that spare out (six rounds on m1, two on m4, three on m6). `runs/release13_metal.rst` records m0, which failed the
+electrical check on long flag nets, and m1, `runs/resets_t45.rst` m4 and `runs/commit_crossing_t48.rst`
+m6.
 
 Its sign-off configuration is the variant `metal` of `signoff/gannet_dpd.toml` (`signoff run
 signoff/gannet_dpd.toml -D variant=metal`, name `gannet_dpd-metal`, `signoff/metal.toml`). Its `[frozen]`
@@ -187,8 +193,8 @@ scan shift and capture on its netlist, its hand-off views and their corner check
 `gannet_dpd` (base), `gannet_dpd-eco` and `gannet_dpd-metal` with an empty pending list, and failed the
 own flat timing check and the slack guard's bad case (`runs/signoff_clean_008b4ed.rst`). The flat
 timing fix is bbcac1b, the guard's bad cases now select pins by count (9ffc806), and the reset and
-crossing mends (636b6f4) gave the layouts r16, t45, e18 and m4, which pass the sign-off command and the
-own checks in the project's checkout (`runs/resets_t45.rst`). Release 1.3 will be the commit whose clean
+crossing mends (636b6f4, c4f82bb, ef91c6f) gave the layouts r16, t48, e20 and m6, which pass the
+sign-off command and the own checks in the project's checkout (`runs/commit_crossing_t48.rst`). Release 1.3 will be the commit whose clean
 run from a fresh clone passes every step.
 
 **Release 1.2 is commit 01596b9** and the signed-off release. `make signoff` from a fresh clone of
@@ -304,14 +310,25 @@ adds seven registers to `dpd_cdc`, which the netlist splice brings in with their
 crossings into the core. The bench has a test for each defect, each seen to fail on the RTL before the
 change, and the ECO and metal patches apply to the changed RTL with their content unchanged.
 
+Two more defects of the commit crossing were mended after that (c4f82bb, ef91c6f,
+`runs/commit_crossing_t48.rst`). After a short APB reset the APB side arms only on an acknowledge
+sampled one APB cycle after the reset, so a COMMIT write in the second access after it is no longer lost
+to an acknowledge still in the synchronizer. A commit that a core reset meets is retaken from the core's
+own configuration registers, which no longer have a reset, with the step counter restarted from a kept
+step base, so the core never copies the holding registers outside a synchronized request and no commit
+is taken by two passes; a core reset now has the next pass load the defaults instead. The change adds 28
+registers (35 since release 1.2), and the bench has a test for each defect, each seen to fail on the RTL
+before the change.
+
 ## Open items
 
-- Surviving mutants at the top (sign-off `mutants` on t45): 27 of 30 and 19 of 20 caught. 5, config
+- Surviving mutants at the top (sign-off `mutants` on t48): 27 of 30 and 20 of 20 caught. 5, config
   beat 1's case match stuck at 0 in the logic of `cfg_step` alone, which beat 2 writes right before any
   pair uses it; 16, a tile's `ctl_done` reset to 1, which only the pass controller reads, and not before
   the bank sweep after the reset is over; 29, a constant in the replay controller's partner read-ahead
-  that only changes the buffer's peak fill; and 108 (control), a record memory's enable stuck at 1 in
-  its clock gate, which only clocks the memory in every cycle. No legal input sequence shows any of them
+  that only changes the buffer's peak fill. t45's draw also left 108 (control), a record memory's enable
+  stuck at 1 in its clock gate, which only clocks the memory in every cycle; t48's control draw holds
+  other mutants, all caught. No legal input sequence shows any of them
   at a port; `tb/README.rst` gives the arguments, which stay argued, not proved. Our own runs catch 16
   with a probe on `ctl_done` after every tile reset (`tile_done_reset_high` in `tb/bad`).
 - Surviving mutants at the tile (sign-off `mutants` on r16): 28 of 30 and 16 of 20 caught, above the
@@ -326,19 +343,26 @@ change, and the ECO and metal patches apply to the changed RTL with their conten
 - The spliced top's own proof (`make equiv-top`) and the ECO and metal revisions' proofs run with the
   control rule off, and unused spare flops are taken at their steady value after a structural check; the
   sign-off's `equiv` and `rtl` checks stay binding.
-- Release 1.3 is not signed off: the layouts r16, t45, e18 and m4 pass the sign-off command and every
+- Release 1.3 is not signed off: the layouts r16, t48, e20 and m6 pass the sign-off command and every
   own check in the project's checkout, but no clean `make signoff` from a fresh clone of the current
-  commit has been run (`runs/resets_t45.rst`). The last clean run, of 008b4ed, failed flat timing.
+  commit has been run (`runs/commit_crossing_t48.rst`). The last clean run, of 008b4ed, failed flat timing.
+- Flat timing meets hold by +1.2 ps (t48, capture mode at FF, a `scan_en` branch into the distributor),
+  after four threshold swaps that name t48's cells (`ECO_FLAT_SWAPS`). A layout that renames or resizes
+  them stops the routed ECO stage, and the list must then be made again from the flat timing report.
+- After an APB reset the APB side arms one APB cycle after the reset. That covers an acknowledge that the
+  core raises up to three core cycles after the request falls only while three core cycles are shorter
+  than an APB cycle, as at the specified clocks (0.9375 ns and 10 ns).
 - The one-edge core reset test (`core_reset_one_edge`) relies on the lanes holding requests at the reset,
   1,000 cycles into the workload's rebuild. That was seen in a debug run, not checked by the bench, so a
   change of timing ahead of the reset could let it pass without the tiles' early reset.
-- A core reset that acts within three core cycles after COMMIT falls to 0 can take that commit once more,
-  and if COMMIT is written again before the next pass, that pass and the next can both take the new commit
-  (the specification's "Configuration, commit and status"). No test places a reset in that window.
+- A core reset that acts within three core cycles after COMMIT falls to 0 can keep that commit for the
+  next pass (the specification's "Configuration, commit and status"). The bench places resets in that
+  window and checks that a commit written after them applies once, but checks no fixed outcome there.
 - Both resets must act at power-on: the core's side of the commit handshake takes its first value from
   the APB reset, carried into the core by a synchronizer.
 - The top's hold buffers vary by about 1,000 in the macro class and 600 at the tile boundary between
-  runs that differ only in input margins (t40: 3,878 in all, t43: 5,629, t45: 3,782); not traced.
+  runs that differ only in input margins (t40: 3,878 in all, t43: 5,629, t45: 3,782), and t48 has 4,805
+  after a change of logic in the spine; not traced.
 - With the tile's memories clocked only when enabled, their models no longer put X on the read data
   after an idle cycle, so a read of stale data would no longer show as X in simulation.
 - The top's own power levers are left: the bank register files' port clock gates (about 31 mW from
