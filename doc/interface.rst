@@ -173,7 +173,9 @@ Commit written during a pass                        It takes effect at the start
                                                     whose write to COMMIT completes at least two core cycles before the
                                                     first input beat of a pass is taken applies to that pass, one whose
                                                     write completes after that beat applies to the next pass, and one in
-                                                    between may apply to either.
+                                                    between may apply to either. After an APB reset, a write that
+                                                    completes in one of the first three cycles counts here as completing
+                                                    in the fourth.
 Second commit while one is pending                  Ignored. COMMIT reads 1 until the first completes.
 APB reset while a commit is pending                 The core's configuration is either unchanged or the committed one, never
                                                     the defaults or a mixture. Which of the two is free.
