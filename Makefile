@@ -22,7 +22,7 @@ ci:
 # bad cases.
 # The patched copies and the memory models are made first: the ECO's and the metal revision's runs would
 # otherwise both write build/eco at once, and all three would write the same model file at once.
-ci-function: model-check docs docs-bad lib-corners-bad power-table-bad hold-buffers-bad eco-equiv-spares-bad
+ci-function: model-check docs docs-bad lib-corners-bad power-table-bad hold-buffers-bad clock-arrivals-bad eco-equiv-spares-bad
 	$(MAKE) --no-print-directory eco-rtl metal-rtl sim-models
 	$(MAKE) --no-print-directory -j 3 --output-sync=target sim-4state-base sim-4state-eco sim-4state-metal
 	$(MAKE) --no-print-directory sim-4state-bad

@@ -94,6 +94,51 @@ flat-timing: $(OWNCHECK)/liberty_ss.txt $(OWNCHECK)/liberty_ff.txt
 	@$(call flat_judge,$(addprefix $(OWNCHECK)/flat/,$(addsuffix .rpt,$(FLAT_RUNS))))
 	@echo "flat timing: worst paths in $(OWNCHECK)/flat/MODE_CORNER.rpt"
 
+# CLOCK ARRIVALS
+# A figure, not a check: the flat design of the flat timing, in the functional mode at FF and SS, with
+# the clock's earliest arrival at every register and its summary by module, and the offset between the
+# top's core registers and the tiles' registers (hold on paths from a tile into the top follows it). A
+# summary fails on a missing, cut-short or unread arrival file; clock-arrivals-bad shows that it does.
+CLOCK_ARRIVAL_RUNS := func_ff func_ss
+CLOCK_ARRIVALS     := $(PYTHON) scripts/clock_arrivals.py
+
+CLOCK_ARRIVAL_SESSION = mode=$${1%_*}; corner=$${1\#*_}; \
+  MODE=$$mode CORNER=$$corner LIBERTY="$$(cat $(OWNCHECK)/liberty_$$corner.txt)" \
+  NETLISTS="$(OWNCHECK_TILE_NETLIST) $(OWNCHECK_TOP_NETLIST)" DESIGN=gannet_dpd SPEF=$(OWNCHECK_TOP_SPEF) \
+  BLOCK_SPEF=$(OWNCHECK_TILE_SPEF) BLOCK_INSTANCES="$(OWNCHECK_TILES)" BLOCK_SDC=constraints/dpd_tile.sdc \
+  SDC=constraints/gannet_dpd.sdc ARRIVALS=$(OWNCHECK)/arrivals/$$1.tsv \
+  $(OWNCHECK_STA) scripts/clock_arrivals.tcl > $(OWNCHECK)/arrivals/$$1.log 2>&1 \
+  || { echo "clock arrivals $$1 failed ($(OWNCHECK)/arrivals/$$1.log):"; grep -E "^(Error|FAIL)" $(OWNCHECK)/arrivals/$$1.log | head -5; exit 1; }
+
+.PHONY: clock-arrivals clock-arrivals-bad
+clock-arrivals: $(OWNCHECK)/liberty_ss.txt $(OWNCHECK)/liberty_ff.txt
+	@$(OWNCHECK_HELPERS); require clock-arrivals $(FLAT_INPUTS) constraints/gannet_dpd.sdc constraints/dpd_tile.sdc
+	mkdir -p $(OWNCHECK)/arrivals
+	rm -f $(OWNCHECK)/arrivals/*
+	printf '%s\n' $(CLOCK_ARRIVAL_RUNS) | xargs -P $(OWNCHECK_JOBS) -n 1 $(SHELL) -c '$(CLOCK_ARRIVAL_SESSION)' session
+	@set -e; for run in $(CLOCK_ARRIVAL_RUNS); do \
+	  $(CLOCK_ARRIVALS) $(OWNCHECK)/arrivals/$$run.tsv > $(OWNCHECK)/arrivals/$$run.txt || { cat $(OWNCHECK)/arrivals/$$run.txt; exit 1; }; \
+	  cat $(OWNCHECK)/arrivals/$$run.txt; done
+
+# Each case must fail for its own reason: a line without an arrival, a file cut short before its end
+# line, and a missing file. The good case, the first with its bad line taken out, must pass.
+CLOCK_ARRIVALS_BAD := tests/cases/clock_arrivals_bad.tsv
+clock-arrivals-bad:
+	@mkdir -p $(BUILD)/clock_arrivals_bad
+	@set -e; dir=$(BUILD)/clock_arrivals_bad; \
+	  if $(CLOCK_ARRIVALS) $(CLOCK_ARRIVALS_BAD) > $$dir/unread.txt 2>&1; then echo "clock-arrivals-bad: the unread line passed"; exit 1; fi; \
+	  grep -q '^FAIL clock-arrivals: .*:4: unread arrival' $$dir/unread.txt || { cat $$dir/unread.txt; echo "clock-arrivals-bad: the unread line failed for another reason"; exit 1; }; \
+	  grep -v 'unknown$$' $(CLOCK_ARRIVALS_BAD) | sed 's/^# end 9 pins$$/# end 8 pins/' > $$dir/good.tsv; \
+	  $(CLOCK_ARRIVALS) $$dir/good.tsv > $$dir/good.txt || { cat $$dir/good.txt; echo "clock-arrivals-bad: the good case failed"; exit 1; }; \
+	  grep -q '^FIGURE tile_to_core_offset_ps 30.0$$' $$dir/good.txt || { cat $$dir/good.txt; echo "clock-arrivals-bad: the good case's offset is wrong"; exit 1; }; \
+	  sed '$$d' $$dir/good.tsv > $$dir/cut.tsv; \
+	  if $(CLOCK_ARRIVALS) $$dir/cut.tsv > $$dir/cut.txt 2>&1; then echo "clock-arrivals-bad: the cut file passed"; exit 1; fi; \
+	  grep -q '^FAIL clock-arrivals: .*cut short' $$dir/cut.txt || { cat $$dir/cut.txt; echo "clock-arrivals-bad: the cut file failed for another reason"; exit 1; }; \
+	  rm -f $$dir/absent.tsv; \
+	  if $(CLOCK_ARRIVALS) $$dir/absent.tsv > $$dir/absent.txt 2>&1; then echo "clock-arrivals-bad: a missing file passed"; exit 1; fi; \
+	  grep -q '^FAIL clock-arrivals: .*absent.tsv: unreadable' $$dir/absent.txt || { cat $$dir/absent.txt; echo "clock-arrivals-bad: a missing file failed for another reason"; exit 1; }
+	@echo "clock-arrivals-bad: the bad cases fail as they must and the good case passes"
+
 # SCAN PATHS ACROSS THE TILES
 # The top's routed netlist with the tiles as their hand-off timing views, in shift and capture at SS and
 # FF: a timed path into a tile's scan_in and out of its scan_out in both modes, and into its scan_en in
