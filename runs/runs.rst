@@ -963,3 +963,14 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `commit_crossing_t48.rst`
+   * - t45 again, t48
+     - gannet_dpd
+     - t45 laid out again from d6202c6 (same hold buffer classes, 3,782), and t48: the top's core registers arrive 24.4 ps (t45) and 43.0 ps (t48) after the tiles' registers at FF, 40.4 and 65.6 ps at SS; the tile boundary class has 1,126 and 1,945 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `hold_buffers_t45_t48.rst`

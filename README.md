@@ -256,6 +256,7 @@ Other targets:
 | `make docs`, `make docs-bad` | every reStructuredText document read by docutils, failing on a warning; the bad case must fail |
 | `make power-table DIR=.. OUT=.. [BASELINE=..]` | a sign-off run's workload power by cell class, unit and macro, beside a baseline run (`make power-table-bad` must fail on its bad case) |
 | `make hold-buffers LEVEL=.. DEF=.. OUT=..` | every hold buffer of a routed level classed by its cause (`make hold-buffers-bad`) |
+| `make clock-arrivals` | the clock's earliest arrival at every register of the flat design at FF and SS, by module, with the offset between the top's core registers and the tiles' (`make clock-arrivals-bad` must fail on its bad cases) |
 | `make picture` | the layout picture of `runs/` |
 | `make check-floorplan-bad`, `make check-merge-bad` | the floorplan, abstract and GDS merge checks on their bad cases, each of which must fail |
 
@@ -361,8 +362,10 @@ before the change.
 - Both resets must act at power-on: the core's side of the commit handshake takes its first value from
   the APB reset, carried into the core by a synchronizer.
 - The top's hold buffers vary by about 1,000 in the macro class and 600 at the tile boundary between
-  runs that differ only in input margins (t40: 3,878 in all, t43: 5,629, t45: 3,782), and t48 has 4,805
-  after a change of logic in the spine; not traced.
+  runs that differ only in input margins (t40: 3,878 in all, t43: 5,629, t45: 3,782). t48 has 4,805:
+  819 more at the tile boundary, where the top's core registers arrive 43.0 ps after the tiles'
+  registers at FF against 24.4 ps on t45 (`make clock-arrivals` on t48 and on t45 laid out again,
+  `runs/hold_buffers_t45_t48.rst`). Why the top's tree came out longer on t48 was not traced.
 - With the tile's memories clocked only when enabled, their models no longer put X on the read data
   after an idle cycle, so a read of stale data would no longer show as X in simulation.
 - The top's own power levers are left: the bank register files' port clock gates (about 31 mW from
