@@ -3,7 +3,7 @@ Gannet-DPD integration
 
 `gannet_dpd` is a hard block of 326.052 x 309.69 um in ASAP7 (releases 1.1 to 1.3; release 1.0 was 370.548 x 344.7 um). It holds four `dpd_tile` partitions (`u_tile_0` to `u_tile_3`), eight bank register files in the spine between the two tile rows, and the top's own logic. The accelerator's top-level team places it as one macro, feeds its M7 supply straps and times it by its Liberty views. Function, ports and registers are in the *Gannet-DPD specification* and the *Gannet-DPD interface*.
 
-Figures carry their run. Release 1.2 (01596b9) is the signed-off release; its layouts are r14 for the tile, t34 for the top and e11 for the ECO revision (`runs/release12_power.rst`). Release 1.3 is in progress and not signed off. Its layouts are r16 (tile), t48 (base), e20 (ECO revision, made from t48) and m6 (metal revision, made from e20), laid out after the mends of resets and the clock crossing; the sign-off command gave SIGNOFF PASS for all four configurations and the project's own checks passed, all run in the project's checkout, not yet from a fresh clone (`runs/commit_crossing_t48.rst`). The figures of this document that name them are from those runs. Release 1.3 keeps release 1.2's outlines, pins, grid, tile and the top's netlist but for the changed cones of the register file, the commit crossing, the distributor's configuration and the tiles' reset and 35 added registers, and adds the REVISION register, spare cells in both levels and the metal revision. Release 1.1's layouts were t29, r11 and e7 (c525818), and release 1.0's t23, r7 and e1 (face716). Figures of earlier runs describe earlier layouts and are marked so.
+Figures carry their run. Release 1.3 (d457627) is the signed-off release. Its layouts are r16 (tile), t48 (base), e20 (ECO revision, made from t48) and m6 (metal revision, made from e20), laid out after the mends of resets and the clock crossing; `make signoff` from a fresh clone of d457627 gave SIGNOFF PASS for all four configurations and every own check passed (`runs/signoff_clean_d457627.rst`), with the same figures as the runs in the project's checkout (`runs/commit_crossing_t48.rst`). The figures of this document that name them are from those runs. Release 1.2 (01596b9) had r14 for the tile, t34 for the top and e11 for the ECO revision (`runs/release12_power.rst`). Release 1.3 keeps release 1.2's outlines, pins, grid, tile and the top's netlist but for the changed cones of the register file, the commit crossing, the distributor's configuration and the tiles' reset and 35 added registers, and adds the REVISION register, spare cells in both levels and the metal revision. Release 1.1's layouts were t29, r11 and e7 (c525818), and release 1.0's t23, r7 and e1 (face716). Figures of earlier runs describe earlier layouts and are marked so.
 
 The block draws 219.03 mW at TT on the sustained workload with its four tiles in the base revision (t48, of which 31.51 mW each tile, r16), 219.04 mW in the ECO revision (e20) and 219.04 mW in the metal revision (m6) (release 1.2: 218.7 mW). The figure holds the memories' fixed power that the limits give and is an estimate on the memories' paths, whose views are typical only.
 
@@ -221,8 +221,6 @@ Setup and hold slack at the sign-off (ps)      +26.2, +8.2 / +18.2, +8.4 /      
 Open items
 ----------
 
-- Release 1.3 is not signed off: its layouts (r16, t48, e20, m6) pass the sign-off command and the own
-  checks in the project's checkout, and have not yet been through a clean run from a fresh clone.
 - The ECO revision's worst setup at SS is +18.2 ps (e20, from the drain's `issue_half` register to bank 7's read address), the base's +26.2 ps (t48, from
   bank 5's read data into the drain's output beat register). Any change of the accelerator's clock
   uncertainty or port loads reaches these first.

@@ -974,3 +974,14 @@ One row per run that decided something. Figures are at SS 0.63 V 100 C with 5% O
      - -
      - -
      - `hold_buffers_t45_t48.rst`
+   * - clean d457627
+     - both levels, all three revisions
+     - `make signoff` from a fresh clone of d457627 (release 1.3): r16, t48, e20 and m6 rebuilt byte for byte, SIGNOFF PASS at all four, every own check passed
+     - +22.8 / +26.2 / +18.2 / +18.0 (sign-off)
+     - 0
+     - +9.7 / +8.2 / +8.4 / +8.4 (sign-off)
+     - -
+     - 0
+     - 6,791
+     - 60.2%
+     - `signoff_clean_d457627.rst`

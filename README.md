@@ -11,27 +11,27 @@ registers in `doc/interface.rst`.
 
 ![The release 1.3 metal revision routed, with the four tiles around the spine and its eight bank macros (run m6)](runs/release13_m6_top.png)
 
-**Status: release 1.2 (commit 01596b9) is the signed-off release; release 1.3 is not yet signed off.**
+**Status: release 1.3 (commit d457627) is the signed-off release.**
 Release 1.3's RTL carries the mends of five defects around resets and the clock crossing (636b6f4) and
 of two more in the commit crossing (c4f82bb, ef91c6f), and every revision of the top was laid out again
 on it: t48 (base), e20 (ECO revision, made from t48) and m6 (metal revision, made from e20), on the tile
-r16, whose RTL and layout are unchanged. The sign-off command, run on each in the project's checkout
-with the lock compared and an empty pending list, gave `SIGNOFF PASS` for `dpd_tile` (r16, 28 checks),
+r16, whose RTL and layout are unchanged. `make signoff SIGNOFF_JOBS=4 PNR_THREADS=8` from a fresh
+clone of d457627, beside the project's checkout so that the lock was compared, rebuilt these layouts
+with the same figures, and no step failed (`runs/signoff_clean_d457627.rst`). The sign-off command, run
+on each with the lock compared and an empty pending list, gave `SIGNOFF PASS` for `dpd_tile` (r16, 28 checks),
 `gannet_dpd` (t48, 29 checks), `gannet_dpd-eco` (e20, 30 checks) and `gannet_dpd-metal` (m6,
 30 checks), and the project's own checks passed on them: flat timing in all three modes (setup
 +15.1 ps, hold +1.2 ps), the bench in the three revisions in both simulators, scan shift and capture,
 the netlist X check, the hand-off views with their corner check, the ECO's count and equivalence, the
 metal revision's equivalence and frozen bad cases, and the bad cases of the routed ECO stage's guards
-(`runs/commit_crossing_t48.rst`). The earlier candidate's clean run (008b4ed,
-`runs/signoff_clean_008b4ed.rst`) failed flat timing; a clean `make signoff` from a fresh clone of the
-current commit has not been run and is the step that makes release 1.3. Release 1.2 lowered the
+(`runs/commit_crossing_t48.rst`). Release 1.2 (01596b9) lowered the
 workload power at TT by 26.6% in the tile and by 17.3% in the engine (`runs/release12_power.rst`);
 release 1.1 is commit c525818 and release 1.0 is commit 628e831 (see Release below).
 
 Release 1.3 makes both levels ready for changes in metal alone and takes one through sign-off
 (`runs/release13_base.rst`, `runs/release13_metal.rst`, `runs/resets_t45.rst`,
-`runs/commit_crossing_t48.rst`); the figures below are from the sign-off runs of r16, t48, e20 and m6 in
-the project's checkout:
+`runs/commit_crossing_t48.rst`); the figures below are from the sign-off runs of r16, t48, e20 and m6,
+which the clean run of d457627 gave again unchanged:
 
 - A read-only REVISION register at 0x00C: 0x10 in the base, 0x20 in the ECO revision, 0x21 in the metal
   revision, each bit a TIEHI/TIELO pair that a metal change rewires (the interface's Registers section).
@@ -58,14 +58,15 @@ the project's checkout:
 ## Targets and results
 
 Figures are at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold uncertainty and 5% OCV, and power at TT
-on the bench's sustained workload. Runs are listed in `runs/runs.rst`; each figure names its run. The
-release 1.3 candidate's figures are from the sign-off command and the own checks run on r16, t48, e20
-and m6 in the project's checkout (`runs/commit_crossing_t48.rst`), not from a clean run. "Clean 01596b9" is
+on the bench's sustained workload. Runs are listed in `runs/runs.rst`; each figure names its run. Release
+1.3's figures are from the sign-off command and the own checks on r16, t48, e20 and m6 in `make signoff`
+from a fresh clone of d457627 (`runs/signoff_clean_d457627.rst`), which gave the same figures as the
+runs in the project's checkout (`runs/commit_crossing_t48.rst`). "Clean 01596b9" is
 release 1.2's `make signoff` from a fresh clone, on r14, t34 and e11. The derivation of the
 outlines is in the specification's Floorplan section and the runs that led to them in
 `runs/release11_area.rst`.
 
-| Target | Limit | Release 1.3 candidate (r16, t48) | Release 1.2 (clean 01596b9) |
+| Target | Limit | Release 1.3 (clean d457627: r16, t48) | Release 1.2 (clean 01596b9) |
 |---|---|---|---|
 | Workload power at TT, tile | at most 32.5 mW (1.2: 38.6) | 31.51 mW (r16) | 31.53 mW (r14) |
 | Workload power at TT, top with its four tiles | at most 225.0 mW (1.2: 237.8) | 219.03 mW (t48) | 218.7 mW (t34) |
@@ -188,16 +189,15 @@ scan shift and capture on its netlist, its hand-off views and their corner check
 
 ## Release
 
-**Release 1.3 is not yet signed off.** `make signoff SIGNOFF_JOBS=4 PNR_THREADS=8` from a fresh clone of
-008b4ed, beside the project's checkout so that the lock was compared, gave SIGNOFF PASS for `dpd_tile`,
-`gannet_dpd` (base), `gannet_dpd-eco` and `gannet_dpd-metal` with an empty pending list, and failed the
-own flat timing check and the slack guard's bad case (`runs/signoff_clean_008b4ed.rst`). The flat
-timing fix is bbcac1b, the guard's bad cases now select pins by count (9ffc806), and the reset and
-crossing mends (636b6f4, c4f82bb, ef91c6f) gave the layouts r16, t48, e20 and m6, which pass the
-sign-off command and the own checks in the project's checkout (`runs/commit_crossing_t48.rst`). Release 1.3 will be the commit whose clean
-run from a fresh clone passes every step.
+**Release 1.3 is commit d457627** and the signed-off release. `make signoff SIGNOFF_JOBS=4 PNR_THREADS=8`
+from a fresh clone of d457627, beside the project's checkout so that the lock was compared, gave SIGNOFF
+PASS for `dpd_tile` (r16), `gannet_dpd` (t48), `gannet_dpd-eco` (e20) and `gannet_dpd-metal` (m6) with
+an empty pending list, and no step failed (`runs/signoff_clean_d457627.rst`). It is rebuilt from that
+commit (`git checkout d457627`, then `make signoff`). Later commits add the `make clock-arrivals` report
+and records; they change no input of a layout, a netlist or a sign-off configuration. An earlier
+candidate, 008b4ed, failed its clean run on flat timing (`runs/signoff_clean_008b4ed.rst`).
 
-**Release 1.2 is commit 01596b9** and the signed-off release. `make signoff` from a fresh clone of
+**Release 1.2 is commit 01596b9**. `make signoff` from a fresh clone of
 01596b9 gave SIGNOFF PASS for `dpd_tile`, `gannet_dpd` and `gannet_dpd-eco` with an empty pending list and
 no step failed (`runs/signoff_clean_01596b9.rst`). It is rebuilt from that commit (`git checkout 01596b9`,
 then `make signoff`): later commits carry release 1.3's RTL, netlist splice, spares and flow.
@@ -344,9 +344,6 @@ before the change.
 - The spliced top's own proof (`make equiv-top`) and the ECO and metal revisions' proofs run with the
   control rule off, and unused spare flops are taken at their steady value after a structural check; the
   sign-off's `equiv` and `rtl` checks stay binding.
-- Release 1.3 is not signed off: the layouts r16, t48, e20 and m6 pass the sign-off command and every
-  own check in the project's checkout, but no clean `make signoff` from a fresh clone of the current
-  commit has been run (`runs/commit_crossing_t48.rst`). The last clean run, of 008b4ed, failed flat timing.
 - Flat timing meets hold by +1.2 ps (t48, capture mode at FF, a `scan_en` branch into the distributor),
   after four threshold swaps that name t48's cells (`ECO_FLAT_SWAPS`). A layout that renames or resizes
   them stops the routed ECO stage, and the list must then be made again from the flat timing report.
